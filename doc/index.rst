@@ -1,0 +1,10 @@
+Katoomba-TDP
+============
+
+.. toctree::
+   :maxdepth: 2
+
+   specification
+   interface
+   integration
+   design_review
