@@ -55,7 +55,7 @@ Framing
 
 * The exposure number counts exposures from 0 after a pixel-domain reset, modulo 65536. Every beat with ``px_sof`` starts a new exposure and takes the next number.
 * A beat without ``px_sof`` after beat 511, or before the first ``px_sof`` after a reset, is ignored.
-* An exposure ends after beat 511, or early when ``px_valid`` is low in a cycle where beat 1 to 511 is due, or when a beat with ``px_sof`` arrives in its place. An early end is a framing error. The beats received are processed as usual, rows and columns that did not arrive count as zero residuals, and the exposure's end still reaches the linker.
+* An exposure ends after beat 511, or early when ``px_valid`` is low in a cycle where beat 1 to 511 is due, or when a beat with ``px_sof`` arrives in its place. An early end is a framing error. The beats received are processed as usual, residuals of pixels that did not arrive count as zero, and the exposure's end still reaches the linker.
 * The configuration set is copied when the ``px_sof`` beat is registered, and the whole exposure uses it, including its last candidates and its end step (see Configuration).
 
 History fill
@@ -72,14 +72,14 @@ The matched filter gives, for every pixel,
 
    F(x,y) = c r(x,y) + e (r(x-1,y) + r(x+1,y) + r(x,y-1) + r(x,y+1)) + k (r(x-1,y-1) + r(x+1,y-1) + r(x-1,y+1) + r(x+1,y+1))
 
-with the signed 8-bit coefficients c, e and k. A residual outside the window (x or y below 0 or above 63), of a row that did not arrive, or of another exposure counts as zero. F is a 20-bit signed number and does not overflow.
+with the signed 8-bit coefficients c, e and k. A residual outside the window (x or y below 0 or above 63), of a pixel whose beat did not arrive, or of another exposure counts as zero. F is a 20-bit signed number and does not overflow.
 
 A pixel is a candidate when F is at or above the threshold T and F is a local maximum:
 
 * F(x,y) is greater than each of F(x-1,y-1), F(x,y-1), F(x+1,y-1) and F(x-1,y), and
 * F(x,y) is at least each of F(x+1,y), F(x-1,y+1), F(x,y+1) and F(x+1,y+1).
 
-A neighbour outside the window never suppresses a candidate. Two pixels side by side in a row can't both be candidates, so a beat gives at most four.
+A neighbour outside the window, or whose beat did not arrive, never suppresses a candidate, and only a pixel whose beat arrived can be a candidate. Two pixels side by side in a row can't both be candidates, so a beat gives at most four.
 
 The flag of a pixel of beat b is registered exactly 30 cycles after the cycle in which beat b is on the pins. Its detection cycle, reported with the candidate, is b + 30 and counts from the cycle in which beat 0 of the exposure is on the pins. Candidates reach the linker in raster order (by row, then by column).
 
