@@ -1,0 +1,37 @@
+THREADS ?= 4
+
+# synthesis
+SYNTH_TOOL = gatesyn
+SYNTH_SCRIPT = tools/synth.tcl
+SYNTH_THREADS = 4
+
+# place and route
+PNR_TOOL = laypnr
+PNR = $(PNR_TOOL) -no_init -no_splash -threads $(THREADS) -exit
+
+# simulation
+SIM_TOOL = poppy
+
+# equivalence
+EQUIV_TOOL = eqcheck
+EQUIV_SCRIPT = tools/equiv.tcl
+EQUIV_BUDGET_S ?= 2400
+EQUIV_THREADS = 4
+
+TOOL_VERSIONS = $(shell $(SYNTH_TOOL) --version 2>&1 | head -1; $(PNR_TOOL) -version 2>&1 | head -1; \
+                        $(SIM_TOOL) --version 2>&1 | head -1; $(EQUIV_TOOL) --version 2>&1 | head -1)
+
+# $(call synthesize,netlist,folder,parameters,sources)
+synthesize = mkdir -p $(2)/reports && rm -rf $(2)/stages && \
+	SYNTH_THREADS=$(SYNTH_THREADS) LIB_SLOW=$(LIB_SLOW) SRAM_LIB=$(SRAM_LIB) \
+	TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) SRAM_LEF=$(SRAM_LEF) \
+	SYNTH_TOP=$(TOP) SYNTH_PARAMETERS='$(3)' SYNTH_SOURCES='$(4)' SYNTH_SDC=$(SDC_FUNC) \
+	SYNTH_STAGES=$(2)/stages SYNTH_REPORTS=$(2)/reports SYNTH_NETLIST=$(1) \
+	$(SYNTH_TOOL) $(SYNTH_SCRIPT) > $(2)/synth.log 2>&1 || { tail -30 $(2)/synth.log; exit 1; }; \
+	grep -h 'FLOW-040' $(2)/synth.log
+
+# $(call prove,folder,netlist,stages)
+prove = tclsh $(EQUIV_SCRIPT) -work $(1) -netlist $(2) -stages $(3) -top $(TOP) \
+	-parameters '$(PARAMETERS)' -libs '$(LIB_SLOW) $(SRAM_LIB)' -clocks 'clk cfg_clk' \
+	-hold 'scan_en=0' -remove 'scan_out' -budget $(EQUIV_BUDGET_S) -threads $(EQUIV_THREADS) \
+	-- $(RTL) > $(1).log 2>&1 || { tail -30 $(1).log; exit 1; }
