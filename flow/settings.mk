@@ -1,0 +1,86 @@
+# views
+export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/sky130hd
+export TECH_LEF ?= $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
+export CELL_LEF ?= $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
+export SRAM_LEF ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+export LIB_SLOW ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+export LIB_FAST ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+export SRAM_LIB ?= build/kit/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+export RC_TCL ?= $(PLATFORM_DIR)/setRC.tcl
+export TRACKS_TCL ?= $(PLATFORM_DIR)/make_tracks.tcl
+export DESIGN_TOP = tdp_top
+export SDC_FILE ?= constraints/tdp_func.sdc
+
+export DONT_USE_CELLS = *__probe_p_* *__probec_p_* *__lpflow_* *__macro_sparecell \
+	*__einvn_* *__einvp_* *__ebufn_* *__dlx* *__dlr* *__dlclkp_*
+
+# floorplan
+export PLACE_SITE = unithd
+export DIE_AREA = 0 0 3296.4 2197.6
+export CORE_AREA = 16.1 10.88 3280.26 2186.88
+export TARGET_UTILIZATION = 45
+export UTILIZATION_TOLERANCE = 1.5
+export ASPECT_RATIO = 1.5
+
+# macros
+export MACRO_MASTER = sky130_sram_2kbyte_1rw1r_32x512_8
+export HISTORY_MACROS = *u_history*u_macro
+export STORE_MACRO = *u_store*u_macro
+export MACRO_HALO = 10
+export WEST_CHANNEL = 50
+export COLUMN_CHANNEL = 60
+export SOUTH_CHANNEL = 80
+export READ_CHANNEL = 130
+export GCELL_PITCH = 6.9
+export MACRO_TOP_OFFSET = 0.8
+export STORE_ORIGIN = 2300 1250
+
+# pins
+export PIN_LAYER_HORIZONTAL = met3
+export PIXEL_PIN_LAYERS = met3 met1
+export PIN_LAYER_VERTICAL = met2
+export PIN_CORNER_SPAN = 400
+
+# power grid
+export TAP_CELL = sky130_fd_sc_hd__tapvpwrvgnd_1
+export TAP_DISTANCE = 14
+export RAIL_WIDTH = 0.48
+export STRAP_MET4_WIDTH = 1.6
+export STRAP_MET4_PITCH = 54.28
+export STRAP_MET5_WIDTH = 3.2
+export STRAP_MET5_PITCH = 108.8
+export SUPPLY_PIN_LENGTH = 4
+export POWER_LAYERS = met1 met4 met5
+
+# routing
+export MIN_ROUTING_LAYER = met1
+export MAX_ROUTING_LAYER = met4
+export MIN_CLOCK_ROUTING_LAYER = met3
+
+# scan
+export SCAN_CHAINS = 8
+export SYNC_FIRST_STAGE = *_reset.stage0*
+
+# placement
+export PLACE_DENSITY = 0.60
+export MACRO_PIN_DRIVER = sky130_fd_sc_hd__buf_8
+export FANOUT_TREE_SINKS = 200
+export FANOUT_BUFFER = sky130_fd_sc_hd__buf_8
+export FANOUT_LEAF_SIZE = 32
+export FANOUT_LIMIT = 12
+export MACRO_SLEW_PINS = addr0* addr1* wmask0*
+
+# clock tree
+export TRUNK_INVERTER = sky130_fd_sc_hd__clkinv_16
+export TRUNK_BUFFER = sky130_fd_sc_hd__clkbuf_16
+export CLOCK_GATE_TAP = 512
+export CLOCK_LEAF_SIZE = 32
+export CLOCK_MAX_SKEW = 0.3
+export CLOCK_MAX_SLEW = 0.25
+export CLOCK_DELAY_CELL = sky130_fd_sc_hd__clkbuf_4
+export CLOCK_BALANCE_STEP = 0.2
+export LATENCY_LIMIT = 3.5
+export SKEW_LIMIT = 0.6
+export FAR_LANE_LIMIT = 3.2
+export FAR_LANES = 0 7
+export CAPTURE_FLOPS = *u_history*read_word*
