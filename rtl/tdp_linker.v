@@ -576,11 +576,29 @@ module tdp_linker #(
 
     // slot read for records and end reports
     wire [5:0]  view_index = (state == ENDS) ? end_index : writer_index;
-    wire [11:0] view_px = slot_px[12*view_index +: 12];
-    wire [11:0] view_py = slot_py[12*view_index +: 12];
-    wire [7:0]  view_vx = slot_vx[8*view_index +: 8];
-    wire [7:0]  view_vy = slot_vy[8*view_index +: 8];
-    wire [4:0]  view_status = slot_status[5*view_index +: 5];
+    reg  [11:0] view_px;
+    reg  [11:0] view_py;
+    reg  [7:0]  view_vx;
+    reg  [7:0]  view_vy;
+    reg  [4:0]  view_status;
+
+    // index compare keeps the select inside TRACKS at every size
+    always @(*) begin
+        view_px = 12'd0;
+        view_py = 12'd0;
+        view_vx = 8'd0;
+        view_vy = 8'd0;
+        view_status = 5'd0;
+        for (i = 0; i < TRACKS; i = i + 1) begin
+            if (view_index == i[5:0]) begin
+                view_px = slot_px[12*i +: 12];
+                view_py = slot_py[12*i +: 12];
+                view_vx = slot_vx[8*i +: 8];
+                view_vy = slot_vy[8*i +: 8];
+                view_status = slot_status[5*i +: 5];
+            end
+        end
+    end
 
     wire [31:0] slot_word_a = {view_status[4:3], 3'd0, view_status[2:0], view_py, view_px};
     wire [31:0] slot_word_b = {last_step_number, view_vy, view_vx};
