@@ -1,5 +1,5 @@
 module tdp_linker #(
-    parameter TRACKS = 32
+    parameter TRACKS = 16
 ) (
     input  wire         clk,
     input  wire         px_rst_n,

@@ -1,5 +1,5 @@
 module tdp_top #(
-    parameter TRACKS = 32
+    parameter TRACKS = 16
 ) (
     input  wire        clk,
     input  wire        cfg_clk,
@@ -186,26 +186,52 @@ module tdp_top #(
     // an entry is taken only when an exposure brings values that differ from the
     // newest, so an entry stays far longer than any beat that uses it
     reg [2:0]   newest_tag;
+    integer     entry;
+    genvar      table_entry;
     reg [191:0] coefficient_table;
     reg [159:0] threshold_table;
 
+    reg  [23:0] newest_coefficients;
+    reg  [19:0] newest_threshold;
     wire [23:0] set_coefficients = {set_coef_k, set_coef_e, set_coef_c};
-    wire        set_differs = (set_coefficients != coefficient_table[24*newest_tag +: 24]) |
-                              (set_threshold != threshold_table[20*newest_tag +: 20]);
+    wire        set_differs = (set_coefficients != newest_coefficients) |
+                              (set_threshold != newest_threshold);
     wire        set_changed = start & set_differs;
     wire [2:0]  beat_tag = set_changed ? newest_tag + 3'd1 : newest_tag;
 
-    always @(posedge clk or negedge px_rst_n) begin
-        if (!px_rst_n) begin
-            newest_tag <= 3'd0;
-            coefficient_table <= 192'd0;
-            threshold_table <= 160'd0;
-        end else if (set_changed) begin
-            newest_tag <= beat_tag;
-            coefficient_table[24*beat_tag +: 24] <= set_coefficients;
-            threshold_table[20*beat_tag +: 20] <= set_threshold;
+    always @(*) begin
+        newest_coefficients = 24'd0;
+        newest_threshold = 20'd0;
+        for (entry = 0; entry < 8; entry = entry + 1) begin
+            if (newest_tag == entry[2:0]) begin
+                newest_coefficients = coefficient_table[24*entry +: 24];
+                newest_threshold = threshold_table[20*entry +: 20];
+            end
         end
     end
+
+    always @(posedge clk or negedge px_rst_n) begin
+        if (!px_rst_n)
+            newest_tag <= 3'd0;
+        else if (set_changed)
+            newest_tag <= beat_tag;
+    end
+
+    // constant indices only, because a variable part-select write is read back as a
+    // negative-base select by some tools and then simulated as a shift
+    generate
+        for (table_entry = 0; table_entry < 8; table_entry = table_entry + 1) begin : g_set_entry
+            always @(posedge clk or negedge px_rst_n) begin
+                if (!px_rst_n) begin
+                    coefficient_table[24*table_entry +: 24] <= 24'd0;
+                    threshold_table[20*table_entry +: 20] <= 20'd0;
+                end else if (set_changed && (beat_tag == table_entry)) begin
+                    coefficient_table[24*table_entry +: 24] <= set_coefficients;
+                    threshold_table[20*table_entry +: 20] <= set_threshold;
+                end
+            end
+        end
+    endgenerate
 
     // beat pipeline to the filter
     reg [6:2]   slot_valid;
