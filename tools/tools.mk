@@ -11,6 +11,12 @@ PNR = $(PNR_TOOL) -no_init -no_splash -threads $(THREADS) -exit
 
 # simulation
 SIM_TOOL = poppy
+SIM_THREADS = 4
+
+# functional cell models at zero delay
+# $(call simulate,log,top,sources,models,argument files)
+simulate = $(SIM_TOOL) sim --threads $(SIM_THREADS) --timescale 1ns/1ps -nospecify -DFUNCTIONAL -DUNIT_DELAY= \
+	--top $(2) $(3) $(addprefix -v ,$(4)) $(addprefix -f ,$(5)) > $(1) 2>&1
 
 # equivalence
 EQUIV_TOOL = eqcheck
