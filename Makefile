@@ -134,3 +134,114 @@ ci:
 
 clean-synth:
 	rm -rf $(SYNTH_DIR) build/units build/eqcheck $(STAMPS)
+
+# scan shift and four-state simulations
+.PHONY: scan-shift scan-shift-cases xcheck xcheck-rtl xcheck-netlist xcheck-cases signoff
+
+DFT_DIR = build/dft
+CELL_MODELS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v \
+	$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
+SRAM_MODEL = $(SRAM_DIR)/verilog/$(SRAM).v
+SIM_MODELS = $(CELL_MODELS) $(SRAM_MODEL)
+
+# a case must fail with every one of its expect lines in the log
+# $(call expect_failure,case,log,verdict)
+expect_failure = grep -q '^expect: ' $(1) && grep -q '^$(3) FAIL' $(2) && ! grep -q '^$(3) PASS' $(2) && \
+	sed -n 's/^expect: //p' $(1) | { status=0; while IFS= read -r text; do \
+		grep -qF -- "$$text" $(2) || { echo "$(1): nothing like '$$text' in $(2)"; status=1; }; done; exit $$status; }
+
+# the netlist and its scan order are copied together, out of the way of a layout run that rewrites them
+SCAN_NETLIST ?= $(PLACED_NETLIST)
+SCAN_ORDER ?= $(LAYOUT_DIR)/scan_order.txt
+SCAN_DIR = $(DFT_DIR)/scan-$(basename $(notdir $(SCAN_NETLIST)))
+SCAN_CASES = $(basename $(notdir $(wildcard tests/cases/scan/*.case)))
+
+$(SCAN_DIR)/netlist.v: $(SCAN_NETLIST)
+	mkdir -p $(@D)
+	cp $(SCAN_ORDER) $(@D)/scan_order.txt
+	cp $(SCAN_NETLIST) $@
+
+$(SCAN_DIR)/lengths.f: $(SCAN_DIR)/netlist.v scripts/scan_chains.py
+	python3 scripts/scan_chains.py plusargs --order $(@D)/scan_order.txt > $@
+
+$(SCAN_DIR)/scan_shift.pass: $(SCAN_DIR)/lengths.f tests/scan_shift_tb.v $(SIM_MODELS) tools/tools.mk
+	$(call simulate,$(@D)/scan_shift.log,scan_shift_tb,tests/scan_shift_tb.v $(@D)/netlist.v,$(SIM_MODELS),$<) || \
+		{ tail -20 $(@D)/scan_shift.log; exit 1; }
+	grep -h '^chain \|^scan_out\|^SCAN SHIFT' $(@D)/scan_shift.log
+	grep -q '^SCAN SHIFT PASS' $(@D)/scan_shift.log
+	touch $@
+
+scan-shift: $(SCAN_DIR)/scan_shift.pass
+
+$(SCAN_DIR)/cases/%/netlist.v: tests/cases/scan/%.case $(SCAN_DIR)/netlist.v scripts/scan_chains.py
+	mkdir -p $(@D)
+	python3 scripts/scan_chains.py bypass --case $< --order $(SCAN_DIR)/scan_order.txt \
+		--netlist $(SCAN_DIR)/netlist.v --output $@
+
+$(SCAN_DIR)/cases/%/failed: $(SCAN_DIR)/cases/%/netlist.v $(SCAN_DIR)/lengths.f tests/scan_shift_tb.v $(SIM_MODELS) tools/tools.mk
+	-$(call simulate,$(@D)/scan_shift.log,scan_shift_tb,tests/scan_shift_tb.v $<,$(SIM_MODELS),$(SCAN_DIR)/lengths.f)
+	$(call expect_failure,tests/cases/scan/$*.case,$(@D)/scan_shift.log,SCAN SHIFT)
+	@echo "$*: failed as expected"
+	touch $@
+
+scan-shift-cases: $(foreach case,$(SCAN_CASES),$(SCAN_DIR)/cases/$(case)/failed)
+
+# the rtl and one netlist from power-up, with the control outputs judged from the first clock after both resets
+XCHECK_NETLIST ?= $(SYNTH_NETLIST)
+XCHECK_DIR = $(DFT_DIR)/xcheck-$(basename $(notdir $(XCHECK_NETLIST)))
+XCHECK_CASES = $(basename $(notdir $(wildcard tests/cases/xcheck/*.case)))
+
+# $(call xcheck_run,folder,sources,argument files)
+xcheck_run = mkdir -p $(1) && $(call simulate,$(1)/xcheck.log,xcheck_tb,tests/xcheck_tb.v $(2),$(SIM_MODELS),$(3))
+xcheck_verdict = grep -h '^read \|unknown\|timed out\|report words\|^XCHECK' $(1)/xcheck.log && \
+	grep -q '^XCHECK PASS' $(1)/xcheck.log && touch $(1)/xcheck.pass
+
+$(DFT_DIR)/xcheck-rtl/xcheck.pass: tests/xcheck_tb.v $(RTL) design.json $(SIM_MODELS) tools/tools.mk
+	$(call xcheck_run,$(@D),$(RTL)) || { tail -20 $(@D)/xcheck.log; exit 1; }
+	$(call xcheck_verdict,$(@D))
+
+$(XCHECK_DIR)/netlist.v: $(XCHECK_NETLIST)
+	mkdir -p $(@D)
+	cp $< $@
+
+$(XCHECK_DIR)/xcheck.pass: $(XCHECK_DIR)/netlist.v tests/xcheck_tb.v $(SIM_MODELS) tools/tools.mk
+	$(call xcheck_run,$(@D),$<) || { tail -20 $(@D)/xcheck.log; exit 1; }
+	$(call xcheck_verdict,$(@D))
+
+xcheck-rtl: $(DFT_DIR)/xcheck-rtl/xcheck.pass
+
+xcheck-netlist: $(XCHECK_DIR)/xcheck.pass
+
+xcheck: xcheck-rtl xcheck-netlist
+
+$(DFT_DIR)/xcheck-cases/%/sources.f: tests/cases/xcheck/%.case $(RTL) design.json scripts/rtl_case.py
+	python3 scripts/rtl_case.py --case $< --output $(@D)
+
+$(DFT_DIR)/xcheck-cases/%/failed: $(DFT_DIR)/xcheck-cases/%/sources.f tests/xcheck_tb.v $(SIM_MODELS) tools/tools.mk
+	-$(call xcheck_run,$(@D),,$<)
+	$(call expect_failure,tests/cases/xcheck/$*.case,$(@D)/xcheck.log,XCHECK)
+	@echo "$*: failed as expected"
+	touch $@
+
+xcheck-cases: $(foreach case,$(XCHECK_CASES),$(DFT_DIR)/xcheck-cases/$(case)/failed)
+
+# full sign-off
+# every check runs even after one has failed, so that a run reports all of them
+FINAL_TARGET ?= gds
+FINAL_NETLIST ?= $(LAYOUT_DIR)/final.v
+SIGNOFF_CHECKS = 'scan-shift SCAN_NETLIST=$(FINAL_NETLIST)' 'scan-shift-cases SCAN_NETLIST=$(FINAL_NETLIST)' \
+	xcheck 'xcheck-netlist XCHECK_NETLIST=$(FINAL_NETLIST)' xcheck-cases floorplan-check clock-report
+
+signoff:
+	$(MAKE) $(FINAL_TARGET)
+	@mkdir -p $(DFT_DIR); rm -f $(DFT_DIR)/signoff.txt; status=0; \
+	for check in $(SIGNOFF_CHECKS); do \
+		if $(MAKE) $$check; then result=pass; else result=FAIL; status=1; fi; \
+		echo "$$check: $$result" >> $(DFT_DIR)/signoff.txt; \
+	done; \
+	signoff run signoff/$(LEVEL).toml 2>&1 | tee $(DFT_DIR)/signoff.log; \
+	verdict=$$(tail -n 1 $(DFT_DIR)/signoff.log); \
+	case "$$verdict" in "SIGNOFF PASS"|"SIGNOFF OPEN") ;; *) status=1 ;; esac; \
+	echo "signoff run: $${verdict:-no verdict}" >> $(DFT_DIR)/signoff.txt; \
+	cat $(DFT_DIR)/signoff.txt; \
+	exit $$status
