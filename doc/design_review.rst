@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before any design work by reviewers who had no part in it and were given only the requirements and the plan. They worked concrete cases through it and reported only the faults they could show, each with its failing case. Every fix is part of the Specification and the Interface. The status is specified while the test or run that covers a fix has not yet passed, and passed once it has.
+The plan was reviewed before any design work by reviewers who had no part in it and were given only the requirements and the plan. They worked concrete cases through it and reported only the faults they could show, each with its failing case. Every fix is part of the Specification and the Interface. The status column gives what stands now: passed once the covering test or run has passed, otherwise what remains. Every testbench run named below passes, and so do ``+test=workload`` and ``+test=random`` with seeds 1 and 2.
 
 First reading
 -------------
@@ -20,80 +20,80 @@ First reading
      - In the first exposure after power-up the sorter takes the median of history bytes that were never written. The residuals are noise, false flags fill the queue and the seed table, and the next exposure seeds false tracks.
      - serious
      - Fill mode. While the history is not valid the median is the current sample, so the residual is 0, nothing is flagged and the linker sees only the end.
-     - ``+test=resets``, from power-up in four states with the kit's SRAM model and in two states with random macro contents
-     - specified
+     - ``+test=resets``, and the four-state simulation from power-up with every flip-flop and SRAM word unknown (``make xcheck``)
+     - passed
    * - R2
      - ``trk_ready`` is held low over an exposure end. The end token meets a full queue and is dropped, so two exposures merge, predictions do not move and claims stay set. An early ``px_sof`` loses the end in the same way.
      - serious
      - Ends are held outside the candidate queue and are never dropped. Every exposure gets one end step, in order, including one whose candidates were all dropped or that was cut short.
-     - ``+test=stalls``, three exposures with ``trk_ready`` low, a moving source and one dense exposure. ``+test=framing``, ``px_sof`` at beat 300.
-     - specified
+     - ``+test=stalls``, three exposures and a dense one behind a stall. ``+test=framing``, early ``px_sof`` and a ``px_valid`` gap.
+     - passed
    * - R3
      - Candidates just behind an exposure end are gated and claimed against the old predictions and claimed mask before the end step has acted. An object faster than the gate is reported unmatched and seeded twice. Gate and claim over two stages also breaks the one-cycle rule.
      - serious
      - Gate and claim in one stage. No candidate enters it until the end step has written every slot, at a cost of two or three cycles an exposure.
-     - ``+test=linker``, a fast source along row 0 first behind the end, with and without a backlog, and an assertion that gate and claim never reads a slot while an end step is pending
-     - specified
+     - ``+test=linker``, a fast source along row 0 first behind every end step, and a backlog at the end of every other exposure, against the reference model
+     - passed
    * - R4
      - A track at x = 62.0 with vx = +2.5 is predicted at 64.5, held in 6 integer bits as 0.5, and claims an object entering at the west edge. A velocity of +7.5 with a +4 residual at gain 1/4 wraps to -7.5.
      - serious
      - Signed predictions with 8 integer bits, gate differences at full width, a slot ends when its prediction leaves the window by more than the gate, saturating velocity, and bounded hypothesis and gate fields.
-     - ``+test=linker``, exits at each edge at the highest speed with a new object entering the opposite edge an exposure later, an update at the velocity limit, and an assertion that no slot field wraps
-     - specified
+     - ``+test=linker``, exits at each edge at the highest speed with a new object entering the opposite edge an exposure later, and updates at the velocity limit with full gain
+     - passed
    * - R5
      - The configuration is taken at the next ``px_sof`` while the last rows and candidates of the previous exposure are still in flight. One exposure is processed with two settings, and a setting held in several registers can straddle the change.
      - serious
      - Staging registers and a commit bit. The committed set is copied at ``px_sof`` and carried with the exposure to its last candidate and its end step.
-     - ``+test=registers``, commits at every cycle from 480 to 545 of an exposure. ``+test=resets``, a commit in the first cycle after ``cfg_rst_n`` is released.
-     - specified
+     - ``+test=commits``, commits from cycle 480 to 545 of an exposure on both ``cfg_clk`` phases. ``+test=resets``, a register reset just before a ``px_sof`` and an access in the first cycle after it ends.
+     - passed
    * - R6
      - A one-cycle pixel-domain event between two ``cfg_clk`` edges is never seen by a ``cfg_clk`` status flip-flop, and a one-cycle register strobe acts on two ``clk`` edges. The pixel reset also clears counters held in the register domain.
      - serious
      - Status bits and counters in the pixel domain, held until read. Each strobe reaches the pixel domain as one ``clk`` pulse through a phase bit. Each reset clears only its own domain.
-     - ``+test=registers``, events and clears on even and odd ``clk`` cycles, with coincident events. ``+test=resets``, each reset alone in mid-traffic at several offsets to the other clock.
-     - specified
+     - ``+test=registers``, clears meeting events on both parities. ``+test=resets``, each reset alone in mid-traffic at several offsets.
+     - passed
    * - R7
-     - The far end of read channel 2 is about 4.5 mm of route from the clock pins, with met1 to met4 blocked over the macros. A ``clkbuf_16`` trunk at about 0.5 ns/mm, a clock gate and two leaf levels give 3.55 to 4.0 ns at the slow corner, against 3.5 ns.
+     - In the first floorplan, with two columns of four macros at the west, the far end of read channel 2 is about 4.5 mm of route from the clock pins, with met1 to met4 blocked over the macros. A ``clkbuf_16`` trunk at about 0.5 ns/mm, a clock gate and two leaf levels give 3.55 to 4.0 ns at the slow corner, against 3.5 ns. The trial tree on that floorplan gave 3.69 to 4.14 ns, and 3.81 to 4.01 ns at the far lanes.
      - serious
-     - Placed trunk on a wide non-default rule with at most 2.3 ns to the farthest tap, no clock gate between the read-channel taps and the lanes, and a floorplan redesign before RTL freeze if the trial tree misses.
-     - Trial clock tree on the first placed database with the clock report script, failing above 3.2 ns to the far lanes or 0.6 ns of skew (planned)
-     - specified
+     - Floorplan redesigned before RTL freeze, with the history macros in two rows of four along the south edge and lanes 0 and 7 at the west end, 3.37 mm of route from the clock pin. Trunk of ``clkinv_16`` pairs on a double-width rule, with no clock gate between the read-channel taps and the lanes.
+     - ``make clock-report`` on the trial tree, failing above 3.2 ns at the far lanes, 3.5 ns of insertion or 0.6 ns of skew. At 32 slots it gave 2.959 to 3.276 ns, 0.318 ns of skew and 2.969 to 3.050 ns at the far lanes.
+     - passed at 32 slots, open at 16 slots
    * - R8
      - The size table has no seed matcher or slot multiplexer. The design is about 42,000 cells at 32 slots, and the rule of coming nearest to 38,000 cells would set ``TRACKS`` from a wrong table.
      - serious
-     - Size table corrected, about 220 cells a slot. If the design stays above 38,000 cells at 16 slots, the size is corrected from the synthesis report and no function is cut.
-     - Per-unit cell report of the first synthesis against the size table, each unit more than 15% off explained (planned)
-     - specified
+     - Size table corrected, about 220 cells a slot. If the design stays above 38,000 cells at 16 slots, the size is corrected from the synthesis report and no function is cut. Synthesis gave 41,499 cells at 16 slots and 332 cells a slot, so ``TRACKS`` is 16 and the planned size is about 41,500 cells.
+     - ``make units``, the per-unit cell report of the first synthesis at 16, 32 and 64 slots against the size table, each unit more than 15% off explained in the Specification, section Size
+     - passed
    * - R9
      - A grid of sources every 4 pixels gives 256 candidates, but a list holds 128 and the seed table 16, and no outcome is stated. Candidate 129 overwrites the other list or wraps.
      - serious
      - Each limited resource keeps the first entries in raster order and counts the rest in the closing report.
-     - ``+test=linker``, a grid exposure (128 listed, 128 counted, other list unchanged) and an exposure with 40 unmatched candidates (16 entered, 24 counted)
-     - specified
+     - ``+test=overflow``, a grid exposure (128 listed, the rest counted, other list unchanged), more seed pairs than slots, and forty unmatched candidates (16 entered, 24 counted)
+     - passed
    * - R10
      - An AXI4-Lite read on port 1 of the link store can address the word that port 0 writes in the same cycle, which the macro leaves undefined.
      - minor
      - Address compare, and the read returns the new word.
-     - ``+test=registers``, a read of a slot record in the cycle its slot is rewritten
-     - specified
+     - ``+test=registers``, slot records polled while they are rewritten
+     - passed
    * - R11
      - A source centred between two pixels gives equal F at both, and a symmetric local-maximum test flags both or neither.
      - minor
      - Greater than the neighbours above and to the left, and at least equal to those below and to the right.
-     - ``+test=linker``, flat-topped and two-pixel sources give one flag each
-     - specified
+     - ``+test=overflow``, flat-topped and two-pixel sources give one flag each
+     - passed
    * - R12
      - Shifting through the reset synchroniser flip-flops resets the chains, and a ``px_valid`` gap breaks the constant flag latency.
      - minor
      - ``test_mode`` takes the synchronisers out of the reset path. A ``px_valid`` gap or an early ``px_sof`` ends the exposure as a counted framing error.
-     - Scan shift simulation through every chain with the resets released (planned). ``+test=framing``.
-     - specified
+     - ``make scan-shift``, through every chain of the stitched netlist with the resets released. ``+test=framing``.
+     - passed
    * - R13
      - The macros' address and mask pins allow 0.04 ns of transition, which no cell meets at the slow corner.
      - minor
      - A strong driver beside each such pin, listed as a macro pin limit with its reason.
-     - Electrical check after routing (planned)
-     - specified
+     - A ``buf_8`` beside every address and mask pin (194 on the placed database), and the electrical check after routing
+     - drivers placed, check not yet run
 
 The reviewers also checked cases that needed no change. The half-cycle SRAM read keeps about 5 ns of slack on the typical-only macro model, the gate-and-claim loop at 64 slots closes in about 5 ns at the slow corner, and the pin counts fit their edges. Claiming the lowest gated slot can swap the tracks of two close objects, which the requirements accept.
 
@@ -116,29 +116,57 @@ A second reading of the plan found five more cases.
      - A reset of one domain alone corrupts the other. ``cfg_rst_n`` falls just before the ``clk`` edge that copies the committed set at ``px_sof``, so the exposure takes a mix of old and default fields. ``rst_n`` clears status flip-flops while ``cfg_clk`` samples them.
      - serious
      - Reset synchronisers that assert and release on a clock edge, and synchronous resets on the flip-flops that the other domain reads.
-     - ``+test=resets``, and timing of the crossing paths at sign-off (planned)
-     - specified
+     - ``+test=resets``, and timing of the crossing paths at sign-off
+     - test passed, timing not yet run
    * - S2
      - Counting exposure ends loses each exposure's configuration and drop counts. With ``trk_ready`` low for exposures 10 to 14 and a new miss limit committed before 13, the end steps of 10 to 12 use the new limit, and the closing reports cannot say which exposure dropped what.
      - serious
      - Eight exposure records holding the exposure number, configuration and counters, merged into the newest when all are in use. The merge count is in the closing report, and a status bit is set if it saturates.
-     - ``+test=stalls``
-     - specified
+     - ``+test=stalls``, a new miss limit committed behind a stall, and a stall long enough to merge ends
+     - passed
    * - S3
      - The first exposure after reset is cut short at beat 100. Fill mode ends, and most history words are left unwritten for the next exposure's medians.
      - serious
      - Fill mode lasts until an exposure delivers all 512 beats.
-     - ``+test=resets``
-     - specified
+     - ``+test=resets``, a fill cut short
+     - passed
    * - S4
      - After a pixel-domain reset, old link-store contents read as the current lists and active tracks.
      - minor
      - ``LIST0_INFO`` and ``LIST1_INFO`` with exposure number, entry count and a valid bit, cleared by reset. The first end step after reset rewrites every slot record.
-     - ``+test=registers``
-     - specified
+     - ``+test=registers``, records after a pixel reset
+     - passed
    * - S5
      - A slot record is written while the next exposure's candidates update the slot, so the record mixes two exposures.
      - minor
      - Both words of a changed record are written after the end step. An update or seeding of a slot whose record is still pending stalls until the record is written.
-     - ``+test=registers``, ``+test=stalls``
-     - specified
+     - ``+test=registers``, every poll of a record shows the old or the new record and never the old after the new. ``+test=stalls``.
+     - passed
+
+Later findings
+--------------
+
+Two more faults were found after the first synthesis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 27 20 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - L1
+     - The coefficient and threshold set table was written through a variable part-select. The mutation flow's front end read it as a negative-base select and simulated it as a shift, so every run saw zero coefficients.
+     - minor
+     - Each table entry is written with a constant index.
+     - The mutation check on the RTL
+     - fixed
+   * - L2
+     - The linker stopped taking candidates while it rewrote the slot records after an end step. A dense exposure after an end step that changed 16 records kept 31 of its 256 candidates.
+     - serious (throughput)
+     - Records are written in cycles without a list write while the linker goes on taking candidates, and only an update of a slot whose record is still pending waits.
+     - A dense burst right after an end step that changes 16 records, against the reference model
+     - fix in progress

@@ -13,7 +13,29 @@ The clock pins are on the south edge at the southeast corner, beside the clock g
 Clock insertion
 ~~~~~~~~~~~~~~~
 
-The insertion delay from the clock pins to the block's registers and macro clock pins is at most 3.5 ns at the slow corner, with at most 0.6 ns of skew. The estimate for the farthest lanes is 3.2 ns. Both clocks are built to the same insertion delay. The receiver and link blocks must balance their trees to this insertion delay, because the port budgets below count from the mean clock arrival at the block's registers. The measured insertion delay and skew of each revision are reported in the README's table of results.
+The insertion delay from the clock pins to the block's registers and macro clock pins is at most 3.5 ns at the slow corner, with at most 0.6 ns of skew over both clocks. Both clocks are built to the same insertion delay. The receiver and link blocks must balance their trees to this insertion delay, because the port budgets below count from the mean clock arrival at the block's registers.
+
+The trial tree on the 32-slot netlist gave the figures below at the slow corner, with wire parasitics estimated from placement. The measured insertion delay and skew of each revision are reported in the README's table of results.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Pins
+     - Insertion delay
+     - Skew
+   * - ``clk``
+     - 11,892
+     - 2.959 to 3.276 ns
+     - 0.318 ns
+   * - ``cfg_clk``
+     - 308
+     - 3.070 to 3.225 ns
+     - 0.156 ns
+   * - Both
+     - 12,200
+     - 2.959 to 3.276 ns
+     - 0.318 ns
 
 Resets
 ------
@@ -88,29 +110,41 @@ Pins
 
    * - Edge
      - Ports
+     - Position
+     - Layers
      - Pins
    * - West
-     - ``px_data[47:0]`` (lanes 0 to 3) at the height of read channel 1, ``px_data[95:48]`` (lanes 4 to 7) at the height of read channel 2, ``px_valid`` and ``px_sof`` between them
+     - ``px_data[47:0]`` (lanes 0 to 3), then ``px_valid`` and ``px_sof``, then ``px_data[95:48]`` (lanes 4 to 7), in bit order from south to north
+     - Across the height of the read channel, 1.28 um apart
+     - met3 and met1, alternating
      - 98
-   * - East, within 100 um of mid-height
+   * - East
      - ``trk_valid``, ``trk_ready``, ``trk_data[31:0]``, ``trk_last``
+     - Within 100 um of the link store's mid-height
+     - met3
      - 35
-   * - North, over the east half
+   * - North
      - ``s_axil_`` ports and ``irq``
+     - From the middle of the edge to 40 um from the northeast corner
+     - met2
      - 113
-   * - South, within 30 um of the southeast corner
+   * - South
      - ``clk``, ``cfg_clk``
+     - 12 to 30 um from the southeast corner
+     - met2
      - 2
-   * - South, within 400 um of the southeast corner
+   * - South
      - ``rst_n``, ``cfg_rst_n``, ``scan_en``, ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - 40 to 400 um from the southeast corner
+     - met2
      - 20
 
-The exact positions and layers of the pins are in the LEF view. Signals inside the block use met1 to met4, and its power grid uses met4 and met5, so chip-level wires are routed round the block and not over it.
+On the 16-slot outline (3,263.70 um x 2,176.00 um) the pixel pins lie between 506.5 and 631.1 um from the south edge, and the track stream pins within 100 um of 1,455.4 um. The exact positions of the pins are in the LEF view. Signals inside the block use met1 to met4, and its power grid uses met4 and met5, so chip-level wires are routed round the block and not over it.
 
 Power
 -----
 
-The block has one supply, with the nets ``VDD`` and ``VSS``. Its supply pins are the ends of horizontal met5 straps, 3.2 um wide, which reach both the west and the east edge. The straps of each net are 108.8 um apart, and the two nets alternate every 54.4 um. The chip's grid must join every strap at both edges, because the block's drop budget assumes that each strap is fed from both ends. The block keeps its static drop within 3% of the supply from those strap ends. The chip's drop up to the strap ends adds to it and belongs to the chip's budget. The estimated current and the derivation of the straps are given in the Specification, section Power, and the measured power of each revision is reported in the README.
+The block has one supply, with the nets ``VDD`` and ``VSS``. Its supply pins are the ends of horizontal met5 straps, 3.2 um wide, which reach both the west and the east edge. The straps of each net are 108.8 um apart, and the two nets alternate every 54.4 um. Each strap has a 4 um pin on met5 at each end, which gives 40 pins for each net on the 16-slot outline. The chip's grid must join every strap at both edges, because the block's drop budget assumes that each strap is fed from both ends. The block keeps its static drop within 3% of the supply from those strap ends. The chip's drop up to the strap ends adds to it and belongs to the chip's budget. The estimated current and the derivation of the straps are given in the Specification, section Power, and the measured power of each revision is reported in the README.
 
 Scan
 ----
@@ -133,12 +167,12 @@ The scan ports are specified in the Interface, section Scan. The chip's test con
      - 1
      - Both at 25 MHz from the tester
 
-``scan_in[n]`` and ``scan_out[n]`` are the ends of chain n. Chains 0 to 6 shift on ``clk`` and chain 7 on ``cfg_clk``. The chain order is part of the delivered netlist.
+``scan_in[n]`` and ``scan_out[n]`` are the ends of chain n. Chains 0 to 6 hold about 1,580 flip-flops each and shift on ``clk``, and chain 7 holds 308 and shifts on ``cfg_clk``. The chain order is part of the delivered netlist.
 
 Hand-off views
 --------------
 
-``make views`` builds the views of a revision from its routed database.
+The views of a revision are built by make from its routed database.
 
 .. list-table::
    :header-rows: 1

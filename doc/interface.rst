@@ -235,7 +235,7 @@ One for each exposure end record (see Exposure records), after its track end rep
 Track linker
 ------------
 
-The linker has ``TRACKS`` slots (32 unless stated otherwise). Each holds a predicted position p (x and y, signed, 8 integer and 4 fraction bits), a velocity v (x and y, signed, 4 integer and 4 fraction bits, saturating at -8 and +7.9375), and active, pending, claimed and miss-count state. A candidate position c is its column and row, with zero fraction.
+The linker has ``TRACKS`` slots (16 in this design). Each holds a predicted position p (x and y, signed, 8 integer and 4 fraction bits), a velocity v (x and y, signed, 4 integer and 4 fraction bits, saturating at -8 and +7.9375), and active, pending, claimed and miss-count state. A candidate position c is its column and row, with zero fraction.
 
 Candidates
 ~~~~~~~~~~
