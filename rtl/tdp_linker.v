@@ -111,11 +111,8 @@ module tdp_linker #(
     reg         store_write_enable;
     reg  [8:0]  store_write_address;
     reg  [31:0] store_write_data;
-    reg         writer_busy;
     reg         writer_phase;
     reg  [5:0]  writer_index;
-    reg         urgent_valid;
-    reg  [5:0]  urgent_index;
     reg         records_written;
 
     wire [31:0] store_read_word;
@@ -318,7 +315,9 @@ module tdp_linker #(
     wire        seeding = !apply_matched && pair_found && free_found;
     wire [1:0]  outcome = apply_matched ? 2'd0 : seeding ? 2'd1 : (next_count[4] ? 2'd3 : 2'd2);
     wire [5:0]  outcome_slot = apply_matched ? apply_slot : (seeding ? free_slot : 6'd0);
-    wire        record_wait = apply_matched ? |(apply_onehot & record_pending) : (seeding && |(free_first & record_pending));
+    wire [TRACKS-1:0] apply_target = apply_matched ? apply_onehot : (free_first & {TRACKS{seeding}});
+    wire [TRACKS-1:0] target_pending = apply_target & record_pending;
+    wire        record_wait = |target_pending;
     wire        report_wait = report_free < 6'd2;
     wire        apply_advance = apply_valid && !record_wait && !report_wait;
     wire        select_advance = select_valid && (!apply_valid || apply_advance);
@@ -327,7 +326,7 @@ module tdp_linker #(
     wire        listing = apply_advance && !list_count[7];
     wire        update_fire = apply_advance && apply_matched;
     wire        seed_fire = apply_advance && seeding;
-    wire        step_fire = (state == STEP) && !writer_busy && records_written;
+    wire        step_fire = (state == STEP) && records_written;
     wire        check_fire = state == CHECK;
 
     assign candidate_take = gate_load;
@@ -574,15 +573,32 @@ module tdp_linker #(
         end
     endgenerate
 
+    // waiting slot first, else the lowest
+    wire [TRACKS-1:0] record_pick = (apply_valid && record_wait) ? target_pending : lowest(record_pending);
+    wire [5:0]        record_index = writer_phase ? writer_index : encode(record_pick);
+    wire              pending_found = |record_pending;
+
     // slot read for records and end reports
-    wire [5:0]  view_index = (state == ENDS) ? end_index : writer_index;
+    wire        reporting_end = (state == ENDS) && ((end_phase == 2'd1) || (end_phase == 2'd2));
+    reg  [TRACKS-1:0] view_select;
     reg  [11:0] view_px;
     reg  [11:0] view_py;
     reg  [7:0]  view_vx;
     reg  [7:0]  view_vy;
     reg  [4:0]  view_status;
 
-    // index compare keeps the select inside TRACKS at every size
+    // a new record selects its slot one-hot, to keep the stall decision off an encoder and a decoder
+    always @(*) begin
+        for (i = 0; i < TRACKS; i = i + 1) begin
+            if (reporting_end)
+                view_select[i] = end_index == i[5:0];
+            else if (writer_phase)
+                view_select[i] = writer_index == i[5:0];
+            else
+                view_select[i] = record_pick[i];
+        end
+    end
+
     always @(*) begin
         view_px = 12'd0;
         view_py = 12'd0;
@@ -590,57 +606,34 @@ module tdp_linker #(
         view_vy = 8'd0;
         view_status = 5'd0;
         for (i = 0; i < TRACKS; i = i + 1) begin
-            if (view_index == i[5:0]) begin
-                view_px = slot_px[12*i +: 12];
-                view_py = slot_py[12*i +: 12];
-                view_vx = slot_vx[8*i +: 8];
-                view_vy = slot_vy[8*i +: 8];
-                view_status = slot_status[5*i +: 5];
-            end
+            view_px = view_px | (slot_px[12*i +: 12] & {12{view_select[i]}});
+            view_py = view_py | (slot_py[12*i +: 12] & {12{view_select[i]}});
+            view_vx = view_vx | (slot_vx[8*i +: 8] & {8{view_select[i]}});
+            view_vy = view_vy | (slot_vy[8*i +: 8] & {8{view_select[i]}});
+            view_status = view_status | (slot_status[5*i +: 5] & {5{view_select[i]}});
         end
     end
 
     wire [31:0] slot_word_a = {view_status[4:3], 3'd0, view_status[2:0], view_py, view_px};
     wire [31:0] slot_word_b = {last_step_number, view_vy, view_vx};
 
-    // record writer
-    wire [5:0]  pending_index = encode(lowest(record_pending));
-    wire        pending_found = |record_pending;
+    // record writer, kept out of the window check, which can still end a slot
+    wire        port_free = !listing && (state != CHECK) && !reporting_end;
+    wire        writer_write = port_free && (writer_phase || pending_found);
 
-    wire        writer_start = !writer_busy && pending_found && (state != CHECK) && (state != ENDS);
-    wire        writer_write = writer_busy && (state != ENDS) && !listing;
-    reg         urgent_pick;
-
-    always @(*) begin
-        urgent_pick = 1'b0;
-        for (i = 0; i < TRACKS; i = i + 1) begin
-            if (urgent_valid && record_pending[i] && (urgent_index == i[5:0]))
-                urgent_pick = 1'b1;
-        end
-    end
-
+    // word b of a slot always follows its word a, and the stalls keep the slot as its end step left it until then
     always @(posedge clk or negedge px_rst_n) begin
         if (!px_rst_n) begin
-            writer_busy <= 1'b0;
             writer_phase <= 1'b0;
             writer_index <= 6'd0;
-            urgent_valid <= 1'b0;
-            urgent_index <= 6'd0;
             records_written <= 1'b0;
             record_pending <= {TRACKS{1'b0}};
         end else begin
-            urgent_valid <= apply_valid && record_wait;
-            urgent_index <= outcome_slot;
             // a cycle late, which is safe because only an end step sets a record pending
             records_written <= !pending_found;
-            if (writer_start) begin
-                writer_busy <= 1'b1;
-                writer_phase <= 1'b0;
-                writer_index <= urgent_pick ? urgent_index : pending_index;
-            end else if (writer_write) begin
+            if (writer_write) begin
                 writer_phase <= !writer_phase;
-                if (writer_phase)
-                    writer_busy <= 1'b0;
+                writer_index <= record_index;
             end
             for (i = 0; i < TRACKS; i = i + 1) begin
                 if (step_fire && (first_step || slot_active[i] || slot_pending[i]))
@@ -663,7 +656,7 @@ module tdp_linker #(
                 store_write_address <= {1'b0, number[0], list_count[6:0]};
                 store_write_data <= list_word;
             end else if (writer_write) begin
-                store_write_address <= {2'b10, writer_index, writer_phase};
+                store_write_address <= {2'b10, record_index, writer_phase};
                 store_write_data <= writer_phase ? slot_word_b : slot_word_a;
             end
         end
