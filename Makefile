@@ -101,6 +101,7 @@ $(STAMPS)/eqcheck-synth.sha: $(SYNTH_NETLIST) FORCE
 	@$(call stamp,$(RTL) $(SYNTH_NETLIST) $(EQUIV_SCRIPT) $(LIB_SLOW) $(SRAM_LIB_KIT) tools/tools.mk,$(PARAMETERS) $(TOOL_VERSIONS))
 
 build/eqcheck/synth.pass: $(STAMPS)/eqcheck-synth.sha $(SRAM_LIB)
+	mkdir -p build/eqcheck
 	$(call prove,build/eqcheck/synth,$(SYNTH_NETLIST),$(SYNTH_DIR)/stages)
 	grep -h '^proof:' build/eqcheck/synth.log
 	cp $< $@
@@ -111,6 +112,7 @@ $(STAMPS)/eqcheck-placed.sha: $(PLACED_NETLIST) FORCE
 	@$(call stamp,$(RTL) $(PLACED_NETLIST) $(SYNTH_NETLIST) $(EQUIV_SCRIPT) $(LIB_SLOW) $(SRAM_LIB_KIT) tools/tools.mk,$(PARAMETERS) $(TOOL_VERSIONS))
 
 build/eqcheck/placed.pass: $(STAMPS)/eqcheck-placed.sha $(SRAM_LIB)
+	mkdir -p build/eqcheck
 	$(call prove,build/eqcheck/placed,$(PLACED_NETLIST),$(SYNTH_DIR)/stages)
 	grep -h '^proof:' build/eqcheck/placed.log
 	cp $< $@
