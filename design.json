@@ -40,7 +40,9 @@
       "+test=overflow",
       "+test=commits",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=compander",
+      "+test=throughput"
     ]
   },
   "spec": "doc/specification.rst",

@@ -246,6 +246,8 @@ module tdp_tb;
   int closing_beyond[int];
   int closing_seed_full[int];
   int closing_no_free[int];
+  int closing_dropped[int];
+  int closing_active[int];
 
   // scene
   typedef struct {
@@ -257,6 +259,7 @@ module tdp_tb;
     int shape;
     int first;
     int last;
+    bit [63:0] dark;
   } source_item;
 
   class scene;
@@ -286,7 +289,8 @@ module tdp_tb;
       for (int i = 0; i < PIXELS; i++)
         pixel[i] = background + (noise > 0 ? chance.below(2 * noise + 1) - noise : 0);
       foreach (sources[n])
-        if (time_index >= sources[n].first && time_index <= sources[n].last) begin
+        if (time_index >= sources[n].first && time_index <= sources[n].last
+            && !(time_index - sources[n].first < 64 && sources[n].dark[time_index - sources[n].first])) begin
           x = (sources[n].x + sources[n].vx * (time_index - sources[n].first) + 8) >>> 4;
           y = (sources[n].y + sources[n].vy * (time_index - sources[n].first) + 8) >>> 4;
           a = sources[n].amplitude;
@@ -345,6 +349,7 @@ module tdp_tb;
       item.shape = shape;
       item.first = first;
       item.last = last;
+      item.dark = 0;
       sources.push_back(item);
     endfunction
 
@@ -368,6 +373,18 @@ module tdp_tb;
       for (int n = 0; n < count; n++)
         add_source(2 + chance.below(60), 2 + chance.below(60), 0, 0, 2500, 0, time_index, time_index);
     endfunction
+
+    // a source for each of sixteen slots
+    function void tracked_grid(int first, int last, bit blinking);
+      for (int k = 0; k < 16; k++) begin
+        add_source(4 + 13 * (k % 4), 10 + 13 * (k / 4), 9 + 3 * (k % 4) + k / 4, -7 + 4 * (k / 4) + k % 4, 2600, 1,
+                   first, blinking ? last + k % 4 : last);
+        if (blinking) begin
+          sources[sources.size() - 1].dark[4 + k % 3] = 1;
+          sources[sources.size() - 1].dark[8 + k % 4] = 1;
+        end
+      end
+    endfunction
   endclass
 
   scene world;
@@ -385,9 +402,13 @@ module tdp_tb;
   // one exposure of the scene, cut short by the gap or the next px_sof
   task automatic queue_exposure(int beats = BEATS, int gap = 0);
     bit [95:0] data[BEATS];
-    beat_item item;
     world.render(scene_time, data);
     scene_time++;
+    queue_data(data, beats, gap);
+  endtask
+
+  task automatic queue_data(bit [95:0] data[BEATS], int beats = BEATS, int gap = 0);
+    beat_item item;
     for (int b = 0; b < beats; b++) begin
       item.valid = 1;
       item.sof = b == 0;
@@ -749,6 +770,8 @@ module tdp_tb;
     closing_beyond[number] = linker.beyond_list;
     closing_seed_full[number] = linker.seed_full;
     closing_no_free[number] = linker.no_free_slot;
+    closing_dropped[number] = closing[1][11:0];
+    closing_active[number] = closing[4][6:0];
     expected_record = number + merges + 1;
     records_checked++;
     record_candidates.delete();
@@ -1631,6 +1654,25 @@ module tdp_tb;
       write_register(ADDRESS_DROPPED, 0);
       write_register(ADDRESS_STATUS, 32'h3F);
     end
+
+    // one-beat exposures merged behind a stall, one of which starts in the cycle that the one before it closes
+    ready_mode = READY_LOW;
+    merges_before = total_merges;
+    for (int k = 0; k < 16; k++)
+      queue_exposure(1, 60);
+    for (int gap = 10; gap <= 50; gap++)
+      queue_exposure(1, gap);
+    wait_beats();
+    wait_cycles(100);
+    ready_mode = READY_RANDOM;
+    ready_low_percent = 20;
+    wait_idle();
+    if (total_merges - merges_before < 41)
+      fail($sformatf("only %0d ends merged behind the stall", total_merges - merges_before));
+    queue_exposure();
+    queue_exposure();
+    wait_idle();
+    check_registers("after one-beat exposures merged behind a stall");
     finish();
   endtask
 
@@ -1713,6 +1755,9 @@ module tdp_tb;
   endtask
 
   task automatic test_linker();
+    int first;
+    int most;
+    int ends_before;
     ready_mode = READY_RANDOM;
     ready_low_percent = 30;
     world.noise = 8;
@@ -1752,6 +1797,35 @@ module tdp_tb;
       queue_exposure();
     wait_idle();
     check_registers("after updates at the limit");
+
+    // every slot in use
+    ready_mode = READY_RANDOM;
+    configure(make_config(32'h0004_0810, 32'h0000_0480, 32'h0000_0030, 32'h0000_1221, 32'hF010_0F01));
+    first = scene_time + 3;
+    world.tracked_grid(first, first + 11, 1);
+    for (int k = 0; k < 10; k++)
+      queue_exposure();
+    wait_idle();
+    check_registers("with every slot in use");
+    most = 0;
+    for (int n = first; n < first + 7; n++)
+      if (closing_active.exists(n) && closing_active[n] > most)
+        most = closing_active[n];
+    if (most < 16)
+      fail($sformatf("the grid of sixteen sources kept at most %0d tracks", most));
+
+    // miss limit changed every exposure
+    ends_before = end_reason_count[0];
+    for (int k = 0; k < 12; k++) begin
+      configure(make_config(32'h0004_0810, 32'h0000_0480, 32'h0000_0030, 32'h0000_1021 | ((k % 3 == 0 ? 3 : k % 3 == 1 ? 1 : 4) << 8),
+                            32'hF010_0F01));
+      queue_exposure();
+      wait_beats();
+    end
+    wait_idle();
+    check_registers("after miss limits changing every exposure");
+    if (end_reason_count[0] - ends_before < 16)
+      fail($sformatf("only %0d tracks ended by misses under changing limits", end_reason_count[0] - ends_before));
     finish();
   endtask
 
@@ -1871,6 +1945,124 @@ module tdp_tb;
     finish();
   endtask
 
+  // every code goes through every lane in 3x3 blocks on a flat history, and a box filter sums each block at its centre
+  task automatic test_compander();
+    bit [95:0] data[BEATS];
+    bit seen[LANES][4096];
+    int used[LANES];
+    int row_offset[int];
+    int column_offset[int];
+    candidate found[$];
+    int sweeps;
+    int number;
+    int code;
+    int x;
+    int y;
+    int missing;
+    bit more;
+
+    ready_mode = READY_HIGH;
+    require_no_drops = 1;
+    configure(make_config(32'h0001_0101, 32'h0000_0001, 32'h0000_0030, 32'h0000_1321, 32'hF010_0F01));
+    foreach (used[lane])
+      used[lane] = 0;
+
+    // history fill with code 0
+    foreach (data[b])
+      data[b] = 0;
+    queue_data(data);
+
+    // four block lattices take turns, so that the median of every pixel stays at the flat value
+    sweeps = 0;
+    more = 1;
+    while (more) begin
+      number = sweeps + 1;
+      row_offset[number] = sweeps % 4 == 1 || sweeps % 4 == 3 ? 3 : 0;
+      column_offset[number] = sweeps % 4 == 1 || sweeps % 4 == 2 ? 3 : 0;
+      foreach (data[b])
+        data[b] = 0;
+      for (int top = row_offset[number]; top + 2 < SIDE; top += 6)
+        for (int left = column_offset[number]; left + 2 < SIDE; left += 6)
+          for (int i = 0; i < 9; i++) begin
+            x = left + i % 3;
+            y = top + i / 3;
+            code = (used[x % 8] * 2897 + (x % 8) * 613) % 4096;
+            used[x % 8]++;
+            data[beat_of(x, y)][12 * (x % 8) +: 12] = 12'(code);
+          end
+      queue_data(data);
+      wait_beats();
+      sweeps++;
+      more = 0;
+      foreach (used[lane])
+        if (used[lane] < 4096)
+          more = 1;
+    end
+    wait_idle();
+    check_registers("after the compander sweep");
+
+    // codes seen in candidate reports
+    foreach (seen[lane, c])
+      seen[lane][c] = 0;
+    for (number = 1; number <= sweeps; number++) begin
+      detect(exposures[number].residual, exposures[number].fill, exposures[number].beats, committed, found);
+      for (int i = 0; i < found.size() && i < closing_kept[number]; i++)
+        if ((found[i].x - 1 - column_offset[number]) % 6 == 0 && (found[i].y - 1 - row_offset[number]) % 6 == 0)
+          for (int dy = -1; dy <= 1; dy++)
+            for (int dx = -1; dx <= 1; dx++) begin
+              x = found[i].x + dx;
+              y = found[i].y + dy;
+              seen[x % 8][exposures[number].data[beat_of(x, y)][12 * (x % 8) +: 12]] = 1;
+            end
+    end
+    missing = 0;
+    foreach (seen[lane, c])
+      if (!seen[lane][c]) begin
+        if (missing == 0)
+          $display("code %0d of lane %0d was never seen", c, lane);
+        missing++;
+      end
+    if (missing != 0)
+      fail($sformatf("%0d lane codes never reached a candidate report in %0d sweeps", missing, sweeps));
+    finish($sformatf("compander sweep: %0d exposures, %0d candidates", sweeps, candidates_checked));
+  endtask
+
+  // a dense burst right after an end step that rewrote the record of every track
+  task automatic test_throughput();
+    candidate found[$];
+    int burst;
+    int early;
+    ready_mode = READY_HIGH;
+    world.noise = 8;
+    configure(make_config(32'h0004_0810, 32'h0000_0480, 32'h0000_0030, 32'h0000_1321, 32'hF010_0F01));
+
+    // sixteen tracks reach row 1 two to a beat, and sixteen new sources follow one to a beat
+    burst = 5;
+    for (int j = 0; j < 16; j++)
+      world.add_source(1 + 4 * j, 9, 0, -32, 2600, 0, 1, burst);
+    for (int j = 0; j < 8; j++) begin
+      world.add_source(3 + 8 * j, 2, 0, 0, 2500, 0, burst, burst);
+      world.add_source(7 + 8 * j, 3, 0, 0, 2500, 0, burst, burst);
+    end
+    for (int k = 0; k < burst + 4; k++)
+      queue_exposure();
+    wait_idle();
+    check_registers("after a burst behind a full end step");
+
+    detect(exposures[burst].residual, exposures[burst].fill, exposures[burst].beats, committed, found);
+    early = 0;
+    foreach (found[i])
+      early += found[i].y <= 3;
+    if (closing_active[burst - 1] < 16 || early < 32)
+      fail($sformatf("exposure %0d: %0d tracks before it and %0d candidates in its first rows", burst,
+                     closing_active[burst - 1], early));
+    for (int n = 0; n < exposures.size(); n++)
+      if (closing_dropped[n] != 0)
+        fail($sformatf("exposure %0d dropped %0d candidates with trk_ready high, the burst being exposure %0d after an end step of %0d tracks",
+                       n, closing_dropped[n], burst, closing_active[burst - 1]));
+    finish();
+  endtask
+
   task automatic test_random();
     config_set set;
     int exposure_count;
@@ -1943,6 +2135,8 @@ module tdp_tb;
       "overflow": test_overflow();
       "commits": test_commits();
       "random": test_random();
+      "compander": test_compander();
+      "throughput": test_throughput();
       default: fail({"unknown test ", test_name});
     endcase
   end
