@@ -295,7 +295,7 @@ The ninth macro holds the candidate lists and the slot records. The AXI4-Lite wi
 
 A list word is {exposure number bits 7:0, outcome (2 bits), slot (6 bits), 2 zero bits, y (6 bits), 2 zero bits, x (6 bits)}, from bit 31 down. Only the first n words of a list are valid, where n is the entry count in ``LIST0_INFO`` or ``LIST1_INFO``. Both are cleared by a pixel-domain reset, and the rest of the store is undefined until written.
 
-Slot word A is {active, pending, 2 zero bits, miss count (4 bits), predicted y (12 bits), predicted x (12 bits)}. Word B is {exposure number of the end step (16 bits), velocity y (8 bits), velocity x (8 bits)}. A record holds the slot as the last end step left it. Both words of a changed slot are written after that end step, and before any candidate of a later exposure changes the slot, so a record never mixes two exposures. The first end step after a pixel-domain reset rewrites the record of every slot.
+Slot word A is {active, pending, 2 zero bits, miss count (4 bits), predicted y (12 bits), predicted x (12 bits)}. Word B is {exposure number of the end step (16 bits), velocity y (8 bits), velocity x (8 bits)}. A record holds the slot as the last end step left it. Both words of every changed slot are written from a copy taken at that end step, before the next end step, so a record never mixes two exposures and candidates never wait for it. The first end step after a pixel-domain reset rewrites the record of every slot.
 
 An AXI4-Lite read of a word in the cycle that the linker writes it returns the new word.
 

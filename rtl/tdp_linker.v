@@ -93,7 +93,8 @@ module tdp_linker #(
     wire [3*TRACKS-1:0]  slot_miss;
     wire [TRACKS-1:0]    slot_active;
     wire [TRACKS-1:0]    slot_pending;
-    wire [5*TRACKS-1:0]  slot_status;
+    wire [28*TRACKS-1:0] shadow_state;
+    wire [16*TRACKS-1:0] shadow_velocity;
     reg  [TRACKS-1:0]    slot_claimed;
     reg  [TRACKS-1:0]    record_pending;
     reg  [TRACKS-1:0]    ended;
@@ -315,11 +316,8 @@ module tdp_linker #(
     wire        seeding = !apply_matched && pair_found && free_found;
     wire [1:0]  outcome = apply_matched ? 2'd0 : seeding ? 2'd1 : (next_count[4] ? 2'd3 : 2'd2);
     wire [5:0]  outcome_slot = apply_matched ? apply_slot : (seeding ? free_slot : 6'd0);
-    wire [TRACKS-1:0] apply_target = apply_matched ? apply_onehot : (free_first & {TRACKS{seeding}});
-    wire [TRACKS-1:0] target_pending = apply_target & record_pending;
-    wire        record_wait = |target_pending;
     wire        report_wait = report_free < 6'd2;
-    wire        apply_advance = apply_valid && !record_wait && !report_wait;
+    wire        apply_advance = apply_valid && !report_wait;
     wire        select_advance = select_valid && (!apply_valid || apply_advance);
     wire        gate_advance = gate_valid && (!select_valid || select_advance);
     wire        gate_load = (state == RUN) && candidate_valid && (!gate_valid || gate_advance);
@@ -461,6 +459,7 @@ module tdp_linker #(
             wire        position_clk;
             wire        velocity_clk;
             wire        state_clk;
+            wire        shadow_clk;
             wire        write = (update_fire && apply_onehot[s]) || (seed_fire && free_first[s]);
             wire [3:0]  misses = {1'b0, slot_miss[3*s +: 3]} + 4'd1;
             wire        missed_out = slot_active[s] && !slot_claimed[s] && (misses >= miss_limit);
@@ -472,6 +471,12 @@ module tdp_linker #(
             reg  [2:0]  miss;
             reg         active;
             reg         pending;
+            reg  [11:0] shadow_px;
+            reg  [11:0] shadow_py;
+            reg  [7:0]  shadow_vx;
+            reg  [7:0]  shadow_vy;
+            reg  [2:0]  shadow_miss;
+            reg         shadow_active;
 
             assign slot_px[12*s +: 12] = px;
             assign slot_py[12*s +: 12] = py;
@@ -480,7 +485,8 @@ module tdp_linker #(
             assign slot_miss[3*s +: 3] = miss;
             assign slot_active[s] = active;
             assign slot_pending[s] = pending;
-            assign slot_status[5*s +: 5] = {active, pending, miss};
+            assign shadow_state[28*s +: 28] = {shadow_active, shadow_miss, shadow_py, shadow_px};
+            assign shadow_velocity[16*s +: 16] = {shadow_vy, shadow_vx};
 
             // the flops behind these exact enables have no hold path
             tdp_clock_gate u_position_gate (
@@ -502,6 +508,13 @@ module tdp_linker #(
                 .enable    (step_fire || check_fire || write),
                 .scan_en   (scan_en),
                 .gated_clk (state_clk)
+            );
+
+            tdp_clock_gate u_shadow_gate (
+                .clk       (clk),
+                .enable    (check_fire),
+                .scan_en   (scan_en),
+                .gated_clk (shadow_clk)
             );
 
             always @(posedge position_clk or negedge px_rst_n) begin
@@ -549,6 +562,16 @@ module tdp_linker #(
                 end
             end
 
+            // record shadow, loaded with the window check, whose outcome its active bit takes directly
+            always @(posedge shadow_clk) begin
+                shadow_px <= px;
+                shadow_py <= py;
+                shadow_vx <= vx;
+                shadow_vy <= vy;
+                shadow_miss <= miss;
+                shadow_active <= active && enclosed[s];
+            end
+
             always @(posedge clk or negedge px_rst_n) begin
                 if (!px_rst_n) begin
                     slot_claimed[s] <= 1'b0;
@@ -573,55 +596,54 @@ module tdp_linker #(
         end
     endgenerate
 
-    // waiting slot first, else the lowest
-    wire [TRACKS-1:0] record_pick = (apply_valid && record_wait) ? target_pending : lowest(record_pending);
+    // next record, lowest slot first
+    wire [TRACKS-1:0] record_pick = lowest(record_pending);
     wire [5:0]        record_index = writer_phase ? writer_index : encode(record_pick);
     wire              pending_found = |record_pending;
 
-    // slot read for records and end reports
-    wire        reporting_end = (state == ENDS) && ((end_phase == 2'd1) || (end_phase == 2'd2));
-    reg  [TRACKS-1:0] view_select;
+    // slot read for end reports
     reg  [11:0] view_px;
     reg  [11:0] view_py;
     reg  [7:0]  view_vx;
     reg  [7:0]  view_vy;
-    reg  [4:0]  view_status;
-
-    // a new record selects its slot one-hot, to keep the stall decision off an encoder and a decoder
-    always @(*) begin
-        for (i = 0; i < TRACKS; i = i + 1) begin
-            if (reporting_end)
-                view_select[i] = end_index == i[5:0];
-            else if (writer_phase)
-                view_select[i] = writer_index == i[5:0];
-            else
-                view_select[i] = record_pick[i];
-        end
-    end
 
     always @(*) begin
         view_px = 12'd0;
         view_py = 12'd0;
         view_vx = 8'd0;
         view_vy = 8'd0;
-        view_status = 5'd0;
         for (i = 0; i < TRACKS; i = i + 1) begin
-            view_px = view_px | (slot_px[12*i +: 12] & {12{view_select[i]}});
-            view_py = view_py | (slot_py[12*i +: 12] & {12{view_select[i]}});
-            view_vx = view_vx | (slot_vx[8*i +: 8] & {8{view_select[i]}});
-            view_vy = view_vy | (slot_vy[8*i +: 8] & {8{view_select[i]}});
-            view_status = view_status | (slot_status[5*i +: 5] & {5{view_select[i]}});
+            view_px = view_px | (slot_px[12*i +: 12] & {12{end_index == i[5:0]}});
+            view_py = view_py | (slot_py[12*i +: 12] & {12{end_index == i[5:0]}});
+            view_vx = view_vx | (slot_vx[8*i +: 8] & {8{end_index == i[5:0]}});
+            view_vy = view_vy | (slot_vy[8*i +: 8] & {8{end_index == i[5:0]}});
         end
     end
 
-    wire [31:0] slot_word_a = {view_status[4:3], 3'd0, view_status[2:0], view_py, view_px};
-    wire [31:0] slot_word_b = {last_step_number, view_vy, view_vx};
+    // shadow read for records
+    reg  [TRACKS-1:0] record_select;
+    reg  [27:0]       record_state;
+    reg  [15:0]       record_velocity;
 
-    // record writer, kept out of the window check, which can still end a slot
-    wire        port_free = !listing && (state != CHECK) && !reporting_end;
+    always @(*) begin
+        record_state = 28'd0;
+        record_velocity = 16'd0;
+        for (i = 0; i < TRACKS; i = i + 1) begin
+            record_select[i] = writer_phase ? (writer_index == i[5:0]) : record_pick[i];
+            record_state = record_state | (shadow_state[28*i +: 28] & {28{record_select[i]}});
+            record_velocity = record_velocity | (shadow_velocity[16*i +: 16] & {16{record_select[i]}});
+        end
+    end
+
+    // an end step always leaves pending clear, so word a carries it as a constant 0
+    wire [31:0] slot_word_a = {record_state[27], 4'd0, record_state[26:0]};
+    wire [31:0] slot_word_b = {last_step_number, record_velocity};
+
+    // record writer, held off in the window check while the shadow loads
+    wire        port_free = !listing && (state != CHECK);
     wire        writer_write = port_free && (writer_phase || pending_found);
 
-    // word b of a slot always follows its word a, and the stalls keep the slot as its end step left it until then
+    // the shadow keeps the end step state until every record is written, because the next end step waits for that
     always @(posedge clk or negedge px_rst_n) begin
         if (!px_rst_n) begin
             writer_phase <= 1'b0;
