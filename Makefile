@@ -121,7 +121,7 @@ eqcheck: build/eqcheck/placed.pass
 
 # sign-off
 checks:
-	signoff run signoff/$(LEVEL).toml --only lock,design,bench,mutants
+	signoff run signoff/$(LEVEL).toml --only lock,design,bench,coverage,mutants
 
 early: $(PLACED_DEF)
 	signoff run signoff/$(LEVEL).toml --early $(PLACED_DEF)

@@ -71,7 +71,7 @@ proc pin_point {name} {
 set trunk_cells {}
 set trunk_nets {}
 proc stage {name cell input x y} {
-    set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $cell] $name]
+    set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $cell] "${name}_driver"]
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
     [$inst findITerm A] connect $input
@@ -116,10 +116,15 @@ foreach clock {clk cfg_clk} {
 # pixel clock registers of the history cluster by column, the rest to the east region
 set channel_sinks [dict create]
 set east_sinks {}
+set southeast_sinks {}
 foreach term [dict get $registers clk] {
     lassign [$term getAvgXY] - x y
-    if {$y >= $cluster_top || $x >= $cluster_east} {
+    if {$y >= $cluster_top} {
         lappend east_sinks [list $term $x $y]
+        continue
+    }
+    if {$x >= $cluster_east} {
+        lappend southeast_sinks $term
         continue
     }
     set nearest 0
@@ -154,7 +159,9 @@ foreach half {0 1} {
     }
 }
 
-# east region, from its middle to a tap in each quarter of its registers
+# east region, from its middle to a tap in each eighth of its registers
+# equal counts leave the sparse west end of the region to one tap, whose tree then sets the insertion delay, so each
+# quarter ends in two buffer taps
 set net [stage clk_trunk_east $inverter $clock_net {*}$pin]
 set net [stage clk_trunk_east_centre $inverter $net {*}[centroid [lmap load $east_sinks {lindex $load 0}]]]
 set index 0
@@ -164,13 +171,28 @@ foreach half [split_groups $east_sinks [expr {int(ceil([llength $east_sinks] / 2
     set branch [stage clk_trunk_east_$side $inverter $net {*}[centroid $terms]]
     foreach quarter [split_groups $half [expr {int(ceil([llength $half] / 2.0))}]] {
         set terms [lmap load $quarter {lindex $load 0}]
-        set tap [stage clk_tap_east_$index $inverter $branch {*}[centroid $terms]]
-        move_sinks $terms $tap
-        lappend tap_nets $tap
-        puts [format "tap east %d: %d sinks" $index [llength $terms]]
-        incr index
+        set quarter_net [stage clk_trunk_east_quarter_$index $inverter $branch {*}[centroid $terms]]
+        foreach eighth [split_groups $quarter [expr {int(ceil([llength $quarter] / 2.0))}]] {
+            set terms [lmap load $eighth {lindex $load 0}]
+            set tap [stage clk_tap_east_$index $buffer $quarter_net {*}[centroid $terms]]
+            move_sinks $terms $tap
+            lappend tap_nets $tap
+            puts [format "tap east %d: %d sinks" $index [llength $terms]]
+            incr index
+        }
     }
     incr side
+}
+
+# the few registers east of the history cluster and below its top lie near the clock pin, a millimetre south of
+# the east region's bulk; in an eighth of that region they stretched its tree to five levels and 1.5 ns, half as
+# much again as any other tap, so they get a tap of their own, two stages from the pin
+if {[llength $southeast_sinks]} {
+    set net [stage clk_trunk_southeast $inverter $clock_net {*}$pin]
+    set tap [stage clk_tap_southeast $inverter $net {*}[centroid $southeast_sinks]]
+    move_sinks $southeast_sinks $tap
+    lappend tap_nets $tap
+    puts [format "tap southeast: %d sinks" [llength $southeast_sinks]]
 }
 
 # clock gates two stages from the pin, since each adds its own delay and a tree below it, the large ones on a
@@ -206,7 +228,7 @@ foreach net $trunk_nets {
     }
 }
 
-detailed_placement
+legalize
 foreach inst $trunk_cells {
     $inst setPlacementStatus FIRM
 }
@@ -324,7 +346,7 @@ estimate_parasitics -placement
 report_clock_latency
 report_clock_skew
 
-detailed_placement
+legalize
 check_placement -verbose
 global_connect
 

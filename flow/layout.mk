@@ -5,15 +5,23 @@ LAYOUT_DIR ?= build/layout
 LAYOUT_THREADS = 8
 LAYOUT_SCRIPTS = flow/common.tcl flow/settings.mk $(SDC_FILE) constraints/tdp_common.sdc
 
+# the layout reads a copy of the macro view with a gate area on every input pin, since the kit's view has no antenna figures
+SRAM_LAYOUT_LEF = build/kit/$(SRAM)_antenna.lef
+
+$(SRAM_LAYOUT_LEF): $(SRAM_LEF) flow/settings.mk
+	@mkdir -p $(@D)
+	sed -e '/DIRECTION INPUT ;/a\      ANTENNAGATEAREA $(MACRO_GATE_AREA) ;' $< > $@
+
 # $(call layout_stage,script,stage)
 layout_stage = mkdir -p $(LAYOUT_DIR)/logs $(LAYOUT_DIR)/reports && \
 	RESULTS=$(LAYOUT_DIR) REPORTS=$(LAYOUT_DIR)/reports NETLIST=$(LAYOUT_NETLIST) THREADS=$(LAYOUT_THREADS) \
+	SRAM_LEF=$(SRAM_LAYOUT_LEF) \
 	$(PNR) flow/$(1).tcl > $(LAYOUT_DIR)/logs/$(2).log 2>&1 || { tail -30 $(LAYOUT_DIR)/logs/$(2).log; exit 1; }
 
-$(LAYOUT_DIR)/%.odb: THREADS = $(LAYOUT_THREADS)
+$(LAYOUT_DIR)/%.odb $(LAYOUT_DIR)/reports/%.pass: THREADS = $(LAYOUT_THREADS)
 
 # the run-time macro view is rewritten on every call, so only its source dates the floorplan
-$(LAYOUT_DIR)/1_floorplan.odb: flow/floorplan.tcl $(LAYOUT_NETLIST) $(SRAM_LIB_KIT) $(LAYOUT_SCRIPTS) | $(SRAM_LIB)
+$(LAYOUT_DIR)/1_floorplan.odb: flow/floorplan.tcl $(LAYOUT_NETLIST) $(SRAM_LIB_KIT) $(SRAM_LAYOUT_LEF) $(LAYOUT_SCRIPTS) | $(SRAM_LIB)
 	$(call layout_stage,floorplan,1_floorplan)
 	cat $(LAYOUT_DIR)/reports/floorplan.txt
 
@@ -43,6 +51,36 @@ $(LAYOUT_DIR)/placed.def $(LAYOUT_DIR)/placed.v: $(LAYOUT_DIR)/7_scan_stitch.odb
 $(LAYOUT_DIR)/8_cts.odb: flow/cts.tcl $(LAYOUT_DIR)/7_scan_stitch.odb
 	$(call layout_stage,cts,8_cts)
 
+$(LAYOUT_DIR)/9_repair.odb: flow/repair.tcl $(LAYOUT_DIR)/8_cts.odb
+	$(call layout_stage,repair,9_repair)
+	cat $(LAYOUT_DIR)/reports/repair_timing.txt
+
+$(LAYOUT_DIR)/10_shift_repair.odb: flow/shift_repair.tcl $(SHIFT_SDC_FILE) $(LAYOUT_DIR)/9_repair.odb
+	$(call layout_stage,shift_repair,10_shift_repair)
+	cat $(LAYOUT_DIR)/reports/shift_repair_timing.txt
+
+$(LAYOUT_DIR)/11_global_route.odb: flow/global_route.tcl $(LAYOUT_DIR)/10_shift_repair.odb
+	$(call layout_stage,global_route,11_global_route)
+	cat $(LAYOUT_DIR)/reports/global_route.txt $(LAYOUT_DIR)/reports/global_route_timing.txt
+
+$(LAYOUT_DIR)/12_detailed_route.odb: flow/detailed_route.tcl $(LAYOUT_DIR)/11_global_route.odb
+	$(call layout_stage,detailed_route,12_detailed_route)
+	cat $(LAYOUT_DIR)/reports/detailed_route.txt
+
+$(LAYOUT_DIR)/13_clock_balance.odb: flow/clock_balance.tcl $(LAYOUT_DIR)/12_detailed_route.odb
+	$(call layout_stage,clock_balance,13_clock_balance)
+	cat $(LAYOUT_DIR)/reports/clock_balance.txt $(LAYOUT_DIR)/reports/detailed_route.txt
+
+$(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v &: flow/finish.tcl $(LAYOUT_DIR)/13_clock_balance.odb
+	$(call layout_stage,finish,14_finish)
+	cat $(LAYOUT_DIR)/reports/final.txt $(LAYOUT_DIR)/reports/final_timing.txt
+
+$(LAYOUT_DIR)/final.gds: flow/stream.py $(LAYOUT_DIR)/final.def $(SRAM_LAYOUT_LEF)
+	klayout -zz -r flow/stream.py -rd def_file=$(abspath $(LAYOUT_DIR)/final.def) -rd gds_file=$(abspath $@) \
+		-rd lefs='$(abspath $(TECH_LEF) $(CELL_LEF) $(SRAM_LAYOUT_LEF))' -rd layouts='$(abspath $(CELL_GDS) $(SRAM_GDS))' \
+		-rd technology_file=$(abspath $(PLATFORM_DIR)/sky130hd.lyt) > $(LAYOUT_DIR)/logs/stream.log 2>&1 || { tail -30 $(LAYOUT_DIR)/logs/stream.log; exit 1; }
+	tail -4 $(LAYOUT_DIR)/logs/stream.log
+
 # the report stays when the tree misses its limits, the pass mark only when it meets them
 $(LAYOUT_DIR)/reports/clock.pass: scripts/clock_report.tcl $(LAYOUT_DIR)/8_cts.odb
 	RESULTS=$(LAYOUT_DIR) REPORTS=$(LAYOUT_DIR)/reports THREADS=$(LAYOUT_THREADS) \
@@ -54,19 +92,42 @@ $(LAYOUT_DIR)/placed.png: $(LAYOUT_DIR)/placed.def scripts/layout_picture.tcl
 	DEF=$(LAYOUT_DIR)/placed.def PICTURE=$@ QT_QPA_PLATFORM=offscreen \
 	openroad -no_init -no_splash -exit scripts/layout_picture.tcl > $(LAYOUT_DIR)/logs/picture.log 2>&1
 
+$(LAYOUT_DIR)/reports/clock_routed.pass: scripts/clock_report.tcl $(LAYOUT_DIR)/final.odb
+	RESULTS=$(LAYOUT_DIR) REPORTS=$(LAYOUT_DIR)/reports THREADS=$(LAYOUT_THREADS) CLOCK_SPEF=$(LAYOUT_DIR)/final_slow.spef \
+	$(PNR) scripts/clock_report.tcl > $(LAYOUT_DIR)/logs/clock_routed.log 2>&1; \
+	status=$$?; cat $(LAYOUT_DIR)/reports/clock_routed.txt; exit $$status
+	touch $@
+
+$(LAYOUT_DIR)/routed.png: $(LAYOUT_DIR)/final.def scripts/layout_picture.tcl
+	DEF=$(LAYOUT_DIR)/final.def PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+	openroad -no_init -no_splash -exit scripts/layout_picture.tcl > $(LAYOUT_DIR)/logs/routed_picture.log 2>&1
+
 $(LAYOUT_DIR)/clock_tree.png: $(LAYOUT_DIR)/8_cts.odb scripts/layout_picture.tcl
 	DEF=$(LAYOUT_DIR)/8_cts.def PICTURE=$@ CLOCK_ONLY=1 QT_QPA_PLATFORM=offscreen \
 	openroad -no_init -no_splash -exit scripts/layout_picture.tcl > $(LAYOUT_DIR)/logs/clock_picture.log 2>&1
 
-.PHONY: place place-stub cts clock-report layout-picture clock-picture floorplan-check floorplan-check-cases
+.PHONY: place place-stub cts repair route layout gds clock-report clock-report-routed layout-picture routed-picture clock-picture \
+	floorplan-check floorplan-check-cases
 
 place: $(LAYOUT_DIR)/placed.def
 
 cts: $(LAYOUT_DIR)/8_cts.odb
 
+repair: $(LAYOUT_DIR)/9_repair.odb
+
+route: $(LAYOUT_DIR)/12_detailed_route.odb
+
+layout: $(LAYOUT_DIR)/final.def
+
+gds: $(LAYOUT_DIR)/final.gds
+
 clock-report: $(LAYOUT_DIR)/reports/clock.pass
 
+clock-report-routed: $(LAYOUT_DIR)/reports/clock_routed.pass
+
 layout-picture: $(LAYOUT_DIR)/placed.png
+
+routed-picture: $(LAYOUT_DIR)/routed.png
 
 clock-picture: $(LAYOUT_DIR)/clock_tree.png
 
@@ -80,3 +141,42 @@ floorplan-check-cases: $(LAYOUT_DIR)/placed.def
 
 place-stub:
 	$(MAKE) place layout-picture LAYOUT_NETLIST=build/synth-stub/tdp_top.v LAYOUT_DIR=build/layout-stub
+
+# hand-off views
+VIEWS_DIR = build/views
+VIEW_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+$(VIEWS_DIR)/%: THREADS = $(LAYOUT_THREADS)
+corner_lib_ss_100C_1v60 = $(LIB_SLOW)
+corner_lib_tt_025C_1v80 = $(LIB_TYPICAL)
+corner_lib_ff_n40C_1v95 = $(LIB_FAST)
+corner_rules_ss_100C_1v60 = $(RCX_RULES_SLOW)
+corner_rules_tt_025C_1v80 = $(RCX_RULES_NOMINAL)
+corner_rules_ff_n40C_1v95 = $(RCX_RULES_FAST)
+
+# the port drivers come out of the constraints for the models, which would add them to every arc
+$(VIEWS_DIR)/model/tdp_func.sdc: $(SDC_FILE) constraints/tdp_common.sdc
+	mkdir -p $(@D)
+	cp $(SDC_FILE) $@
+	sed -e '/^set_driving_cell /d' constraints/tdp_common.sdc > $(@D)/tdp_common.sdc
+
+$(VIEWS_DIR)/$(TOP)_%.lib $(VIEWS_DIR)/$(TOP)_%.spef: flow/views.tcl $(LAYOUT_DIR)/final.odb $(VIEWS_DIR)/model/tdp_func.sdc
+	RESULTS=$(LAYOUT_DIR) VIEWS=$(VIEWS_DIR) THREADS=$(LAYOUT_THREADS) SDC_FILE=$(VIEWS_DIR)/model/tdp_func.sdc \
+	CORNER=$* CORNER_LIB=$(corner_lib_$*) CORNER_RULES=$(corner_rules_$*) \
+	$(PNR) flow/views.tcl > $(LAYOUT_DIR)/logs/views_$*.log 2>&1 || { tail -30 $(LAYOUT_DIR)/logs/views_$*.log; exit 1; }
+
+$(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).sdc &: flow/abstract.tcl $(LAYOUT_DIR)/final.odb
+	mkdir -p $(VIEWS_DIR)
+	RESULTS=$(LAYOUT_DIR) VIEWS=$(VIEWS_DIR) THREADS=$(LAYOUT_THREADS) \
+	$(PNR) flow/abstract.tcl > $(LAYOUT_DIR)/logs/abstract.log 2>&1 || { tail -30 $(LAYOUT_DIR)/logs/abstract.log; exit 1; }
+
+$(VIEWS_DIR)/$(TOP).gds: $(LAYOUT_DIR)/final.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/$(TOP).v: $(LAYOUT_DIR)/final.v
+	mkdir -p $(@D)
+	cp $< $@
+
+.PHONY: views
+views: $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).sdc \
+	$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib $(VIEWS_DIR)/$(TOP)_$(corner).spef)

@@ -67,9 +67,9 @@ foreach row $rows {
 }
 
 # link store beside the linker and the track stream, read port towards the registers
-lassign $::env(STORE_ORIGIN) store_x store_y
-set store_x [grid [expr {$core_x + $store_x}]]
-set store_y [grid [expr {[snap_top [expr {$core_y + $store_y + $height}]] - $height}]]
+lassign $::env(STORE_ORIGIN) share_x share_y
+set store_x [grid [expr {$core_x + $share_x * [um [$core dx]]}]]
+set store_y [grid [expr {[snap_top [expr {$core_y + $share_y * [um [$core dy]] + $height}]] - $height}]]
 place_macro -macro_name [$store getName] -location [list $store_x $store_y] -orientation R0 -exact
 $store setPlacementStatus FIRM
 puts [format "store  %-40s %8.3f %8.3f R0" [$store getName] $store_x $store_y]

@@ -285,8 +285,7 @@ foreach inst [$block getInsts] {
         } else {
             set x [expr {[$box xMax] + $reach}]
         }
-        set name "[$inst getName]_${pin}_driver"
-        regsub -all {[\[\]]} $name {_} name
+        set name [string map {\\ {} [ _ ] _} "[$inst getName]_${pin}_driver"]
         insert_buffer -buffer_cell $::env(MACRO_PIN_DRIVER) -load_pins [list [sta::db_to_sta_pin $term]] \
             -location [list [um $x] [um $y]] -buffer_name $name -net_name "${name}_net"
         set_dont_touch [get_cells "${name}*"]
@@ -300,8 +299,7 @@ puts "macro pin drivers: $drivers"
 estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap -few_cells
 
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-detailed_placement
+legalize
 check_placement -verbose
 global_connect
 

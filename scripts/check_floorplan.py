@@ -158,12 +158,27 @@ class Check:
                 found[int(lane.group(1))] = name
         return found
 
+    def core(self):
+        boxes = []
+        for x, y, count_x, count_y, step_x, step_y in self.design["rows"]:
+            x0, y0 = self.um(x), self.um(y)
+            boxes.append((x0, y0, x0 + self.um(count_x * step_x), y0 + self.um(max(count_y, 1) * (step_y or 2720))))
+        if not boxes:
+            return None
+        return (min(box[0] for box in boxes), min(box[1] for box in boxes),
+                max(box[2] for box in boxes), max(box[3] for box in boxes))
+
     def outline(self):
         x0, y0, x1, y1 = (self.um(value) for value in self.design["die"])
         width, height = x1 - x0, y1 - y0
-        want = [float(value) for value in self.settings["DIE_AREA"].split()]
-        if max(abs(a - b) for a, b in zip(want, (x0, y0, x1, y1))) > 0.01:
-            self.fail(f"die {x0} {y0} {x1} {y1} differs from DIE_AREA {want}")
+        margin_x, margin_y = (float(value) for value in self.settings["CORE_MARGIN"].split())
+        core = self.core()
+        if core is None:
+            self.fail("the design has no rows")
+        else:
+            want = (core[0] - margin_x, core[1] - margin_y, core[2] + margin_x, core[3] + margin_y)
+            if max(abs(a - b) for a, b in zip(want, (x0, y0, x1, y1))) > 0.01:
+                self.fail(f"die {x0} {y0} {x1} {y1} is not the core {core} with the margins of CORE_MARGIN")
         ratio = width / height
         target = float(self.settings["ASPECT_RATIO"])
         if width <= height or abs(ratio - target) > 0.01 * target:
@@ -171,15 +186,10 @@ class Check:
         self.notes.append(f"outline {width:.1f} x {height:.1f} um, {ratio:.3f}:1")
 
     def utilization(self):
-        core = [float(value) for value in self.settings["CORE_AREA"].split()]
+        core = self.core()
+        if core is None:
+            return
         core_area = (core[2] - core[0]) * (core[3] - core[1])
-        for x, y, count_x, count_y, step_x, step_y in self.design["rows"]:
-            x0, y0 = self.um(x), self.um(y)
-            x1 = x0 + self.um(count_x * step_x)
-            y1 = y0 + self.um(max(count_y, 1) * (step_y or 2720))
-            if x0 < core[0] - 0.01 or y0 < core[1] - 0.01 or x1 > core[2] + 0.01:
-                self.fail(f"row at ({x0}, {y0}) lies outside CORE_AREA")
-                break
         cells = macros = taps = 0.0
         for component in self.design["components"].values():
             master = self.masters[component["master"]]
@@ -200,7 +210,7 @@ class Check:
     def keepouts(self):
         halo = float(self.settings["MACRO_HALO"])
         grid = 0.005 * self.units
-        core = [float(value) for value in self.settings["CORE_AREA"].split()]
+        core = self.core() or tuple(self.um(value) for value in self.design["die"])
         blocked = []
         for name in self.macros():
             component = self.design["components"][name]
@@ -256,7 +266,7 @@ class Check:
             above = (box[3] - offset) % pitch
             if min(above, pitch - above) > 0.05:
                 self.fail(f"top edge of lane {lane} at {box[3]:.3f} um is not {offset} um above a {pitch} um grid line")
-        core = [float(value) for value in self.settings["CORE_AREA"].split()]
+        core = self.core() or tuple(self.um(value) for value in self.design["die"])
         channels = {
             "west channel": (boxes[0][0] - core[0], float(self.settings["WEST_CHANNEL"])),
             "column channel": (boxes[1][0] - boxes[0][2], float(self.settings["COLUMN_CHANNEL"])),

@@ -1,10 +1,21 @@
 read_liberty $::env(LIB_SLOW)
 read_liberty $::env(SRAM_LIB)
-read_db $::env(RESULTS)/8_cts.odb
-read_sdc $::env(SDC_FILE)
-source $::env(RC_TCL)
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+
+# the trial tree by estimate, or the routed one by its extracted slow-corner parasitics
+if {[info exists ::env(CLOCK_SPEF)]} {
+    read_db $::env(RESULTS)/final.odb
+    read_sdc $::env(SDC_FILE)
+    set_propagated_clock [all_clocks]
+    read_spef $::env(CLOCK_SPEF)
+    set report_name clock_routed.txt
+} else {
+    read_db $::env(RESULTS)/8_cts.odb
+    read_sdc $::env(SDC_FILE)
+    source $::env(RC_TCL)
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+    set report_name clock.txt
+}
 
 set block [ord::get_db_block]
 
@@ -38,7 +49,7 @@ proc spread {names} {
 }
 
 set failed 0
-set report [open $::env(REPORTS)/clock.txt w]
+set report [open $::env(REPORTS)/$report_name w]
 puts $report "slow corner, late arrivals of the rising edge, derates included"
 puts $report ""
 puts $report [format "%-10s %7s %10s %10s %8s" clock pins "least ns" "most ns" "skew ns"]
@@ -122,7 +133,9 @@ if {[llength $far] == 0 || $nearest eq ""} {
     puts $report [format "far lanes %s: %d pins, %.3f to %.3f ns (limit %.1f ns)" $::env(FAR_LANES) [llength $far] $far_least $far_most $::env(FAR_LANE_LIMIT)]
     puts $report [format "nearest east-region register %s, %.0f um from the clock pin: %.3f ns, latest far-lane pin %+.3f ns from it" \
         $nearest [expr {$best / [$block getDbUnitsPerMicron]}] $near [expr {$far_most - $near}]]
-    if {$far_most > $::env(FAR_LANE_LIMIT)} {
+    # the far-lane bar judges the trial tree, which decides the floorplan, and the routed tree answers to the
+    # insertion and skew limits alone
+    if {$far_most > $::env(FAR_LANE_LIMIT) && ![info exists ::env(CLOCK_SPEF)]} {
         puts $report "FAIL far lanes [format %.3f $far_most] ns over $::env(FAR_LANE_LIMIT) ns"
         set failed 1
     }

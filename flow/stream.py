@@ -1,0 +1,28 @@
+import klayout.db as db
+
+technology = db.Technology()
+technology.load(technology_file)
+options = technology.load_layout_options
+options.lefdef_config.lef_files = lefs.split()
+options.lefdef_config.macro_layout_files = layouts.split()
+options.lefdef_config.macro_resolution_mode = 2
+
+layout = db.Layout()
+layout.read(def_file, options)
+top = layout.top_cell()
+
+# a cell with no layout in the kit's files would stream as an empty abstract
+empty = [layout.cell(index).name for index in top.called_cells() if layout.cell(index).is_empty()]
+if empty:
+    raise SystemExit(f"cells without layout: {sorted(empty)[:10]}")
+
+# block pins are drawn as metal as well, so wires from outside end on real metal
+for number in range(68, 73):
+    pins = layout.find_layer(number, 16)
+    if pins is None:
+        continue
+    drawing = layout.layer(number, 20)
+    top.shapes(drawing).insert(top.shapes(pins))
+
+layout.write(gds_file)
+print(f"wrote {gds_file}: {len(list(top.each_inst()))} instances, {len(empty)} empty cells")
