@@ -159,7 +159,24 @@ foreach half {0 1} {
     }
 }
 
-# east region, from its middle to a tap in each eighth of its registers
+# halves of a group, and halves of those while their registers spread over more than the tap limit (half perimeter),
+# since a sparse tap needs a deeper tree than the rest
+proc split_spread {loads} {
+    set groups {}
+    foreach group [split_groups $loads [expr {int(ceil([llength $loads] / 2.0))}]] {
+        set xs [lmap load $group {lindex $load 1}]
+        set ys [lmap load $group {lindex $load 2}]
+        set spread [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        if {[llength $group] > 1 && $spread > [dbu $::env(CLOCK_TAP_SPREAD)]} {
+            set groups [concat $groups [split_spread $group]]
+        } else {
+            lappend groups $group
+        }
+    }
+    return $groups
+}
+
+# east region, from its middle to a tap in each eighth of its registers, or in parts of an eighth where it spreads wide
 # equal counts leave the sparse west end of the region to one tap, whose tree then sets the insertion delay, so each
 # quarter ends in two buffer taps
 set net [stage clk_trunk_east $inverter $clock_net {*}$pin]
@@ -172,7 +189,7 @@ foreach half [split_groups $east_sinks [expr {int(ceil([llength $east_sinks] / 2
     foreach quarter [split_groups $half [expr {int(ceil([llength $half] / 2.0))}]] {
         set terms [lmap load $quarter {lindex $load 0}]
         set quarter_net [stage clk_trunk_east_quarter_$index $inverter $branch {*}[centroid $terms]]
-        foreach eighth [split_groups $quarter [expr {int(ceil([llength $quarter] / 2.0))}]] {
+        foreach eighth [split_spread $quarter] {
             set terms [lmap load $eighth {lindex $load 0}]
             set tap [stage clk_tap_east_$index $buffer $quarter_net {*}[centroid $terms]]
             move_sinks $terms $tap

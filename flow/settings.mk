@@ -88,6 +88,8 @@ export TRUNK_INVERTER = sky130_fd_sc_hd__clkinv_16
 export TRUNK_BUFFER = sky130_fd_sc_hd__clkbuf_16
 export CLOCK_GATE_TAP = 512
 export CLOCK_LEAF_SIZE = 32
+# largest half perimeter of the registers on one east-region tap, um
+export CLOCK_TAP_SPREAD = 1600
 export CLOCK_MAX_SKEW = 0.3
 export CLOCK_MAX_SLEW = 0.2
 export CLOCK_DELAY_CELL = sky130_fd_sc_hd__clkbuf_4
