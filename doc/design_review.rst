@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before any design work by reviewers who had no part in it and were given only the requirements and the plan. They worked concrete cases through it and reported only the faults they could show, each with its failing case. Every fix is part of the Specification and the Interface. The status column gives what stands now: passed once the covering test or run has passed, otherwise what remains. Every testbench run named below passes, and so do ``+test=workload`` and ``+test=random`` with seeds 1 and 2.
+This table answers the findings of the architecture review of the plan (the design review document, first and second reading) and the faults found here since. Every fix is part of the Specification and the Interface. The status column gives what stands now: passed once the covering test or run has passed, otherwise what remains. The testbench runs named below are the twelve runs of the sign-off bench (``+test=workload``, ``resets``, ``registers``, ``stalls``, ``framing``, ``linker``, ``overflow``, ``commits``, ``random`` with seeds 1 and 2, ``compander`` and ``throughput``), which pass at the commit that declares the RTL freeze.
 
 First reading
 -------------
@@ -57,7 +57,7 @@ First reading
      - serious
      - Floorplan redesigned before RTL freeze, with the history macros in two rows of four along the south edge and lanes 0 and 7 at the west end, 3.37 mm of route from the clock pin. Trunk of ``clkinv_16`` pairs on a double-width rule, with no clock gate between the read-channel taps and the lanes.
      - ``make clock-report`` on the trial tree, failing above 3.2 ns at the far lanes, 3.5 ns of insertion or 0.6 ns of skew. At 32 slots it gave 2.959 to 3.276 ns, 0.318 ns of skew and 2.969 to 3.050 ns at the far lanes.
-     - passed at 32 slots, open at 16 slots
+     - passed at 32 slots; open at 16 slots: the trial tree gives 3.244 to 3.288 ns at the far lanes and 3.524 ns of insertion, the routed tree 3.199 to 3.583 ns with 0.384 ns of skew (run 03)
    * - R8
      - The size table has no seed matcher or slot multiplexer. The design is about 42,000 cells at 32 slots, and the rule of coming nearest to 38,000 cells would set ``TRACKS`` from a wrong table.
      - serious
@@ -95,7 +95,7 @@ First reading
      - A ``buf_8`` beside every address and mask pin (194 on the placed database), and the electrical check after routing
      - drivers placed, check not yet run
 
-The reviewers also checked cases that needed no change. The half-cycle SRAM read keeps about 5 ns of slack on the typical-only macro model, the gate-and-claim loop at 64 slots closes in about 5 ns at the slow corner, and the pin counts fit their edges. Claiming the lowest gated slot can swap the tracks of two close objects, which the requirements accept.
+The architecture review also worked cases that needed no change. The half-cycle SRAM read keeps about 5 ns of slack on the typical-only macro model, the gate-and-claim loop at 64 slots closes in about 5 ns at the slow corner, and the pin counts fit their edges. Claiming the lowest gated slot can swap the tracks of two close objects, which the requirements accept.
 
 Second reading
 --------------
@@ -117,7 +117,7 @@ A second reading of the plan found five more cases.
      - serious
      - Reset synchronisers that assert and release on a clock edge, and synchronous resets on the flip-flops that the other domain reads.
      - ``+test=resets``, and timing of the crossing paths at sign-off
-     - test passed, timing not yet run
+     - passed: the test, and the sign-off crossings and timing checks (run 03)
    * - S2
      - Counting exposure ends loses each exposure's configuration and drop counts. With ``trk_ready`` low for exposures 10 to 14 and a new miss limit committed before 13, the end steps of 10 to 12 use the new limit, and the closing reports cannot say which exposure dropped what.
      - serious
@@ -139,7 +139,7 @@ A second reading of the plan found five more cases.
    * - S5
      - A slot record is written while the next exposure's candidates update the slot, so the record mixes two exposures.
      - minor
-     - Both words of a changed record are written after the end step. An update or seeding of a slot whose record is still pending stalls until the record is written.
+     - Both words of a changed record are written after the end step, from a copy of the slot taken at the end step (first as a stall of the update, later replaced by the record shadow, see L2).
      - ``+test=registers``, every poll of a record shows the old or the new record and never the old after the new. ``+test=stalls``.
      - passed
 
@@ -167,6 +167,6 @@ Two more faults were found after the first synthesis.
    * - L2
      - The linker stopped taking candidates while it rewrote the slot records after an end step. A dense exposure after an end step that changed 16 records kept 31 of its 256 candidates.
      - serious (throughput)
-     - Records are written in cycles without a list write while the linker goes on taking candidates, and only an update of a slot whose record is still pending waits.
-     - A dense burst right after an end step that changes 16 records, against the reference model
-     - fix in progress
+     - The end step copies each changed slot into a record shadow, and the records are written from the shadow in cycles without a list write while the linker goes on taking candidates.
+     - ``+test=throughput``: a dense burst right after an end step that changes 16 records, against the reference model
+     - passed

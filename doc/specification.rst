@@ -172,7 +172,7 @@ The pixel pipeline never waits. A candidate report is two words and the stream c
 Link store
 ~~~~~~~~~~
 
-The ninth macro holds the candidate lists of the last even and the last odd exposure in words 0 to 255, and two words of record for each slot from word 256 (Interface, section Link store). Port 0 writes the list in candidate order. After an end step it writes both words of every slot record that the end step changed, in cycles that no list write takes, and the linker goes on taking candidates meanwhile. Only an update or seeding of a slot whose record is still waiting to be written stalls until the record is written. A record therefore cannot mix two exposures, and a dense exposure after an end step that changed many records keeps its candidates. The first end step after a pixel-domain reset rewrites the record of every slot, and ``LIST0_INFO`` and ``LIST1_INFO`` are cleared by the reset, so old contents of the store are not presented as current.
+The ninth macro holds the candidate lists of the last even and the last odd exposure in words 0 to 255, and two words of record for each slot from word 256 (Interface, section Link store). Port 0 writes the list in candidate order. The end step copies every slot that it changed into a record shadow, and port 0 writes both words of each copied record from the shadow in cycles that no list write takes, before the next end step, while the linker goes on taking candidates. A record therefore cannot mix two exposures, no candidate waits for a record, and a dense exposure after an end step that changed many records keeps its candidates. The first end step after a pixel-domain reset rewrites the record of every slot, and ``LIST0_INFO`` and ``LIST1_INFO`` are cleared by the reset, so old contents of the store are not presented as current.
 
 Port 1 serves AXI4-Lite reads. A read of the word that port 0 writes in the same cycle returns the new word through an address compare, because the macro leaves that case undefined.
 
@@ -454,8 +454,11 @@ The clock pins are at the southeast corner and the far lanes (0 and 7) at the we
      - An inverter at the ``clk`` pin, one at the middle of the channel and one at the middle of each half
      - One over each column, for the lane flip-flops and macro clock pins of that column
    * - East region
-     - An inverter at the ``clk`` pin, one at the centre of the region's registers and one at the centre of each half
-     - One in each quarter of the region's registers
+     - An inverter at the ``clk`` pin, one at the centre of the region's registers, one at the centre of each half and one at the centre of each quarter
+     - A ``clkbuf_16`` in each eighth of the region's registers, and in halves of an eighth again while its registers spread over more than 1.6 mm (half perimeter); 12 taps in the 16-slot layout
+   * - South-east registers
+     - An inverter at the ``clk`` pin
+     - One for the few registers east of the history cluster and below its top, near the clock pin
    * - Large clock gates
      - An inverter at the ``clk`` pin
      - One for the matched filter's gate (2,294 flip-flops) and the peak detector's (1,784)
@@ -466,9 +469,9 @@ The clock pins are at the southeast corner and the far lanes (0 and 7) at the we
      - An inverter at the ``cfg_clk`` pin
      - One for the gates of ``cfg_clk``, and a ``clkbuf_16`` after it for its registers
 
-The trunk has 22 ``clkinv_16`` and one ``clkbuf_16``, and every path from a pin to a tap passes an even number of inverters. Its wires use a rule of double width and spacing (0.6 um) on met3 and met4, and all clock routing stays on met3 and met4. A gate with more than 512 flip-flops gets a tap of its own, because it adds its own delay and a large tree below it. No clock gate stands between a read-channel tap and the lanes, since the lanes run on every beat of an exposure.
+The trunk is made of ``clkinv_16`` pairs, with ``clkbuf_16`` at the east-region taps and the register tap, and every path from a pin to a tap passes an even number of inverters. Its wires use a rule of double width and spacing (0.6 um) on met3 and met4, and all clock routing stays on met3 and met4. A gate with more than 512 flip-flops gets a tap of its own, because it adds its own delay and a large tree below it. No clock gate stands between a read-channel tap and the lanes, since the lanes run on every beat of an exposure.
 
-Below the taps the tree builder builds a tree on every tap net and every gated clock net, with at most 0.3 ns of skew, at most 0.25 ns of slew and clusters of 32 sinks. These trees are built one at a time and are not balanced against each other. Delay cells (``clkbuf_4``) are therefore placed ahead of each early branch, first among the gates on one tap and then among all the taps and the two large gates, until the mean register arrival of every branch is within 0.2 ns of the latest branch.
+Below the taps the tree builder builds a tree on every tap net and every gated clock net, with at most 0.3 ns of skew, at most 0.2 ns of slew at the slow corner (which keeps the clock-pin slew at the typical corner under the sign-off bar of 150 ps) and clusters of 32 sinks. These trees are built one at a time and are not balanced against each other. Delay cells (``clkbuf_4``) are therefore placed ahead of each early branch, first among the gates on one tap and then among all the taps and the two large gates, until the mean register arrival of every branch is within 0.2 ns of the latest branch. After detailed routing the taps are balanced once more in the same way on extracted slow-corner wires, and the new delay cells are routed incrementally.
 
 The trunk is built of inverters because they carry the edge faster over a long wire. The kit's tables give about 0.27 to 0.33 ns/mm for ``clkinv_16`` at the slow corner, against about 0.44 to 0.55 ns/mm for ``clkbuf_16``. The farthest tap, over column 0, is reached from the ``clk`` pin near (3,243 um, 31 um) through the middle of the channel at (1,522 um, 569 um) and the middle of its western half at (779 um, 569 um).
 

@@ -1,0 +1,58 @@
+Run table
+=========
+
+Each row is a deciding run of the layout flow; its record is in this folder. Slack is at the stage named, slow corner for setup and fast for hold, in ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Netlist
+     - Stage
+     - Setup WNS / TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Utilization
+     - Clock insertion / skew
+     - Outcome
+   * - r01
+     - 32 slots, 46,556 cells
+     - placement, trial tree
+     - +0.480 / 0
+     - not run
+     - 0
+     - not run
+     - 45 %
+     - 3.692 to 4.136 / 0.444
+     - R7 missed: floorplan redesigned
+   * - r02
+     - 32 slots
+     - placement, trial tree
+     - +0.322 / 0
+     - not run
+     - 0
+     - not run
+     - 45 %
+     - 2.959 to 3.276 / 0.318
+     - R7 met on the south-edge floorplan
+   * - r03a
+     - 16 slots with shadow, 43,578 cells
+     - routed, sign-off
+     - +0.918 / 0
+     - -0.0006 (one endpoint)
+     - 0
+     - clean
+     - 46.16 %
+     - 3.448 to 3.869 / 0.421 (routed)
+     - SIGNOFF FAIL on hold by 0.6 ps; one sparse tap late
+   * - r03
+     - 16 slots with shadow, 43,578 cells
+     - routed, sign-off
+     - +1.276 / 0
+     - +0.069
+     - 0
+     - clean
+     - 46.07 %
+     - 3.199 to 3.583 / 0.384 (routed)
+     - SIGNOFF PASS; insertion delay 0.083 over the plan's 3.5 ns
