@@ -14,16 +14,6 @@ extract_parasitics -ext_model_file $::env(RCX_RULES_SLOW)
 write_spef $::env(RESULTS)/balance_slow.spef
 read_spef -corner slow $::env(RESULTS)/balance_slow.spef
 
-proc clock_output {inst} {
-    foreach pin {X Y GCLK} {
-        set term [$inst findITerm $pin]
-        if {$term ne "NULL" && [$term getNet] ne "NULL"} {
-            return [$term getNet]
-        }
-    }
-    return "NULL"
-}
-
 proc leaf_pins {net} {
     set pins {}
     foreach term [$net getITerms] {
@@ -118,17 +108,6 @@ foreach net $changed {
 }
 global_connect
 global_route -end_incremental
-route_in_detail -output_drc $::env(REPORTS)/route_drc.rpt -verbose 1 \
-    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
-
-set violations 0
-if {[file exists $::env(REPORTS)/route_drc.rpt]} {
-    set file [open $::env(REPORTS)/route_drc.rpt]
-    set violations [regexp -all -line {^\s*violation type:} [read $file]]
-    close $file
-}
-set report [open $::env(REPORTS)/detailed_route.txt w]
-puts $report "router violations: $violations"
-close $report
+route_in_detail
 
 save_stage 13_clock_balance

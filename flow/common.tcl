@@ -149,13 +149,35 @@ proc hidden_contact_blockages {} {
     return $blockages
 }
 
-proc route_in_detail {args} {
+# detailed routing on the signal layers, with the count of the router's remaining violations in a report
+proc route_in_detail {} {
     set blockages [hidden_contact_blockages]
     puts "contact blockages under hidden pads: [llength $blockages]"
-    detailed_route {*}$args
+    detailed_route -output_drc $::env(REPORTS)/route_drc.rpt -verbose 1 \
+        -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
     foreach blockage $blockages {
         odb::dbObstruction_destroy $blockage
     }
+    set violations 0
+    if {[file exists $::env(REPORTS)/route_drc.rpt]} {
+        set file [open $::env(REPORTS)/route_drc.rpt]
+        set violations [regexp -all -line {^\s*violation type:} [read $file]]
+        close $file
+    }
+    set report [open $::env(REPORTS)/detailed_route.txt w]
+    puts $report "router violations: $violations"
+    close $report
+}
+
+# the net that a clock cell drives, through a buffer's or inverter's output or a clock gate's
+proc clock_output {inst} {
+    foreach pin {X Y GCLK} {
+        set term [$inst findITerm $pin]
+        if {$term ne "NULL" && [$term getNet] ne "NULL"} {
+            return [$term getNet]
+        }
+    }
+    return "NULL"
 }
 
 proc save_stage {name} {

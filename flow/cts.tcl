@@ -259,20 +259,10 @@ clock_tree_synthesis -clk_nets $tree_nets -max_skew $::env(CLOCK_MAX_SKEW) \
 # the trees are built one net at a time and are not balanced against each other, nor are the branches behind
 # clock gates, so delay cells go ahead of the early ones: first the gates on each gate tap among themselves, then
 # every tap and large gate against the latest
-proc output_net {inst} {
-    foreach pin {X Y GCLK} {
-        set term [$inst findITerm $pin]
-        if {$term ne "NULL" && [$term getNet] ne "NULL"} {
-            return [$term getNet]
-        }
-    }
-    return "NULL"
-}
-
 proc register_pins {net} {
     set pins {}
     foreach term [sink_terms $net] {
-        set output [output_net [$term getInst]]
+        set output [clock_output [$term getInst]]
         if {$output ne "NULL"} {
             set pins [concat $pins [register_pins $output]]
         } else {
@@ -287,7 +277,7 @@ proc branch_inputs {net} {
     set inputs {}
     foreach term [sink_terms $net] {
         set inst [$term getInst]
-        set output [output_net $inst]
+        set output [clock_output $inst]
         if {$output eq "NULL"} {
             continue
         }
@@ -301,7 +291,7 @@ proc branch_inputs {net} {
 }
 
 proc mean_arrival {term} {
-    set pins [register_pins [output_net [$term getInst]]]
+    set pins [register_pins [clock_output [$term getInst]]]
     set total 0.0
     foreach pin $pins {
         set total [expr {$total + [get_property $pin arrival_max_rise]}]
@@ -315,7 +305,7 @@ proc balance {inputs target} {
     foreach term $inputs {
         set inst [$term getInst]
         lassign [$inst getLocation] x y
-        set name "[[output_net $inst] getName]_delay"
+        set name "[[clock_output $inst] getName]_delay"
         while {$target - [mean_arrival $term] >= $::env(CLOCK_BALANCE_STEP)} {
             insert_buffer -buffer_cell $::env(CLOCK_DELAY_CELL) -load_pins [list [sta::db_to_sta_pin $term]] \
                 -location [list [um $x] [um $y]] -buffer_name $name -net_name $name
@@ -350,7 +340,7 @@ set inputs [concat $big_gates [lmap net $top_taps {trunk_input $net}]]
 estimate_parasitics -placement
 set target [tcl::mathfunc::max {*}[lmap term $inputs {mean_arrival $term}]]
 foreach term $inputs {
-    puts [format "tree %-28s %.3f ns" [[output_net [$term getInst]] getName] [mean_arrival $term]]
+    puts [format "tree %-28s %.3f ns" [[clock_output [$term getInst]] getName] [mean_arrival $term]]
 }
 set added [balance $inputs $target]
 puts [format "balance taps: %d trees to %.3f ns, %d delay cells" [llength $inputs] $target $added]
