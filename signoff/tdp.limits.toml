@@ -90,3 +90,9 @@ min = 8.0
 [[goal]]
 figure = "bench_dropped_candidates"
 max = 0
+
+# outline at the specification's 45% utilization (standard cells and macros over the core), 1.5:1
+[[goal]]
+figure = "die_area_um2"
+min = 7.0e6
+max = 7.25e6
