@@ -232,7 +232,7 @@ xcheck-cases: $(foreach case,$(XCHECK_CASES),$(DFT_DIR)/xcheck-cases/$(case)/fai
 FINAL_TARGET ?= gds
 FINAL_NETLIST ?= $(LAYOUT_DIR)/final.v
 SIGNOFF_CHECKS = 'scan-shift SCAN_NETLIST=$(FINAL_NETLIST)' 'scan-shift-cases SCAN_NETLIST=$(FINAL_NETLIST)' \
-	xcheck 'xcheck-netlist XCHECK_NETLIST=$(FINAL_NETLIST)' xcheck-cases floorplan-check clock-report clock-report-routed
+	xcheck 'xcheck-netlist XCHECK_NETLIST=$(FINAL_NETLIST)' xcheck-cases floorplan-check clock-report clock-report-routed clock-paths
 
 signoff:
 	$(MAKE) $(FINAL_TARGET)

@@ -78,6 +78,10 @@ foreach net $taps {
         set name "[$net getName]_routed_delay"
         set buffer [insert_buffer -buffer_cell $::env(CLOCK_DELAY_CELL) -load_pins [list [sta::db_to_sta_pin $input]] \
             -location [list [um $x] [um $y]] -buffer_name $name -net_name $name]
+        if {[mean_latency $net] > $target} {
+            remove_delay [get_full_name $buffer]
+            break
+        }
         lappend added [get_full_name $buffer]
         incr count
     }

@@ -180,6 +180,21 @@ proc clock_output {inst} {
     return "NULL"
 }
 
+# a delay cell taken out again, its loads back on its input net
+proc remove_delay {name} {
+    set inst [[ord::get_db_block] findInst $name]
+    set input [[$inst findITerm A] getNet]
+    set output [clock_output $inst]
+    foreach term [$output getITerms] {
+        if {[$term getInst] ne $inst} {
+            $term disconnect
+            $term connect $input
+        }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+}
+
 proc save_stage {name} {
     write_db $::env(RESULTS)/$name.odb
     write_def $::env(RESULTS)/$name.def
@@ -258,7 +273,7 @@ proc corner_figures {} {
     foreach corner {slow fast} {
         foreach delay {max min} {
             sta::redirect_string_begin
-            report_checks -path_delay $delay -scenes $corner -format slack_only
+            report_checks -path_delay $delay -scenes $corner -format slack_only -digits 4
             set groups [sta::redirect_string_end]
             set worst 1e9
             foreach {- slack} [regexp -all -inline -line {^\S.*?\s(-?\d+\.\d+)\s*$} $groups] {

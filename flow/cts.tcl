@@ -143,8 +143,10 @@ set buffer $::env(TRUNK_BUFFER)
 
 # read channel, as an H from its middle to one tap over each column
 set tap_nets {}
-set clock_net [[$block findBTerm clk] getNet]
+# one inverter on the pin feeds every trunk, since five trunk inverters on the port cost 0.43 ns behind its driver
+# and one costs 0.11 ns; to keep the count even, the read-channel taps are buffers and the east-region taps inverters
 set pin [pin_point clk]
+set clock_net [stage clk_root $inverter [[$block findBTerm clk] getNet] {*}$pin]
 set net [stage clk_trunk_channel $inverter $clock_net {*}$pin]
 set net [stage clk_trunk_channel_centre $inverter $net [expr {([lindex $columns 1] + [lindex $columns 2]) / 2}] $channel_y]
 foreach half {0 1} {
@@ -152,7 +154,7 @@ foreach half {0 1} {
     set east [lindex $columns [expr {2 * $half + 1}]]
     set branch [stage clk_trunk_channel_$half $inverter $net [expr {($west + $east) / 2}] $channel_y]
     foreach column [list [expr {2 * $half}] [expr {2 * $half + 1}]] {
-        set tap [stage clk_tap_column_$column $inverter $branch [lindex $columns $column] $channel_y]
+        set tap [stage clk_tap_column_$column $buffer $branch [lindex $columns $column] $channel_y]
         move_sinks [dict get $channel_sinks $column] $tap
         lappend tap_nets $tap
         puts [format "tap column %d: %d sinks" $column [llength [dict get $channel_sinks $column]]]
@@ -178,7 +180,7 @@ proc split_spread {loads} {
 
 # east region, from its middle to a tap in each eighth of its registers, or in parts of an eighth where it spreads wide
 # equal counts leave the sparse west end of the region to one tap, whose tree then sets the insertion delay, so each
-# quarter ends in two buffer taps
+# quarter ends in two taps
 set net [stage clk_trunk_east $inverter $clock_net {*}$pin]
 set net [stage clk_trunk_east_centre $inverter $net {*}[centroid [lmap load $east_sinks {lindex $load 0}]]]
 set index 0
@@ -191,7 +193,7 @@ foreach half [split_groups $east_sinks [expr {int(ceil([llength $east_sinks] / 2
         set quarter_net [stage clk_trunk_east_quarter_$index $inverter $branch {*}[centroid $terms]]
         foreach eighth [split_spread $quarter] {
             set terms [lmap load $eighth {lindex $load 0}]
-            set tap [stage clk_tap_east_$index $buffer $quarter_net {*}[centroid $terms]]
+            set tap [stage clk_tap_east_$index $inverter $quarter_net {*}[centroid $terms]]
             move_sinks $terms $tap
             lappend tap_nets $tap
             puts [format "tap east %d: %d sinks" $index [llength $terms]]
@@ -203,24 +205,24 @@ foreach half [split_groups $east_sinks [expr {int(ceil([llength $east_sinks] / 2
 
 # the few registers east of the history cluster and below its top lie near the clock pin, a millimetre south of
 # the east region's bulk; in an eighth of that region they stretched its tree to five levels and 1.5 ns, half as
-# much again as any other tap, so they get a tap of their own, two stages from the pin
+# much again as any other tap, so they get a tap of their own, three stages from the pin
 if {[llength $southeast_sinks]} {
     set net [stage clk_trunk_southeast $inverter $clock_net {*}$pin]
-    set tap [stage clk_tap_southeast $inverter $net {*}[centroid $southeast_sinks]]
+    set tap [stage clk_tap_southeast $buffer $net {*}[centroid $southeast_sinks]]
     move_sinks $southeast_sinks $tap
     lappend tap_nets $tap
     puts [format "tap southeast: %d sinks" [llength $southeast_sinks]]
 }
 
-# clock gates two stages from the pin, since each adds its own delay and a tree below it, the large ones on a
+# clock gates three stages from the pin, since each adds its own delay and a tree below it, the large ones on a
 # branch of their own
 set net [stage clk_trunk_large_gates $inverter $clock_net {*}$pin]
-set net [stage clk_tap_large_gates $inverter $net {*}[centroid $big_gates]]
+set net [stage clk_tap_large_gates $buffer $net {*}[centroid $big_gates]]
 move_sinks $big_gates $net
 
 set terms [dict get $gates clk]
 set net [stage clk_trunk_gates $inverter $clock_net {*}$pin]
-set tap [stage clk_tap_gates $inverter $net {*}[centroid $terms]]
+set tap [stage clk_tap_gates $buffer $net {*}[centroid $terms]]
 move_sinks $terms $tap
 lappend tap_nets $tap
 puts [format "tap gates: %d clock gates" [llength $terms]]
@@ -300,6 +302,8 @@ proc mean_arrival {term} {
 }
 
 # delay cells ahead of each input while the mean of its registers is a step or more before the target
+# a delay cell adds 0.25 to 0.55 ns, depending on the edge it gets, so one that would take the input past the
+# target comes out again: the latest input sets the insertion delay, and an early one uses the skew budget
 proc balance {inputs target} {
     set added 0
     foreach term $inputs {
@@ -307,9 +311,14 @@ proc balance {inputs target} {
         lassign [$inst getLocation] x y
         set name "[[clock_output $inst] getName]_delay"
         while {$target - [mean_arrival $term] >= $::env(CLOCK_BALANCE_STEP)} {
-            insert_buffer -buffer_cell $::env(CLOCK_DELAY_CELL) -load_pins [list [sta::db_to_sta_pin $term]] \
-                -location [list [um $x] [um $y]] -buffer_name $name -net_name $name
+            set buffer [insert_buffer -buffer_cell $::env(CLOCK_DELAY_CELL) -load_pins [list [sta::db_to_sta_pin $term]] \
+                -location [list [um $x] [um $y]] -buffer_name $name -net_name $name]
             estimate_parasitics -placement
+            if {[mean_arrival $term] > $target} {
+                remove_delay [get_full_name $buffer]
+                estimate_parasitics -placement
+                break
+            }
             incr added
         }
     }
@@ -342,6 +351,9 @@ set target [tcl::mathfunc::max {*}[lmap term $inputs {mean_arrival $term}]]
 foreach term $inputs {
     puts [format "tree %-28s %.3f ns" [[clock_output [$term getInst]] getName] [mean_arrival $term]]
 }
+# estimated wires misjudge a routed tap by up to 0.2 ns either way, so the taps stop a step short here and the
+# routed balance brings them up to the latest on extracted wires
+set target [expr {$target - $::env(CLOCK_BALANCE_STEP)}]
 set added [balance $inputs $target]
 puts [format "balance taps: %d trees to %.3f ns, %d delay cells" [llength $inputs] $target $added]
 incr delay_cells $added

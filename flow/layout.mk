@@ -75,6 +75,9 @@ $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v &: flow/fi
 	$(call layout_stage,finish,14_finish)
 	cat $(LAYOUT_DIR)/reports/final.txt $(LAYOUT_DIR)/reports/final_timing.txt
 
+$(LAYOUT_DIR)/reports/final_shift_timing.txt: flow/shift_timing.tcl $(SHIFT_SDC_FILE) $(LAYOUT_DIR)/final.odb
+	$(call layout_stage,shift_timing,15_shift_timing)
+
 $(LAYOUT_DIR)/final.gds: flow/stream.py $(LAYOUT_DIR)/final.def $(SRAM_LAYOUT_LEF)
 	klayout -zz -r flow/stream.py -rd def_file=$(abspath $(LAYOUT_DIR)/final.def) -rd gds_file=$(abspath $@) \
 		-rd lefs='$(abspath $(TECH_LEF) $(CELL_LEF) $(SRAM_LAYOUT_LEF))' -rd layouts='$(abspath $(CELL_GDS) $(SRAM_GDS))' \
@@ -98,6 +101,11 @@ $(LAYOUT_DIR)/reports/clock_routed.pass: scripts/clock_report.tcl $(LAYOUT_DIR)/
 	status=$$?; cat $(LAYOUT_DIR)/reports/clock_routed.txt; exit $$status
 	touch $@
 
+$(LAYOUT_DIR)/reports/clock_paths.txt: scripts/clock_paths.tcl $(LAYOUT_DIR)/final.odb
+	RESULTS=$(LAYOUT_DIR) REPORTS=$(LAYOUT_DIR)/reports THREADS=$(LAYOUT_THREADS) CLOCK_SPEF=$(LAYOUT_DIR)/final_slow.spef \
+	$(PNR) scripts/clock_paths.tcl > $(LAYOUT_DIR)/logs/clock_paths.log 2>&1 || { tail -30 $(LAYOUT_DIR)/logs/clock_paths.log; exit 1; }
+	cat $@
+
 $(LAYOUT_DIR)/routed.png: $(LAYOUT_DIR)/final.def scripts/layout_picture.tcl
 	DEF=$(LAYOUT_DIR)/final.def PICTURE=$@ QT_QPA_PLATFORM=offscreen \
 	openroad -no_init -no_splash -exit scripts/layout_picture.tcl > $(LAYOUT_DIR)/logs/routed_picture.log 2>&1
@@ -106,7 +114,7 @@ $(LAYOUT_DIR)/clock_tree.png: $(LAYOUT_DIR)/8_cts.odb scripts/layout_picture.tcl
 	DEF=$(LAYOUT_DIR)/8_cts.def PICTURE=$@ CLOCK_ONLY=1 QT_QPA_PLATFORM=offscreen \
 	openroad -no_init -no_splash -exit scripts/layout_picture.tcl > $(LAYOUT_DIR)/logs/clock_picture.log 2>&1
 
-.PHONY: place place-stub cts repair route layout gds clock-report clock-report-routed layout-picture routed-picture clock-picture \
+.PHONY: place place-stub cts repair route layout gds clock-report clock-report-routed clock-paths layout-picture routed-picture clock-picture \
 	floorplan-check floorplan-check-cases
 
 place: $(LAYOUT_DIR)/placed.def
@@ -117,13 +125,15 @@ repair: $(LAYOUT_DIR)/9_repair.odb
 
 route: $(LAYOUT_DIR)/12_detailed_route.odb
 
-layout: $(LAYOUT_DIR)/final.def
+layout: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/reports/final_shift_timing.txt
 
-gds: $(LAYOUT_DIR)/final.gds
+gds: $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/reports/final_shift_timing.txt
 
 clock-report: $(LAYOUT_DIR)/reports/clock.pass
 
 clock-report-routed: $(LAYOUT_DIR)/reports/clock_routed.pass
+
+clock-paths: $(LAYOUT_DIR)/reports/clock_paths.txt
 
 layout-picture: $(LAYOUT_DIR)/placed.png
 

@@ -102,6 +102,6 @@ export CAPTURE_FLOPS = *u_history*read_word*
 
 # timing repair
 export SETUP_MARGIN = 0.0
-export HOLD_MARGIN = 0.15
+export HOLD_MARGIN = 0.20
 export SLEW_MARGIN = 10
 export PORT_BUFFER = sky130_fd_sc_hd__buf_4
