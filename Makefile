@@ -48,7 +48,7 @@ PLACED_DEF ?= $(LAYOUT_DIR)/placed.def
 PLACE_TARGET ?= place
 FLOORPLAN_CHECK_TARGET ?= floorplan-check
 
-.PHONY: all ci checks synth units eqcheck eqcheck-synth early sram-lib clean-synth FORCE
+.PHONY: all ci checks prove-mutants prove-mutants-cases synth units eqcheck eqcheck-synth early sram-lib clean-synth FORCE
 FORCE:
 
 all: synth
@@ -126,8 +126,24 @@ checks:
 early: $(PLACED_DEF)
 	signoff run signoff/$(LEVEL).toml --early $(PLACED_DEF)
 
+# proof that the two surviving mutants change nothing that the design reads, and its failing case
+FORMAL_DIR = build/formal
+
+prove-mutants:
+	@mkdir -p $(FORMAL_DIR)
+	sby -f -d $(FORMAL_DIR)/proof tests/formal/mutants.sby proof > $(FORMAL_DIR)/proof.log 2>&1 || { tail -20 $(FORMAL_DIR)/proof.log; exit 1; }
+	grep 'DONE (PASS' $(FORMAL_DIR)/proof.log
+
+prove-mutants-cases:
+	@mkdir -p $(FORMAL_DIR)
+	if sby -f -d $(FORMAL_DIR)/wrong_head_held tests/formal/mutants.sby wrong_head_held > $(FORMAL_DIR)/wrong_head_held.log 2>&1; then \
+		echo "wrong_head_held: proved, but must fail"; exit 1; fi
+	grep 'failed assertion' $(FORMAL_DIR)/wrong_head_held.log
+
 ci:
 	$(MAKE) checks
+	$(MAKE) prove-mutants
+	$(MAKE) prove-mutants-cases
 	$(MAKE) synth
 	$(MAKE) $(PLACE_TARGET)
 	$(MAKE) eqcheck
@@ -232,7 +248,8 @@ xcheck-cases: $(foreach case,$(XCHECK_CASES),$(DFT_DIR)/xcheck-cases/$(case)/fai
 FINAL_TARGET ?= gds
 FINAL_NETLIST ?= $(LAYOUT_DIR)/final.v
 SIGNOFF_CHECKS = 'scan-shift SCAN_NETLIST=$(FINAL_NETLIST)' 'scan-shift-cases SCAN_NETLIST=$(FINAL_NETLIST)' \
-	xcheck 'xcheck-netlist XCHECK_NETLIST=$(FINAL_NETLIST)' xcheck-cases floorplan-check clock-report clock-report-routed clock-paths
+	xcheck 'xcheck-netlist XCHECK_NETLIST=$(FINAL_NETLIST)' xcheck-cases floorplan-check clock-report clock-report-routed clock-paths \
+	prove-mutants prove-mutants-cases
 
 signoff:
 	$(MAKE) $(FINAL_TARGET)

@@ -2125,6 +2125,9 @@ module tdp_tb;
     world.noise = 12;
     start_block();
 
+    // sign-off's surviving mutants 3 (slot 2's velocity gate on the inverted clock) and 15 (the IDLE match inverted
+    // in the load of miss_limit) have no run here: with scan_en at 0 neither changes a value that the design reads,
+    // so no test can tell them apart, which the proof mutants.sby shows
     case (test_name)
       "workload": test_workload();
       "resets": test_resets();
