@@ -170,3 +170,37 @@ Two more faults were found after the first synthesis.
      - The end step copies each changed slot into a record shadow, and the records are written from the shadow in cycles without a list write while the linker goes on taking candidates.
      - ``+test=throughput``: a dense burst right after an end step that changes 16 records, against the reference model
      - passed
+
+Closure findings
+----------------
+
+The closure of the 80 MHz database found these faults in the flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 27 20 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - C1
+     - The routed tree reached 3.583 ns against the 3.5 ns limit (run 03). The clock port drove five trunk inverters and took 0.43 ns, and a balance delay cell of 0.56 ns took the small clock gates' tap 0.18 ns past the latest tap, after which the routed balance delayed four more taps to match it.
+     - serious
+     - One inverter on the clock pin feeds every trunk. A delay cell that takes a branch past the balance target is removed again, and the tree stage balances the taps to 0.2 ns short of the latest, leaving the rest to the routed balance on extracted wires.
+     - ``make clock-report-routed`` and ``make clock-report``, run 04: 2.889 to 3.303 ns routed, far lanes 3.161 ns on the trial tree
+     - passed
+   * - C2
+     - Hold at the fast corner missed by 0.6 ps in run 03a. The repair target of 0.15 ns lost up to 0.145 ns to routing, extraction and the routed tap balance, and sign-off read 6 to 9 ps below the flow's routed figure in both modes.
+     - serious
+     - Hold repair target raised to 0.20 ns, which keeps at least 0.05 ns at sign-off on the losses seen in runs 03a and 03.
+     - Sign-off ``slack`` in both modes, run 04
+     - passed
+   * - C3
+     - Two mutants of the sign-off draw survived every bench run: the clock inverted at the cell of slot 2's velocity gate, and the IDLE case match inverted in the load of ``miss_limit``.
+     - minor
+     - None in the design. With ``scan_en`` at 0 neither changes a value that the design reads: the first writes the velocity half a cycle early in a cycle in which no reader samples it, and the second differs only in the first cycle of ``RUN``, where the miss limit is not read.
+     - Proof ``tests/formal/mutants.sby`` by k-induction (``make prove-mutants``), with a failing case for an inverted ``head_held`` (``make prove-mutants-cases``)
+     - proved

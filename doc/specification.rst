@@ -3,7 +3,7 @@ Specification
 
 Katoomba-TDP finds moving point sources in one 64x64-pixel window of the sensor and links them into tracks. The sensor's sequencer reads the window in short, repeated exposures, and the readout ASIC carries one block for each of the four windows. An exposure arrives as 512 beats of eight 12-bit pixels, one beat a cycle, and cannot be stalled. Every pixel is companded, compared with the median of its last four samples, filtered with a 3x3 matched filter, thresholded and reduced to local maxima. The track linker matches each candidate against the predicted positions of the active tracks, updates or seeds tracks, and sends its reports on a 32-bit valid/ready stream. The block is configured over AXI4-Lite on a register clock at half the pixel clock.
 
-The block is implemented in sky130hd as one flat level, ``tdp``, with the top module ``tdp_top``. It contains nine ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros and about 41,500 standard cells, 11,366 of them flip-flops, with 16 track slots. A flat block of this size places in minutes, and its timing is then the flat timing, so no partition is hardened.
+The block is implemented in sky130hd as one flat level, ``tdp``, with the top module ``tdp_top``. It contains nine ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros and 43,578 standard cells after synthesis, 12,062 of them flip-flops, with 16 track slots. A flat block of this size places in minutes, and its timing is then the flat timing, so no partition is hardened.
 
 Everything that is seen at the ports and registers, including the report formats and the outcome of each reset, is specified in the Interface document. This specification refers to it by section and does not repeat it.
 
@@ -239,7 +239,7 @@ The first synthesis gave the cell counts below, by unit and at three values of `
      - 57,455
      - 12,182
 
-The total grows by (57,455 - 41,499) / 48 = 332 cells a slot, against 220 in the plan. ``TRACKS`` is the value between 16 and 64 whose total comes nearest to 38,000 cells. The design stays above 38,000 cells even at 16 slots, so ``TRACKS`` is 16, and the planned size of the block is the synthesis figure at that size: about 41,500 cells, of which 11,366 are flip-flops, and the nine macros. No function is cut.
+The total grows by (57,455 - 41,499) / 48 = 332 cells a slot, against 220 in the plan. ``TRACKS`` is the value between 16 and 64 whose total comes nearest to 38,000 cells. The design stays above 38,000 cells even at 16 slots, so ``TRACKS`` is 16, and the planned size of the block is the synthesis figure at that size. No function is cut. The record shadow of the track slots (a copy of every slot taken at the end step, from which the slot records are written) came after the table above, and the frozen netlist (RTL at commit 002ed60) synthesizes to 43,578 standard cells, of which 12,062 are flip-flops, and the nine macros (sign-off figure ``synth_cells`` of runs 03 and 04).
 
 Each unit that differs from the plan by more than 15% at 32 slots is explained below.
 
@@ -442,7 +442,7 @@ Signals use met1 to met4, and power uses met4 and met5 only. Pin sides and count
 Clock tree
 ----------
 
-The clock pins are at the southeast corner and the far lanes (0 and 7) at the west end of the cluster, with met1 to met4 blocked over the macros. A placed trunk carries each clock from its pin to a few taps, and the tree builder builds only below the taps.
+The clock pins are at the southeast corner and the far lanes (0 and 7) at the west end of the cluster, with met1 to met4 blocked over the macros. A placed trunk carries each clock from its pin to a few taps, and the tree builder builds only below the taps. One ``clkinv_16`` on the ``clk`` pin feeds every trunk of the pixel clock, because the port's ``clkbuf_8`` driver takes 0.43 ns to drive five trunk inverters (0.19 pF) and 0.11 ns to drive one.
 
 .. list-table::
    :header-rows: 1
@@ -452,26 +452,26 @@ The clock pins are at the southeast corner and the far lanes (0 and 7) at the we
      - Taps
    * - Read channel
      - An inverter at the ``clk`` pin, one at the middle of the channel and one at the middle of each half
-     - One over each column, for the lane flip-flops and macro clock pins of that column
+     - A ``clkbuf_16`` over each column, for the lane flip-flops and macro clock pins of that column
    * - East region
      - An inverter at the ``clk`` pin, one at the centre of the region's registers, one at the centre of each half and one at the centre of each quarter
-     - A ``clkbuf_16`` in each eighth of the region's registers, and in halves of an eighth again while its registers spread over more than 1.6 mm (half perimeter); 12 taps in the 16-slot layout
+     - A ``clkinv_16`` in each eighth of the region's registers, and in halves of an eighth again while its registers spread over more than 1.6 mm (half perimeter); 12 taps in the 16-slot layout
    * - South-east registers
      - An inverter at the ``clk`` pin
-     - One for the few registers east of the history cluster and below its top, near the clock pin
+     - A ``clkbuf_16`` for the few registers east of the history cluster and below its top, near the clock pin
    * - Large clock gates
      - An inverter at the ``clk`` pin
-     - One for the matched filter's gate (2,294 flip-flops) and the peak detector's (1,784)
+     - A ``clkbuf_16`` for the matched filter's gate (2,294 flip-flops) and the peak detector's (1,784)
    * - Other clock gates
      - An inverter at the ``clk`` pin
-     - One for the other 49 gates of ``clk``
+     - A ``clkbuf_16`` for the other gates of ``clk`` (65 in the 16-slot layout)
    * - Register clock
      - An inverter at the ``cfg_clk`` pin
      - One for the gates of ``cfg_clk``, and a ``clkbuf_16`` after it for its registers
 
-The trunk is made of ``clkinv_16`` pairs, with ``clkbuf_16`` at the east-region taps and the register tap, and every path from a pin to a tap passes an even number of inverters. Its wires use a rule of double width and spacing (0.6 um) on met3 and met4, and all clock routing stays on met3 and met4. A gate with more than 512 flip-flops gets a tap of its own, because it adds its own delay and a large tree below it. No clock gate stands between a read-channel tap and the lanes, since the lanes run on every beat of an exposure.
+The trunk is made of ``clkinv_16``, and every path from a pin through its tap passes an even number of inverters, so the east-region taps are inverters and the other taps of ``clk`` buffers. Its wires use a rule of double width and spacing (0.6 um) on met3 and met4, and all clock routing stays on met3 and met4. A gate with more than 512 flip-flops gets a tap of its own, because it adds its own delay and a large tree below it. No clock gate stands between a read-channel tap and the lanes, since the lanes run on every beat of an exposure.
 
-Below the taps the tree builder builds a tree on every tap net and every gated clock net, with at most 0.3 ns of skew, at most 0.2 ns of slew at the slow corner (which keeps the clock-pin slew at the typical corner under the sign-off bar of 150 ps) and clusters of 32 sinks. These trees are built one at a time and are not balanced against each other. Delay cells (``clkbuf_4``) are therefore placed ahead of each early branch, first among the gates on one tap and then among all the taps and the two large gates, until the mean register arrival of every branch is within 0.2 ns of the latest branch. After detailed routing the taps are balanced once more in the same way on extracted slow-corner wires, and the new delay cells are routed incrementally.
+Below the taps the tree builder builds a tree on every tap net and every gated clock net, with at most 0.3 ns of skew, at most 0.2 ns of slew at the slow corner (which keeps the clock-pin slew at the typical corner under the sign-off bar of 150 ps) and clusters of 32 sinks. These trees are built one at a time and are not balanced against each other. Delay cells (``clkbuf_4``) are therefore placed ahead of each early branch, first among the gates on one tap and then among all the taps and the two large gates, until the mean register arrival of every branch is within 0.2 ns of the target. A delay cell adds 0.25 to 0.55 ns, depending on the edge that it receives, and one that would take a branch past the target is removed again, so the latest branch alone sets the insertion delay and an early branch uses the skew budget. Estimated wires misjudge a routed tap by up to 0.2 ns either way, so at this stage the taps are balanced to 0.2 ns short of the latest. After detailed routing the taps are balanced once more, to the latest tap on extracted slow-corner wires, and the new delay cells are routed incrementally.
 
 The trunk is built of inverters because they carry the edge faster over a long wire. The kit's tables give about 0.27 to 0.33 ns/mm for ``clkinv_16`` at the slow corner, against about 0.44 to 0.55 ns/mm for ``clkbuf_16``. The farthest tap, over column 0, is reached from the ``clk`` pin near (3,243 um, 31 um) through the middle of the channel at (1,522 um, 569 um) and the middle of its western half at (779 um, 569 um).
 
@@ -494,25 +494,32 @@ The trunk is built of inverters because they carry the edge faster over a long w
      - 3.05 ns measured, plus the difference of 0.57 to 0.74 ns
      - 3.6 to 3.8 ns (estimate)
 
-A ``clkbuf_16`` trunk would therefore miss both the 3.2 ns bar for the far lanes and the 3.5 ns limit. The trial tree gave the figures below at the slow corner, with wire parasitics estimated from placement and derates included (``make clock-report``). They were measured on the 32-slot netlist, with 12,200 clock pins.
+A ``clkbuf_16`` trunk would therefore miss both the 3.2 ns bar for the far lanes and the 3.5 ns limit.
+
+Insertion delay is the late arrival of the rising edge at a clock pin, measured from the ``clk`` and ``cfg_clk`` ports with the port driver of the constraints (``clkbuf_8``) to every register clock pin and every macro clock pin, at ss_100C_1v60 with the late derate of 5%. Skew is the difference between the latest and the earliest of these arrivals over both clocks. ``make clock-report-routed`` measures both on the routed layout with parasitics extracted at the slow corner, and ``make clock-report`` on the trial tree with wires estimated from placement. The figures below are from run 04 (16-slot netlist, 12,080 clock pins).
 
 .. list-table::
    :header-rows: 1
 
    * - Quantity
-     - Measured
+     - Trial tree
+     - Routed
      - Limit
    * - Insertion delay, both clocks
-     - 2.959 to 3.276 ns
+     - 2.859 to 3.359 ns
+     - 2.889 to 3.303 ns
      - 3.5 ns
    * - Skew, both clocks
-     - 0.318 ns
+     - 0.500 ns
+     - 0.414 ns
      - 0.6 ns
    * - Far lanes 0 and 7 (capture flip-flops and macro clock pins, 68 pins)
-     - 2.969 to 3.050 ns
-     - 3.2 ns
+     - 3.068 to 3.161 ns
+     - 2.889 to 2.970 ns
+     - 3.2 ns on the trial tree
    * - ``cfg_clk`` (308 pins)
-     - 3.070 to 3.225 ns
+     - 3.042 to 3.206 ns
+     - 3.062 to 3.232 ns
      - counted in the rows above
 
 ``cfg_clk`` is balanced to the same insertion delay as ``clk``, because the crossing paths between the domains are checked for hold at the shared edge.
@@ -722,7 +729,7 @@ A path from ``cfg_clk`` to ``clk``, or back, is checked for setup over one pixel
 Paths at risk
 ~~~~~~~~~~~~~
 
-* The clock insertion delay to the far lanes, 3.05 ns on the trial tree against the 3.2 ns bar.
+* The clock insertion delay to the far lanes, 3.16 ns on the trial tree against the 3.2 ns bar (run 04).
 * The half-cycle SRAM read.
 * The gate-and-claim loop, estimated at about 5 ns at the slow corner at 64 slots, the largest size accepted.
 * The long wires from the read channels to the filter.
