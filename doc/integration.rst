@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Katoomba-TDP is delivered as a hard block for the readout ASIC, which instantiates it once for each of the sensor's four windows. Each instance takes the pixel bus of its window from the receiver at its west edge, sends track reports to the link block at its east edge, and is configured over AXI4-Lite at its north edge. Two revisions are delivered with the same pins, floorplan, power grid and clock tree: the base revision closed at 80 MHz and the timing ECO revision at 83.3 MHz. The ports and registers are specified in the Interface document, and the design in the Specification.
+Katoomba-TDP is delivered as a hard block for the readout ASIC, which instantiates it once for each of the sensor's four windows. Each instance takes the pixel bus of its window from the receiver at its west edge, sends track reports to the link block at its east edge, and is configured over AXI4-Lite at its north edge. Two revisions are delivered, the base revision closed at 80 MHz and the timing ECO revision at 83.3 MHz. The ECO revision is made from the routed database of run 04 and shares its pins, floorplan, power grid, clock tree and scan chains, so the figures below are those of run 04 unless a row or column names the ECO revision. The timing figures of the ECO revision are in the ECO round table of the run records. The ports and registers are specified in the Interface document, and the design in the Specification.
 
 Clocks
 ------
@@ -13,29 +13,65 @@ The clock pins are on the south edge at the southeast corner, beside the clock g
 Clock insertion
 ~~~~~~~~~~~~~~~
 
-The insertion delay from the clock pins to the block's registers and macro clock pins is at most 3.5 ns at the slow corner, with at most 0.6 ns of skew over both clocks. Both clocks are built to the same insertion delay. The receiver and link blocks must balance their trees to this insertion delay, because the port budgets below count from the mean clock arrival at the block's registers.
-
-The trial tree on the 32-slot netlist gave the figures below at the slow corner, with wire parasitics estimated from placement. The measured insertion delay and skew of each revision are reported in the README's table of results.
+Insertion delay is the late arrival of the rising edge at every register and macro clock pin (12,062 flip-flops and 18 macro pins), measured from the ``clk`` and ``cfg_clk`` pins with the ``clkbuf_8`` driver and the 5% late derate of the constraints. Skew is the spread of these arrivals. The Specification limits both at the slow corner to 3.5 ns and 0.6 ns over both clocks. The table gives run 04 at each corner on the parasitics that sign-off extracted (``make clock-corners``).
 
 .. list-table::
    :header-rows: 1
 
-   * - Clock
+   * - Corner
+     - Clock
      - Pins
      - Insertion delay
      - Skew
-   * - ``clk``
-     - 11,892
-     - 2.959 to 3.276 ns
-     - 0.318 ns
-   * - ``cfg_clk``
+   * - ss_100C_1v60
+     - ``clk``
+     - 11,772
+     - 2.952 to 3.305 ns
+     - 0.353 ns
+   * - ss_100C_1v60
+     - ``cfg_clk``
      - 308
-     - 3.070 to 3.225 ns
-     - 0.156 ns
-   * - Both
-     - 12,200
-     - 2.959 to 3.276 ns
-     - 0.318 ns
+     - 3.243 to 3.465 ns
+     - 0.222 ns
+   * - ss_100C_1v60
+     - both
+     - 12,080
+     - 2.952 to 3.465 ns
+     - 0.513 ns
+   * - tt_025C_1v80
+     - ``clk``
+     - 11,772
+     - 1.661 to 1.922 ns
+     - 0.261 ns
+   * - tt_025C_1v80
+     - ``cfg_clk``
+     - 308
+     - 1.867 to 2.027 ns
+     - 0.160 ns
+   * - tt_025C_1v80
+     - both
+     - 12,080
+     - 1.661 to 2.027 ns
+     - 0.366 ns
+   * - ff_n40C_1v95
+     - ``clk``
+     - 11,772
+     - 1.115 to 1.342 ns
+     - 0.227 ns
+   * - ff_n40C_1v95
+     - ``cfg_clk``
+     - 308
+     - 1.269 to 1.390 ns
+     - 0.121 ns
+   * - ff_n40C_1v95
+     - both
+     - 12,080
+     - 1.115 to 1.390 ns
+     - 0.274 ns
+
+The flow's own figure for run 04 (``make clock-report-routed``, slow corner, parasitics of the flow's extraction) is 2.889 to 3.303 ns with 0.414 ns of skew over both clocks, and 3.062 to 3.232 ns for ``cfg_clk``. On sign-off's parasitics ``cfg_clk`` arrives about 0.2 ns later and ``clk`` nearly as before, and the chip must balance to the figures of the table.
+
+The receiver and link blocks must balance their trees to these insertion delays, because the port budgets count from the mean clock arrival at the block's registers (see Port timing). A block whose launching or capturing registers see the clock earlier or later than that mean gains or loses the difference on the ports between the two blocks.
 
 Resets
 ------
@@ -49,12 +85,34 @@ At power-up the resets are sequenced as follows.
 3. Release ``rst_n``.
 4. Start the exposures. The first exposure that delivers all 512 beats fills the history store. It gives no candidates and its closing report has the fill bit set.
 
-Steps 2 and 3 may be taken in either order, provided the commit is made before the first ``px_sof`` that should use the new configuration. Either reset may later be asserted alone, at any time and in mid-traffic. The outcome of each case is given in the Interface, section Resets. In ``test_mode`` the synchronisers are bypassed and the reset pins clear the flip-flops directly.
+Steps 2 and 3 may be taken in either order, provided the commit is made before the first ``px_sof`` that should use the new configuration. Either reset may later be asserted alone, at any time and in mid-traffic. The table gives what each reset does at the ports, and the Interface, section Resets, gives the full outcome.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Pixel bus and track stream
+     - AXI4-Lite port and ``irq``
+     - State kept
+   * - ``rst_n`` alone
+     - Beats are ignored until the first ``px_sof`` after release, which starts exposure 0 in fill mode. ``trk_valid`` is low, and every report not yet taken is discarded.
+     - Transfers go on. Pixel-domain registers read their reset values, and link-store reads return SLVERR. ``irq`` goes low, because the status bits are cleared.
+     - Staging and committed configuration, ``IRQ_ENABLE`` and the generation
+   * - ``cfg_rst_n`` alone
+     - Exposures and reports go on. The first exposure that starts after the reset is asserted uses the default configuration.
+     - The ready signals are low, a transfer in progress is abandoned and ``irq`` is low. The configuration, ``IRQ_ENABLE`` and the generation return to their reset values.
+     - Status bits, counters, track slots, queues and exposure records
+   * - both
+     - As for ``rst_n`` alone
+     - As for ``cfg_rst_n`` alone
+     - No register state
+
+No port accepts a transfer while the logic behind it is in reset. The pixel bus ignores beats and ``trk_valid`` stays low while the pixel domain is in reset, and the AXI4-Lite ready signals stay low while the register domain is in reset. A link-store read in a pixel-domain reset returns 0 with SLVERR. A transfer in the first cycle after a reset ends is accepted as usual. In ``test_mode`` the synchronisers are bypassed and the reset pins clear the flip-flops directly.
 
 Port timing
 -----------
 
-The budgets below are the delays outside the block, measured from the clock edge at the mean register arrival to the pin. The block meets its setup time with the rest of the period. Every minimum delay is 0 ns.
+The budgets below are the delays outside the block, counted from the clock edge at the mean arrival of that clock at the block's registers. The constraints take as the reference of each budget the clock pin of the register that lies nearest that mean over the three corners. The block meets its setup time with the rest of the period. Every minimum delay is 0 ns.
 
 .. list-table::
    :header-rows: 1
@@ -100,7 +158,25 @@ The budgets below are the delays outside the block, measured from the clock edge
      - 16.0 ns
      - 16.0 ns
 
-Inputs are characterised for a ``sky130_fd_sc_hd__buf_4`` driver and outputs for a 20 fF load. At 80 MHz the pixel bus budget leaves 7.7 ns inside the block, and 7.2 ns at 83.3 MHz. In ``func``, ``rst_n`` and ``cfg_rst_n`` are asynchronous and have no budget. Inside the block each reaches only the first stage of its synchroniser, over a wire bounded at 5.0 ns. In ``shift`` they clear the flip-flops directly and are timed like the other inputs.
+The mean arrival is taken midway between the early and late arrival of the rising edge, over the flip-flop clock pins of each clock (11,754 for ``clk`` and 308 for ``cfg_clk``), with macros and clock gates left out. The figures below are those of run 04 on sign-off's parasitics. They hold in both modes, and sign-off's clock check reads the same means within 3 ps for both revisions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk``
+     - ``cfg_clk``
+   * - ss_100C_1v60
+     - 2.933 ns
+     - 3.179 ns
+   * - tt_025C_1v80
+     - 1.691 ns
+     - 1.825 ns
+   * - ff_n40C_1v95
+     - 1.161 ns
+     - 1.242 ns
+
+At the slow corner, for example, the pixel bus must therefore be valid at the pins about 2.93 + 4.8 = 7.7 ns after the rising edge at the ``clk`` pin. Inputs are characterised for a ``sky130_fd_sc_hd__buf_4`` driver and outputs for a 20 fF load. At 80 MHz the pixel bus budget leaves 7.7 ns inside the block, and 7.2 ns at 83.3 MHz. In ``func``, ``rst_n`` and ``cfg_rst_n`` are asynchronous and have no budget. Inside the block each reaches only the first stage of its synchroniser, over a wire bounded at 5.0 ns. In ``shift`` they clear the flip-flops directly and are timed like the other inputs.
 
 Pins
 ----
@@ -115,7 +191,7 @@ Pins
      - Pins
    * - West
      - ``px_data[47:0]`` (lanes 0 to 3), then ``px_valid`` and ``px_sof``, then ``px_data[95:48]`` (lanes 4 to 7), in bit order from south to north
-     - Across the height of the read channel, 1.28 um apart
+     - Across the height of the read channel, 1.29 um apart on average
      - met3 and met1, alternating
      - 98
    * - East
@@ -130,7 +206,7 @@ Pins
      - 113
    * - South
      - ``clk``, ``cfg_clk``
-     - 12 to 30 um from the southeast corner
+     - 26.9 um (``clk``) and 29.2 um (``cfg_clk``) from the southeast corner
      - met2
      - 2
    * - South
@@ -139,12 +215,73 @@ Pins
      - met2
      - 20
 
-On the 16-slot outline (3,263.70 um x 2,176.00 um) the pixel pins lie between 506.5 and 631.1 um from the south edge, and the track stream pins within 100 um of 1,455.4 um. The exact positions of the pins are in the LEF view. Signals inside the block use met1 to met4, and its power grid uses met4 and met5, so chip-level wires are routed round the block and not over it.
+On the outline of run 04 (3,275.66 um x 2,184.16 um) the pixel pins lie between 506.3 and 631.2 um from the south edge. The track stream pins lie between 1,363.1 and 1,432.4 um, below the link store's mid-height at 1,462.3 um. The exact positions of the pins are in the LEF view. Signals inside the block use met1 to met4, and its power grid uses met4 and met5, so chip-level wires are routed round the block and not over it.
 
 Power
 -----
 
-The block has one supply, with the nets ``VDD`` and ``VSS``. Its supply pins are the ends of horizontal met5 straps, 3.2 um wide, which reach both the west and the east edge. The straps of each net are 108.8 um apart, and the two nets alternate every 54.4 um. Each strap has a 4 um pin on met5 at each end, which gives 40 pins for each net on the 16-slot outline. The chip's grid must join every strap at both edges, because the block's drop budget assumes that each strap is fed from both ends. The block keeps its static drop within 3% of the supply from those strap ends. The chip's drop up to the strap ends adds to it and belongs to the chip's budget. The estimated current and the derivation of the straps are given in the Specification, section Power, and the measured power of each revision is reported in the README.
+The block has one supply, with the nets ``VDD`` and ``VSS``. Its supply pins are the ends of horizontal met5 straps, 3.2 um wide, which reach both the west and the east edge. The straps of each net are 108.8 um apart, and the two nets alternate every 54.4 um. Each strap has a pin on met5 at each end, which gives 20 straps and 40 pins for each net on the outline of run 04. The chip's grid must join every strap at both edges, because the block's drop figures assume that each strap is fed from both ends. The estimated current and the derivation of the straps are given in the Specification, section Power.
+
+Power on the workload
+~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off measures the power on the testbench's sustained workload (7,040 cycles at the revision's period), at the typical corner (tt_025C_1v80, 1.80 V), with extracted parasitics. Glitch power is not counted, because the activity comes from a simulation without cell delays. Sign-off adds 8 mW to each SRAM macro over what its Liberty view gives, and the macro figures are estimates, because the view is typical only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Run 04, 12.5 ns
+     - ECO revision, 12.0 ns
+   * - Clock network
+     - 20.9 mW
+     - 21.8 mW
+   * - Flip-flops
+     - 41.8 mW
+     - 43.5 mW
+   * - Combinational logic
+     - 9.9 mW
+     - 10.3 mW
+   * - SRAM macros, from their Liberty view
+     - 40.2 mW
+     - 41.8 mW
+   * - SRAM macros, 9 x 8 mW added
+     - 72.0 mW
+     - 72.0 mW
+   * - Total
+     - 184.8 mW, 102.7 mA at 1.80 V
+     - 189.5 mW, 105.3 mA at 1.80 V
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+Sign-off analyses the static drop at that power, with every met5 strap end held at the supply. The figures are the block's share of the 3% limit of each rail. The chip's drop up to the strap ends adds to them and must stay within the rest of the limit. With the ECO revision, whose drop is the larger, that leaves 1.95% (35.0 mV) on ``VSS`` and 2.03% (36.5 mV) on ``VDD`` at 1.80 V.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Revision
+     - Drop
+     - Share of 1.80 V
+   * - ``VDD``
+     - Run 04
+     - 17.2 mV
+     - 0.95%
+   * - ``VSS``
+     - Run 04
+     - 18.6 mV
+     - 1.03%
+   * - ``VDD``
+     - ECO revision
+     - 17.5 mV
+     - 0.97%
+   * - ``VSS``
+     - ECO revision
+     - 19.0 mV
+     - 1.05%
+
+The largest drop of each rail lies at the history macro of lane 5, at (1,893.85 um, 841.33 um).
 
 Scan
 ----
@@ -167,12 +304,83 @@ The scan ports are specified in the Interface, section Scan. The chip's test con
      - 1
      - Both at 25 MHz from the tester
 
-``scan_in[n]`` and ``scan_out[n]`` are the ends of chain n. Chains 0 to 6 hold about 1,580 flip-flops each and shift on ``clk``, and chain 7 holds 308 and shifts on ``cfg_clk``. The chain order is part of the delivered netlist.
+``scan_in[n]`` and ``scan_out[n]`` are the ends of chain n. The chain order is part of the delivered netlist, and the lengths below are those of run 04, which ``make scan-shift`` shifts through.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Shift clock
+     - Flip-flops
+   * - 0 to 5
+     - ``clk``
+     - 1,679 each
+   * - 6
+     - ``clk``
+     - 1,680
+   * - 7
+     - ``cfg_clk``
+     - 308
+   * - Total
+     -
+     - 12,062
+
+All 12,062 flip-flops of the run 04 netlist are scan flip-flops on the chains, and their scan enables are driven from ``scan_en`` through a buffer tree of even polarity. That includes the two stages of each reset synchroniser, which take the reset pin at their data input and sit on chain 6 (``rst_n``) and chain 7 (``cfg_rst_n``). No flip-flop is left off a chain.
+
+The netlist holds 86 clock gates, all ``sky130_fd_sc_hd__sdlclkp_4`` behind ``tdp_clock_gate``. The test enable (``SCE``) of every gate is driven from ``scan_en`` through the same buffer tree, so every gate passes the clock while ``scan_en`` is 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gates
+     - Clock
+     - Count
+   * - Matched filter and peak detector
+     - ``clk``
+     - 2
+   * - Linker slots (position, velocity, state and record shadow of each slot)
+     - ``clk``
+     - 64
+   * - Link-store read data, held in the register block for AXI4-Lite
+     - ``clk``
+     - 1
+   * - Staging register bytes
+     - ``cfg_clk``
+     - 14
+   * - Write address, write data, committed set, read address and read data of the register block
+     - ``cfg_clk``
+     - 5
+   * - Total
+     -
+     - 86
+
+No ATPG tool is installed on the machine that builds the block. No test patterns are delivered, and the fault coverage has not been measured.
 
 Hand-off views
 --------------
 
-The views of a revision are built by make from its routed database.
+The views of a revision are built by make from its routed database, and each set is written to a folder of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Database
+     - Functional constraints
+     - Views
+     - Make target
+   * - ``r80``
+     - ``build/layout``
+     - ``constraints/tdp_func.sdc``
+     - ``build/views/r80``
+     - ``make views-80``
+   * - ``r83``
+     - ``build/eco``
+     - ``eco/constraints/tdp_func.sdc``
+     - ``build/views/r83``
+     - ``make views-83``
+
+Both revisions use ``constraints/tdp_shift.sdc`` for scan shift, and ``make views`` builds both sets.
 
 .. list-table::
    :header-rows: 1
@@ -184,7 +392,7 @@ The views of a revision are built by make from its routed database.
      - Full layout with the macros merged
      -
    * - LEF
-     - Outline, pins and obstructions on met1 to met5
+     - Outline, pins, and obstructions over the whole outline on every layer up to met5
      -
    * - Liberty
      - Timing model of the ports
@@ -198,8 +406,22 @@ The views of a revision are built by make from its routed database.
    * - SDC
      - Constraints of the ``func`` and ``shift`` modes
      -
+   * - Database
+     - Routed database and its DEF
+     -
 
 The SRAM macro has a typical timing view only. The block's slow and fast views use it as it is, so any figure that depends on a macro arc is an estimate.
+
+Each Liberty view is written in a session with only its own corner loaded, from the functional constraints without the port drivers. The SPEF is extracted from the DEF as in sign-off, with the kit's nominal via resistances at every corner.
+
+The LEF and Liberty views are kept in ``views/r80`` and ``views/r83`` (``make views-copy-80`` and ``make views-copy-83``), together with a manifest that gives the size and SHA-256 of every view of the revision. Sign-off compares the kept LEF and Liberty views with a rebuild.
+
+Hand-off constraints
+~~~~~~~~~~~~~~~~~~~~
+
+The hand-off SDC stands alone. It holds the project's constraints of its mode with every sourced file inlined, and it propagates the clocks. Where the project's constraints count a port budget from the mean clock arrival at the registers, which is found at each corner on the built tree, the hand-off SDC names the clock pin of one register instead, the one nearest that mean over the three corners. A comment above each of these pins gives its distance from the mean at each corner. At the fast corner the pin of ``clk`` lies about 18 ps from the mean, so port slacks there differ from sign-off's by that much, while the worst slacks agree.
+
+``make views-check`` reads each hand-off SDC back with the hand-off netlist and SPEF, in one session for each corner and mode, and compares it with the same session on the project's constraints. It fails when a worst setup or hold slack differs by more than 5 ps, when the constraints that the timer holds differ in anything but those reference pins, or when a figure cannot be read. ``make views-signoff-check-80`` (and ``-83``) compares the hand-off worst slacks with the revision's sign-off report in the same way, and fails unless that report judged the DEF of the views. ``make views-check-cases`` runs the failing cases in ``tests/cases/views``.
 
 Programming
 -----------

@@ -328,7 +328,7 @@ The floorplan script sizes the core from the netlist that it is given, so that t
    sites = round(1.5 x rows x 2.72 um / 0.46 um)
    die   = (sites x 0.46 um + 2 x 16.1 um) by (rows x 2.72 um + 2 x 10.88 um)
 
-For the 16-slot netlist the figures are as follows.
+For the frozen 16-slot netlist (run 04) the figures are as follows.
 
 .. list-table::
    :header-rows: 1
@@ -341,27 +341,27 @@ For the 16-slot netlist the figures are as follows.
      - 2.561 mm2
    * - Cell area, flip-flops at their scan twins
      - from the netlist
-     - 0.569 mm2
+     - 0.592 mm2
    * - Core area at 45%
-     - (2.561 + 0.569) mm2 / 0.45
-     - 6.956 mm2
+     - (2.561 + 0.592) mm2 / 0.45
+     - 7.007 mm2
    * - Rows
-     - sqrt(6.956 mm2 / 1.5) / 2.72 um = 791.7
-     - 792, 2,154.24 um
+     - sqrt(7.007 mm2 / 1.5) / 2.72 um = 794.6
+     - 795, 2,162.40 um
    * - Sites
-     - 1.5 x 2,154.24 um / 0.46 um = 7,024.7
-     - 7,025, 3,231.50 um
+     - 1.5 x 2,162.40 um / 0.46 um = 7,051.3
+     - 7,051, 3,243.46 um
    * - Core
-     - 3,231.50 um x 2,154.24 um
-     - 6.961 mm2
+     - 3,243.46 um x 2,162.40 um
+     - 7.014 mm2
    * - Die
-     - 3,231.50 + 32.2 um by 2,154.24 + 21.76 um
-     - 3,263.70 um x 2,176.00 um
+     - 3,243.46 + 32.2 um by 2,162.40 + 21.76 um
+     - 3,275.66 um x 2,184.16 um (7.155 mm2)
    * - Utilization at the floorplan
-     - 3.130 mm2 / 6.961 mm2
+     - 3.153 mm2 / 7.014 mm2
      - 44.96%
 
-Taps, buffers and the macro pin drivers raise the figure in placement. Measured on the placed database of the 16-slot netlist, the cells and macros fill 45.50% of the core, and 46.51% with the tap cells. The placement check holds the first figure within 1.5 points of 45%. Utilization, skew and insertion delay are measured by the project's own scripts, because the sign-off figures count one level's bounding box and registers.
+Taps, buffers and the macro pin drivers raise the figure in placement. Measured on the placed database of the frozen netlist (run 04), the cells and macros fill 45.55% of the core, and 46.56% with the tap cells. The placement check holds the first figure within 1.5 points of 45%. Utilization, skew and insertion delay are measured by the project's own scripts, because the sign-off figures count one level's bounding box and registers.
 
 History cluster
 ~~~~~~~~~~~~~~~
@@ -654,7 +654,7 @@ The macros cut the core's met4 straps at their halos, so the met4 straps in the 
 Scan and clock gating
 ---------------------
 
-Every flip-flop is a scan flip-flop on one of eight chains. Chains 0 to 6 hold the pixel domain, about 1,580 flip-flops each, and chain 7 holds the 308 flip-flops of the register domain, so no chain crosses clocks. The chains are stitched by location after a first global placement.
+Every flip-flop is a scan flip-flop on one of eight chains. Chains 0 to 6 hold the pixel domain, 1,679 or 1,680 flip-flops each, and chain 7 holds the 308 flip-flops of the register domain, so no chain crosses clocks. The chains are stitched by location after a first global placement.
 
 Clock gates are inserted through ``tdp_clock_gate`` for the row buffers, the peak detector, the linker slots and the registers. They pass the clock while ``scan_en`` is 1. The lanes are not gated. The gates hang on the trunk taps described in section Clock tree, and none stands between a read-channel tap and the lanes.
 
