@@ -1,0 +1,3 @@
+# timing repair at the revision's periods
+ROUND_SDC = eco/constraints/tdp_func.sdc
+ROUND_EDITS =

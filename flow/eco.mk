@@ -1,0 +1,139 @@
+ECO_DIR ?= build/eco
+ECO_START ?= $(LAYOUT_DIR)/final.odb
+ECO_SDC = eco/constraints/tdp_func.sdc
+ECO_CONFIG = signoff/tdp_eco.toml
+ECO_SIGNOFF_DIR = $(ECO_DIR)/signoff
+ECO_THREADS = 4
+ECO_ANTENNA_PASSES = 3
+# standard cells added, resized, moved or removed over all rounds, in percent of the start's
+ECO_CELL_LIMIT = 4
+
+$(ECO_DIR)/%: THREADS = $(ECO_THREADS)
+
+# rounds are the files eco/roundN.mk, numbered from 1, each on the result of the round before
+ECO_ROUNDS := $(patsubst eco/round%.mk,%,$(shell ls eco/round*.mk 2>/dev/null | sort -V))
+ifneq ($(ECO_ROUNDS),$(shell seq $(words $(ECO_ROUNDS))))
+$(error eco rounds are not numbered 1 to $(words $(ECO_ROUNDS)): $(ECO_ROUNDS))
+endif
+ECO_LAST = $(ECO_DIR)/round$(lastword $(ECO_ROUNDS))
+
+# sign-off's parasitics of either revision where the layout that it judged is the round's start, then the flow's own
+# beside the start
+ECO_SIGNOFF_VIEWS = build/signoff/$(LEVEL):$(LAYOUT_DIR)/final.def $(ECO_SIGNOFF_DIR):$(ECO_DIR)/final.def
+# $(call eco_parasitics,start,sign-off corner,flow corner)
+eco_parasitics = $(foreach view,$(ECO_SIGNOFF_VIEWS),$(shell cmp -s $(lastword $(subst :, ,$(view))) $(basename $(1)).def && \
+	echo $(firstword $(subst :, ,$(view)))/parasitics/$(2).spef)) $(basename $(1))_$(3).spef
+
+# $(call eco_timing,folder,mode,constraints)
+eco_timing = RESULTS=$(1) REPORTS=$(1)/reports MODE=$(2) SDC_FILE=$(3) THREADS=$(ECO_THREADS) \
+	$(PNR) flow/eco_timing.tcl > $(1)/logs/timing_$(2).log 2>&1 || { tail -30 $(1)/logs/timing_$(2).log; exit 1; }
+
+# a round's inputs: its file, its start (the frozen database for round 1) and the changes of the rounds before
+define eco_round_inputs
+ROUND_SDC := $(ECO_SDC)
+ROUND_EDITS :=
+include eco/round$(1).mk
+ROUND_START := $(if $(filter 1,$(1)),$(ECO_START),$(ECO_DIR)/round$(word $(1),0 $(ECO_ROUNDS))/final.odb)
+ROUND_EARLIER := $(foreach earlier,$(wordlist 2,$(1),0 $(ECO_ROUNDS)),$(ECO_DIR)/round$(earlier)/reports/changes.txt)
+endef
+
+# the frozen database is no target here, since no rule of the revision may rebuild it, so its content is stamped, and
+# so are the parasitics that the round may start from
+define eco_round
+$(ECO_DIR)/stamps/round$(1).sha: $(filter-out $(ECO_START),$(ROUND_START)) FORCE
+	@test -f $(ROUND_START) || { echo "no start database $(ROUND_START)"; exit 1; }
+	@$$(call stamp,$(ROUND_START) flow/eco.tcl flow/common.tcl flow/settings.mk eco/round$(1).mk $(ROUND_SDC) \
+		constraints/tdp_common.sdc $(ROUND_EDITS),$(PNR) $(PNR_ECO_SETUP_OPTIONS) $(PNR_ECO_HOLD_OPTIONS) \
+		$(ECO_ANTENNA_PASSES) $(ECO_CELL_LIMIT) $$(wildcard $$(call eco_parasitics,$(ROUND_START),ss_100C_1v60,slow)))
+
+$(ECO_DIR)/round$(1)/final.odb $(ECO_DIR)/round$(1)/final.def $(ECO_DIR)/round$(1)/final.v &: $(ECO_DIR)/stamps/round$(1).sha
+	mkdir -p $(ECO_DIR)/round$(1)/logs $(ECO_DIR)/round$(1)/reports
+	RESULTS=$(ECO_DIR)/round$(1) REPORTS=$(ECO_DIR)/round$(1)/reports THREADS=$(ECO_THREADS) \
+	ECO_START=$(ROUND_START) SDC_FILE=$(ROUND_SDC) ECO_EDITS=$(strip $(ROUND_EDITS)) ECO_ANTENNA_PASSES=$(ECO_ANTENNA_PASSES) \
+	ECO_SETUP_OPTIONS='$(PNR_ECO_SETUP_OPTIONS)' ECO_HOLD_OPTIONS='$(PNR_ECO_HOLD_OPTIONS)' \
+	ECO_CELL_LIMIT=$(ECO_CELL_LIMIT) ECO_EARLIER='$(ROUND_EARLIER)' \
+	ECO_SPEF_SLOW='$$(call eco_parasitics,$(ROUND_START),ss_100C_1v60,slow)' \
+	ECO_SPEF_FAST='$$(call eco_parasitics,$(ROUND_START),ff_n40C_1v95,fast)' \
+	$$(PNR) flow/eco.tcl > $(ECO_DIR)/round$(1)/logs/eco.log 2>&1 || { tail -30 $(ECO_DIR)/round$(1)/logs/eco.log; exit 1; }
+
+$(ECO_DIR)/round$(1)/reports/timing_func.txt: flow/eco_timing.tcl $(ECO_DIR)/round$(1)/final.odb
+	$(call eco_timing,$(ECO_DIR)/round$(1),func,$(ROUND_SDC))
+
+$(ECO_DIR)/round$(1)/reports/timing_shift.txt: flow/eco_timing.tcl $(SHIFT_SDC_FILE) $(ECO_DIR)/round$(1)/final.odb
+	$(call eco_timing,$(ECO_DIR)/round$(1),shift,$(SHIFT_SDC_FILE))
+
+$(ECO_DIR)/round$(1)/round.txt: $(ECO_DIR)/round$(1)/reports/timing_func.txt $(ECO_DIR)/round$(1)/reports/timing_shift.txt
+	{ echo "round $(1)"; cat $(ECO_DIR)/round$(1)/reports/eco.txt $$^; } > $$@
+	cat $$@
+endef
+
+$(foreach round,$(ECO_ROUNDS),$(eval $(call eco_round_inputs,$(round)))$(eval $(call eco_round,$(round))))
+
+# the revision
+$(ECO_DIR)/final.odb $(ECO_DIR)/final.def $(ECO_DIR)/final.v $(ECO_DIR)/final_slow.spef $(ECO_DIR)/final_fast.spef &: $(foreach round,$(ECO_ROUNDS),$(ECO_DIR)/round$(round)/round.txt)
+	cat $^ > $(ECO_DIR)/rounds.txt
+	cp $(ECO_LAST)/final.odb $(ECO_LAST)/final.def $(ECO_LAST)/final.v $(ECO_LAST)/final_slow.spef $(ECO_LAST)/final_fast.spef $(ECO_DIR)/
+
+$(ECO_DIR)/final.gds: flow/stream.py $(ECO_DIR)/final.def
+	@test -f $(SRAM_LAYOUT_LEF) || { echo "no macro view $(SRAM_LAYOUT_LEF): make gds first"; exit 1; }
+	mkdir -p $(ECO_DIR)/logs
+	klayout -zz -r flow/stream.py -rd def_file=$(abspath $(ECO_DIR)/final.def) -rd gds_file=$(abspath $@) \
+		-rd lefs='$(abspath $(TECH_LEF) $(CELL_LEF) $(SRAM_LAYOUT_LEF))' -rd layouts='$(abspath $(CELL_GDS) $(SRAM_GDS))' \
+		-rd technology_file=$(abspath $(PLATFORM_DIR)/sky130hd.lyt) > $(ECO_DIR)/logs/stream.log 2>&1 || { tail -30 $(ECO_DIR)/logs/stream.log; exit 1; }
+	tail -4 $(ECO_DIR)/logs/stream.log
+
+# equivalence with the frozen rtl, as for the placed netlist
+$(ECO_DIR)/eqcheck/final.pass: $(ECO_DIR)/final.v $(RTL) $(EQUIV_SCRIPT) tools/tools.mk
+	@test -f $(SRAM_LIB) -a -d $(SYNTH_DIR)/stages || { echo "no synthesis of the frozen rtl in $(SYNTH_DIR): make synth first"; exit 1; }
+	mkdir -p $(ECO_DIR)/eqcheck
+	$(call prove,$(ECO_DIR)/eqcheck/final,$(ECO_DIR)/final.v,$(SYNTH_DIR)/stages)
+	grep -h '^proof:' $(ECO_DIR)/eqcheck/final.log
+	touch $@
+
+# what the sign-off's frozen check does not compare
+ECO_FROZEN_DEF = $(basename $(ECO_START)).def
+ECO_FROZEN_CHECK = python3 scripts/check_eco.py --start $(ECO_FROZEN_DEF) --final $(ECO_DIR)/final.def \
+	--settings flow/settings.mk --limit $(ECO_CELL_LIMIT)
+
+$(ECO_DIR)/reports/clock_routed.pass: scripts/clock_report.tcl $(ECO_DIR)/final.odb $(ECO_DIR)/final_slow.spef
+	mkdir -p $(ECO_DIR)/logs $(ECO_DIR)/reports
+	RESULTS=$(ECO_DIR) REPORTS=$(ECO_DIR)/reports THREADS=$(ECO_THREADS) CLOCK_SPEF=$(ECO_DIR)/final_slow.spef SDC_FILE=$(ECO_SDC) \
+	$(PNR) scripts/clock_report.tcl > $(ECO_DIR)/logs/clock_routed.log 2>&1; \
+	status=$$?; cat $(ECO_DIR)/reports/clock_routed.txt; exit $$status
+	touch $@
+
+.PHONY: eco eqcheck-eco eco-frozen-check eco-frozen-check-cases eco-clock-report signoff-eco
+
+eco: $(ECO_DIR)/final.gds
+
+eqcheck-eco: $(ECO_DIR)/eqcheck/final.pass
+
+eco-frozen-check: $(ECO_DIR)/final.def
+	$(ECO_FROZEN_CHECK)
+
+# each case must fail, with its own reason
+eco-frozen-check-cases: $(ECO_DIR)/final.def
+	$(ECO_FROZEN_CHECK) --expect-fail tests/cases/eco
+
+eco-clock-report: $(ECO_DIR)/reports/clock_routed.pass
+
+# the scan shift and four-state runs work in a folder of the revision's own
+ECO_DFT_DIR = $(ECO_DIR)/dft
+ECO_SIGNOFF_CHECKS = eco-frozen-check eco-frozen-check-cases eqcheck-eco \
+	'scan-shift SCAN_NETLIST=$(ECO_NETLIST) DFT_DIR=$(ECO_DFT_DIR)' \
+	'xcheck-netlist XCHECK_NETLIST=$(ECO_NETLIST) DFT_DIR=$(ECO_DFT_DIR)' eco-clock-report
+ECO_NETLIST = $(ECO_DIR)/final.v
+
+signoff-eco:
+	$(MAKE) eco
+	@mkdir -p $(ECO_DIR); rm -f $(ECO_DIR)/signoff.txt; status=0; \
+	for check in $(ECO_SIGNOFF_CHECKS); do \
+		if $(MAKE) $$check; then result=pass; else result=FAIL; status=1; fi; \
+		echo "$$check: $$result" >> $(ECO_DIR)/signoff.txt; \
+	done; \
+	signoff run $(ECO_CONFIG) -j $(ECO_THREADS) --out $(ECO_SIGNOFF_DIR) 2>&1 | tee $(ECO_DIR)/signoff.log; \
+	verdict=$$(tail -n 1 $(ECO_DIR)/signoff.log); \
+	case "$$verdict" in "SIGNOFF PASS"*|"SIGNOFF OPEN"*) ;; *) status=1 ;; esac; \
+	echo "signoff run: $${verdict:-no verdict}" >> $(ECO_DIR)/signoff.txt; \
+	cat $(ECO_DIR)/signoff.txt; \
+	exit $$status

@@ -1,0 +1,263 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import re
+import sys
+from collections import Counter, defaultdict
+
+from check_floorplan import plain, read_def, read_lef, read_settings, section
+
+
+def special_wires(text):
+    wires = {}
+    for entry in section(text, "SPECIALNETS").split(";"):
+        match = re.match(r"\s*-\s+(\S+)(.*)", entry, re.S)
+        if not match:
+            continue
+        routing = re.split(r"\+\s+(?=ROUTED|FIXED|COVER|SHIELD)", match.group(2), maxsplit=1)
+        segments = re.split(r"\b(?:ROUTED|FIXED|COVER|NEW)\b", routing[1]) if len(routing) > 1 else []
+        wires[match.group(1)] = Counter(" ".join(segment.split()) for segment in segments if segment.strip())
+    return wires
+
+
+# flops of each chain from scan_in to scan_out, through buffers and inverters on the scan path
+def scan_chains(design, masters, count):
+    components = design["components"]
+    ports = {}
+    loads = defaultdict(list)
+    outputs = defaultdict(dict)
+    for net, connections in design["nets"].items():
+        for inst, pin in connections:
+            if inst == "PIN":
+                ports[pin] = net
+                continue
+            direction = masters[components[inst]["master"]]["pins"].get(pin, ("INPUT", ""))[0]
+            if direction == "OUTPUT":
+                outputs[inst][pin] = net
+            else:
+                loads[net].append((inst, pin))
+    passes = re.compile(r"__(buf|clkbuf|inv|clkinv|dlygate|dlymetal|clkdlybuf)\w*_\d+$")
+    chains = []
+    for index in range(count):
+        order = []
+        net = ports.get(f"scan_in[{index}]")
+        while net is not None:
+            frontier, reached, visited = [net], [], set()
+            while frontier:
+                current = frontier.pop()
+                if current in visited:
+                    continue
+                visited.add(current)
+                if ports.get(f"scan_out[{index}]") == current:
+                    reached.append("PIN")
+                for inst, pin in loads[current]:
+                    if pin == "SCD":
+                        reached.append(inst)
+                    elif passes.search(components[inst]["master"]):
+                        frontier.extend(outputs[inst].values())
+            if len(reached) != 1:
+                order.append(f"(splits or stops after {len(order)} flops)")
+                break
+            if reached[0] == "PIN":
+                break
+            if reached[0] in order:
+                order.append(f"(loops at {plain(reached[0])})")
+                break
+            order.append(reached[0])
+            net = outputs[reached[0]].get("Q")
+        chains.append([plain(name) for name in order])
+    return chains
+
+
+class Check:
+    def __init__(self, settings, masters, start, final, limit):
+        self.settings = settings
+        self.masters = masters
+        self.start = start
+        self.final = final
+        self.limit = limit
+        self.failures = []
+        self.notes = []
+
+    def fail(self, message):
+        self.failures.append(message)
+
+    def kind(self, master):
+        if self.masters[master]["class"] == "BLOCK":
+            return "macro"
+        if master == self.settings["TAP_CELL"]:
+            return "tap"
+        if master in self.settings["FILL_CELLS"].split():
+            return "fill"
+        return "cell"
+
+    def cells(self, design, kind):
+        return {name: component for name, component in design["components"].items()
+                if self.kind(component["master"]) == kind}
+
+    def placement(self, component):
+        return component["master"], component["status"], component["x"], component["y"], component["orient"]
+
+    def fixed(self, kind):
+        start, final = self.cells(self.start, kind), self.cells(self.final, kind)
+        if not start:
+            self.fail(f"the start has no {kind}s to compare")
+        for name in sorted(set(start) - set(final)):
+            self.fail(f"{kind} {plain(name)} of the start is missing")
+        for name in sorted(set(final) - set(start)):
+            self.fail(f"{kind} {plain(name)} is new")
+        changed = [name for name in sorted(set(start) & set(final))
+                   if self.placement(start[name]) != self.placement(final[name])]
+        for name in changed[:5]:
+            master, status, x, y, orient = self.placement(start[name])
+            now = self.placement(final[name])
+            if (x, y) != now[2:4]:
+                units = self.start["units"]
+                self.fail(f"{kind} {plain(name)} moved from ({x / units:.3f}, {y / units:.3f}) um "
+                          f"to ({now[2] / units:.3f}, {now[3] / units:.3f}) um")
+            if orient != now[4]:
+                self.fail(f"{kind} {plain(name)} changed orientation from {orient} to {now[4]}")
+            if (master, status) != now[:2]:
+                self.fail(f"{kind} {plain(name)} is now {now[0]} {now[1]}, was {master} {status}")
+        if len(changed) > 5:
+            self.fail(f"{len(changed)} {kind}s in all differ from the start")
+        self.notes.append(f"{len(start)} {kind}s compared")
+
+    def grid(self):
+        start, final = self.start["special"], self.final["special"]
+        if not any(start.values()):
+            self.fail("the start has no supply wires to compare")
+        if sorted(start) != sorted(final):
+            self.fail(f"supply nets {sorted(final)} differ from the start's {sorted(start)}")
+        for net in sorted(set(start) & set(final)):
+            lost = start[net] - final[net]
+            added = final[net] - start[net]
+            if lost or added:
+                sample = next(iter(lost or added))
+                self.fail(f"power grid {net}: {sum(lost.values())} wires of the start lost and {sum(added.values())} added, "
+                          f"such as '{sample}'")
+            self.notes.append(f"power grid {net}: {sum(start[net].values())} wires compared")
+
+    def scan(self):
+        count = int(self.settings["SCAN_CHAINS"])
+        start = scan_chains(self.start, self.masters, count)
+        final = scan_chains(self.final, self.masters, count)
+        for index, chain in enumerate(start):
+            if not chain or chain[-1].startswith("("):
+                self.fail(f"scan chain {index} of the start cannot be traced: {chain[-1] if chain else 'no flops'}")
+        for index, (before, after) in enumerate(zip(start, final)):
+            if before == after:
+                continue
+            position = next((i for i, pair in enumerate(zip(before, after)) if pair[0] != pair[1]),
+                            min(len(before), len(after)))
+            was = before[position] if position < len(before) else "the end"
+            now = after[position] if position < len(after) else "the end"
+            self.fail(f"scan chain {index} differs from the start at position {position}: {now}, was {was}")
+        self.notes.append(f"scan chains {[len(chain) for chain in start]} compared")
+
+    def budget(self):
+        start, final = self.cells(self.start, "cell"), self.cells(self.final, "cell")
+        added = set(final) - set(start)
+        removed = set(start) - set(final)
+        resized = {name for name in set(start) & set(final) if start[name]["master"] != final[name]["master"]}
+        moved = {name for name in set(start) & set(final)
+                 if self.placement(start[name])[2:] != self.placement(final[name])[2:]}
+        changed = len(added | removed | resized | moved)
+        share = 100.0 * changed / len(start)
+        self.notes.append(f"{changed} of {len(start)} standard cells changed ({share:.2f} %): {len(added)} added, "
+                          f"{len(resized)} resized, {len(moved)} moved, {len(removed)} removed")
+        if share > self.limit:
+            self.fail(f"{changed} changed cells are {share:.3f} % of the start's {len(start)}, over {self.limit} %")
+
+    def run(self):
+        for kind in ("macro", "tap"):
+            self.fixed(kind)
+        for step in (self.grid, self.scan, self.budget):
+            step()
+        return self.failures
+
+
+def load(text):
+    design = read_def(text)
+    design["special"] = special_wires(text)
+    return design
+
+
+# a case edits the final DEF by regular expression, exchanges two flops of a chain by name, or sets the limit
+def edit_case(path, text, start, masters, settings):
+    limit = None
+    for line in open(path):
+        if not line.strip() or line.startswith("#"):
+            continue
+        key, value = (part.strip() for part in line.split(":", 1))
+        if key == "def":
+            pattern, replacement = (part.strip() for part in value.split("=>", 1))
+            text, count = re.subn(pattern, replacement, text, count=1)
+            if count != 1:
+                raise ValueError(f"the edit {pattern!r} matches nothing")
+        elif key == "swap":
+            chain, first, second = (int(word) for word in value.split())
+            flops = scan_chains(start, masters, int(settings["SCAN_CHAINS"]))[chain]
+            names = [escaped(flops[first]), escaped(flops[second])]
+            text = re.sub(r"(?<=\s)(" + "|".join(map(re.escape, names)) + r")(?=\s)",
+                          lambda match: names[1 - names.index(match.group(1))], text)
+        elif key == "limit":
+            limit = float(value)
+    return text, limit
+
+
+def escaped(name):
+    return re.sub(r"([\[\]])", r"\\\1", name)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--start", required=True)
+    parser.add_argument("--final", required=True)
+    parser.add_argument("--settings", action="append", required=True)
+    parser.add_argument("--limit", type=float, required=True)
+    parser.add_argument("--expect-fail", metavar="FOLDER")
+    arguments = parser.parse_args()
+
+    settings = read_settings(arguments.settings)
+    masters = read_lef([settings["CELL_LEF"], settings["SRAM_LEF"]])
+    start = load(open(arguments.start).read())
+    text = open(arguments.final).read()
+
+    if not arguments.expect_fail:
+        result = Check(settings, masters, start, load(text), arguments.limit)
+        failures = result.run()
+        for note in result.notes:
+            print(note)
+        for failure in failures:
+            print(f"FAIL {failure}")
+        print("eco frozen check " + ("fails" if failures else "passes"))
+        return 1 if failures else 0
+
+    # each case edits the good final DEF and must fail with its expected message
+    status = 0
+    cases = sorted(name for name in os.listdir(arguments.expect_fail) if name.endswith(".case"))
+    if not cases:
+        print(f"no cases in {arguments.expect_fail}")
+        return 1
+    for case in cases:
+        path = os.path.join(arguments.expect_fail, case)
+        expect = next((line.split(":", 1)[1].strip() for line in open(path) if line.startswith("expect:")), None)
+        try:
+            edited, limit = edit_case(path, text, start, masters, settings)
+        except ValueError as error:
+            print(f"{case}: {error}")
+            status = 1
+            continue
+        failures = Check(settings, masters, start, load(edited), arguments.limit if limit is None else limit).run()
+        hits = [failure for failure in failures if expect and expect in failure]
+        if hits:
+            print(f"{case}: fails as expected: {hits[0]}")
+        else:
+            print(f"{case}: did not fail with '{expect}' (failures: {failures})")
+            status = 1
+    return status
+
+
+if __name__ == "__main__":
+    sys.exit(main())
