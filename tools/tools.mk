@@ -9,6 +9,12 @@ SYNTH_THREADS = 4
 PNR_TOOL = laypnr
 PNR = $(PNR_TOOL) -no_init -no_splash -threads $(THREADS) -exit
 
+# The hold repair also pads ends that already meet its margin (3,994 buffers for 91 ends under it on the 16-slot
+# layout), and its last setup step buffers whole nets. An eco round therefore repairs only the ends that miss, a few
+# cells at a time, to stay within its change budget.
+PNR_ECO_SETUP_OPTIONS = -few_cells
+PNR_ECO_HOLD_OPTIONS = -hold_missed_only
+
 # simulation
 SIM_TOOL = poppy
 SIM_THREADS = 4
