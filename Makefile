@@ -41,6 +41,7 @@ STAMPS = build/stamps
 
 include tools/tools.mk
 -include flow/layout.mk
+-include flow/eco.mk
 
 LAYOUT_DIR ?= build/layout
 PLACED_NETLIST ?= $(LAYOUT_DIR)/placed.v
@@ -260,7 +261,9 @@ signoff:
 	done; \
 	signoff run signoff/$(LEVEL).toml 2>&1 | tee $(DFT_DIR)/signoff.log; \
 	verdict=$$(tail -n 1 $(DFT_DIR)/signoff.log); \
-	case "$$verdict" in "SIGNOFF PASS"|"SIGNOFF OPEN") ;; *) status=1 ;; esac; \
+	case "$$verdict" in "SIGNOFF PASS"*|"SIGNOFF OPEN"*) ;; *) status=1 ;; esac; \
 	echo "signoff run: $${verdict:-no verdict}" >> $(DFT_DIR)/signoff.txt; \
 	cat $(DFT_DIR)/signoff.txt; \
+	if $(MAKE) signoff-eco; then result=pass; else result=FAIL; status=1; fi; \
+	echo "signoff-eco: $$result"; \
 	exit $$status
