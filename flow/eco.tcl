@@ -191,7 +191,6 @@ if {!$misses && $edits eq ""} {
     puts "the start meets every check at both corners, so the round changes nothing"
     set changes [layout_changes $state]
     set router "router violations: not run, no change"
-    set routed 0
     set antennas [check_antennas -report_file $::env(REPORTS)/antenna.txt]
 } else {
     remove_fillers
@@ -294,7 +293,6 @@ if {!$misses && $edits eq ""} {
     set file [open $::env(REPORTS)/detailed_route.txt]
     set router [string trim [read $file]]
     close $file
-    set routed 1
 }
 
 set summary [write_changes $state $changes $::env(REPORTS)/changes.txt]
@@ -314,16 +312,12 @@ write_db $::env(RESULTS)/final.odb
 write_def $::env(RESULTS)/final.def
 write_verilog $::env(RESULTS)/final.v
 
-if {$routed} {
-    foreach {corner rules} [list slow $::env(RCX_RULES_SLOW) fast $::env(RCX_RULES_FAST)] {
-        define_process_corner -ext_model_index 0 X
-        extract_parasitics -ext_model_file $rules
-        write_spef $::env(RESULTS)/final_$corner.spef
-    }
-} else {
-    foreach corner {slow fast} path $parasitics {
-        file copy -force $path $::env(RESULTS)/final_$corner.spef
-    }
+# the revision's own extraction, also where nothing changed, so that its clock report and views are made as the
+# frozen database's were
+foreach {corner rules} [list slow $::env(RCX_RULES_SLOW) fast $::env(RCX_RULES_FAST)] {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $rules
+    write_spef $::env(RESULTS)/final_$corner.spef
 }
 
 set file [open $::env(REPORTS)/eco.txt]
