@@ -137,3 +137,16 @@ signoff-eco:
 	echo "signoff run: $${verdict:-no verdict}" >> $(ECO_DIR)/signoff.txt; \
 	cat $(ECO_DIR)/signoff.txt; \
 	exit $$status
+
+# worst slack by path class at the revision's periods, on the parasitics of its sign-off run
+ECO_CLASS_SPEF = $(ECO_SIGNOFF_DIR)/parasitics
+$(ECO_DIR)/reports/path_classes.txt: scripts/path_classes.tcl $(ECO_DIR)/final.odb
+	@test -f $(ECO_CLASS_SPEF)/ss_100C_1v60.spef -a -f $(ECO_CLASS_SPEF)/ff_n40C_1v95.spef || \
+		{ echo "no sign-off parasitics in $(ECO_CLASS_SPEF): run make signoff-eco first"; exit 1; }
+	RESULTS=$(ECO_DIR) THREADS=$(ECO_THREADS) SDC_FILE=$(ECO_SDC) REPORT=$@ \
+	SPEF_SLOW=$(ECO_CLASS_SPEF)/ss_100C_1v60.spef SPEF_FAST=$(ECO_CLASS_SPEF)/ff_n40C_1v95.spef \
+	$(PNR) scripts/path_classes.tcl > $(ECO_DIR)/logs/path_classes.log 2>&1 || { tail -30 $(ECO_DIR)/logs/path_classes.log; exit 1; }
+	cat $@
+
+.PHONY: eco-path-classes
+eco-path-classes: $(ECO_DIR)/reports/path_classes.txt

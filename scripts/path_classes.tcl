@@ -1,0 +1,57 @@
+source [file join [file dirname [info script]] .. flow common.tcl]
+
+read_views
+read_db $::env(RESULTS)/final.odb
+set_thread_count $::env(THREADS)
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+foreach corner {slow fast} path [list $::env(SPEF_SLOW) $::env(SPEF_FAST)] {
+    read_spef -corner $corner $path
+}
+read_constraints
+foreach corner {slow fast} path [list $::env(SPEF_SLOW) $::env(SPEF_FAST)] {
+    read_spef -corner $corner $path
+}
+
+proc worst {delay corner args} {
+    set paths [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1 {*}$args]
+    if {[llength $paths] == 0} {
+        fail "no path for $delay $corner $args"
+    }
+    set slack 1e9
+    set ends ""
+    foreach path $paths {
+        if {[get_property $path slack] < $slack} {
+            set slack [get_property $path slack]
+            set ends "[get_full_name [get_property $path startpoint]] to [get_full_name [get_property $path endpoint]]"
+        }
+    }
+    return [list $slack $ends]
+}
+
+set linker [get_pins -hierarchical -filter "direction == input" {u_linker.slot*/D}]
+set macro_reads [get_pins -hierarchical {*u_history*u_macro/dout1*}]
+set crossing_from_pixel [list -from [get_clocks clk] -to [get_clocks cfg_clk]]
+set crossing_to_pixel [list -from [get_clocks cfg_clk] -to [get_clocks clk]]
+set classes [list \
+    "setup, linker slot update" max slow [list -to $linker] \
+    "setup, half-cycle history read" max slow [list -from $macro_reads] \
+    "setup, pixel bus inputs (4.8 ns)" max slow [list -from [get_ports {px_valid px_sof px_data[*]}]] \
+    "setup, track stream inputs and outputs (5.4 ns)" max slow [list -through [get_ports {trk_*}]] \
+    "setup, AXI4-Lite inputs and outputs (12.0 ns)" max slow [list -through [get_ports {s_axil_*}]] \
+    "setup, clk to cfg_clk" max slow $crossing_from_pixel \
+    "setup, cfg_clk to clk" max slow $crossing_to_pixel \
+    "setup, every path" max slow {} \
+    "hold, clk to cfg_clk, fast corner" min fast $crossing_from_pixel \
+    "hold, cfg_clk to clk, fast corner" min fast $crossing_to_pixel \
+    "hold, every path, fast corner" min fast {} \
+    "hold, every path, slow corner" min slow {}]
+
+set report [open $::env(REPORT) w]
+puts $report "[file tail $::env(SDC_FILE)], parasitics [file tail $::env(SPEF_SLOW)] and [file tail $::env(SPEF_FAST)]"
+puts $report [format "%-50s %9s  %s" class "slack ns" "worst path"]
+foreach {name delay corner arguments} $classes {
+    lassign [worst $delay $corner {*}$arguments] slack ends
+    puts $report [format "%-50s %9.3f  %s" $name $slack $ends]
+}
+close $report
