@@ -106,6 +106,20 @@ $(LAYOUT_DIR)/reports/clock_paths.txt: scripts/clock_paths.tcl $(LAYOUT_DIR)/fin
 	$(PNR) scripts/clock_paths.tcl > $(LAYOUT_DIR)/logs/clock_paths.log 2>&1 || { tail -30 $(LAYOUT_DIR)/logs/clock_paths.log; exit 1; }
 	cat $@
 
+# insertion delay and skew at every corner for the integration notes, on the parasitics that sign-off extracted
+CLOCK_CORNER_SPEF ?= build/signoff/tdp/parasitics
+CLOCK_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+$(LAYOUT_DIR)/reports/clock_corners.txt: scripts/clock_corner.tcl $(LAYOUT_DIR)/final.odb
+	printf '%-14s %-8s %6s %9s %9s %8s\n' corner clock pins 'least ns' 'most ns' 'skew ns' > $@.new
+	for corner in $(CLOCK_CORNERS); do \
+		test -f $(CLOCK_CORNER_SPEF)/$$corner.spef || { echo "no parasitics for $$corner in $(CLOCK_CORNER_SPEF)"; exit 1; }; \
+		RESULTS=$(LAYOUT_DIR) REPORT=$@.new CORNER=$$corner CORNER_SPEF=$(CLOCK_CORNER_SPEF)/$$corner.spef \
+		CORNER_LIB=$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$$corner.lib \
+		$(PNR) scripts/clock_corner.tcl > $(LAYOUT_DIR)/logs/clock_corner_$$corner.log 2>&1 || exit 1; \
+	done
+	mv $@.new $@
+	cat $@
+
 $(LAYOUT_DIR)/routed.png: $(LAYOUT_DIR)/final.def scripts/layout_picture.tcl
 	DEF=$(LAYOUT_DIR)/final.def PICTURE=$@ QT_QPA_PLATFORM=offscreen \
 	openroad -no_init -no_splash -exit scripts/layout_picture.tcl > $(LAYOUT_DIR)/logs/routed_picture.log 2>&1
@@ -114,7 +128,7 @@ $(LAYOUT_DIR)/clock_tree.png: $(LAYOUT_DIR)/8_cts.odb scripts/layout_picture.tcl
 	DEF=$(LAYOUT_DIR)/8_cts.def PICTURE=$@ CLOCK_ONLY=1 QT_QPA_PLATFORM=offscreen \
 	openroad -no_init -no_splash -exit scripts/layout_picture.tcl > $(LAYOUT_DIR)/logs/clock_picture.log 2>&1
 
-.PHONY: place place-stub cts repair route layout gds clock-report clock-report-routed clock-paths layout-picture routed-picture clock-picture \
+.PHONY: place place-stub cts repair route layout gds clock-report clock-report-routed clock-paths clock-corners layout-picture routed-picture clock-picture \
 	floorplan-check floorplan-check-cases
 
 place: $(LAYOUT_DIR)/placed.def
@@ -135,6 +149,8 @@ clock-report-routed: $(LAYOUT_DIR)/reports/clock_routed.pass
 
 clock-paths: $(LAYOUT_DIR)/reports/clock_paths.txt
 
+clock-corners: $(LAYOUT_DIR)/reports/clock_corners.txt
+
 layout-picture: $(LAYOUT_DIR)/placed.png
 
 routed-picture: $(LAYOUT_DIR)/routed.png
@@ -152,41 +168,4 @@ floorplan-check-cases: $(LAYOUT_DIR)/placed.def
 place-stub:
 	$(MAKE) place layout-picture LAYOUT_NETLIST=build/synth-stub/tdp_top.v LAYOUT_DIR=build/layout-stub
 
-# hand-off views
-VIEWS_DIR = build/views
-VIEW_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
-$(VIEWS_DIR)/%: THREADS = $(LAYOUT_THREADS)
-corner_lib_ss_100C_1v60 = $(LIB_SLOW)
-corner_lib_tt_025C_1v80 = $(LIB_TYPICAL)
-corner_lib_ff_n40C_1v95 = $(LIB_FAST)
-corner_rules_ss_100C_1v60 = $(RCX_RULES_SLOW)
-corner_rules_tt_025C_1v80 = $(RCX_RULES_NOMINAL)
-corner_rules_ff_n40C_1v95 = $(RCX_RULES_FAST)
-
-# the port drivers come out of the constraints for the models, which would add them to every arc
-$(VIEWS_DIR)/model/tdp_func.sdc: $(SDC_FILE) constraints/tdp_common.sdc
-	mkdir -p $(@D)
-	cp $(SDC_FILE) $@
-	sed -e '/^set_driving_cell /d' constraints/tdp_common.sdc > $(@D)/tdp_common.sdc
-
-$(VIEWS_DIR)/$(TOP)_%.lib $(VIEWS_DIR)/$(TOP)_%.spef: flow/views.tcl $(LAYOUT_DIR)/final.odb $(VIEWS_DIR)/model/tdp_func.sdc
-	RESULTS=$(LAYOUT_DIR) VIEWS=$(VIEWS_DIR) THREADS=$(LAYOUT_THREADS) SDC_FILE=$(VIEWS_DIR)/model/tdp_func.sdc \
-	CORNER=$* CORNER_LIB=$(corner_lib_$*) CORNER_RULES=$(corner_rules_$*) \
-	$(PNR) flow/views.tcl > $(LAYOUT_DIR)/logs/views_$*.log 2>&1 || { tail -30 $(LAYOUT_DIR)/logs/views_$*.log; exit 1; }
-
-$(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).sdc &: flow/abstract.tcl $(LAYOUT_DIR)/final.odb
-	mkdir -p $(VIEWS_DIR)
-	RESULTS=$(LAYOUT_DIR) VIEWS=$(VIEWS_DIR) THREADS=$(LAYOUT_THREADS) \
-	$(PNR) flow/abstract.tcl > $(LAYOUT_DIR)/logs/abstract.log 2>&1 || { tail -30 $(LAYOUT_DIR)/logs/abstract.log; exit 1; }
-
-$(VIEWS_DIR)/$(TOP).gds: $(LAYOUT_DIR)/final.gds
-	mkdir -p $(@D)
-	cp $< $@
-
-$(VIEWS_DIR)/$(TOP).v: $(LAYOUT_DIR)/final.v
-	mkdir -p $(@D)
-	cp $< $@
-
-.PHONY: views
-views: $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).sdc \
-	$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib $(VIEWS_DIR)/$(TOP)_$(corner).spef)
+include flow/views.mk

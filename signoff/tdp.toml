@@ -43,3 +43,11 @@ reason = "the register file answers only OKAY or SLVERR (interface, AXI4-Lite re
 what = "unread_input"
 names = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_arprot", "s_axil_awprot"]
 reason = "registers are 32-bit words at word addresses, so address bits 1:0 are accepted and ignored, and the protection type is accepted and unused (interface, AXI4-Lite register map)"
+
+[[rebuilt]]
+committed = "views/r80/*.lef"
+built = "build/views/r80/*.lef"
+
+[[rebuilt]]
+committed = "views/r80/*.lib"
+built = "build/views/r80/*.lib"

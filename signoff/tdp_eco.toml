@@ -62,3 +62,11 @@ max = 24.0
 figure = "eco_changed_cells_pct"
 value = "100 * (cells_added + cells_removed + cells_resized + cells_moved) / (placed_cells - cells_added + cells_removed)"
 max = 4.0
+
+[[rebuilt]]
+committed = "views/r83/*.lef"
+built = "build/views/r83/*.lef"
+
+[[rebuilt]]
+committed = "views/r83/*.lib"
+built = "build/views/r83/*.lib"
