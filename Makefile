@@ -246,7 +246,7 @@ xcheck-cases: $(foreach case,$(XCHECK_CASES),$(DFT_DIR)/xcheck-cases/$(case)/fai
 
 # full sign-off
 # every check runs even after one has failed, so that a run reports all of them
-FINAL_TARGET ?= gds
+FINAL_TARGET ?= gds views-80
 FINAL_NETLIST ?= $(LAYOUT_DIR)/final.v
 SIGNOFF_CHECKS = 'scan-shift SCAN_NETLIST=$(FINAL_NETLIST)' 'scan-shift-cases SCAN_NETLIST=$(FINAL_NETLIST)' \
 	xcheck 'xcheck-netlist XCHECK_NETLIST=$(FINAL_NETLIST)' xcheck-cases floorplan-check clock-report clock-report-routed clock-paths \

@@ -125,7 +125,7 @@ ECO_SIGNOFF_CHECKS = eco-frozen-check eco-frozen-check-cases eqcheck-eco \
 ECO_NETLIST = $(ECO_DIR)/final.v
 
 signoff-eco:
-	$(MAKE) eco
+	$(MAKE) eco views-83
 	@mkdir -p $(ECO_DIR); rm -f $(ECO_DIR)/signoff.txt; status=0; \
 	for check in $(ECO_SIGNOFF_CHECKS); do \
 		if $(MAKE) $$check; then result=pass; else result=FAIL; status=1; fi; \

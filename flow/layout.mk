@@ -3,14 +3,20 @@ include flow/settings.mk
 LAYOUT_NETLIST ?= build/synth/tdp_top.v
 LAYOUT_DIR ?= build/layout
 LAYOUT_THREADS = 8
-LAYOUT_SCRIPTS = flow/common.tcl flow/settings.mk $(SDC_FILE) constraints/tdp_common.sdc
 
 # the layout reads a copy of the macro view with a gate area on every input pin, since the kit's view has no antenna figures
 SRAM_LAYOUT_LEF = build/kit/$(SRAM)_antenna.lef
 
 $(SRAM_LAYOUT_LEF): $(SRAM_LEF) flow/settings.mk
 	@mkdir -p $(@D)
-	sed -e '/DIRECTION INPUT ;/a\      ANTENNAGATEAREA $(MACRO_GATE_AREA) ;' $< > $@
+	sed -e '/DIRECTION INPUT ;/a\      ANTENNAGATEAREA $(MACRO_GATE_AREA) ;' $< > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# a stage redoes when the content of its script, the shared scripts, settings or constraints changes, not their dates
+LAYOUT_STAMP_INPUTS = flow/common.tcl flow/settings.mk $(SDC_FILE) $(SHIFT_SDC_FILE) constraints/tdp_common.sdc tools/tools.mk
+
+$(STAMPS)/layout-%.sha: FORCE
+	@$(call stamp,flow/$*.tcl $(LAYOUT_STAMP_INPUTS),$(PNR))
 
 # $(call layout_stage,script,stage)
 layout_stage = mkdir -p $(LAYOUT_DIR)/logs $(LAYOUT_DIR)/reports && \
@@ -21,26 +27,26 @@ layout_stage = mkdir -p $(LAYOUT_DIR)/logs $(LAYOUT_DIR)/reports && \
 $(LAYOUT_DIR)/%.odb $(LAYOUT_DIR)/reports/%.pass: THREADS = $(LAYOUT_THREADS)
 
 # the run-time macro view is rewritten on every call, so only its source dates the floorplan
-$(LAYOUT_DIR)/1_floorplan.odb: flow/floorplan.tcl $(LAYOUT_NETLIST) $(SRAM_LIB_KIT) $(SRAM_LAYOUT_LEF) $(LAYOUT_SCRIPTS) | $(SRAM_LIB)
+$(LAYOUT_DIR)/1_floorplan.odb: $(STAMPS)/layout-floorplan.sha $(LAYOUT_NETLIST) $(SRAM_LIB_KIT) $(SRAM_LAYOUT_LEF) | $(SRAM_LIB)
 	$(call layout_stage,floorplan,1_floorplan)
 	cat $(LAYOUT_DIR)/reports/floorplan.txt
 
-$(LAYOUT_DIR)/2_macros.odb: flow/macros.tcl $(LAYOUT_DIR)/1_floorplan.odb
+$(LAYOUT_DIR)/2_macros.odb: $(STAMPS)/layout-macros.sha $(LAYOUT_DIR)/1_floorplan.odb
 	$(call layout_stage,macros,2_macros)
 
-$(LAYOUT_DIR)/3_pins.odb: flow/pins.tcl $(LAYOUT_DIR)/2_macros.odb
+$(LAYOUT_DIR)/3_pins.odb: $(STAMPS)/layout-pins.sha $(LAYOUT_DIR)/2_macros.odb
 	$(call layout_stage,pins,3_pins)
 
-$(LAYOUT_DIR)/4_grid.odb: flow/grid.tcl $(LAYOUT_DIR)/3_pins.odb
+$(LAYOUT_DIR)/4_grid.odb: $(STAMPS)/layout-grid.sha $(LAYOUT_DIR)/3_pins.odb
 	$(call layout_stage,grid,4_grid)
 
-$(LAYOUT_DIR)/5_scan_swap.odb: flow/scan_swap.tcl $(LAYOUT_DIR)/4_grid.odb
+$(LAYOUT_DIR)/5_scan_swap.odb: $(STAMPS)/layout-scan_swap.sha $(LAYOUT_DIR)/4_grid.odb
 	$(call layout_stage,scan_swap,5_scan_swap)
 
-$(LAYOUT_DIR)/6_place.odb: flow/place.tcl $(LAYOUT_DIR)/5_scan_swap.odb
+$(LAYOUT_DIR)/6_place.odb: $(STAMPS)/layout-place.sha $(LAYOUT_DIR)/5_scan_swap.odb
 	$(call layout_stage,place,6_place)
 
-$(LAYOUT_DIR)/7_scan_stitch.odb: flow/scan_stitch.tcl $(LAYOUT_DIR)/6_place.odb
+$(LAYOUT_DIR)/7_scan_stitch.odb: $(STAMPS)/layout-scan_stitch.sha $(LAYOUT_DIR)/6_place.odb
 	$(call layout_stage,scan_stitch,7_scan_stitch)
 	cat $(LAYOUT_DIR)/reports/placement.txt
 
@@ -48,34 +54,34 @@ $(LAYOUT_DIR)/placed.def $(LAYOUT_DIR)/placed.v: $(LAYOUT_DIR)/7_scan_stitch.odb
 	cp $(LAYOUT_DIR)/7_scan_stitch.def $(LAYOUT_DIR)/placed.def
 	touch $(LAYOUT_DIR)/placed.v
 
-$(LAYOUT_DIR)/8_cts.odb: flow/cts.tcl $(LAYOUT_DIR)/7_scan_stitch.odb
+$(LAYOUT_DIR)/8_cts.odb: $(STAMPS)/layout-cts.sha $(LAYOUT_DIR)/7_scan_stitch.odb
 	$(call layout_stage,cts,8_cts)
 
-$(LAYOUT_DIR)/9_repair.odb: flow/repair.tcl $(LAYOUT_DIR)/8_cts.odb
+$(LAYOUT_DIR)/9_repair.odb: $(STAMPS)/layout-repair.sha $(LAYOUT_DIR)/8_cts.odb
 	$(call layout_stage,repair,9_repair)
 	cat $(LAYOUT_DIR)/reports/repair_timing.txt
 
-$(LAYOUT_DIR)/10_shift_repair.odb: flow/shift_repair.tcl $(SHIFT_SDC_FILE) $(LAYOUT_DIR)/9_repair.odb
+$(LAYOUT_DIR)/10_shift_repair.odb: $(STAMPS)/layout-shift_repair.sha $(LAYOUT_DIR)/9_repair.odb
 	$(call layout_stage,shift_repair,10_shift_repair)
 	cat $(LAYOUT_DIR)/reports/shift_repair_timing.txt
 
-$(LAYOUT_DIR)/11_global_route.odb: flow/global_route.tcl $(LAYOUT_DIR)/10_shift_repair.odb
+$(LAYOUT_DIR)/11_global_route.odb: $(STAMPS)/layout-global_route.sha $(LAYOUT_DIR)/10_shift_repair.odb
 	$(call layout_stage,global_route,11_global_route)
 	cat $(LAYOUT_DIR)/reports/global_route.txt $(LAYOUT_DIR)/reports/global_route_timing.txt
 
-$(LAYOUT_DIR)/12_detailed_route.odb: flow/detailed_route.tcl $(LAYOUT_DIR)/11_global_route.odb
+$(LAYOUT_DIR)/12_detailed_route.odb: $(STAMPS)/layout-detailed_route.sha $(LAYOUT_DIR)/11_global_route.odb
 	$(call layout_stage,detailed_route,12_detailed_route)
 	cat $(LAYOUT_DIR)/reports/detailed_route.txt
 
-$(LAYOUT_DIR)/13_clock_balance.odb: flow/clock_balance.tcl $(LAYOUT_DIR)/12_detailed_route.odb
+$(LAYOUT_DIR)/13_clock_balance.odb: $(STAMPS)/layout-clock_balance.sha $(LAYOUT_DIR)/12_detailed_route.odb
 	$(call layout_stage,clock_balance,13_clock_balance)
 	cat $(LAYOUT_DIR)/reports/clock_balance.txt $(LAYOUT_DIR)/reports/detailed_route.txt
 
-$(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v &: flow/finish.tcl $(LAYOUT_DIR)/13_clock_balance.odb
+$(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v &: $(STAMPS)/layout-finish.sha $(LAYOUT_DIR)/13_clock_balance.odb
 	$(call layout_stage,finish,14_finish)
 	cat $(LAYOUT_DIR)/reports/final.txt $(LAYOUT_DIR)/reports/final_timing.txt
 
-$(LAYOUT_DIR)/reports/final_shift_timing.txt: flow/shift_timing.tcl $(SHIFT_SDC_FILE) $(LAYOUT_DIR)/final.odb
+$(LAYOUT_DIR)/reports/final_shift_timing.txt: $(STAMPS)/layout-shift_timing.sha $(LAYOUT_DIR)/final.odb
 	$(call layout_stage,shift_timing,15_shift_timing)
 
 $(LAYOUT_DIR)/final.gds: flow/stream.py $(LAYOUT_DIR)/final.def $(SRAM_LAYOUT_LEF)
