@@ -24,5 +24,8 @@ for number in range(68, 73):
     drawing = layout.layer(number, 20)
     top.shapes(drawing).insert(top.shapes(pins))
 
-layout.write(gds_file)
+# no time stamps in the library and cell headers, so that a rebuild gives the same file
+options = db.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(gds_file, options)
 print(f"wrote {gds_file}: {len(list(top.each_inst()))} instances, {len(empty)} empty cells")
