@@ -195,6 +195,31 @@ proc remove_delay {name} {
     odb::dbNet_destroy $output
 }
 
+# the routed database, written ahead of the extraction, which drops the router's patches, and its parasitics
+proc save_routed {} {
+    write_db $::env(RESULTS)/final.odb
+    write_def $::env(RESULTS)/final.def
+    write_verilog $::env(RESULTS)/final.v
+    foreach {corner rules} [list slow $::env(RCX_RULES_SLOW) fast $::env(RCX_RULES_FAST)] {
+        define_process_corner -ext_model_index 0 X
+        extract_parasitics -ext_model_file $rules
+        write_spef $::env(RESULTS)/final_$corner.spef
+    }
+}
+
+# the constraints are read again once the parasitics are in, since the port budgets follow the tree's arrivals
+proc read_routed_parasitics {} {
+    set ::clock_tree_built 1
+    set_propagated_clock [all_clocks]
+    foreach corner {slow fast} {
+        read_spef -corner $corner $::env(RESULTS)/final_$corner.spef
+    }
+    read_constraints
+    foreach corner {slow fast} {
+        read_spef -corner $corner $::env(RESULTS)/final_$corner.spef
+    }
+}
+
 proc save_stage {name} {
     write_db $::env(RESULTS)/$name.odb
     write_def $::env(RESULTS)/$name.def

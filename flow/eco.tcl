@@ -307,18 +307,9 @@ puts $report $router
 puts $report "antenna violations: $antennas"
 close $report
 
-# written ahead of the extraction, which drops the router's patches
-write_db $::env(RESULTS)/final.odb
-write_def $::env(RESULTS)/final.def
-write_verilog $::env(RESULTS)/final.v
-
 # the revision's own extraction, also where nothing changed, so that its clock report and views are made as the
 # frozen database's were
-foreach {corner rules} [list slow $::env(RCX_RULES_SLOW) fast $::env(RCX_RULES_FAST)] {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $rules
-    write_spef $::env(RESULTS)/final_$corner.spef
-}
+save_routed
 
 set file [open $::env(REPORTS)/eco.txt]
 puts [read $file]

@@ -5,15 +5,7 @@ read_db $::env(RESULTS)/final.odb
 read_constraints
 set_thread_count $::env(THREADS)
 
-set ::clock_tree_built 1
-set_propagated_clock [all_clocks]
-foreach corner {slow fast} {
-    read_spef -corner $corner $::env(RESULTS)/final_$corner.spef
-}
-read_constraints
-foreach corner {slow fast} {
-    read_spef -corner $corner $::env(RESULTS)/final_$corner.spef
-}
+read_routed_parasitics
 
 set mode $::env(MODE)
 report_corners $::env(REPORTS)/timing_$mode.txt "$mode mode, [file tail $::env(SDC_FILE)], routed, extracted"

@@ -39,26 +39,10 @@ puts $report $routing
 puts $report "antenna violations: $antennas"
 close $report
 
-# written ahead of the extraction, which drops the router's patches
-write_db $::env(RESULTS)/final.odb
-write_def $::env(RESULTS)/final.def
-write_verilog $::env(RESULTS)/final.v
+save_routed
 
 # extracted timing at both corners
-foreach {corner rules} [list slow $::env(RCX_RULES_SLOW) fast $::env(RCX_RULES_FAST)] {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $rules
-    write_spef $::env(RESULTS)/final_$corner.spef
-}
-set ::clock_tree_built 1
-set_propagated_clock [all_clocks]
-foreach corner {slow fast} {
-    read_spef -corner $corner $::env(RESULTS)/final_$corner.spef
-}
-read_constraints
-foreach corner {slow fast} {
-    read_spef -corner $corner $::env(RESULTS)/final_$corner.spef
-}
+read_routed_parasitics
 report_corners $::env(REPORTS)/final_timing.txt "routed, extracted"
 report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded -fields {capacitance slew fanout} \
     > $::env(REPORTS)/final_setup_paths.txt

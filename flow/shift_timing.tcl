@@ -5,12 +5,7 @@ set ::env(SDC_FILE) $::env(SHIFT_SDC_FILE)
 read_views
 read_db $::env(RESULTS)/final.odb
 set_thread_count $::env(THREADS)
-set ::clock_tree_built 1
-set_propagated_clock [all_clocks]
-foreach corner {slow fast} {
-    read_spef -corner $corner $::env(RESULTS)/final_$corner.spef
-}
-read_constraints
+read_routed_parasitics
 report_corners $::env(REPORTS)/final_shift_timing.txt "routed, extracted, scan shift"
 report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded \
     > $::env(REPORTS)/final_shift_hold_paths.txt
