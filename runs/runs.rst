@@ -56,3 +56,23 @@ Each row is a deciding run of the layout flow; its record is in this folder. Sla
      - 46.07 %
      - 3.199 to 3.583 / 0.384 (routed)
      - SIGNOFF PASS; insertion delay 0.083 over the plan's 3.5 ns
+   * - r04
+     - 16 slots with shadow, 43,578 cells
+     - routed, sign-off
+     - +1.148 / 0
+     - +0.066
+     - 0
+     - clean
+     - 46.28 %
+     - 2.889 to 3.303 / 0.414 (routed)
+     - SIGNOFF PASS; pin inverter and balance without overshoot; the database the ECO starts from
+   * - ECO 1
+     - run 04, no cell changed
+     - routed, sign-off at 12.0 ns
+     - +0.816 / 0
+     - +0.066
+     - 0
+     - clean
+     - 46.28 %
+     - 2.889 to 3.303 / 0.414 (routed)
+     - SIGNOFF OPEN on two 'tool:' rows of the frozen check; proved equivalent

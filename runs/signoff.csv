@@ -2,16 +2,32 @@ name,figure,value
 tdp,bench_cycles,7040
 tdp,bench_dropped_candidates,0
 tdp,bench_pixels_per_cycle,8
-tdp,cell_area_um2,670567
+tdp,cell_area_um2,685375
 tdp,core_area_um2,7.01366e+06
 tdp,die_area_um2,7.15457e+06
 tdp,excepted_endpoints,8
 tdp,exceptions,6
-tdp,hold_slack_ns,0.06875
+tdp,hold_slack_ns,0.06643
 tdp,max_delays_ns,5
 tdp,period_ns,12.5
-tdp,power_mw,184.179
-tdp,setup_slack_ns,1.27546
+tdp,power_mw,184.794
+tdp,setup_slack_ns,1.14831
 tdp,synth_cells,43578
 tdp,timed_endpoints,66238
-tdp,wire_length_um,2.96923e+06
+tdp,wire_length_um,3.00282e+06
+tdp_eco,bench_cycles,7040
+tdp_eco,bench_dropped_candidates,0
+tdp_eco,bench_pixels_per_cycle,8
+tdp_eco,cell_area_um2,685375
+tdp_eco,core_area_um2,7.01366e+06
+tdp_eco,die_area_um2,7.15457e+06
+tdp_eco,excepted_endpoints,8
+tdp_eco,exceptions,6
+tdp_eco,hold_slack_ns,0.06643
+tdp_eco,max_delays_ns,5
+tdp_eco,period_ns,12
+tdp_eco,power_mw,189.488
+tdp_eco,setup_slack_ns,0.815914
+tdp_eco,synth_cells,43578
+tdp_eco,timed_endpoints,66238
+tdp_eco,wire_length_um,3.00282e+06
