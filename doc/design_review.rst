@@ -204,3 +204,21 @@ The closure of the 80 MHz database found these faults in the flow.
      - None in the design. With ``scan_en`` at 0 neither changes a value that the design reads: the first writes the velocity half a cycle early in a cycle in which no reader samples it, and the second differs only in the first cycle of ``RUN``, where the miss limit is not read.
      - Proof ``tests/formal/mutants.sby`` by k-induction (``make prove-mutants``), with a failing case for an inverted ``head_held`` (``make prove-mutants-cases``)
      - proved
+   * - C4
+     - ``make signoff`` compared the last line of the sign-off log exactly with "SIGNOFF PASS", but the line goes on with the design's name and counts, so a passing run was reported as failed.
+     - minor
+     - The verdict is matched as a prefix, and ``make signoff`` runs the ECO revision's sign-off too.
+     - ``make signoff`` from a clean checkout (run 05)
+     - passed
+   * - C5
+     - The router's own extraction gave worst slacks up to 0.21 ns away from sign-off's parasitics, and the old hand-off SDC named the slow library in ``set_driving_cell``, which stops at the other corners.
+     - serious (hand-off)
+     - The hand-off SPEF and SDC are written, and read back, by OpenROAD with the kit's via resistances, which gives sign-off's figures. The hand-off SDC names only ports and leaf pins.
+     - ``make views-check``: worst slacks within 0.1 ps of sign-off at every corner and mode, for both revisions; case ``pixel_budget`` fails
+     - passed
+   * - C6
+     - The GDS carried the time of writing in its headers, so two builds of one layout differed, and the views' manifest could not be reproduced.
+     - minor
+     - The GDS is written without time stamps.
+     - Two builds of run 04 give one SHA-256 (``f53e56fb...``)
+     - passed
