@@ -76,3 +76,13 @@ Each row is a deciding run of the layout flow; its record is in this folder. Sla
      - 46.28 %
      - 2.889 to 3.303 / 0.414 (routed)
      - SIGNOFF OPEN on two 'tool:' rows of the frozen check; proved equivalent
+   * - r05
+     - run 04 and ECO 1, rebuilt from a clean checkout
+     - routed, sign-off of both revisions
+     - +1.148 / 0
+     - +0.066
+     - 0
+     - clean
+     - 46.28 %
+     - 2.889 to 3.303 / 0.414 (routed)
+     - same DEF and GDS; SIGNOFF PASS with every figure within 2 % of the record
