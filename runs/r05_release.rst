@@ -44,8 +44,9 @@ Release runs
    * - ``signoff/tdp.toml --release``
      - SIGNOFF PASS, 31 checks, ``record`` included (18 of 18 figures within 2%)
    * - ``signoff/tdp_eco.toml --release``
-     - RELEASE_ECO
+     - SIGNOFF FAIL: 30 checks pass, ``record`` included; ``frozen`` and the budget goal fail, because a release run allows no open item and these two stand open on their 'tool:' rows
 
 The clean-checkout run took 70 minutes on 15 cores, most of it in the two sign-off runs (DRC about 25 minutes each).
 
 A first attempt at the two release runs, started beside the clean-checkout run, lost its routing check when the machine ran out of memory with three sign-off runs at once (the router's checker was killed, which sign-off counts as a failure); it was stopped and both runs were made again one after the other.
+Verdict lines of all four runs are in ``r05_signoff.txt``.
