@@ -29,7 +29,7 @@ if {[regexp -nocase {warning|error} $messages]} {
 }
 
 set root [file normalize .]
-set helper /opt/signoff/sdc.tcl
+set arrival_script /opt/signoff/sdc.tcl
 set sources {}
 
 # the mean of the rising edge's early and late arrival at a pin, in ns
@@ -44,7 +44,7 @@ proc arrival {pin clock corner} {
     return [expr {($early + $late) / 2 - $edge}]
 }
 
-# the words of a clock's mean arrival, as a list that needs no helper, and how far its register lies from the mean
+# the words of a clock's mean arrival, as a list that needs no sourced script, and how far its register lies from the mean
 proc resolved {clock} {
     set words {}
     set notes {}
@@ -61,7 +61,7 @@ proc resolved {clock} {
     return [list "\[list [join $words]\]" $notes]
 }
 
-# the lines of a constraint file, with the project's own sources inlined and the helper's arrivals resolved
+# the lines of a constraint file, with the project's own sources inlined and the arrivals of the sign-off procedures resolved
 proc constraint_lines {path} {
     lappend ::sources $path
     set file [open $path]
@@ -74,7 +74,7 @@ proc constraint_lines {path} {
             info script $path
             set target [file normalize [uplevel #0 [list subst $argument]]]
             info script $caller
-            if {$target eq $::helper} {
+            if {$target eq $::arrival_script} {
                 lappend result "# the clock tree is built, so the clocks are propagated, and each port budget counts from the clock pin"
                 lappend result "# of one register, the one nearest the mean arrival of its clock over all corners of this layout"
                 lappend result "set_propagated_clock \[all_clocks\]"

@@ -38,7 +38,7 @@ VIEW_SDCS = $(foreach mode,$(VIEW_MODES),$(VIEW)_$(mode).sdc)
 VIEW_FILES = $(VIEW).gds $(VIEW).lef $(VIEW_LIBS) $(VIEW).v $(VIEW_SPEFS) $(VIEW_SDCS) $(VIEW).odb $(VIEW).def
 
 # parasitics, hand-off constraints and read-back run in openroad, as sign-off does: the router's own extraction gave
-# slacks up to 0.21 ns away from sign-off's, and the arrival helper picks other reference registers in the router
+# slacks up to 0.21 ns away from sign-off's, and the arrival procedure picks other reference registers in the router
 TIMER = openroad -no_init -no_splash -threads $(THREADS) -exit
 CUT_RESISTANCE_LEF = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
 # the macro views are the kit's, as sign-off reads them

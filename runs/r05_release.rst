@@ -1,7 +1,7 @@
 Run 05: release 1.0 rebuilt from a clean checkout
 =================================================
 
-Commit b2ed819 was cloned into an empty folder beside the project, with ``build/`` linked to an empty folder under the cache directory, and ``make signoff`` ran there from nothing: synthesis, the 80 MHz layout, its views, the project's own checks and ``signoff run signoff/tdp.toml``, then ``make signoff-eco``: the ECO round, the revision's views, its own checks and ``signoff run signoff/tdp_eco.toml``. Thread counts are pinned (layout 8, synthesis, ECO and views 4). The commits after b2ed819 up to the release change documents and run records only.
+Commit b2ed819 was cloned into an empty folder beside the project, with ``build/`` linked to an empty folder under the cache directory, and ``make signoff`` ran there from nothing: synthesis, the 80 MHz layout, its views, the project's own checks and ``signoff run signoff/tdp.toml``, then ``make signoff-eco``: the ECO round, the revision's views, its own checks and ``signoff run signoff/tdp_eco.toml``. Thread counts are pinned (layout 8, synthesis, ECO and views 4). The commits after b2ed819 up to the release change documents and run records, and one variable name in the hand-off constraint script, whose output stays the same byte for byte (``make views-80`` and ``make views-check-80`` run again).
 
 .. list-table::
    :header-rows: 1
