@@ -3,7 +3,7 @@ ECO rounds of the 83.3 MHz revision
 
 The 83.3 MHz revision (``clk`` 12.0 ns, ``cfg_clk`` 24.0 ns, scan shift unchanged at 40 ns) is made by timing ECO rounds on the routed database of run 04 (layout commit 13953a7, routed DEF SHA-256 ``3c58e1015577e005...``). The RTL, floorplan, pins, macros, power grid, clock tree and scan order are frozen. All rounds together may add, resize, move or remove at most 4% of run 04's standard cells: 53,807 cells, with fill and tap cells left out, so at most 2,152 cells. A cell is counted once however many rounds touch it.
 
-A round is the file ``eco/roundN.mk`` (its constraints and, where given, a list of edits), run by ``make eco`` as a stage of its own in ``build/eco/roundN``. Each round times its start at both corners and in both modes, on sign-off's parasitics where sign-off judged that start, and repairs only where a check misses, with unchanged cells held in place. The revision is signed off with ``make signoff-eco`` (``signoff/tdp_eco.toml``: the locked limits unchanged, the revision's constraints, ``[frozen]`` against run 04, goals on both periods and on the change budget).
+A round is the file ``eco/roundN.mk`` (its constraints and, where given, a list of edits), run by ``make eco`` as a stage of its own in ``build/eco/roundN``. Each round times its start at both corners and in both modes, on sign-off's parasitics where sign-off judged that start, and repairs only where a check misses, with unchanged cells held in place. The revision is signed off with ``make signoff-eco`` (``signoff/tdp_eco.toml``: the locked limits unchanged, the revision's constraints and goals on both periods). While no round changes a cell, the configuration has no ``[frozen]`` table and no change-budget goal, since the revision's layout is run 04's and sign-off's ``frozen`` check compares a changed layout with its start. Both return, against run 04, with the first round that changes a cell.
 
 Round table
 -----------
@@ -29,7 +29,7 @@ Slack in ns. Setup is at ss_100C_1v60; the functional mode binds, and the shift 
      - 0 / 0 / 0 / 0
      - 0 of 53,807 (0.00%)
      - ``make eqcheck-eco``: equivalent, complete proof
-     - OPEN: 29 checks pass; ``frozen`` and the budget goal on two 'tool:' rows
+     - PASS (release run of release 1.0.1)
      - 2.889 to 3.303 ns / 0.414 ns
 
 Round 1
@@ -76,7 +76,7 @@ Run 04 meets every check at 12.0 ns and 24.0 ns, so round 1 changes nothing and 
 
 The tightest hold path crosses from ``clk`` to ``cfg_clk`` at the fast corner. Sign-off reads it 0.071 ns lower than the flow's extraction, because its parasitics put 0.13 ns more delay on the long ``cfg_clk`` trunk wire at that corner. It keeps 0.066 ns, more than the 0.05 ns that the hold target of run 04 was set to leave, and the clock tree is frozen, so the round leaves it.
 
-``make eco-frozen-check`` compares what the sign-off's ``[frozen]`` table does not: the nine macros (place and orientation), 56,572 tap cells, every wire of the power grid (75,464 of ``VDD`` and 75,637 of ``VSS``) and the order of all eight scan chains; its six failing cases fail, each with its own reason. Sign-off's ``frozen`` check stops with "frozen.start is the final layout itself" on a revision that changed nothing, and the budget goal needs that check's figures, so both stand in the pending list with reasons starting 'tool:', and the own check stands in for them.
+``make eco-frozen-check`` compares what sign-off's ``[frozen]`` table does not: the nine macros (place and orientation), 56,572 tap cells, every wire of the power grid (75,464 of ``VDD`` and 75,637 of ``VSS``) and the order of all eight scan chains; its six failing cases fail, each with its own reason. It also shows that the revision's DEF is run 04's byte for byte, which is why the configuration has no ``[frozen]`` table. Release 1.0 had kept that table and listed sign-off's stop on it ("frozen.start is the final layout itself") as a 'tool:' row, which was wrong: the check stops on purpose when the two layouts are one, because such a comparison proves nothing.
 
 Excerpts of the round's reports are in ``eco_round1.txt``.
 

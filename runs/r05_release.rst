@@ -50,3 +50,5 @@ The clean-checkout run took 70 minutes on 15 cores, most of it in the two sign-o
 
 A first attempt at the two release runs, started beside the clean-checkout run, lost its routing check when the machine ran out of memory with three sign-off runs at once (the router's checker was killed, which sign-off counts as a failure); it was stopped and both runs were made again one after the other.
 Verdict lines of all four runs are in ``r05_signoff.txt``.
+
+Release 1.0.1 removes the two rows and the ``[frozen]`` table of the ECO configuration while no round changes a cell, and both release runs then give SIGNOFF PASS (``release_1_0_1.rst``).

@@ -75,7 +75,7 @@ Each row is a deciding run of the layout flow; its record is in this folder. Sla
      - clean
      - 46.28 %
      - 2.889 to 3.303 / 0.414 (routed)
-     - SIGNOFF OPEN on two 'tool:' rows of the frozen check; proved equivalent
+     - SIGNOFF PASS in the release run of release 1.0.1 (no ``[frozen]`` table while no cell changes); proved equivalent
    * - r05
      - run 04 and ECO 1, rebuilt from a clean checkout
      - routed, sign-off of both revisions
