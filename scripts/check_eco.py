@@ -20,14 +20,26 @@ def special_wires(text):
     return wires
 
 
-# flops of each chain from scan_in to scan_out, through buffers and inverters on the scan path
-def scan_chains(design, masters, count):
+def net_entries(text):
+    return {match.group(1): match.group(2) for match in re.finditer(
+        r"^\s*-\s+(\S+)\s([^;]*);", section(text, "NETS"), re.M)}
+
+
+def routing(entry):
+    head, *wiring = re.split(r"\+\s+(?=(?:ROUTED|FIXED|COVER|NOSHIELD)\b)", entry, maxsplit=1)
+    attributes = " ".join(head.split("+", 1)[1].split()) if "+" in head else ""
+    text = " ".join(wiring[0].split()) if wiring else ""
+    segments = re.split(r"\b(?:ROUTED|FIXED|COVER|NOSHIELD|NEW)\b", text)
+    return attributes, text, Counter(" ".join(segment.split()) for segment in segments if segment.strip())
+
+
+def connections(design, masters):
     components = design["components"]
     ports = {}
     loads = defaultdict(list)
     outputs = defaultdict(dict)
-    for net, connections in design["nets"].items():
-        for inst, pin in connections:
+    for net, pins in design["nets"].items():
+        for inst, pin in pins:
             if inst == "PIN":
                 ports[pin] = net
                 continue
@@ -36,6 +48,13 @@ def scan_chains(design, masters, count):
                 outputs[inst][pin] = net
             else:
                 loads[net].append((inst, pin))
+    return ports, loads, outputs
+
+
+# flops of each chain from scan_in to scan_out, through buffers and inverters on the scan path
+def scan_chains(design, masters, count):
+    components = design["components"]
+    ports, loads, outputs = connections(design, masters)
     passes = re.compile(r"__(buf|clkbuf|inv|clkinv|dlygate|dlymetal|clkdlybuf)\w*_\d+$")
     chains = []
     for index in range(count):
@@ -67,6 +86,24 @@ def scan_chains(design, masters, count):
             net = outputs[reached[0]].get("Q")
         chains.append([plain(name) for name in order])
     return chains
+
+
+# flops, latches and macros end a clock network
+def clock_nets(design, masters, clock):
+    components = design["components"]
+    ports, loads, outputs = connections(design, masters)
+    passes = re.compile(r"sky130_fd_sc_hd__(clkbuf|clkinv|clkinvlp|buf|inv|clkdlybuf4s|dlygate|dlymetal|dlclkp|sdlclkp)\w*")
+    frontier = [ports[clock]] if clock in ports else []
+    found = set()
+    while frontier:
+        net = frontier.pop()
+        if net in found:
+            continue
+        found.add(net)
+        for inst, pin in loads[net]:
+            if passes.fullmatch(components[inst]["master"]):
+                frontier.extend(output for name, output in outputs[inst].items() if name in ("X", "Y", "GCLK"))
+    return found
 
 
 class Check:
@@ -155,6 +192,44 @@ class Check:
             self.fail(f"scan chain {index} differs from the start at position {position}: {now}, was {was}")
         self.notes.append(f"scan chains {[len(chain) for chain in start]} compared")
 
+    def clock(self):
+        nets, counts = set(), []
+        for clock in ("clk", "cfg_clk"):
+            found = clock_nets(self.start, self.masters, clock)
+            if not found:
+                self.fail(f"the start has no clock nets of {clock} to compare")
+            nets |= found
+            counts.append(f"{len(found)} of {clock}")
+        differing = []
+        for name in sorted(nets):
+            attributes, text, segments = routing(self.start["entries"].get(name, ""))
+            if not segments:
+                self.fail(f"clock net {plain(name)} of the start has no routing to compare")
+            if name not in self.final["entries"]:
+                differing.append(f"clock net {plain(name)} of the start is missing")
+                continue
+            now_attributes, now_text, now_segments = routing(self.final["entries"][name])
+            before, after = sorted(self.start["nets"][name]), sorted(self.final["nets"].get(name, []))
+            if before != after:
+                lost = [" ".join(pin) for pin in before if pin not in after]
+                added = [" ".join(pin) for pin in after if pin not in before]
+                differing.append(f"clock net {plain(name)}: connections differ from the start, "
+                                 f"lost {lost[:3]}, added {added[:3]}")
+            if attributes != now_attributes:
+                differing.append(f"clock net {plain(name)}: '{now_attributes}' differs from the start's '{attributes}'")
+            if text != now_text:
+                lost, added = segments - now_segments, now_segments - segments
+                if lost or added:
+                    differing.append(f"clock net {plain(name)}: wiring differs from the start ({sum(lost.values())} "
+                                     f"segments lost, {sum(added.values())} added), such as '{next(iter(lost or added))}'")
+                else:
+                    differing.append(f"clock net {plain(name)}: wiring differs from the start in order or status only")
+        for message in differing[:5]:
+            self.fail(message)
+        if len(differing) > 5:
+            self.fail(f"{len(differing)} differences in all on the clock nets")
+        self.notes.append(f"{len(nets)} clock nets compared ({', '.join(counts)})")
+
     def budget(self):
         start, final = self.cells(self.start, "cell"), self.cells(self.final, "cell")
         added = set(final) - set(start)
@@ -172,7 +247,7 @@ class Check:
     def run(self):
         for kind in ("macro", "tap"):
             self.fixed(kind)
-        for step in (self.grid, self.scan, self.budget):
+        for step in (self.grid, self.scan, self.clock, self.budget):
             step()
         return self.failures
 
@@ -180,6 +255,7 @@ class Check:
 def load(text):
     design = read_def(text)
     design["special"] = special_wires(text)
+    design["entries"] = net_entries(text)
     return design
 
 
