@@ -264,6 +264,8 @@ signoff:
 	case "$$verdict" in "SIGNOFF PASS"*|"SIGNOFF OPEN"*) ;; *) status=1 ;; esac; \
 	echo "signoff run: $${verdict:-no verdict}" >> $(DFT_DIR)/signoff.txt; \
 	cat $(DFT_DIR)/signoff.txt; \
-	if $(MAKE) signoff-eco; then result=pass; else result=FAIL; status=1; fi; \
-	echo "signoff-eco: $$result"; \
+	for revision in r83 r90; do \
+		if $(MAKE) signoff-eco ECO_REVISION=$$revision; then result=pass; else result=FAIL; status=1; fi; \
+		echo "signoff-eco $$revision: $$result"; \
+	done; \
 	exit $$status

@@ -181,6 +181,29 @@ proc clock_output {inst} {
 }
 
 # a delay cell taken out again, its loads back on its input net
+# cells and nets of both clock trees, from the clock pins down to the registers
+proc clock_network {} {
+    set cells {}
+    set nets {}
+    set block [ord::get_db_block]
+    set frontier [lmap port {clk cfg_clk} {[$block findBTerm $port] getNet}]
+    while {[llength $frontier]} {
+        set frontier [lassign $frontier net]
+        lappend nets $net
+        foreach term [$net getITerms] {
+            if {![$term isInputSignal]} {
+                continue
+            }
+            set output [clock_output [$term getInst]]
+            if {$output ne "NULL" && [$term getInst] ni $cells} {
+                lappend cells [$term getInst]
+                lappend frontier $output
+            }
+        }
+    }
+    return [list $cells $nets]
+}
+
 proc remove_delay {name} {
     set inst [[ord::get_db_block] findInst $name]
     set input [[$inst findITerm A] getNet]

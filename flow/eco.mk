@@ -1,8 +1,23 @@
-ECO_DIR ?= build/eco
+# revisions by timing ECO on the routed database of this flow, each a chain of rounds of its own: r83 (83.3 MHz, round
+# files in eco/) and r90 (90 MHz, in eco/r90/)
+ECO_REVISION ?= r83
+eco_rounds_r83 = eco
+eco_dir_r83 = build/eco
+eco_config_r83 = signoff/tdp_eco.toml
+eco_rounds_r90 = eco/r90
+eco_dir_r90 = build/eco90
+eco_config_r90 = signoff/tdp_90.toml
+ifeq ($(eco_rounds_$(ECO_REVISION)),)
+$(error no ECO revision $(ECO_REVISION))
+endif
+
+ECO_ROUND_DIR = $(eco_rounds_$(ECO_REVISION))
+ECO_DIR ?= $(eco_dir_$(ECO_REVISION))
 ECO_START ?= $(LAYOUT_DIR)/final.odb
-ECO_SDC = eco/constraints/tdp_func.sdc
-ECO_CONFIG = signoff/tdp_eco.toml
+ECO_SDC = $(ECO_ROUND_DIR)/constraints/tdp_func.sdc
+ECO_CONFIG = $(eco_config_$(ECO_REVISION))
 ECO_SIGNOFF_DIR = $(ECO_DIR)/signoff
+ECO_FROZEN_DEF = $(basename $(ECO_START)).def
 ECO_THREADS = 4
 ECO_ANTENNA_PASSES = 3
 # standard cells added, resized, moved or removed over all rounds, in percent of the start's
@@ -10,19 +25,17 @@ ECO_CELL_LIMIT = 4
 
 $(ECO_DIR)/%: THREADS = $(ECO_THREADS)
 
-# rounds are the files eco/roundN.mk, numbered from 1, each on the result of the round before
-ECO_ROUNDS := $(patsubst eco/round%.mk,%,$(shell ls eco/round*.mk 2>/dev/null | sort -V))
+# rounds are the files roundN.mk of the revision's folder, numbered from 1, each on the result of the round before
+ECO_ROUNDS := $(patsubst $(ECO_ROUND_DIR)/round%.mk,%,$(shell ls $(ECO_ROUND_DIR)/round*.mk 2>/dev/null | sort -V))
 ifneq ($(ECO_ROUNDS),$(shell seq $(words $(ECO_ROUNDS))))
 $(error eco rounds are not numbered 1 to $(words $(ECO_ROUNDS)): $(ECO_ROUNDS))
 endif
 ECO_LAST = $(ECO_DIR)/round$(lastword $(ECO_ROUNDS))
 
-# sign-off's parasitics of either revision where the layout that it judged is the round's start, then the flow's own
-# beside the start
-ECO_SIGNOFF_VIEWS = build/signoff/$(LEVEL):$(LAYOUT_DIR)/final.def $(ECO_SIGNOFF_DIR):$(ECO_DIR)/final.def
+# sign-off's parasitics where a sign-off run judged the round's start, then the flow's own beside the start
 # $(call eco_parasitics,start,sign-off corner,flow corner)
-eco_parasitics = $(foreach view,$(ECO_SIGNOFF_VIEWS),$(shell cmp -s $(lastword $(subst :, ,$(view))) $(basename $(1)).def && \
-	echo $(firstword $(subst :, ,$(view)))/parasitics/$(2).spef)) $(basename $(1))_$(3).spef
+eco_parasitics = $(shell python3 scripts/judged_parasitics.py --def $(basename $(1)).def --corner $(2) \
+	build/signoff/$(LEVEL) $(ECO_SIGNOFF_DIR)) $(basename $(1))_$(3).spef
 
 # $(call eco_timing,folder,mode,constraints)
 eco_timing = RESULTS=$(1) REPORTS=$(1)/reports MODE=$(2) SDC_FILE=$(3) THREADS=$(ECO_THREADS) \
@@ -32,29 +45,59 @@ eco_timing = RESULTS=$(1) REPORTS=$(1)/reports MODE=$(2) SDC_FILE=$(3) THREADS=$
 define eco_round_inputs
 ROUND_SDC := $(ECO_SDC)
 ROUND_EDITS :=
-include eco/round$(1).mk
+ROUND_SETUP_MARGIN := $(SETUP_MARGIN)
+ROUND_HOLD_MARGIN := $(HOLD_MARGIN)
+include $(ECO_ROUND_DIR)/round$(1).mk
 ROUND_START := $(if $(filter 1,$(1)),$(ECO_START),$(ECO_DIR)/round$(word $(1),0 $(ECO_ROUNDS))/final.odb)
 ROUND_EARLIER := $(foreach earlier,$(wordlist 2,$(1),0 $(ECO_ROUNDS)),$(ECO_DIR)/round$(earlier)/reports/changes.txt)
 endef
 
 # the frozen database is no target here, since no rule of the revision may rebuild it, so its content is stamped, and
 # so are the parasitics that the round may start from
+ROUND_SCRIPTS = flow/eco.tcl flow/eco_route.tcl flow/eco_splice.py flow/eco_finish.tcl flow/common.tcl flow/settings.mk \
+	scripts/check_eco.py scripts/check_floorplan.py scripts/judged_parasitics.py
+
 define eco_round
 $(ECO_DIR)/stamps/round$(1).sha: $(filter-out $(ECO_START),$(ROUND_START)) FORCE
 	@test -f $(ROUND_START) || { echo "no start database $(ROUND_START)"; exit 1; }
-	@$$(call stamp,$(ROUND_START) flow/eco.tcl flow/common.tcl flow/settings.mk eco/round$(1).mk $(ROUND_SDC) \
+	@$$(call stamp,$(ROUND_START) $(ROUND_SCRIPTS) $(ECO_ROUND_DIR)/round$(1).mk $(ROUND_SDC) \
 		constraints/tdp_common.sdc $(ROUND_EDITS),$(PNR) $(PNR_ECO_SETUP_OPTIONS) $(PNR_ECO_HOLD_OPTIONS) \
-		$(ECO_ANTENNA_PASSES) $(ECO_CELL_LIMIT) $$(wildcard $$(call eco_parasitics,$(ROUND_START),ss_100C_1v60,slow)))
+		$(ROUND_SETUP_MARGIN) $(ROUND_HOLD_MARGIN) $(ECO_CELL_LIMIT) $$(wildcard $$(call eco_parasitics,$(ROUND_START),ss_100C_1v60,slow)))
 
-$(ECO_DIR)/round$(1)/final.odb $(ECO_DIR)/round$(1)/final.def $(ECO_DIR)/round$(1)/final.v &: $(ECO_DIR)/stamps/round$(1).sha
+# edits, legalized around the cells that stay; a round that changes nothing writes its final database here
+$(ECO_DIR)/round$(1)/reports/eco.txt: $(ECO_DIR)/stamps/round$(1).sha
 	mkdir -p $(ECO_DIR)/round$(1)/logs $(ECO_DIR)/round$(1)/reports
 	RESULTS=$(ECO_DIR)/round$(1) REPORTS=$(ECO_DIR)/round$(1)/reports THREADS=$(ECO_THREADS) \
-	ECO_START=$(ROUND_START) SDC_FILE=$(ROUND_SDC) ECO_EDITS=$(strip $(ROUND_EDITS)) ECO_ANTENNA_PASSES=$(ECO_ANTENNA_PASSES) \
+	ECO_START=$(ROUND_START) SDC_FILE=$(ROUND_SDC) ECO_EDITS=$(strip $(ROUND_EDITS)) SETUP_MARGIN=$(ROUND_SETUP_MARGIN) HOLD_MARGIN=$(ROUND_HOLD_MARGIN) \
 	ECO_SETUP_OPTIONS='$(PNR_ECO_SETUP_OPTIONS)' ECO_HOLD_OPTIONS='$(PNR_ECO_HOLD_OPTIONS)' \
 	ECO_CELL_LIMIT=$(ECO_CELL_LIMIT) ECO_EARLIER='$(ROUND_EARLIER)' \
 	ECO_SPEF_SLOW='$$(call eco_parasitics,$(ROUND_START),ss_100C_1v60,slow)' \
 	ECO_SPEF_FAST='$$(call eco_parasitics,$(ROUND_START),ff_n40C_1v95,fast)' \
 	$$(PNR) flow/eco.tcl > $(ECO_DIR)/round$(1)/logs/eco.log 2>&1 || { tail -30 $(ECO_DIR)/round$(1)/logs/eco.log; exit 1; }
+
+# the changed nets alone, with every other wire held
+$(ECO_DIR)/round$(1)/reports/route.txt: $(ECO_DIR)/round$(1)/reports/eco.txt
+	if test -f $(ECO_DIR)/round$(1)/edited.def; then \
+		RESULTS=$(ECO_DIR)/round$(1) REPORTS=$(ECO_DIR)/round$(1)/reports THREADS=$(ECO_THREADS) SRAM_LEF=$(SRAM_LAYOUT_LEF) \
+		$$(PNR) flow/eco_route.tcl > $(ECO_DIR)/round$(1)/logs/route.log 2>&1 || { tail -30 $(ECO_DIR)/round$(1)/logs/route.log; exit 1; }; \
+	else \
+		echo "routing: not run, no change" > $$@; \
+	fi
+
+# the routed nets spliced into the edited layout, which the frozen-database check then compares with the start, its
+# clock wiring included
+$(ECO_DIR)/round$(1)/final.odb $(ECO_DIR)/round$(1)/final.def $(ECO_DIR)/round$(1)/final.v &: $(ECO_DIR)/round$(1)/reports/route.txt
+	if test -f $(ECO_DIR)/round$(1)/edited.def; then \
+		python3 flow/eco_splice.py --edited $(ECO_DIR)/round$(1)/edited.def --routed $(ECO_DIR)/round$(1)/routed.def \
+			--nets $(ECO_DIR)/round$(1)/routed_nets.txt --output $(ECO_DIR)/round$(1)/final.def && \
+		RESULTS=$(ECO_DIR)/round$(1) REPORTS=$(ECO_DIR)/round$(1)/reports THREADS=$(ECO_THREADS) SRAM_LEF=$(SRAM_LAYOUT_LEF) \
+		$$(PNR) flow/eco_finish.tcl > $(ECO_DIR)/round$(1)/logs/finish.log 2>&1 || { tail -30 $(ECO_DIR)/round$(1)/logs/finish.log; exit 1; }; \
+	else \
+		touch $(ECO_DIR)/round$(1)/final.odb $(ECO_DIR)/round$(1)/final.def $(ECO_DIR)/round$(1)/final.v; \
+	fi
+	python3 scripts/check_eco.py --start $(ECO_FROZEN_DEF) --final $(ECO_DIR)/round$(1)/final.def \
+		--settings flow/settings.mk --limit $(ECO_CELL_LIMIT) > $(ECO_DIR)/round$(1)/reports/frozen.txt; \
+	status=$$$$?; cat $(ECO_DIR)/round$(1)/reports/frozen.txt; exit $$$$status
 
 $(ECO_DIR)/round$(1)/reports/timing_func.txt: flow/eco_timing.tcl $(ECO_DIR)/round$(1)/final.odb
 	$(call eco_timing,$(ECO_DIR)/round$(1),func,$(ROUND_SDC))
@@ -62,8 +105,17 @@ $(ECO_DIR)/round$(1)/reports/timing_func.txt: flow/eco_timing.tcl $(ECO_DIR)/rou
 $(ECO_DIR)/round$(1)/reports/timing_shift.txt: flow/eco_timing.tcl $(SHIFT_SDC_FILE) $(ECO_DIR)/round$(1)/final.odb
 	$(call eco_timing,$(ECO_DIR)/round$(1),shift,$(SHIFT_SDC_FILE))
 
-$(ECO_DIR)/round$(1)/round.txt: $(ECO_DIR)/round$(1)/reports/timing_func.txt $(ECO_DIR)/round$(1)/reports/timing_shift.txt
-	{ echo "round $(1)"; cat $(ECO_DIR)/round$(1)/reports/eco.txt $$^; } > $$@
+# the round's own routed netlist against the frozen rtl
+$(ECO_DIR)/round$(1)/eqcheck/final.pass: $(ECO_DIR)/round$(1)/final.v $(RTL) $(EQUIV_SCRIPT) tools/tools.mk
+	@test -f $(SRAM_LIB) -a -d $(SYNTH_DIR)/stages || { echo "no synthesis of the frozen rtl in $(SYNTH_DIR): make synth first"; exit 1; }
+	mkdir -p $(ECO_DIR)/round$(1)/eqcheck
+	$(call prove,$(ECO_DIR)/round$(1)/eqcheck/final,$(ECO_DIR)/round$(1)/final.v,$(SYNTH_DIR)/stages)
+	grep -h '^proof:' $(ECO_DIR)/round$(1)/eqcheck/final.log > $$@
+
+$(ECO_DIR)/round$(1)/round.txt: $(ECO_DIR)/round$(1)/reports/timing_func.txt $(ECO_DIR)/round$(1)/reports/timing_shift.txt \
+		$(ECO_DIR)/round$(1)/eqcheck/final.pass
+	{ echo "round $(1)"; cat $(ECO_DIR)/round$(1)/reports/eco.txt $(ECO_DIR)/round$(1)/reports/route.txt \
+		$(ECO_DIR)/round$(1)/reports/frozen.txt $$^; } > $$@
 	cat $$@
 endef
 
@@ -91,7 +143,6 @@ $(ECO_DIR)/eqcheck/final.pass: $(ECO_DIR)/final.v $(RTL) $(EQUIV_SCRIPT) tools/t
 	touch $@
 
 # what the sign-off's frozen check does not compare
-ECO_FROZEN_DEF = $(basename $(ECO_START)).def
 ECO_FROZEN_CHECK = python3 scripts/check_eco.py --start $(ECO_FROZEN_DEF) --final $(ECO_DIR)/final.def \
 	--settings flow/settings.mk --limit $(ECO_CELL_LIMIT)
 
@@ -125,7 +176,7 @@ ECO_SIGNOFF_CHECKS = eco-frozen-check eco-frozen-check-cases eqcheck-eco \
 ECO_NETLIST = $(ECO_DIR)/final.v
 
 signoff-eco:
-	$(MAKE) eco views-83
+	$(MAKE) eco views-$(ECO_REVISION:r%=%)
 	@mkdir -p $(ECO_DIR); rm -f $(ECO_DIR)/signoff.txt; status=0; \
 	for check in $(ECO_SIGNOFF_CHECKS); do \
 		if $(MAKE) $$check; then result=pass; else result=FAIL; status=1; fi; \
@@ -148,5 +199,11 @@ $(ECO_DIR)/reports/path_classes.txt: scripts/path_classes.tcl $(ECO_DIR)/final.o
 	$(PNR) scripts/path_classes.tcl > $(ECO_DIR)/logs/path_classes.log 2>&1 || { tail -30 $(ECO_DIR)/logs/path_classes.log; exit 1; }
 	cat $@
 
-.PHONY: eco-path-classes
+# insertion delay and skew at every corner on the parasitics of the revision's sign-off run
+$(ECO_DIR)/reports/clock_corners.txt: scripts/clock_corner.tcl $(ECO_DIR)/final.odb
+	$(call clock_corners,$(ECO_DIR),$(ECO_CLASS_SPEF))
+
+.PHONY: eco-path-classes eco-clock-corners
 eco-path-classes: $(ECO_DIR)/reports/path_classes.txt
+
+eco-clock-corners: $(ECO_DIR)/reports/clock_corners.txt

@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] common.tcl]
 
 # start database
+file delete $::env(RESULTS)/edited.odb $::env(RESULTS)/edited.def $::env(RESULTS)/changed_nets.txt
 read_views
 read_db $::env(ECO_START)
 set_thread_count $::env(THREADS)
@@ -13,11 +14,11 @@ read_constraints
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 
-# parasitics of the start from sign-off or an earlier extraction, taken only when newer than the start database
+# parasitics of the start from the sign-off run that judged it, else from the flow's extraction
 set parasitics {}
 foreach corner {slow fast} candidates [list $::env(ECO_SPEF_SLOW) $::env(ECO_SPEF_FAST)] {
     foreach path $candidates {
-        if {[file exists $path] && [file mtime $path] >= [file mtime $::env(ECO_START)]} {
+        if {[file exists $path]} {
             lappend parasitics $path
             break
         }
@@ -118,29 +119,6 @@ proc layout_changes {state} {
     return $found
 }
 
-# cells and nets of both clock trees, from the clock pins down to the registers
-proc clock_network {} {
-    set cells {}
-    set nets {}
-    set block [ord::get_db_block]
-    set frontier [lmap port {clk cfg_clk} {[$block findBTerm $port] getNet}]
-    while {[llength $frontier]} {
-        set frontier [lassign $frontier net]
-        lappend nets $net
-        foreach term [$net getITerms] {
-            if {![$term isInputSignal]} {
-                continue
-            }
-            set output [clock_output [$term getInst]]
-            if {$output ne "NULL" && [$term getInst] ni $cells} {
-                lappend cells [$term getInst]
-                lappend frontier $output
-            }
-        }
-    }
-    return [list $cells $nets]
-}
-
 proc clock_places {cells} {
     return [lsort [lmap inst $cells {list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation]}]]
 }
@@ -199,8 +177,18 @@ if {!$misses && $edits eq ""} {
     # the clock trees are held, cells and nets alike, and compared after the edits
     lassign [clock_network] clock_cells clock_nets
     set clock_before [clock_places $clock_cells]
+
+    # a resized or moved register or macro would move the clock wires to its pin, so the sinks are held too
+    set clock_sinks {}
+    foreach net $clock_nets {
+        foreach term [$net getITerms] {
+            if {[$term getInst] ni $clock_cells} {
+                lappend clock_sinks [$term getInst]
+            }
+        }
+    }
     set released {}
-    foreach object [concat $clock_cells $clock_nets] {
+    foreach object [concat $clock_cells $clock_nets [lsort -unique $clock_sinks]] {
         if {![$object isDoNotTouch]} {
             $object setDoNotTouch 1
             lappend released $object
@@ -272,26 +260,15 @@ if {!$misses && $edits eq ""} {
         }
     }
     puts "wires removed from [llength [dict get $changes nets]] nets"
-    global_connect
-    global_route -end_incremental
-    route_in_detail
-
-    # long nets that were routed again can break the antenna rule again
-    set antennas [check_antennas]
-    for {set pass 0} {$antennas && $pass < $::env(ECO_ANTENNA_PASSES)} {incr pass} {
-        repair_antennas $::env(DIODE_CELL) -iterations 5 -ratio_margin $::env(ANTENNA_MARGIN)
-        global_connect
-        route_in_detail
-        set antennas [check_antennas]
-    }
-
-    set changes [layout_changes $state]
     filler_placement $::env(FILL_CELLS)
     global_connect
     check_placement -verbose
-    set antennas [check_antennas -report_file $::env(REPORTS)/antenna.txt]
-    set file [open $::env(REPORTS)/detailed_route.txt]
-    set router [string trim [read $file]]
+
+    # the changed nets are routed in a session of their own, with every other wire held, and then spliced in
+    write_db $::env(RESULTS)/edited.odb
+    write_def $::env(RESULTS)/edited.def
+    set file [open $::env(RESULTS)/changed_nets.txt w]
+    puts $file [join [lsort [dict get $changes nets]] "\n"]
     close $file
 }
 
@@ -303,13 +280,17 @@ puts $report "constraints: $::env(SDC_FILE)"
 puts $report "edits: [expr {$edits eq "" ? ($misses ? "timing repair" : "none, the start meets timing") : $edits}]"
 puts $report "start parasitics: $parasitics"
 puts $report [lindex $summary 0]
-puts $report $router
-puts $report "antenna violations: $antennas"
+if {[info exists router]} {
+    puts $report $router
+    puts $report "antenna violations: $antennas"
+}
 close $report
 
-# the revision's own extraction, also where nothing changed, so that its clock report and views are made as the
-# frozen database's were
-save_routed
+# the revision's own extraction where nothing changed, so that its clock report and views are made as the frozen
+# database's were
+if {![file exists $::env(RESULTS)/edited.def]} {
+    save_routed
+}
 
 set file [open $::env(REPORTS)/eco.txt]
 puts [read $file]

@@ -115,16 +115,17 @@ $(LAYOUT_DIR)/reports/clock_paths.txt: scripts/clock_paths.tcl $(LAYOUT_DIR)/fin
 # insertion delay and skew at every corner for the integration notes, on the parasitics that sign-off extracted
 CLOCK_CORNER_SPEF ?= build/signoff/tdp/parasitics
 CLOCK_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
-$(LAYOUT_DIR)/reports/clock_corners.txt: scripts/clock_corner.tcl $(LAYOUT_DIR)/final.odb
-	printf '%-14s %-8s %6s %9s %9s %8s\n' corner clock pins 'least ns' 'most ns' 'skew ns' > $@.new
+# $(call clock_corners,layout folder,parasitics folder)
+clock_corners = mkdir -p $(1)/logs && printf '%-14s %-8s %6s %9s %9s %8s\n' corner clock pins 'least ns' 'most ns' 'skew ns' > $@.new && \
 	for corner in $(CLOCK_CORNERS); do \
-		test -f $(CLOCK_CORNER_SPEF)/$$corner.spef || { echo "no parasitics for $$corner in $(CLOCK_CORNER_SPEF)"; exit 1; }; \
-		RESULTS=$(LAYOUT_DIR) REPORT=$@.new CORNER=$$corner CORNER_SPEF=$(CLOCK_CORNER_SPEF)/$$corner.spef \
+		test -f $(2)/$$corner.spef || { echo "no parasitics for $$corner in $(2)"; exit 1; }; \
+		RESULTS=$(1) REPORT=$@.new CORNER=$$corner CORNER_SPEF=$(2)/$$corner.spef \
 		CORNER_LIB=$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$$corner.lib \
-		$(PNR) scripts/clock_corner.tcl > $(LAYOUT_DIR)/logs/clock_corner_$$corner.log 2>&1 || exit 1; \
-	done
-	mv $@.new $@
-	cat $@
+		$(PNR) scripts/clock_corner.tcl > $(1)/logs/clock_corner_$$corner.log 2>&1 || exit 1; \
+	done && mv $@.new $@ && cat $@
+
+$(LAYOUT_DIR)/reports/clock_corners.txt: scripts/clock_corner.tcl $(LAYOUT_DIR)/final.odb
+	$(call clock_corners,$(LAYOUT_DIR),$(CLOCK_CORNER_SPEF))
 
 $(LAYOUT_DIR)/routed.png: $(LAYOUT_DIR)/final.def scripts/layout_picture.tcl
 	DEF=$(LAYOUT_DIR)/final.def PICTURE=$@ QT_QPA_PLATFORM=offscreen \

@@ -3,13 +3,16 @@ VIEWS_ROOT = build/views
 VIEW_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 VIEW_MODES = func shift
 
-# revisions: the 80 MHz database of this flow and the 83.3 MHz one of the timing ECO
+# revisions: the 80 MHz database of this flow, and the 83.3 MHz and 90 MHz ones of the timing ECO
 revision_dir_r80 = $(LAYOUT_DIR)
 revision_func_sdc_r80 = $(SDC_FUNC)
 revision_signoff_r80 = build/signoff/tdp/report.json
 revision_dir_r83 = build/eco
 revision_func_sdc_r83 = eco/constraints/tdp_func.sdc
 revision_signoff_r83 = build/eco/signoff/report.json
+revision_dir_r90 = build/eco90
+revision_func_sdc_r90 = eco/r90/constraints/tdp_func.sdc
+revision_signoff_r90 = build/eco90/signoff/report.json
 
 REVISION ?= r80
 REVISION_DIR ?= $(revision_dir_$(REVISION))
@@ -151,8 +154,9 @@ view-copy: $(VIEW).lef $(VIEW_LIBS) $(VIEWS_DIR)/MANIFEST.txt
 	mkdir -p views/$(REVISION)
 	cp $^ views/$(REVISION)/
 
-.PHONY: view-set view-check view-signoff-check view-check-cases view-copy views views-80 views-83 views-check views-check-80 \
-	views-check-83 views-signoff-check-80 views-signoff-check-83 views-check-cases views-copy-80 views-copy-83
+.PHONY: view-set view-check view-signoff-check view-check-cases view-copy views views-80 views-83 views-90 views-check \
+	views-check-80 views-check-83 views-check-90 views-signoff-check-80 views-signoff-check-83 views-signoff-check-90 \
+	views-check-cases views-copy-80 views-copy-83 views-copy-90
 
 view-set: $(VIEWS_DIR)/MANIFEST.txt
 
@@ -163,7 +167,7 @@ view-check-cases: $(foreach case,$(VIEW_CASES),$(VIEW_CHECK)/cases/$(case)/faile
 # $(call for_revision,revision,goal)
 for_revision = $(MAKE) --no-print-directory REVISION=$(1) $(2)
 
-views: views-80 views-83
+views: views-80 views-83 views-90
 
 views-80:
 	$(call for_revision,r80,view-set)
@@ -171,7 +175,10 @@ views-80:
 views-83:
 	$(call for_revision,r83,view-set)
 
-views-check: views-check-80 views-check-83
+views-90:
+	$(call for_revision,r90,view-set)
+
+views-check: views-check-80 views-check-83 views-check-90
 
 views-check-80:
 	$(call for_revision,r80,view-check)
@@ -179,11 +186,17 @@ views-check-80:
 views-check-83:
 	$(call for_revision,r83,view-check)
 
+views-check-90:
+	$(call for_revision,r90,view-check)
+
 views-signoff-check-80:
 	$(call for_revision,r80,view-signoff-check)
 
 views-signoff-check-83:
 	$(call for_revision,r83,view-signoff-check)
+
+views-signoff-check-90:
+	$(call for_revision,r90,view-signoff-check)
 
 views-check-cases:
 	$(call for_revision,r80,view-check-cases)
@@ -193,3 +206,6 @@ views-copy-80:
 
 views-copy-83:
 	$(call for_revision,r83,view-copy)
+
+views-copy-90:
+	$(call for_revision,r90,view-copy)

@@ -1,0 +1,54 @@
+#!/usr/bin/env python3
+import argparse
+import re
+import sys
+
+
+def section(text, name):
+    match = re.search(rf"^{name} \d+ ;\n(.*?)^END {name}$", text, re.S | re.M)
+    if not match:
+        raise SystemExit(f"no {name} section")
+    return match
+
+
+def entries(body):
+    found = {}
+    for entry in re.findall(r"^\s*- .*?;\s*$", body, re.S | re.M):
+        found[entry.split()[1]] = entry
+    return found
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--edited", required=True)
+    parser.add_argument("--routed", required=True)
+    parser.add_argument("--nets", required=True)
+    parser.add_argument("--output", required=True)
+    arguments = parser.parse_args()
+
+    edited = open(arguments.edited).read()
+    routed = open(arguments.routed).read()
+    names = open(arguments.nets).read().split()
+
+    # the routing session may add no cell and move none
+    if section(edited, "COMPONENTS").group(1) != section(routed, "COMPONENTS").group(1):
+        raise SystemExit("the routing session changed the components")
+
+    nets = section(edited, "NETS")
+    mine = entries(nets.group(1))
+    theirs = entries(section(routed, "NETS").group(1))
+    body = nets.group(1)
+    for name in names:
+        if name not in mine or name not in theirs:
+            raise SystemExit(f"changed net {name} is missing from the {'edited' if name not in mine else 'routed'} DEF")
+        if not re.search(r"\+ ROUTED", theirs[name]):
+            raise SystemExit(f"changed net {name} has no routing")
+        body = body.replace(mine[name], theirs[name], 1)
+    output = edited[:nets.start(1)] + body + edited[nets.end(1):]
+    open(arguments.output, "w").write(output)
+    print(f"spliced {len(names)} routed nets into {arguments.output}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
