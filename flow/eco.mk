@@ -194,6 +194,7 @@ ECO_CLASS_SPEF = $(ECO_SIGNOFF_DIR)/parasitics
 $(ECO_DIR)/reports/path_classes.txt: scripts/path_classes.tcl $(ECO_DIR)/final.odb
 	@test -f $(ECO_CLASS_SPEF)/ss_100C_1v60.spef -a -f $(ECO_CLASS_SPEF)/ff_n40C_1v95.spef || \
 		{ echo "no sign-off parasitics in $(ECO_CLASS_SPEF): run make signoff-eco first"; exit 1; }
+	mkdir -p $(ECO_DIR)/logs $(ECO_DIR)/reports
 	RESULTS=$(ECO_DIR) THREADS=$(ECO_THREADS) SDC_FILE=$(ECO_SDC) REPORT=$@ \
 	SPEF_SLOW=$(ECO_CLASS_SPEF)/ss_100C_1v60.spef SPEF_FAST=$(ECO_CLASS_SPEF)/ff_n40C_1v95.spef \
 	$(PNR) scripts/path_classes.tcl > $(ECO_DIR)/logs/path_classes.log 2>&1 || { tail -30 $(ECO_DIR)/logs/path_classes.log; exit 1; }
@@ -201,6 +202,7 @@ $(ECO_DIR)/reports/path_classes.txt: scripts/path_classes.tcl $(ECO_DIR)/final.o
 
 # insertion delay and skew at every corner on the parasitics of the revision's sign-off run
 $(ECO_DIR)/reports/clock_corners.txt: scripts/clock_corner.tcl $(ECO_DIR)/final.odb
+	mkdir -p $(ECO_DIR)/reports
 	$(call clock_corners,$(ECO_DIR),$(ECO_CLASS_SPEF))
 
 .PHONY: eco-path-classes eco-clock-corners
