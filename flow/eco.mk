@@ -205,7 +205,19 @@ $(ECO_DIR)/reports/clock_corners.txt: scripts/clock_corner.tcl $(ECO_DIR)/final.
 	mkdir -p $(ECO_DIR)/reports
 	$(call clock_corners,$(ECO_DIR),$(ECO_CLASS_SPEF))
 
-.PHONY: eco-path-classes eco-clock-corners
+# the same classes on the frozen start at the revision's periods, which the first round reads before it repairs
+$(ECO_DIR)/reports/start_classes.txt: scripts/path_classes.tcl $(ECO_SDC)
+	@test -n "$(firstword $(call eco_parasitics,$(ECO_START),ss_100C_1v60,slow))" || { echo "no parasitics of the start"; exit 1; }
+	mkdir -p $(ECO_DIR)/logs $(ECO_DIR)/reports
+	RESULTS=$(dir $(ECO_START)) THREADS=$(ECO_THREADS) SDC_FILE=$(ECO_SDC) REPORT=$@ \
+	SPEF_SLOW=$(firstword $(call eco_parasitics,$(ECO_START),ss_100C_1v60,slow)) \
+	SPEF_FAST=$(firstword $(call eco_parasitics,$(ECO_START),ff_n40C_1v95,fast)) \
+	$(PNR) scripts/path_classes.tcl > $(ECO_DIR)/logs/start_classes.log 2>&1 || { tail -30 $(ECO_DIR)/logs/start_classes.log; exit 1; }
+	cat $@
+
+.PHONY: eco-path-classes eco-clock-corners eco-start-classes
+eco-start-classes: $(ECO_DIR)/reports/start_classes.txt
+
 eco-path-classes: $(ECO_DIR)/reports/path_classes.txt
 
 eco-clock-corners: $(ECO_DIR)/reports/clock_corners.txt
