@@ -215,7 +215,17 @@ $(ECO_DIR)/reports/start_classes.txt: scripts/path_classes.tcl $(ECO_SDC)
 	$(PNR) scripts/path_classes.tcl > $(ECO_DIR)/logs/start_classes.log 2>&1 || { tail -30 $(ECO_DIR)/logs/start_classes.log; exit 1; }
 	cat $@
 
-.PHONY: eco-path-classes eco-clock-corners eco-start-classes
+# the revision's layout, and its changed cells with their surroundings
+$(ECO_DIR)/routed.png $(ECO_DIR)/changes.png &: $(ECO_DIR)/final.def scripts/layout_picture.tcl
+	mkdir -p $(ECO_DIR)/logs
+	DEF=$(ECO_DIR)/final.def PICTURE=$(ECO_DIR)/routed.png QT_QPA_PLATFORM=offscreen \
+	openroad -no_init -no_splash -exit scripts/layout_picture.tcl > $(ECO_DIR)/logs/routed_picture.log 2>&1
+	cat $(ECO_LAST)/reports/changes.txt > $(ECO_DIR)/changes.txt
+	DEF=$(ECO_DIR)/final.def PICTURE=$(ECO_DIR)/changes.png FOCUS_CHANGES=$(ECO_DIR)/changes.txt QT_QPA_PLATFORM=offscreen \
+	openroad -no_init -no_splash -exit scripts/layout_picture.tcl > $(ECO_DIR)/logs/changes_picture.log 2>&1
+
+.PHONY: eco-path-classes eco-clock-corners eco-start-classes eco-picture
+eco-picture: $(ECO_DIR)/routed.png
 eco-start-classes: $(ECO_DIR)/reports/start_classes.txt
 
 eco-path-classes: $(ECO_DIR)/reports/path_classes.txt

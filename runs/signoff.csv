@@ -15,6 +15,23 @@ tdp,setup_slack_ns,1.14831
 tdp,synth_cells,43578
 tdp,timed_endpoints,66238
 tdp,wire_length_um,3.00282e+06
+tdp_90,bench_cycles,7040
+tdp_90,bench_dropped_candidates,0
+tdp_90,bench_pixels_per_cycle,8
+tdp_90,cell_area_um2,685377
+tdp_90,core_area_um2,7.01366e+06
+tdp_90,die_area_um2,7.15457e+06
+tdp_90,eco_changed_cells_pct,0.00371699
+tdp_90,excepted_endpoints,8
+tdp_90,exceptions,6
+tdp_90,hold_slack_ns,0.072974
+tdp_90,max_delays_ns,5
+tdp_90,period_ns,11.1
+tdp_90,power_mw,199.006
+tdp_90,setup_slack_ns,0.149242
+tdp_90,synth_cells,43578
+tdp_90,timed_endpoints,66238
+tdp_90,wire_length_um,3.00158e+06
 tdp_eco,bench_cycles,7040
 tdp_eco,bench_dropped_candidates,0
 tdp_eco,bench_pixels_per_cycle,8

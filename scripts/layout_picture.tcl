@@ -39,4 +39,31 @@ if {[info exists ::env(CLOCK_ONLY)]} {
     }
 }
 
-save_image -resolution 2.0 $::env(PICTURE)
+# a picture of an ECO's changed cells shows them and 30 um round them
+if {[info exists ::env(FOCUS_CHANGES)]} {
+    set file [open $::env(FOCUS_CHANGES)]
+    set names [regexp -all -inline -line {^(?:added|resized|moved) +(\S+)} [read $file]]
+    close $file
+    set boxes {}
+    foreach {- name} $names {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            puts stderr "error: changed cell $name is not in the layout"
+            exit 1
+        }
+        set box [$inst getBBox]
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    if {![llength $boxes]} {
+        puts stderr "error: no changed cell in $::env(FOCUS_CHANGES)"
+        exit 1
+    }
+    set units [$block getDbUnitsPerMicron]
+    set area [list [expr {[tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 0}]] / double($units) - 30}] \
+        [expr {[tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 1}]] / double($units) - 30}] \
+        [expr {[tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 2}]] / double($units) + 30}] \
+        [expr {[tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 3}]] / double($units) + 30}]]
+    save_image -resolution 0.02 -area $area $::env(PICTURE)
+} else {
+    save_image -resolution 2.0 $::env(PICTURE)
+}
