@@ -222,3 +222,55 @@ The closure of the 80 MHz database found these faults in the flow.
      - The GDS is written without time stamps.
      - Two builds of run 04 give one SHA-256 (``f53e56fb...``)
      - passed
+
+Speed grade review
+------------------
+
+The plan of the 90 MHz speed grade was read against the requirements, the released database and its records before the work began. These rows answer its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 27 20 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - G1
+     - The 83.3 MHz configuration asked sign-off's ``frozen`` check to compare a layout with itself, since round 1 changed no cell, so that revision could not pass a release run without changing its layout.
+     - serious
+     - No ``[frozen]`` table and no change-budget goal while no round of the revision changes a cell. Both release runs pass before the speed grade starts.
+     - ``signoff run --release`` of ``signoff/tdp.toml`` and ``signoff/tdp_eco.toml`` (release 1.0.1)
+     - passed
+   * - G2
+     - A second round file in the ECO folder would chain onto round 1 in the same build folder, so the 83.3 MHz DEF, GDS and views would become the 90 MHz layout.
+     - serious
+     - The 90 MHz revision is a chain of its own (``eco/r90``, ``build/eco90``, its constraints, ``design.json``, configuration and views), starting from run 04. The ECO targets take the revision as ``ECO_REVISION``.
+     - ``make eco`` of the 83.3 MHz revision into an empty folder after the change: DEF and GDS the same byte for byte (``runs/eco90_rounds.rst``)
+     - passed
+   * - G3a
+     - A round reroutes around its new cells, and the router moves part of the long ``cfg_clk`` trunk, which holds 3.465 ns of insertion against 3.5 ns and the tightest hold. ``dont_touch`` and fixed wiring do not stop it.
+     - serious
+     - Every wire but those of the changed nets (and of their near neighbours on li1 to met2, clock nets never among them) is held as special wiring while the changed nets are routed, then the routed nets are spliced back. The frozen-database check compares the wiring of all 1,354 clock nets with run 04's and fails the round on any difference.
+     - ``make eco-frozen-check`` in every round, and its case ``clock_wire_moved`` (``make eco-frozen-check-cases``)
+     - passed
+   * - G3b
+     - The flow's extraction reads the ``cfg_clk`` trunk about 0.16 ns light and long logic paths about 0.2 ns slow, so a round judged on it misreads insertion delay, hold at ff and setup.
+     - serious
+     - A round starts from sign-off's parasitics where a sign-off run judged its start DEF (matched by SHA-256), and is judged on the parasitics of its own sign-off run: insertion delay and skew at every corner, hold at ff, setup by path class.
+     - ``make eco-clock-corners`` and ``make eco-path-classes`` with ``ECO_REVISION=r90``; round table in ``runs/eco90_rounds.rst``
+     - passed
+   * - G4
+     - The round table's proof column was filled from the equivalence job of CI's placed netlist, which no round touches, so a round would be recorded as proved without a proof.
+     - serious
+     - Each round proves its own routed netlist against the frozen RTL, as a stage of the round.
+     - ``build/eco90/roundN/eqcheck``; proof line in each row of the round table
+     - passed
+   * - G5
+     - On a miss after three attempts the plan withheld the views and notes with no end state, which would stall the release.
+     - serious
+     - On a miss, the best round's views and notes are made and marked as not signed off, the miss is listed with its figure and cause, and the release says so.
+     - Not needed: round 1 meets 11.1 ns
+     - not exercised

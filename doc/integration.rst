@@ -1,7 +1,31 @@
 Integration notes
 =================
 
-Katoomba-TDP is delivered as a hard block for the readout ASIC, which instantiates it once for each of the sensor's four windows. Each instance takes the pixel bus of its window from the receiver at its west edge, sends track reports to the link block at its east edge, and is configured over AXI4-Lite at its north edge. Two revisions are delivered, the base revision closed at 80 MHz and the timing ECO revision at 83.3 MHz. The ECO revision is made from the routed database of run 04 and shares its pins, floorplan, power grid, clock tree and scan chains, so the figures below are those of run 04 unless a row or column names the ECO revision. The timing figures of the ECO revision are in the ECO round table of the run records. The ports and registers are specified in the Interface document, and the design in the Specification.
+Katoomba-TDP is delivered as a hard block for the readout ASIC, which instantiates it once for each of the sensor's four windows. Each instance takes the pixel bus of its window from the receiver at its west edge, sends track reports to the link block at its east edge, and is configured over AXI4-Lite at its north edge. Three revisions are delivered: the base revision closed at 80 MHz, the timing ECO revision at 83.3 MHz, and the 90 MHz speed grade for the sensor's faster readout mode. Both later revisions are made from the routed database of run 04 and share its pins, floorplan, power grid, clock tree with its wires, and scan chains. The 83.3 MHz revision has run 04's layout unchanged, and the 90 MHz revision differs from it in one resized cell and the wires of 147 nets. The figures below are those of run 04 unless a row or column names another revision, and the timing figures of the ECO revisions are in their round tables in the run records.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - ``clk`` and ``cfg_clk``
+     - Layout
+     - Cells changed from run 04
+     - Sign-off configuration
+   * - ``r80``
+     - 12.5 and 25.0 ns
+     - run 04
+     -
+     - ``signoff/tdp.toml``
+   * - ``r83``
+     - 12.0 and 24.0 ns
+     - run 04, unchanged
+     - 0
+     - ``signoff/tdp_eco.toml``
+   * - ``r90``
+     - 11.1 and 22.2 ns
+     - ECO round 1 of its own chain
+     - 1 of 53,807 (resized and moved)
+     - ``signoff/tdp_90.toml`` The ports and registers are specified in the Interface document, and the design in the Specification.
 
 Clocks
 ------
@@ -68,6 +92,8 @@ Insertion delay is the late arrival of the rising edge at every register and mac
      - 12,080
      - 1.115 to 1.390 ns
      - 0.274 ns
+
+The 90 MHz revision keeps every clock wire of run 04. On the parasitics of its own sign-off run the figures are the table's within 1 ps, except that the latest ``clk`` arrival at ss_100C_1v60 is 3.326 ns (skew 0.374 ns for ``clk`` alone), because nets routed again by its ECO round cross some clock wires of the linker (``make eco-clock-corners ECO_REVISION=r90``). Over both clocks it reads 2.952 to 3.465 ns with 0.513 ns of skew at the slow corner, 1.661 to 2.027 ns at the typical and 1.115 to 1.389 ns at the fast corner.
 
 The flow's own figure for run 04 (``make clock-report-routed``, slow corner, parasitics of the flow's extraction) is 2.889 to 3.303 ns with 0.414 ns of skew over both clocks, and 3.062 to 3.232 ns for ``cfg_clk``. On sign-off's parasitics ``cfg_clk`` arrives about 0.2 ns later and ``clk`` nearly as before, and the chip must balance to the figures of the table.
 
@@ -158,25 +184,33 @@ The budgets below are the delays outside the block, counted from the clock edge 
      - 16.0 ns
      - 16.0 ns
 
-The mean arrival is taken midway between the early and late arrival of the rising edge, over the flip-flop clock pins of each clock (11,754 for ``clk`` and 308 for ``cfg_clk``), with macros and clock gates left out. The figures below are those of run 04 on sign-off's parasitics. They hold in both modes, and sign-off's clock check reads the same means within 3 ps for both revisions.
+The mean arrival is taken midway between the early and late arrival of the rising edge, over the flip-flop clock pins of each clock (11,754 for ``clk`` and 308 for ``cfg_clk``), with macros and clock gates left out. The figures below are those of run 04 on sign-off's parasitics, and of the 90 MHz revision on the parasitics of its own sign-off run. They hold in both modes, and sign-off's clock check reads the same means within 3 ps for every revision.
 
 .. list-table::
    :header-rows: 1
 
    * - Corner
-     - ``clk``
-     - ``cfg_clk``
+     - ``clk``, run 04 and 83.3 MHz
+     - ``cfg_clk``, run 04 and 83.3 MHz
+     - ``clk``, 90 MHz
+     - ``cfg_clk``, 90 MHz
    * - ss_100C_1v60
      - 2.933 ns
      - 3.179 ns
+     - 2.935 ns
+     - 3.177 ns
    * - tt_025C_1v80
      - 1.691 ns
      - 1.825 ns
+     - 1.692 ns
+     - 1.824 ns
    * - ff_n40C_1v95
      - 1.161 ns
      - 1.242 ns
+     - 1.162 ns
+     - 1.242 ns
 
-At the slow corner, for example, the pixel bus must therefore be valid at the pins about 2.93 + 4.8 = 7.7 ns after the rising edge at the ``clk`` pin. Inputs are characterised for a ``sky130_fd_sc_hd__buf_4`` driver and outputs for a 20 fF load. At 80 MHz the pixel bus budget leaves 7.7 ns inside the block, and 7.2 ns at 83.3 MHz. In ``func``, ``rst_n`` and ``cfg_rst_n`` are asynchronous and have no budget. Inside the block each reaches only the first stage of its synchroniser, over a wire bounded at 5.0 ns. In ``shift`` they clear the flip-flops directly and are timed like the other inputs.
+At the slow corner, for example, the pixel bus must therefore be valid at the pins about 2.93 + 4.8 = 7.7 ns after the rising edge at the ``clk`` pin. Inputs are characterised for a ``sky130_fd_sc_hd__buf_4`` driver and outputs for a 20 fF load. At 80 MHz the pixel bus budget leaves 7.7 ns inside the block, 7.2 ns at 83.3 MHz and 6.3 ns at 90 MHz. In ``func``, ``rst_n`` and ``cfg_rst_n`` are asynchronous and have no budget. Inside the block each reaches only the first stage of its synchroniser, over a wire bounded at 5.0 ns. In ``shift`` they clear the flip-flops directly and are timed like the other inputs.
 
 Pins
 ----
@@ -232,30 +266,37 @@ Sign-off measures the power on the testbench's sustained workload (7,040 cycles 
 
    * - Part
      - Run 04, 12.5 ns
-     - ECO revision, 12.0 ns
+     - 83.3 MHz revision, 12.0 ns
+     - 90 MHz revision, 11.1 ns
    * - Clock network
      - 20.9 mW
      - 21.8 mW
+     - 23.6 mW
    * - Flip-flops
      - 41.8 mW
      - 43.5 mW
+     - 47.1 mW
    * - Combinational logic
      - 9.9 mW
      - 10.3 mW
+     - 11.2 mW
    * - SRAM macros, from their Liberty view
      - 40.2 mW
      - 41.8 mW
+     - 45.2 mW
    * - SRAM macros, 9 x 8 mW added
+     - 72.0 mW
      - 72.0 mW
      - 72.0 mW
    * - Total
      - 184.8 mW, 102.7 mA at 1.80 V
      - 189.5 mW, 105.3 mA at 1.80 V
+     - 199.0 mW, 110.6 mA at 1.80 V
 
 Static IR drop
 ~~~~~~~~~~~~~~
 
-Sign-off analyses the static drop at that power, with every met5 strap end held at the supply. The figures are the block's share of the 3% limit of each rail. The chip's drop up to the strap ends adds to them and must stay within the rest of the limit. With the ECO revision, whose drop is the larger, that leaves 1.95% (35.0 mV) on ``VSS`` and 2.03% (36.5 mV) on ``VDD`` at 1.80 V.
+Sign-off analyses the static drop at that power, with every met5 strap end held at the supply. The figures are the block's share of the 3% limit of each rail. The chip's drop up to the strap ends adds to them and must stay within the rest of the limit. With the 90 MHz revision, whose drop is the largest, that leaves 1.90% (34.3 mV) on ``VSS`` and 1.99% (35.8 mV) on ``VDD`` at 1.80 V.
 
 .. list-table::
    :header-rows: 1
@@ -273,13 +314,21 @@ Sign-off analyses the static drop at that power, with every met5 strap end held 
      - 18.6 mV
      - 1.03%
    * - ``VDD``
-     - ECO revision
+     - 83.3 MHz revision
      - 17.5 mV
      - 0.97%
    * - ``VSS``
-     - ECO revision
+     - 83.3 MHz revision
      - 19.0 mV
      - 1.05%
+   * - ``VDD``
+     - 90 MHz revision
+     - 18.2 mV
+     - 1.01%
+   * - ``VSS``
+     - 90 MHz revision
+     - 19.7 mV
+     - 1.10%
 
 The largest drop of each rail lies at the history macro of lane 5, at (1,893.85 um, 841.33 um).
 
@@ -379,8 +428,13 @@ The views of a revision are built by make from its routed database, and each set
      - ``eco/constraints/tdp_func.sdc``
      - ``build/views/r83``
      - ``make views-83``
+   * - ``r90``
+     - ``build/eco90``
+     - ``eco/r90/constraints/tdp_func.sdc``
+     - ``build/views/r90``
+     - ``make views-90``
 
-Both revisions use ``constraints/tdp_shift.sdc`` for scan shift, and ``make views`` builds both sets.
+Every revision uses ``constraints/tdp_shift.sdc`` for scan shift, and ``make views`` builds all three sets.
 
 .. list-table::
    :header-rows: 1
@@ -414,14 +468,14 @@ The SRAM macro has a typical timing view only. The block's slow and fast views u
 
 Each Liberty view is written in a session with only its own corner loaded, from the functional constraints without the port drivers. The SPEF is extracted from the DEF as in sign-off, with the kit's nominal via resistances at every corner.
 
-The LEF and Liberty views are kept in ``views/r80`` and ``views/r83`` (``make views-copy-80`` and ``make views-copy-83``), together with a manifest that gives the size and SHA-256 of every view of the revision. Sign-off compares the kept LEF and Liberty views with a rebuild.
+The LEF and Liberty views are kept in ``views/r80``, ``views/r83`` and ``views/r90`` (``make views-copy-80``, ``-83`` and ``-90``), together with a manifest that gives the size and SHA-256 of every view of the revision. Sign-off compares the kept LEF and Liberty views with a rebuild.
 
 Hand-off constraints
 ~~~~~~~~~~~~~~~~~~~~
 
-The hand-off SDC stands alone. It holds the project's constraints of its mode with every sourced file inlined, and it propagates the clocks. Where the project's constraints count a port budget from the mean clock arrival at the registers, which is found at each corner on the built tree, the hand-off SDC names the clock pin of one register instead, the one nearest that mean over the three corners. A comment above each of these pins gives its distance from the mean at each corner. At the fast corner the pin of ``clk`` lies about 18 ps from the mean, so port slacks there differ from sign-off's by that much, while the worst slacks agree.
+The hand-off SDC stands alone. It holds the project's constraints of its mode with every sourced file inlined, and it propagates the clocks. Where the project's constraints count a port budget from the mean clock arrival at the registers, which is found at each corner on the built tree, the hand-off SDC names the clock pin of one register instead, the one nearest that mean over the three corners. A comment above each of these pins gives its distance from the mean at each corner. At the fast corner the pin of ``clk`` lies about 18 ps from the mean, so port slacks there differ from sign-off's by that much. For the 80 MHz and 83.3 MHz revisions the worst slacks still agree, because no port path is the worst at any corner. At 11.1 ns the worst functional setup path at the typical and fast corners is a port path, and the 90 MHz hand-off SDC reads it 11.4 ps and 17.1 ps lower than sign-off does. Its reference pin of ``clk`` lies -6.2, +10.6 and +16.3 ps from the mean at the three corners, the closest that one register of the 11,754 comes at all three. The hand-off figures are thus on the safe side, and ``make views-check-90`` fails on these two figures, which stand in the pending list.
 
-``make views-check`` reads each hand-off SDC back with the hand-off netlist and SPEF, in one session for each corner and mode, and compares it with the same session on the project's constraints. It fails when a worst setup or hold slack differs by more than 5 ps, when the constraints that the timer holds differ in anything but those reference pins, or when a figure cannot be read. ``make views-signoff-check-80`` (and ``-83``) compares the hand-off worst slacks with the revision's sign-off report in the same way, and fails unless that report judged the DEF of the views. ``make views-check-cases`` runs the failing cases in ``tests/cases/views``.
+``make views-check`` reads each hand-off SDC back with the hand-off netlist and SPEF, in one session for each corner and mode, and compares it with the same session on the project's constraints. It fails when a worst setup or hold slack differs by more than 5 ps, when the constraints that the timer holds differ in anything but those reference pins, or when a figure cannot be read. ``make views-signoff-check-80`` (and ``-83``, ``-90``) compares the hand-off worst slacks with the revision's sign-off report in the same way, and fails unless that report judged the DEF of the views. ``make views-check-cases`` runs the failing cases in ``tests/cases/views``.
 
 Programming
 -----------

@@ -14,7 +14,7 @@ Clocks and resets
      - Description
    * - ``clk``
      - in
-     - Pixel clock, 80 MHz (83.3 MHz after the timing ECO). Every port except the configuration port and ``irq`` is sampled or driven on its rising edge.
+     - Pixel clock, 80 MHz (83.3 MHz after the timing ECO, 90 MHz in the speed grade). Every port except the configuration port and ``irq`` is sampled or driven on its rising edge.
    * - ``cfg_clk``
      - in
      - Register clock at half the pixel clock. Its rising edge coincides with every other rising edge of ``clk``.

@@ -261,18 +261,21 @@ Clocks, resets and modes
      - Port
      - Functional period
      - After the timing ECO
+     - 90 MHz speed grade
      - Scan shift
      - Sinks
    * - Pixel clock
      - ``clk``
      - 12.5 ns (80 MHz)
      - 12.0 ns (83.3 MHz)
+     - 11.1 ns (90 MHz)
      - 40 ns
      - Pipeline, queue, linker, report formatter, all nine macros, status and counters
    * - Register clock
      - ``cfg_clk``
      - 25.0 ns
      - 24.0 ns
+     - 22.2 ns
      - 40 ns
      - AXI4-Lite slave, staging and committed configuration, ``irq``
 
@@ -703,21 +706,27 @@ The macro gives its read data after the falling edge of ``clk1``, and the captur
    * - Item
      - 12.5 ns
      - 12.0 ns
+     - 11.1 ns
    * - Half period
      - 6.25
      - 6.00
+     - 5.55
    * - ``dout1`` after the falling edge (typical view at full load, plus 10%)
+     - -0.58
      - -0.58
      - -0.58
    * - Setup of the capture flip-flop at the slow corner
      - -0.45
      - -0.45
+     - -0.45
    * - Setup uncertainty
+     - -0.35
      - -0.35
      - -0.35
    * - Left for the ``dout1`` wire, local skew and the slow-corner access
      - 4.87
      - 4.62
+     - 4.17
 
 The remainder must also cover the duty-cycle distortion of the tree, the difference between its rising and falling insertion at the macro pin. Only a slow-corner access of about 5 ns, against the typical 0.53 ns, would use up the remainder.
 
@@ -741,3 +750,5 @@ Timing ECO
 ~~~~~~~~~~
 
 The 83.3 MHz revision is reached by timing ECO rounds on the frozen database. The RTL, floorplan, pins, macros, power grid, clock tree and scan order stay as they are, and all rounds together may resize, add or move at most 4% of the standard cells. Each round is proved equivalent to the frozen RTL and signed off against the same limits, and its WNS is recorded.
+
+The 90 MHz speed grade, for a faster readout mode of the sensor, is a third revision made the same way from the same database, in a chain of rounds of its own beside the 83.3 MHz revision, whose layout it leaves as it is. Its periods are 11.1 ns for ``clk`` and 22.2 ns for ``cfg_clk``, and every other requirement is unchanged, the port budgets in absolute time included. The clock wires are frozen too: a round routes only the nets of the cells that it changes, and any clock net whose wiring differs from the frozen database fails the round. A round is judged on the parasitics that sign-off extracts.

@@ -76,7 +76,7 @@ Run 04 meets every check at 12.0 ns and 24.0 ns, so round 1 changes nothing and 
 
 The tightest hold path crosses from ``clk`` to ``cfg_clk`` at the fast corner. Sign-off reads it 0.071 ns lower than the flow's extraction, because its parasitics put 0.13 ns more delay on the long ``cfg_clk`` trunk wire at that corner. It keeps 0.066 ns, more than the 0.05 ns that the hold target of run 04 was set to leave, and the clock tree is frozen, so the round leaves it.
 
-``make eco-frozen-check`` compares what sign-off's ``[frozen]`` table does not: the nine macros (place and orientation), 56,572 tap cells, every wire of the power grid (75,464 of ``VDD`` and 75,637 of ``VSS``) and the order of all eight scan chains; its six failing cases fail, each with its own reason. It also shows that the revision's DEF is run 04's byte for byte, which is why the configuration has no ``[frozen]`` table. Release 1.0 had kept that table and listed sign-off's stop on it ("frozen.start is the final layout itself") as a 'tool:' row, which was wrong: the check stops on purpose when the two layouts are one, because such a comparison proves nothing.
+``make eco-frozen-check`` compares what sign-off's ``[frozen]`` table does not: the nine macros (place and orientation), 56,572 tap cells, every wire of the power grid (75,464 of ``VDD`` and 75,637 of ``VSS``), the order of all eight scan chains and, from release 1.1 on, the wiring of all 1,354 clock nets. Its failing cases (six at release 1.0, seven with the moved clock wire) fail, each with its own reason. It also shows that the revision's DEF is run 04's byte for byte, which is why the configuration has no ``[frozen]`` table. Release 1.0 had kept that table and listed sign-off's stop on it ("frozen.start is the final layout itself") as a 'tool:' row, which was wrong: the check stops on purpose when the two layouts are one, because such a comparison proves nothing.
 
 Excerpts of the round's reports are in ``eco_round1.txt``.
 

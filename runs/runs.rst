@@ -86,3 +86,13 @@ Each row is a deciding run of the layout flow; its record is in this folder. Sla
      - 46.28 %
      - 2.889 to 3.303 / 0.414 (routed)
      - same DEF and GDS; SIGNOFF PASS with every figure within 2 % of the record
+   * - ECO90 1
+     - run 04, 1 cell resized and moved, 147 nets rerouted
+     - routed, sign-off at 11.1 ns
+     - +0.149 / 0
+     - +0.073
+     - 0
+     - clean
+     - 46.28 %
+     - 2.952 to 3.465 / 0.513 (sign-off's parasitics)
+     - SIGNOFF PASS with ``frozen`` against run 04 and the budget goal; every clock wire kept; proved equivalent
