@@ -145,6 +145,11 @@ Insertion delay and skew at every corner on sign-off's parasitics (``make eco-cl
 
 The flow's own clock report of the revision (``make eco-clock-report ECO_REVISION=r90``) reads 2.964 to 3.331 ns with 0.367 ns of skew, where run 04's read 2.889 to 3.303 ns. Its extraction is made from the spliced DEF, in which the wide trunk wires read with about 1.5 times the resistance that run 04's extraction from its database gave them (``cfg_clk_trunk`` 805 against 511 ohm at ss), as in sign-off's extraction, which also reads the DEF.
 
+The released revisions
+----------------------
+
+The 90 MHz chain reads run 04's database and writes only under ``build/eco90``. With the ECO scripts of commit 88a146e, the 83.3 MHz revision's round, run by ``make eco`` into an empty folder (``ECO_DIR`` set to it), gave ``build/eco``'s DEF and GDS byte for byte, and ``make gds`` left run 04's stages as they were, so the DEF (``3c58e1015577e005...``) and GDS (``f53e56fbec3f3e08...``) of both released revisions stand. Their release runs of release 1.0.1 were made on these files.
+
 Sign-off
 --------
 
