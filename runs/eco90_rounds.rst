@@ -153,7 +153,7 @@ The 90 MHz chain reads run 04's database and writes only under ``build/eco90``. 
 Sign-off
 --------
 
-``signoff run signoff/tdp_90.toml --record`` in the project folder gave SIGNOFF PASS with 31 checks. Its ``frozen`` check kept ports, pins, pin order, outline, clock tree and logic against run 04's DEF with no change, and counted 1 cell resized, 1 moved and 147 nets rerouted. The budget goal reads 0.0037 % against 4 %, since sign-off counts the resized and moved cell twice. ``signoff run signoff/tdp_90.toml --release`` at commit 7b994de then gave SIGNOFF PASS with 32 checks, ``frozen`` and ``record`` included (19 of 19 figures within 2 % of the recording run), in 46 minutes on 8 jobs, which DRC ended. The revision's own checks (frozen-database check and its seven cases, equivalence of the revision's netlist, scan shift through all eight chains, the four-state run after reset, and the flow's clock report) all pass.
+``signoff run signoff/tdp_90.toml --record`` in the project folder gave SIGNOFF PASS with 31 checks. Its ``frozen`` check kept ports, pins, pin order, outline, clock tree and logic against run 04's DEF with no change, and counted 1 cell resized, 1 moved and 147 nets rerouted. The budget goal reads 0.0037 % against 4 %, since sign-off counts the resized and moved cell twice. ``signoff run signoff/tdp_90.toml --release`` at commit 7b994de then gave SIGNOFF PASS with 32 checks, ``frozen`` and ``record`` included (19 of 19 figures within 2 % of the recording run), in 46 minutes on 8 jobs, DRC being the last check to end. The revision's own checks (frozen-database check and its seven cases, equivalence of the revision's netlist, scan shift through all eight chains, the four-state run after reset, and the flow's clock report) all pass.
 
 The revision's worst functional setup slack at the three corners is +0.149, +3.136 and +3.950 ns, and its hold slack +0.570, +0.220 and +0.073 ns (ss, tt, ff). It draws 199.0 mW on the workload at tt_025C_1v80 (an estimate, since the SRAM view is typical only), and its static drop is 1.01 % on ``VDD`` and 1.10 % on ``VSS``.
 

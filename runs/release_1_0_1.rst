@@ -15,10 +15,10 @@ Both release runs ran in the project folder, one after the other, on the layouts
      - Time
    * - ``signoff run signoff/tdp.toml --release``
      - SIGNOFF PASS, 31 checks, ``record`` included (18 of 18 figures within 2%); ``frozen``, ``levels`` and ``faults`` not applicable
-     - 31 minutes, 8 jobs, DRC 31 of them
+     - 31 minutes, 8 jobs, DRC the last check to end
    * - ``signoff run signoff/tdp_eco.toml --release``
      - SIGNOFF PASS, 31 checks, ``record`` included (18 of 18 figures within 2%); ``frozen``, ``levels`` and ``faults`` not applicable
-     - 32 minutes, 8 jobs, DRC 32 of them
+     - 32 minutes, 8 jobs, DRC the last check to end
 
 The verdict lines and the check lines of both runs are in ``release_1_0_1_signoff.txt``.
 
