@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Katoomba-TDP is delivered as a hard block for the readout ASIC, which instantiates it once for each of the sensor's four windows. Each instance takes the pixel bus of its window from the receiver at its west edge, sends track reports to the link block at its east edge, and is configured over AXI4-Lite at its north edge. Three revisions are delivered: the base revision closed at 80 MHz, the timing ECO revision at 83.3 MHz, and the 90 MHz speed grade for the sensor's faster readout mode. Both later revisions are made from the routed database of run 04 and share its pins, floorplan, power grid, clock tree with its wires, and scan chains. The 83.3 MHz revision has run 04's layout unchanged, and the 90 MHz revision differs from it in one resized cell and the wires of 147 nets. The figures below are those of run 04 unless a row or column names another revision, and the timing figures of the ECO revisions are in their round tables in the run records.
+Katoomba-TDP is delivered as a hard block for the readout ASIC, which instantiates it once for each of the sensor's four windows. Each instance takes the pixel bus of its window from the receiver at its west edge, sends track reports to the link block at its east edge, and is configured over AXI4-Lite at its north edge. Three revisions are delivered: the base revision closed at 80 MHz, the timing ECO revision at 83.3 MHz, and the 90 MHz speed grade for the sensor's faster readout mode. Both later revisions are made from the routed database of run 04 and share its pins, floorplan, power grid, clock tree with its wires, and scan chains. The 83.3 MHz revision has run 04's layout unchanged, and the 90 MHz revision differs from it in one resized cell and the wires of 147 nets. The figures below are those of run 04 unless a row or column names another revision, and the timing figures of the ECO revisions are in their round tables in the run records. The ports and registers are specified in the Interface document, and the design in the Specification.
 
 .. list-table::
    :header-rows: 1
@@ -25,7 +25,7 @@ Katoomba-TDP is delivered as a hard block for the readout ASIC, which instantiat
      - 11.1 and 22.2 ns
      - ECO round 1 of its own chain
      - 1 of 53,807 (resized and moved)
-     - ``signoff/tdp_90.toml`` The ports and registers are specified in the Interface document, and the design in the Specification.
+     - ``signoff/tdp_90.toml``
 
 Clocks
 ------
