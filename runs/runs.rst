@@ -96,3 +96,13 @@ Each row is a deciding run of the layout flow; its record is in this folder. Sla
      - 46.28 %
      - 2.952 to 3.465 / 0.513 (sign-off's parasitics)
      - SIGNOFF PASS with ``frozen`` against run 04 and the budget goal; every clock wire kept; proved equivalent
+   * - r06
+     - release 1.1, rebuilt from a clean checkout
+     - routed, sign-off of all three revisions
+     - +1.148 / 0 (80 MHz), +0.149 / 0 (90 MHz)
+     - +0.066, +0.073
+     - 0
+     - clean
+     - 46.28 %
+     - as r04 and ECO90 1
+     - same DEF and GDS for all three; SIGNOFF PASS three times with every figure within 2 % of the record
