@@ -81,6 +81,8 @@ A pixel is a candidate when F is at or above the threshold T and F is a local ma
 
 A neighbour outside the window, or whose beat did not arrive, never suppresses a candidate, and only a pixel whose beat arrived can be a candidate. Two pixels side by side in a row can't both be candidates, so a beat gives at most four.
 
+A pixel of the window's border ring (column 0 or 63, or row 0 or 63) is never a candidate. The ring pixels carry random telegraph noise from the window's boundary readout, which the median background does not remove, and the link block discards candidates on the ring in any case, because the matched filter sees only part of a source there. The rule changes nothing else: a ring pixel's residual still enters the matched filter, and its F is still compared as a neighbour in the local-maximum test, so a ring pixel whose F is greater than its inner neighbour's still suppresses that neighbour, and neither is a candidate. No register bit controls the rule. It holds from revision B (``ID`` 0x54445002). In revision A (``ID`` 0x54445001) a ring pixel is a candidate by the test above like any other pixel.
+
 The flag of a pixel of beat b is registered exactly 30 cycles after the cycle in which beat b is on the pins. Its detection cycle, reported with the candidate, is b + 30 and counts from the cycle in which beat 0 of the exposure is on the pins. Candidates reach the linker in raster order (by row, then by column).
 
 Track stream
@@ -184,7 +186,7 @@ One for each slot that ends in an end step, in slot order, after that exposure's
 Closing report
 ~~~~~~~~~~~~~~
 
-One for each exposure end record (see Exposure records), after its track end reports. Counts saturate at 4095.
+One for each exposure end record (see Exposure records), after its track end reports. Counts saturate at 4095. Candidates detected, here and in ``CANDIDATES``, are the pixels that pass the candidate test of section Processing, so in revision B no ring pixel is counted.
 
 .. list-table::
    :header-rows: 1
@@ -322,8 +324,8 @@ Registers
    * - 0x000
      - ``ID``
      - RO
-     - 0x54445001
-     - Block identity and version
+     - 0x54445002
+     - Block identity and version: 0x54445002 in revision B, 0x54445001 in revision A
    * - 0x004
      - ``CONTROL``
      - WO

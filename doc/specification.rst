@@ -752,3 +752,12 @@ Timing ECO
 The 83.3 MHz revision is reached by timing ECO rounds on the frozen database. The RTL, floorplan, pins, macros, power grid, clock tree and scan order stay as they are, and all rounds together may resize, add or move at most 4% of the standard cells. Each round is proved equivalent to the frozen RTL and signed off against the same limits, and its WNS is recorded.
 
 The 90 MHz speed grade, for a faster readout mode of the sensor, is a third revision made the same way from the same database, in a chain of rounds of its own beside the 83.3 MHz revision, whose layout it leaves as it is. Its periods are 11.1 ns for ``clk`` and 22.2 ns for ``cfg_clk``, and every other requirement is unchanged, the port budgets in absolute time included. The clock wires are frozen too: a round routes only the nets of the cells that it changes, and any clock net whose wiring differs from the frozen database fails the round. A round is judged on the parasitics that sign-off extracts.
+
+Revision B: border ring
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Revision B changes the block's function after release 1.1: a pixel of the window's border ring (column 0 or 63, row 0 or 63) is never a candidate, and ``ID`` reads 0x54445002 (Interface, sections Processing and Registers). The ring pixels carry random telegraph noise from the window's boundary readout, which the median-of-five background does not remove, so they flagged in most exposures, filled the candidate queue and seeded false tracks. The link block discards candidates on the ring anyway, because the matched filter at the edge sees only part of a source. Everything else is kept: the ring residuals enter the matched filter, the ring's F values still take part in the local-maximum test as neighbours, and the flag latency, report formats, counters and register map are those of revision A. No register bit controls the rule, since the system wants it always on and a bit would cost a flip-flop, a scan cell and host software.
+
+The rule is applied where the peak detector registers its flag mask. The beat index that goes with the mask gives the row (bits 8:3) and the column group (bits 2:0), so the ring is decoded from six row bits and three group bits: every lane is cleared in rows 0 and 63, lane 0 in the first group of a row and lane 7 in the last. ``ID`` is a constant of the read multiplexer, so the new version costs no flip-flop.
+
+Revision B is made as a functional ECO on the routed database of the 90 MHz revision, which meets all three speed grades, and not as a new layout. The RTL and testbench at the head of the repository stay those of revision A, so that make rebuilds revision A's databases, and revision B's changes to the RTL, the reference model and the testbench are patches in ``eco/revb`` that make applies to a copy. The frozen netlist gets a gate-level patch of new cells in free sites, with every other cell, the clock tree with its wires, the scan chains, pins and power grid held. All its rounds together may add, resize, move or remove at most 1% of the start's standard cells. Revision B is signed off at 12.5, 12.0 and 11.1 ns for ``clk`` (25.0, 24.0 and 22.2 ns for ``cfg_clk``) on its one layout.
