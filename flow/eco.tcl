@@ -1,7 +1,8 @@
 source [file join [file dirname [info script]] common.tcl]
 
 # start database
-file delete $::env(RESULTS)/edited.odb $::env(RESULTS)/edited.def $::env(RESULTS)/changed_nets.txt
+file delete $::env(RESULTS)/edited.odb $::env(RESULTS)/edited.def $::env(RESULTS)/changed_nets.txt \
+    $::env(RESULTS)/allowed_changes.txt
 read_views
 read_db $::env(ECO_START)
 set_thread_count $::env(THREADS)
@@ -164,10 +165,58 @@ proc changed_cells {changes} {
     return [lsort -unique [concat {*}[dict values [dict remove $changes nets]]]]
 }
 
+# pins of cells that stay as they were but are connected to another net, which the edits may do to a held register
+proc reconnected_pins {state changes} {
+    set nets [lindex $state 1]
+    set now_nets [lindex [layout_state] 1]
+    set changed [dict create]
+    foreach name [changed_cells $changes] {
+        dict set changed $name 1
+    }
+    set pins {}
+    foreach name [lsort -unique [concat [dict keys $nets] [dict keys $now_nets]]] {
+        set before [expr {[dict exists $nets $name] ? [dict get $nets $name] : {}}]
+        set after [expr {[dict exists $now_nets $name] ? [dict get $now_nets $name] : {}}]
+        if {$before eq $after} {
+            continue
+        }
+        foreach term [concat $before $after] {
+            if {($term ni $before || $term ni $after) && ![dict exists $changed [file dirname $term]]} {
+                lappend pins $term
+            }
+        }
+    }
+    return [lsort -unique $pins]
+}
+
+# what may differ from the start once routed, written before routing: the changed cells, the reconnected pins, the
+# changed nets, the nets that the route stage frees for pin access and the nets that the edits removed
+proc write_allowed {path changes pins access removed} {
+    set file [open $path w]
+    puts $file "# cells, pins and nets of the round that may differ from its start"
+    foreach name [changed_cells $changes] {
+        puts $file [list cell $name]
+    }
+    foreach term $pins {
+        puts $file [list pin [file dirname $term] [file tail $term]]
+    }
+    foreach name [lsort [dict get $changes nets]] {
+        puts $file [list net $name]
+    }
+    foreach name [lsort $access] {
+        puts $file [list access $name]
+    }
+    foreach name [lsort $removed] {
+        puts $file [list removed $name]
+    }
+    close $file
+}
+
 set state [layout_state]
 if {!$misses && $edits eq ""} {
     puts "the start meets every check at both corners, so the round changes nothing"
     set changes [layout_changes $state]
+    write_allowed $::env(RESULTS)/allowed_changes.txt $changes {} {} {}
     set router "router violations: not run, no change"
     set antennas [check_antennas -report_file $::env(REPORTS)/antenna.txt]
 } else {
@@ -270,6 +319,19 @@ if {!$misses && $edits eq ""} {
     set file [open $::env(RESULTS)/changed_nets.txt w]
     puts $file [join [lsort [dict get $changes nets]] "\n"]
     close $file
+    source [file join [file dirname [info script]] eco_access.tcl]
+    set changed [dict create]
+    foreach name [dict get $changes nets] {
+        dict set changed $name 1
+    }
+    set pins [reconnected_pins $state $changes]
+    set access [access_nets $changed]
+    set removed [lmap name [dict keys [lindex $state 1]] {
+        expr {[$block findNet $name] eq "NULL" ? $name : [continue]}
+    }]
+    write_allowed $::env(RESULTS)/allowed_changes.txt $changes $pins $access $removed
+    puts "allowed changes: [llength [changed_cells $changes]] cells, [llength $pins] reconnected pins,\
+        [llength [dict get $changes nets]] changed nets, [llength $access] access nets"
 }
 
 set summary [write_changes $state $changes $::env(REPORTS)/changes.txt]

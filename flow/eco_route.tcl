@@ -21,29 +21,19 @@ foreach name [split [string trim [read $file]] "\n"] {
 close $file
 puts "changed nets: [dict size $changed]"
 
+# the nets beside the changed cells that the edit stage chose for pin access, from its list of allowed changes
+source [file join [file dirname [info script]] eco_access.tcl]
+set access_listed [dict create]
+set file [open $::env(RESULTS)/allowed_changes.txt]
+foreach line [split [read $file] "\n"] {
+    if {[lindex $line 0] eq "access"} {
+        dict set access_listed [lindex $line 1] 1
+    }
+}
+close $file
+
 # every other wire is held as special wiring of its own net, so that the router sees it as that net's and moves none
 # of it, which dont_touch and fixed wires do not achieve
-proc wire_shapes {net} {
-    set shapes [odb::dbWireShapeItr]
-    set shape [odb::dbShape]
-    $shapes begin [$net getWire]
-    set found {}
-    while {[$shapes next $shape]} {
-        set box [$shape getBox]
-        set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-        if {[$shape isVia]} {
-            set via [$shape getTechVia]
-            if {$via eq "NULL"} {
-                set via [$shape getVia]
-            }
-            lappend found [list via $via [$shape getViaXY] [[$via getBottomLayer] getName] $rect]
-        } else {
-            lappend found [list segment [$shape getTechLayer] {} [[$shape getTechLayer] getName] $rect]
-        }
-    }
-    return $found
-}
-
 proc hold_wire {net shapes} {
     set special [odb::dbSWire_create $net ROUTED]
     foreach item $shapes {
@@ -56,48 +46,6 @@ proc hold_wire {net shapes} {
     }
     odb::dbWire_destroy [$net getWire]
     $net setSpecial
-}
-
-# the router finds no access to a pin where a held wire lies over it, so wires on the lower layers near the cells of
-# the changed nets are routed again with them, those of the clock nets excepted
-set reach [dbu 0.6]
-set bucket [dbu 10]
-set access [dict create]
-
-proc add_access {box} {
-    upvar #0 access access reach reach bucket bucket
-    set rect [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
-        [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
-    for {set x [expr {[lindex $rect 0] / $bucket}]} {$x <= [lindex $rect 2] / $bucket} {incr x} {
-        for {set y [expr {[lindex $rect 1] / $bucket}]} {$y <= [lindex $rect 3] / $bucket} {incr y} {
-            dict lappend access $x,$y $rect
-        }
-    }
-}
-
-foreach name [dict keys $changed] {
-    foreach term [[$block findNet $name] getITerms] {
-        add_access [[$term getInst] getBBox]
-    }
-}
-
-proc near_access {rect} {
-    upvar #0 access access bucket bucket
-    lassign $rect x0 y0 x1 y1
-    for {set x [expr {$x0 / $bucket}]} {$x <= $x1 / $bucket} {incr x} {
-        for {set y [expr {$y0 / $bucket}]} {$y <= $y1 / $bucket} {incr y} {
-            if {![dict exists $access $x,$y]} {
-                continue
-            }
-            foreach box [dict get $access $x,$y] {
-                lassign $box a0 b0 a1 b1
-                if {$x0 < $a1 && $a0 < $x1 && $y0 < $b1 && $b0 < $y1} {
-                    return 1
-                }
-            }
-        }
-    }
-    return 0
 }
 
 # special wiring keeps only the default spacing, so the wider spacing of a clock net's rule is kept by a blockage
@@ -149,21 +97,15 @@ foreach net [$block getNets] {
         continue
     }
     set shapes [wire_shapes $net]
-    set near 0
-    if {![dict exists $clock [$net getName]]} {
-        foreach item $shapes {
-            if {[lindex $item 3] in {li1 met1 met2} && [near_access [lindex $item 4]]} {
-                set near 1
-                break
-            }
-        }
-    }
-    if {$near} {
+    if {[dict exists $access_listed [$net getName]]} {
         odb::dbWire_destroy [$net getWire]
         lappend released [$net getName]
     } else {
         lappend kept $net $shapes
     }
+}
+if {[llength $released] != [dict size $access_listed]} {
+    fail "[dict size $access_listed] access nets are listed, [llength $released] of them have wires to release"
 }
 foreach name $released {
     dict set changed $name 1

@@ -106,13 +106,51 @@ def clock_nets(design, masters, clock):
     return found
 
 
+# words of a Tcl list line, braced or with backslash escapes
+def tcl_words(line):
+    words, position = [], 0
+    while position < len(line):
+        if line[position].isspace():
+            position += 1
+        elif line[position] == "{":
+            depth, end = 1, position + 1
+            while depth:
+                if end == len(line):
+                    raise ValueError(f"unbalanced braces in '{line.strip()}'")
+                depth += {"{": 1, "}": -1}.get(line[end], 0)
+                end += 1
+            words.append(line[position + 1:end - 1])
+            position = end
+        else:
+            end = position
+            while end < len(line) and not line[end].isspace():
+                end += 2 if line[end] == "\\" else 1
+            words.append(re.sub(r"\\(.)", r"\1", line[position:end]))
+            position = end
+    return words
+
+
+# the lists of allowed changes that the edit stage of each round writes before routing
+def read_allowed(paths):
+    allowed = {"cell": set(), "pin": set(), "net": set(), "access": set(), "removed": set()}
+    for path, line in ((path, line) for path in paths for line in open(path)):
+        if not line.strip() or line.lstrip().startswith("#"):
+            continue
+        words = tcl_words(line)
+        if words[0] not in allowed or len(words) != (3 if words[0] == "pin" else 2):
+            raise ValueError(f"{path}: unreadable line '{line.strip()}'")
+        allowed[words[0]].add((plain(words[1]), words[2]) if words[0] == "pin" else plain(words[1]))
+    return allowed
+
+
 class Check:
-    def __init__(self, settings, masters, start, final, limit):
+    def __init__(self, settings, masters, start, final, limit, allowed=None):
         self.settings = settings
         self.masters = masters
         self.start = start
         self.final = final
         self.limit = limit
+        self.allowed = allowed
         self.failures = []
         self.notes = []
 
@@ -244,10 +282,65 @@ class Check:
         if share > self.limit:
             self.fail(f"{changed} changed cells are {share:.3f} % of the start's {len(start)}, over {self.limit} %")
 
+    # every standard cell and signal net outside the list of allowed changes is the start's
+    def outside(self):
+        if self.allowed is None:
+            return
+        allowed = self.allowed
+        pins = {}
+        for design in (self.start, self.final):
+            pins[id(design)] = defaultdict(dict)
+            for net, members in design["nets"].items():
+                for inst, pin in members:
+                    if inst != "PIN":
+                        pins[id(design)][plain(inst)][pin] = plain(net)
+        start = {plain(name): component for name, component in self.cells(self.start, "cell").items()}
+        final = {plain(name): component for name, component in self.cells(self.final, "cell").items()}
+        differing, reconnected = [], []
+        for name in sorted(set(start) | set(final)):
+            if name in allowed["cell"]:
+                continue
+            if name not in final or name not in start:
+                differing.append(f"cell {name} is {'missing' if name not in final else 'new'}, outside the allowed changes")
+                continue
+            if self.placement(start[name]) != self.placement(final[name]):
+                differing.append(f"cell {name} differs from the start in type or place, outside the allowed changes")
+            before, after = pins[id(self.start)][name], pins[id(self.final)][name]
+            for pin in sorted(set(before) | set(after)):
+                if before.get(pin) == after.get(pin):
+                    continue
+                if (name, pin) in allowed["pin"]:
+                    reconnected.append(f"{name}/{pin}")
+                else:
+                    differing.append(f"cell {name} pin {pin} is on {after.get(pin)}, was {before.get(pin)}, "
+                                     f"outside the allowed changes")
+        for name, pin in sorted(allowed["pin"]):
+            if name not in start or name not in final or self.placement(start[name]) != self.placement(final[name]):
+                differing.append(f"cell {name} of a reconnected pin is not the start's cell in its place")
+        nets = {"start": {plain(name): " ".join(entry.split()) for name, entry in self.start["entries"].items()},
+                "final": {plain(name): " ".join(entry.split()) for name, entry in self.final["entries"].items()}}
+        free = allowed["net"] | allowed["access"] | allowed["removed"]
+        changed = 0
+        for name in sorted(set(nets["start"]) | set(nets["final"])):
+            if nets["start"].get(name) == nets["final"].get(name):
+                continue
+            changed += 1
+            if name not in free:
+                differing.append(f"net {name} differs from the start, outside the allowed changes")
+        for message in differing[:5]:
+            self.fail(message)
+        if len(differing) > 5:
+            self.fail(f"{len(differing)} differences in all outside the allowed changes")
+        self.notes.append(f"{len(start)} standard cells and {len(nets['start'])} nets compared outside the allowed "
+                          f"changes ({len(allowed['cell'])} cells, {len(allowed['pin'])} pins, {len(allowed['net'])} "
+                          f"changed, {len(allowed['access'])} access and {len(allowed['removed'])} removed nets): "
+                          f"{changed} nets differ, pins reconnected "
+                          f"on held cells: {', '.join(reconnected) or 'none'}")
+
     def run(self):
         for kind in ("macro", "tap"):
             self.fixed(kind)
-        for step in (self.grid, self.scan, self.clock, self.budget):
+        for step in (self.grid, self.scan, self.clock, self.budget, self.outside):
             step()
         return self.failures
 
@@ -292,6 +385,7 @@ def main():
     parser.add_argument("--final", required=True)
     parser.add_argument("--settings", action="append", required=True)
     parser.add_argument("--limit", type=float, required=True)
+    parser.add_argument("--allowed", action="append", help="a round's list of allowed changes, one for each round")
     parser.add_argument("--expect-fail", metavar="FOLDER")
     arguments = parser.parse_args()
 
@@ -299,9 +393,10 @@ def main():
     masters = read_lef([settings["CELL_LEF"], settings["SRAM_LEF"]])
     start = load(open(arguments.start).read())
     text = open(arguments.final).read()
+    allowed = read_allowed(arguments.allowed) if arguments.allowed else None
 
     if not arguments.expect_fail:
-        result = Check(settings, masters, start, load(text), arguments.limit)
+        result = Check(settings, masters, start, load(text), arguments.limit, allowed)
         failures = result.run()
         for note in result.notes:
             print(note)
@@ -325,7 +420,8 @@ def main():
             print(f"{case}: {error}")
             status = 1
             continue
-        failures = Check(settings, masters, start, load(edited), arguments.limit if limit is None else limit).run()
+        failures = Check(settings, masters, start, load(edited), arguments.limit if limit is None else limit,
+                         allowed).run()
         hits = [failure for failure in failures if expect and expect in failure]
         if hits:
             print(f"{case}: fails as expected: {hits[0]}")

@@ -22,8 +22,10 @@ def main():
         spef = os.path.join(folder, "parasitics", f"{arguments.corner}.spef")
         if not os.path.exists(report) or not os.path.exists(spef):
             continue
+        # the layout of a run is the DEF streamed to the GDS that it judged, a frozen start being read beside it
         inputs = json.load(open(report)).get("inputs", {})
-        if any(path.endswith(".def") and value == digest for path, value in inputs.items()):
+        if any(path.endswith(".def") and value == digest and path[:-4] + ".gds" in inputs
+               for path, value in inputs.items()):
             print(spef)
             return 0
     return 0
