@@ -41,6 +41,7 @@ STAMPS = build/stamps
 
 include tools/tools.mk
 -include flow/layout.mk
+-include flow/revb.mk
 -include flow/eco.mk
 
 LAYOUT_DIR ?= build/layout
@@ -143,6 +144,8 @@ prove-mutants-cases:
 
 ci:
 	$(MAKE) checks
+	$(MAKE) revb-source
+	signoff run signoff/tdp_b80.toml --only design,bench
 	$(MAKE) prove-mutants
 	$(MAKE) prove-mutants-cases
 	$(MAKE) synth
@@ -264,7 +267,7 @@ signoff:
 	case "$$verdict" in "SIGNOFF PASS"*|"SIGNOFF OPEN"*) ;; *) status=1 ;; esac; \
 	echo "signoff run: $${verdict:-no verdict}" >> $(DFT_DIR)/signoff.txt; \
 	cat $(DFT_DIR)/signoff.txt; \
-	for revision in r83 r90; do \
+	for revision in r83 r90 revb; do \
 		if $(MAKE) signoff-eco ECO_REVISION=$$revision; then result=pass; else result=FAIL; status=1; fi; \
 		echo "signoff-eco $$revision: $$result"; \
 	done; \

@@ -1,27 +1,45 @@
-# revisions by timing ECO on the routed database of this flow, each a chain of rounds of its own: r83 (83.3 MHz, round
-# files in eco/) and r90 (90 MHz, in eco/r90/)
+# revisions by ECO on the routed database of this flow, each a chain of rounds of its own: r83 (83.3 MHz, round files
+# in eco/) and r90 (90 MHz, in eco/r90/) by timing ECO on run 04's layout, and revb (revision B, in eco/revb/), the
+# border-ring rule by functional ECO on the 90 MHz layout, signed off at all three periods
 ECO_REVISION ?= r83
 eco_rounds_r83 = eco
 eco_dir_r83 = build/eco
-eco_config_r83 = signoff/tdp_eco.toml
+eco_configs_r83 = signoff/tdp_eco.toml
+eco_views_r83 = views-83
 eco_rounds_r90 = eco/r90
 eco_dir_r90 = build/eco90
-eco_config_r90 = signoff/tdp_90.toml
+eco_configs_r90 = signoff/tdp_90.toml
+eco_views_r90 = views-90
+eco_rounds_revb = eco/revb
+eco_dir_revb = build/ecob
+eco_configs_revb = signoff/tdp_b80.toml signoff/tdp_b83.toml signoff/tdp_b90.toml
+eco_views_revb = views-b
+eco_start_revb = build/eco90/final.odb
+eco_start_sha_revb = b6f6c16b7b01c8f97b186dfb72dfeea89b54b94db785cb6835e3ed508d8a4eff
+eco_sdc_revb = eco/r90/constraints/tdp_func.sdc
+eco_limit_revb = 1
 ifeq ($(eco_rounds_$(ECO_REVISION)),)
 $(error no ECO revision $(ECO_REVISION))
 endif
 
 ECO_ROUND_DIR = $(eco_rounds_$(ECO_REVISION))
 ECO_DIR ?= $(eco_dir_$(ECO_REVISION))
-ECO_START ?= $(LAYOUT_DIR)/final.odb
-ECO_SDC = $(ECO_ROUND_DIR)/constraints/tdp_func.sdc
-ECO_CONFIG = $(eco_config_$(ECO_REVISION))
-ECO_SIGNOFF_DIR = $(ECO_DIR)/signoff
+ECO_START ?= $(or $(eco_start_$(ECO_REVISION)),$(LAYOUT_DIR)/final.odb)
+ECO_START_SHA = $(eco_start_sha_$(ECO_REVISION))
+ECO_SDC = $(or $(eco_sdc_$(ECO_REVISION)),$(ECO_ROUND_DIR)/constraints/tdp_func.sdc)
+ECO_CONFIGS = $(eco_configs_$(ECO_REVISION))
+# one sign-off folder for each configuration, the last of them giving the parasitics that later steps read
+eco_signoff_dir = $(ECO_DIR)/$(if $(filter 1,$(words $(ECO_CONFIGS))),signoff,signoff-$(patsubst tdp_%,%,$(basename $(notdir $(1)))))
+ECO_SIGNOFF_DIR = $(call eco_signoff_dir,$(lastword $(ECO_CONFIGS)))
 ECO_FROZEN_DEF = $(basename $(ECO_START)).def
 ECO_THREADS = 4
 ECO_ANTENNA_PASSES = 3
 # standard cells added, resized, moved or removed over all rounds, in percent of the start's
-ECO_CELL_LIMIT = 4
+ECO_CELL_LIMIT = $(or $(eco_limit_$(ECO_REVISION)),4)
+# the rtl that the rounds are proved against, and the synthesis whose stages the proof reads
+ECO_RTL = $(if $(filter revb,$(ECO_REVISION)),$(REVB_RTL),$(RTL))
+ECO_RTL_STAMP = $(if $(filter revb,$(ECO_REVISION)),$(REVB_DIR)/stamps/rtl.sha,$(RTL))
+ECO_SYNTH_DIR = $(if $(filter revb,$(ECO_REVISION)),$(REVB_SYNTH_DIR),$(SYNTH_DIR))
 
 $(ECO_DIR)/%: THREADS = $(ECO_THREADS)
 
@@ -35,7 +53,8 @@ ECO_LAST = $(ECO_DIR)/round$(lastword $(ECO_ROUNDS))
 # sign-off's parasitics where a sign-off run judged the round's start, then the flow's own beside the start
 # $(call eco_parasitics,start,sign-off corner,flow corner)
 eco_parasitics = $(shell python3 scripts/judged_parasitics.py --def $(basename $(1)).def --corner $(2) \
-	build/signoff/$(LEVEL) $(ECO_SIGNOFF_DIR)) $(basename $(1))_$(3).spef
+	build/signoff/$(LEVEL) $(if $(eco_start_$(ECO_REVISION)),$(wildcard $(dir $(1))signoff*)) $(ECO_SIGNOFF_DIR)) \
+	$(basename $(1))_$(3).spef
 
 # $(call eco_timing,folder,mode,constraints)
 eco_timing = RESULTS=$(1) REPORTS=$(1)/reports MODE=$(2) SDC_FILE=$(3) THREADS=$(ECO_THREADS) \
@@ -54,12 +73,14 @@ endef
 
 # the frozen database is no target here, since no rule of the revision may rebuild it, so its content is stamped, and
 # so are the parasitics that the round may start from
-ROUND_SCRIPTS = flow/eco.tcl flow/eco_route.tcl flow/eco_splice.py flow/eco_finish.tcl flow/common.tcl flow/settings.mk \
-	scripts/check_eco.py scripts/check_floorplan.py scripts/judged_parasitics.py
+ROUND_SCRIPTS = flow/eco.tcl flow/eco_access.tcl flow/eco_route.tcl flow/eco_splice.py flow/eco_finish.tcl flow/common.tcl \
+	flow/settings.mk scripts/check_eco.py scripts/check_floorplan.py scripts/judged_parasitics.py
 
 define eco_round
 $(ECO_DIR)/stamps/round$(1).sha: $(filter-out $(ECO_START),$(ROUND_START)) FORCE
 	@test -f $(ROUND_START) || { echo "no start database $(ROUND_START)"; exit 1; }
+	@test -z "$(ECO_START_SHA)" || echo "$(ECO_START_SHA)  $(ECO_FROZEN_DEF)" | sha256sum --check --quiet || \
+		{ echo "the start $(ECO_FROZEN_DEF) is not the DEF that the revision starts from ($(ECO_START_SHA))"; exit 1; }
 	@$$(call stamp,$(ROUND_START) $(ROUND_SCRIPTS) $(ECO_ROUND_DIR)/round$(1).mk $(ROUND_SDC) \
 		constraints/tdp_common.sdc $(ROUND_EDITS),$(PNR) $(PNR_ECO_SETUP_OPTIONS) $(PNR_ECO_HOLD_OPTIONS) \
 		$(ROUND_SETUP_MARGIN) $(ROUND_HOLD_MARGIN) $(ECO_CELL_LIMIT) $$(wildcard $$(call eco_parasitics,$(ROUND_START),ss_100C_1v60,slow)))
@@ -96,7 +117,9 @@ $(ECO_DIR)/round$(1)/final.odb $(ECO_DIR)/round$(1)/final.def $(ECO_DIR)/round$(
 		touch $(ECO_DIR)/round$(1)/final.odb $(ECO_DIR)/round$(1)/final.def $(ECO_DIR)/round$(1)/final.v; \
 	fi
 	python3 scripts/check_eco.py --start $(ECO_FROZEN_DEF) --final $(ECO_DIR)/round$(1)/final.def \
-		--settings flow/settings.mk --limit $(ECO_CELL_LIMIT) > $(ECO_DIR)/round$(1)/reports/frozen.txt; \
+		--settings flow/settings.mk --limit $(ECO_CELL_LIMIT) \
+		$(foreach earlier,$(wordlist 1,$(1),$(ECO_ROUNDS)),--allowed $(ECO_DIR)/round$(earlier)/allowed_changes.txt) \
+		> $(ECO_DIR)/round$(1)/reports/frozen.txt; \
 	status=$$$$?; cat $(ECO_DIR)/round$(1)/reports/frozen.txt; exit $$$$status
 
 $(ECO_DIR)/round$(1)/reports/timing_func.txt: flow/eco_timing.tcl $(ECO_DIR)/round$(1)/final.odb
@@ -106,10 +129,11 @@ $(ECO_DIR)/round$(1)/reports/timing_shift.txt: flow/eco_timing.tcl $(SHIFT_SDC_F
 	$(call eco_timing,$(ECO_DIR)/round$(1),shift,$(SHIFT_SDC_FILE))
 
 # the round's own routed netlist against the frozen rtl
-$(ECO_DIR)/round$(1)/eqcheck/final.pass: $(ECO_DIR)/round$(1)/final.v $(RTL) $(EQUIV_SCRIPT) tools/tools.mk
-	@test -f $(SRAM_LIB) -a -d $(SYNTH_DIR)/stages || { echo "no synthesis of the frozen rtl in $(SYNTH_DIR): make synth first"; exit 1; }
+$(ECO_DIR)/round$(1)/eqcheck/final.pass: RTL = $(ECO_RTL)
+$(ECO_DIR)/round$(1)/eqcheck/final.pass: $(ECO_DIR)/round$(1)/final.v $(ECO_RTL_STAMP) $(EQUIV_SCRIPT) tools/tools.mk
+	@test -f $(SRAM_LIB) -a -d $(ECO_SYNTH_DIR)/stages || { echo "no synthesis of the revision's rtl in $(ECO_SYNTH_DIR)"; exit 1; }
 	mkdir -p $(ECO_DIR)/round$(1)/eqcheck
-	$(call prove,$(ECO_DIR)/round$(1)/eqcheck/final,$(ECO_DIR)/round$(1)/final.v,$(SYNTH_DIR)/stages)
+	$$(call prove,$(ECO_DIR)/round$(1)/eqcheck/final,$(ECO_DIR)/round$(1)/final.v,$(ECO_SYNTH_DIR)/stages)
 	grep -h '^proof:' $(ECO_DIR)/round$(1)/eqcheck/final.log > $$@
 
 $(ECO_DIR)/round$(1)/round.txt: $(ECO_DIR)/round$(1)/reports/timing_func.txt $(ECO_DIR)/round$(1)/reports/timing_shift.txt \
@@ -135,16 +159,18 @@ $(ECO_DIR)/final.gds: flow/stream.py $(ECO_DIR)/final.def
 	tail -4 $(ECO_DIR)/logs/stream.log
 
 # equivalence with the frozen rtl, as for the placed netlist
-$(ECO_DIR)/eqcheck/final.pass: $(ECO_DIR)/final.v $(RTL) $(EQUIV_SCRIPT) tools/tools.mk
-	@test -f $(SRAM_LIB) -a -d $(SYNTH_DIR)/stages || { echo "no synthesis of the frozen rtl in $(SYNTH_DIR): make synth first"; exit 1; }
+$(ECO_DIR)/eqcheck/final.pass: RTL = $(ECO_RTL)
+$(ECO_DIR)/eqcheck/final.pass: $(ECO_DIR)/final.v $(ECO_RTL_STAMP) $(EQUIV_SCRIPT) tools/tools.mk
+	@test -f $(SRAM_LIB) -a -d $(ECO_SYNTH_DIR)/stages || { echo "no synthesis of the revision's rtl in $(ECO_SYNTH_DIR)"; exit 1; }
 	mkdir -p $(ECO_DIR)/eqcheck
-	$(call prove,$(ECO_DIR)/eqcheck/final,$(ECO_DIR)/final.v,$(SYNTH_DIR)/stages)
+	$(call prove,$(ECO_DIR)/eqcheck/final,$(ECO_DIR)/final.v,$(ECO_SYNTH_DIR)/stages)
 	grep -h '^proof:' $(ECO_DIR)/eqcheck/final.log
 	touch $@
 
 # what the sign-off's frozen check does not compare
 ECO_FROZEN_CHECK = python3 scripts/check_eco.py --start $(ECO_FROZEN_DEF) --final $(ECO_DIR)/final.def \
-	--settings flow/settings.mk --limit $(ECO_CELL_LIMIT)
+	--settings flow/settings.mk --limit $(ECO_CELL_LIMIT) \
+	$(foreach round,$(ECO_ROUNDS),--allowed $(ECO_DIR)/round$(round)/allowed_changes.txt)
 
 $(ECO_DIR)/reports/clock_routed.pass: scripts/clock_report.tcl $(ECO_DIR)/final.odb $(ECO_DIR)/final_slow.spef
 	mkdir -p $(ECO_DIR)/logs $(ECO_DIR)/reports
@@ -172,20 +198,29 @@ eco-clock-report: $(ECO_DIR)/reports/clock_routed.pass
 ECO_DFT_DIR = $(ECO_DIR)/dft
 ECO_SIGNOFF_CHECKS = eco-frozen-check eco-frozen-check-cases eqcheck-eco \
 	'scan-shift SCAN_NETLIST=$(ECO_NETLIST) DFT_DIR=$(ECO_DFT_DIR)' \
-	'xcheck-netlist XCHECK_NETLIST=$(ECO_NETLIST) DFT_DIR=$(ECO_DFT_DIR)' eco-clock-report
+	'xcheck-netlist XCHECK_NETLIST=$(ECO_NETLIST) DFT_DIR=$(ECO_DFT_DIR)' eco-clock-report \
+	$(if $(filter revb,$(ECO_REVISION)),revb-bench-on-a revb-proof-against-a)
 ECO_NETLIST = $(ECO_DIR)/final.v
 
+# the configurations of a revision share its layout, so they run side by side
+ECO_SIGNOFF_RUNS = $(foreach config,$(ECO_CONFIGS),$(config):$(call eco_signoff_dir,$(config)))
+
 signoff-eco:
-	$(MAKE) eco views-$(ECO_REVISION:r%=%)
+	$(MAKE) eco $(eco_views_$(ECO_REVISION))
 	@mkdir -p $(ECO_DIR); rm -f $(ECO_DIR)/signoff.txt; status=0; \
 	for check in $(ECO_SIGNOFF_CHECKS); do \
 		if $(MAKE) $$check; then result=pass; else result=FAIL; status=1; fi; \
 		echo "$$check: $$result" >> $(ECO_DIR)/signoff.txt; \
 	done; \
-	signoff run $(ECO_CONFIG) -j $(ECO_THREADS) --out $(ECO_SIGNOFF_DIR) 2>&1 | tee $(ECO_DIR)/signoff.log; \
-	verdict=$$(tail -n 1 $(ECO_DIR)/signoff.log); \
-	case "$$verdict" in "SIGNOFF PASS"*|"SIGNOFF OPEN"*) ;; *) status=1 ;; esac; \
-	echo "signoff run: $${verdict:-no verdict}" >> $(ECO_DIR)/signoff.txt; \
+	for run in $(ECO_SIGNOFF_RUNS); do \
+		signoff run $${run%%:*} -j $(ECO_THREADS) --out $${run#*:} > $${run#*:}.log 2>&1 & \
+	done; \
+	wait; \
+	for run in $(ECO_SIGNOFF_RUNS); do \
+		verdict=$$(tail -n 1 $${run#*:}.log); \
+		case "$$verdict" in "SIGNOFF PASS"*|"SIGNOFF OPEN"*) ;; *) status=1 ;; esac; \
+		echo "signoff run $${run%%:*}: $${verdict:-no verdict}" >> $(ECO_DIR)/signoff.txt; \
+	done; \
 	cat $(ECO_DIR)/signoff.txt; \
 	exit $$status
 
@@ -221,7 +256,8 @@ $(ECO_DIR)/routed.png $(ECO_DIR)/changes.png &: $(ECO_DIR)/final.def scripts/lay
 	DEF=$(ECO_DIR)/final.def PICTURE=$(ECO_DIR)/routed.png QT_QPA_PLATFORM=offscreen \
 	openroad -no_init -no_splash -exit scripts/layout_picture.tcl > $(ECO_DIR)/logs/routed_picture.log 2>&1
 	cat $(ECO_LAST)/reports/changes.txt > $(ECO_DIR)/changes.txt
-	DEF=$(ECO_DIR)/final.def PICTURE=$(ECO_DIR)/changes.png FOCUS_CHANGES=$(ECO_DIR)/changes.txt QT_QPA_PLATFORM=offscreen \
+	DEF=$(ECO_DIR)/final.def PICTURE=$(ECO_DIR)/changes.png FOCUS_CHANGES=$(ECO_DIR)/changes.txt \
+	FOCUS_NETS=$(wildcard $(ECO_LAST)/routed_nets.txt) QT_QPA_PLATFORM=offscreen \
 	openroad -no_init -no_splash -exit scripts/layout_picture.tcl > $(ECO_DIR)/logs/changes_picture.log 2>&1
 
 .PHONY: eco-path-classes eco-clock-corners eco-start-classes eco-picture
