@@ -32,6 +32,18 @@ set root [file normalize .]
 set arrival_script /opt/signoff/sdc.tcl
 set sources {}
 
+# a session of one corner writes the constraints of that corner alone, with the register nearest its own mean
+set corners $::env(VIEW_CORNERS)
+if {[llength $corners] == 1} {
+    set scope "$::env(MODE) mode of revision $::env(REVISION) at $corners"
+    set reach "at $corners, the corner that these constraints are written for"
+    set distance %+.2f
+} else {
+    set scope "$::env(MODE) mode of revision $::env(REVISION)"
+    set reach "over all corners of this layout"
+    set distance %+.1f
+}
+
 # the mean of the rising edge's early and late arrival at a pin, in ns
 proc arrival {pin clock corner} {
     sta::redirect_string_begin
@@ -52,7 +64,7 @@ proc resolved {clock} {
         if {$option eq "-reference_pin"} {
             lappend words $option "\[get_pins {[get_full_name $value]}\]"
             foreach corner $::env(VIEW_CORNERS) {
-                lappend notes [format %+.1f [expr {1000 * ([arrival $value $clock $corner] - [mean_clock_arrival $clock $corner])}]]
+                lappend notes [format $::distance [expr {1000 * ([arrival $value $clock $corner] - [mean_clock_arrival $clock $corner])}]]
             }
         } else {
             lappend words $option $value
@@ -76,7 +88,7 @@ proc constraint_lines {path} {
             info script $caller
             if {$target eq $::arrival_script} {
                 lappend result "# the clock tree is built, so the clocks are propagated, and each port budget counts from the clock pin"
-                lappend result "# of one register, the one nearest the mean arrival of its clock over all corners of this layout"
+                lappend result "# of one register, the one nearest the mean arrival of its clock $::reach"
                 lappend result "set_propagated_clock \[all_clocks\]"
             } elseif {[string first $::root/ $target] == 0} {
                 lappend result {*}[constraint_lines [string range $target [string length $::root/] end]]
@@ -85,11 +97,12 @@ proc constraint_lines {path} {
             }
         } elseif {[regexp {^(\s*)set (\S+) \[at_mean_arrival (\S+)\]\s*$} $line - indent name clock]} {
             lassign [resolved $clock] words notes
-            if {[llength $notes]} {
-                set corners $::env(VIEW_CORNERS)
+            if {[llength $notes] == 1} {
+                lappend result "${indent}# the clock pin of $clock's register lies [lindex $notes 0] ps from the mean arrival at $::corners"
+            } elseif {[llength $notes]} {
                 lappend result "${indent}# the clock pin of $clock's register lies [join [lrange $notes 0 end-1] {, }] and\
                     [lindex $notes end] ps from the mean arrival"
-                lappend result "${indent}# at [join [lrange $corners 0 end-1] {, }] and [lindex $corners end]"
+                lappend result "${indent}# at [join [lrange $::corners 0 end-1] {, }] and [lindex $::corners end]"
             }
             lappend result "${indent}set $name $words"
         } else {
@@ -111,7 +124,7 @@ if {[lsearch -regexp $lines {^\s*source\s}] >= 0} {
 }
 
 set file [open $::env(HANDOFF_SDC) w]
-puts $file "# $::env(DESIGN_TOP), $::env(MODE) mode of revision $::env(REVISION), written by $::env(GENERATOR) with flow/handoff_sdc.tcl"
+puts $file "# $::env(DESIGN_TOP), $scope, written by $::env(GENERATOR) with flow/handoff_sdc.tcl"
 puts $file "# from [join $::sources { and }], with the clock arrivals of the routed layout filled in"
 puts $file ""
 puts $file $text

@@ -14,11 +14,29 @@ revision_dir_r90 = build/eco90
 revision_func_sdc_r90 = eco/r90/constraints/tdp_func.sdc
 revision_signoff_r90 = build/eco90/signoff/report.json
 
+# revision B: one database, signed off at all three speed grades
+revision_dir_rb80 = build/ecob
+revision_func_sdc_rb80 = $(SDC_FUNC)
+revision_signoff_rb80 = build/ecob/signoff-b80/report.json
+revision_dir_rb83 = build/ecob
+revision_func_sdc_rb83 = eco/constraints/tdp_func.sdc
+revision_signoff_rb83 = build/ecob/signoff-b83/report.json
+revision_dir_rb90 = build/ecob
+revision_func_sdc_rb90 = eco/r90/constraints/tdp_func.sdc
+revision_signoff_rb90 = build/ecob/signoff-b90/report.json
+
+# revision B gets constraints for each corner, since at 11.1 ns no one register lies within the read-back tolerance of
+# the mean clock arrival at all three corners
+revision_sdc_by_corner_rb80 = yes
+revision_sdc_by_corner_rb83 = yes
+revision_sdc_by_corner_rb90 = yes
+
 REVISION ?= r80
 REVISION_DIR ?= $(revision_dir_$(REVISION))
 REVISION_FUNC_SDC ?= $(revision_func_sdc_$(REVISION))
 REVISION_SHIFT_SDC ?= $(SDC_SHIFT)
 VIEWS_SIGNOFF_REPORT ?= $(revision_signoff_$(REVISION))
+SDC_BY_CORNER ?= $(revision_sdc_by_corner_$(REVISION))
 VIEWS_GOAL = views-$(REVISION:r%=%)
 
 VIEWS_DIR = $(VIEWS_ROOT)/$(REVISION)
@@ -37,7 +55,17 @@ corner_rules_ff_n40C_1v95 = $(RCX_RULES_FAST)
 
 VIEW_SPEFS = $(foreach corner,$(VIEW_CORNERS),$(VIEW)_$(corner).spef)
 VIEW_LIBS = $(foreach corner,$(VIEW_CORNERS),$(VIEW)_$(corner).lib)
+
+# $(call handoff_sdc,mode,corner) and $(call model_sdc,corner)
+ifeq ($(SDC_BY_CORNER),yes)
+VIEW_SDCS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEW)_$(mode)_$(corner).sdc))
+handoff_sdc = $(VIEW)_$(1)_$(2).sdc
+model_sdc = $(VIEWS_DIR)/model/func_$(1).sdc
+else
 VIEW_SDCS = $(foreach mode,$(VIEW_MODES),$(VIEW)_$(mode).sdc)
+handoff_sdc = $(VIEW)_$(1).sdc
+model_sdc = $(VIEWS_DIR)/model/func.sdc
+endif
 VIEW_FILES = $(VIEW).gds $(VIEW).lef $(VIEW_LIBS) $(VIEW).v $(VIEW_SPEFS) $(VIEW_SDCS) $(VIEW).odb $(VIEW).def
 
 # parasitics, hand-off constraints and read-back run in openroad, as sign-off does: the router's own extraction gave
@@ -74,21 +102,36 @@ $(VIEW)_%.spef: flow/view_parasitics.tcl $(VIEW).def $(CUT_RESISTANCE_LEF)
 	sed -e '1,5s/^\*DATE ".*"$$/*DATE ""/' $@.new > $@
 	rm $@.new
 
+ifeq ($(SDC_BY_CORNER),yes)
+# a session for each corner and mode, with that corner alone loaded
+# $(call corner_sdc_session,mode,corner)
+corner_sdc_session = $(call view_session,$(TIMER),flow/handoff_sdc.tcl,sdc_$(1)_$(2),$(VIEW_KIT) VIEW_CORNERS=$(2) \
+	CORNER_LIBS=$(corner_lib_$(2)) NETLIST=$(VIEW).v SPEFS=$(VIEW)_$(2).spef \
+	SDC=$(mode_sdc_$(1)) MODE=$(1) REVISION=$(REVISION) GENERATOR='make $(VIEWS_GOAL)' HANDOFF_SDC=$@)
+
+$(VIEW)_func_%.sdc: flow/handoff_sdc.tcl $(REVISION_FUNC_SDC) $(SDC_FILES) $(VIEW).v $(VIEW)_%.spef
+	$(call corner_sdc_session,func,$*)
+
+$(VIEW)_shift_%.sdc: flow/handoff_sdc.tcl $(REVISION_SHIFT_SDC) $(SDC_FILES) $(VIEW).v $(VIEW)_%.spef
+	$(call corner_sdc_session,shift,$*)
+else
 $(VIEW)_func.sdc: $(REVISION_FUNC_SDC) $(SDC_FILES)
 $(VIEW)_shift.sdc: $(REVISION_SHIFT_SDC) $(SDC_FILES)
 $(VIEW)_%.sdc: flow/handoff_sdc.tcl $(VIEW).v $(VIEW_SPEFS)
 	$(call view_session,$(TIMER),$<,sdc_$*,$(VIEW_KIT) VIEW_CORNERS='$(VIEW_CORNERS)' \
 		CORNER_LIBS='$(foreach corner,$(VIEW_CORNERS),$(corner_lib_$(corner)))' NETLIST=$(VIEW).v SPEFS='$(VIEW_SPEFS)' \
 		SDC=$(mode_sdc_$*) MODE=$* REVISION=$(REVISION) GENERATOR='make $(VIEWS_GOAL)' HANDOFF_SDC=$@)
+endif
 
 # the port drivers come out of the constraints for the models, which would add them to every arc
-$(VIEWS_DIR)/model/func.sdc: $(VIEW)_func.sdc
+VIEW_MODEL_SDCS = $(sort $(foreach corner,$(VIEW_CORNERS),$(call model_sdc,$(corner))))
+$(VIEW_MODEL_SDCS): $(VIEWS_DIR)/model/%.sdc: $(VIEW)_%.sdc
 	mkdir -p $(@D)
 	sed -e '/^set_driving_cell /d' $< > $@
 
-$(VIEW)_%.lib: flow/views.tcl $(VIEW).odb $(VIEW)_%.spef $(VIEWS_DIR)/model/func.sdc
+$(VIEW)_%.lib: flow/views.tcl $(VIEW).odb $(VIEW)_%.spef $(call model_sdc,%)
 	$(call view_session,$(PNR),$<,liberty_$*,SRAM_LIB=$(SRAM_LIB_KIT) THREADS=$(THREADS) DATABASE=$(VIEW).odb \
-		SPEF=$(VIEW)_$*.spef SDC_FILE=$(VIEWS_DIR)/model/func.sdc CORNER=$* CORNER_LIB=$(corner_lib_$*) LIBERTY=$@.new)
+		SPEF=$(VIEW)_$*.spef SDC_FILE=$(call model_sdc,$*) CORNER=$* CORNER_LIB=$(corner_lib_$*) LIBERTY=$@.new)
 	{ echo '/* written by make $(VIEWS_GOAL) with flow/views.tcl */'; sed -e '$(stamp_line)' $@.new; } > $@
 	rm $@.new
 
@@ -108,13 +151,13 @@ view_timing = mkdir -p $(dir $(3)) && $(VIEW_KIT) CORNER_LIB=$(corner_lib_$(1)) 
 	SDC=$(2) FIGURES=$(3) CONSTRAINTS=$(3:.txt=.sdc) $(TIMER) scripts/view_timing.tcl > $(3:.txt=.log) 2>&1 || { tail -20 $(3:.txt=.log); exit 1; }
 VIEW_TIMING_INPUTS = scripts/view_timing.tcl $(VIEW).v $(VIEW)_%.spef
 
-$(VIEW_CHECK)/%/func_handoff.txt: $(VIEW)_func.sdc $(VIEW_TIMING_INPUTS)
+$(VIEW_CHECK)/%/func_handoff.txt: $(call handoff_sdc,func,%) $(VIEW_TIMING_INPUTS)
 	$(call view_timing,$*,$<,$@)
 
 $(VIEW_CHECK)/%/func_project.txt: $(REVISION_FUNC_SDC) $(VIEW_TIMING_INPUTS)
 	$(call view_timing,$*,$<,$@)
 
-$(VIEW_CHECK)/%/shift_handoff.txt: $(VIEW)_shift.sdc $(VIEW_TIMING_INPUTS)
+$(VIEW_CHECK)/%/shift_handoff.txt: $(call handoff_sdc,shift,%) $(VIEW_TIMING_INPUTS)
 	$(call view_timing,$*,$<,$@)
 
 $(VIEW_CHECK)/%/shift_project.txt: $(REVISION_SHIFT_SDC) $(VIEW_TIMING_INPUTS)
@@ -137,10 +180,10 @@ view-signoff-check: scripts/view_check.py $(VIEW_FIGURES) $(VIEW).def
 CASE_CORNER = ss_100C_1v60
 VIEW_CASES = $(basename $(notdir $(wildcard tests/cases/views/*.case)))
 
-$(VIEW_CHECK)/cases/%/failed: tests/cases/views/%.case scripts/view_check.py $(VIEW)_func.sdc \
+$(VIEW_CHECK)/cases/%/failed: tests/cases/views/%.case scripts/view_check.py $(call handoff_sdc,func,$(CASE_CORNER)) \
 		$(VIEW_CHECK)/$(CASE_CORNER)/func_project.txt scripts/view_timing.tcl $(VIEW).v $(VIEW)_$(CASE_CORNER).spef
 	mkdir -p $(@D)/$(CASE_CORNER)
-	python3 scripts/view_check.py case --case $< --sdc $(VIEW)_func.sdc --output $(@D)/func.sdc
+	python3 scripts/view_check.py case --case $< --sdc $(call handoff_sdc,func,$(CASE_CORNER)) --output $(@D)/func.sdc
 	cp $(VIEW_CHECK)/$(CASE_CORNER)/func_project.txt $(VIEW_CHECK)/$(CASE_CORNER)/func_project.sdc $(@D)/$(CASE_CORNER)/
 	$(call view_timing,$(CASE_CORNER),$(@D)/func.sdc,$(@D)/$(CASE_CORNER)/func_handoff.txt)
 	-python3 scripts/view_check.py compare --folder $(@D) --corners $(CASE_CORNER) --modes func > $(@D)/check.log
@@ -156,7 +199,9 @@ view-copy: $(VIEW).lef $(VIEW_LIBS) $(VIEWS_DIR)/MANIFEST.txt
 
 .PHONY: view-set view-check view-signoff-check view-check-cases view-copy views views-80 views-83 views-90 views-check \
 	views-check-80 views-check-83 views-check-90 views-signoff-check-80 views-signoff-check-83 views-signoff-check-90 \
-	views-check-cases views-copy-80 views-copy-83 views-copy-90
+	views-check-cases views-copy-80 views-copy-83 views-copy-90 views-b views-b80 views-b83 views-b90 views-check-b80 \
+	views-check-b83 views-check-b90 views-signoff-check-b80 views-signoff-check-b83 views-signoff-check-b90 views-copy-b80 \
+	views-copy-b83 views-copy-b90
 
 view-set: $(VIEWS_DIR)/MANIFEST.txt
 
@@ -209,3 +254,42 @@ views-copy-83:
 
 views-copy-90:
 	$(call for_revision,r90,view-copy)
+
+# revision B
+views-b: views-b80 views-b83 views-b90
+
+views-b80:
+	$(call for_revision,rb80,view-set)
+
+views-b83:
+	$(call for_revision,rb83,view-set)
+
+views-b90:
+	$(call for_revision,rb90,view-set)
+
+views-check-b80:
+	$(call for_revision,rb80,view-check)
+
+views-check-b83:
+	$(call for_revision,rb83,view-check)
+
+views-check-b90:
+	$(call for_revision,rb90,view-check)
+
+views-signoff-check-b80:
+	$(call for_revision,rb80,view-signoff-check)
+
+views-signoff-check-b83:
+	$(call for_revision,rb83,view-signoff-check)
+
+views-signoff-check-b90:
+	$(call for_revision,rb90,view-signoff-check)
+
+views-copy-b80:
+	$(call for_revision,rb80,view-copy)
+
+views-copy-b83:
+	$(call for_revision,rb83,view-copy)
+
+views-copy-b90:
+	$(call for_revision,rb90,view-copy)
