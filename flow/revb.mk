@@ -74,3 +74,20 @@ $(REVB_DIR)/eqcheck/against_a.pass: build/eco90/final.v $(REVB_DIR)/stamps/rtl.s
 
 .PHONY: revb-proof-against-a
 revb-proof-against-a: $(REVB_DIR)/eqcheck/against_a.pass
+
+# slack by path class at each speed grade, with that grade's constraints, on the parasitics of its own sign-off run
+revb_grade_sdc_b80 = constraints/tdp_func.sdc
+revb_grade_sdc_b83 = eco/constraints/tdp_func.sdc
+revb_grade_sdc_b90 = eco/r90/constraints/tdp_func.sdc
+
+$(REVB_DIR)/reports/path_classes_%.txt: scripts/path_classes.tcl $(REVB_DIR)/final.odb
+	@test -f $(REVB_DIR)/signoff-$*/parasitics/ss_100C_1v60.spef -a -f $(REVB_DIR)/signoff-$*/parasitics/ff_n40C_1v95.spef || \
+		{ echo "no parasitics of the sign-off run in $(REVB_DIR)/signoff-$*"; exit 1; }
+	mkdir -p $(REVB_DIR)/logs $(REVB_DIR)/reports
+	RESULTS=$(REVB_DIR) THREADS=4 SDC_FILE=$(revb_grade_sdc_$*) REPORT=$@ \
+	SPEF_SLOW=$(REVB_DIR)/signoff-$*/parasitics/ss_100C_1v60.spef SPEF_FAST=$(REVB_DIR)/signoff-$*/parasitics/ff_n40C_1v95.spef \
+	$(PNR) scripts/path_classes.tcl > $(REVB_DIR)/logs/path_classes_$*.log 2>&1 || { tail -30 $(REVB_DIR)/logs/path_classes_$*.log; exit 1; }
+	cat $@
+
+.PHONY: revb-path-classes
+revb-path-classes: $(foreach grade,b80 b83 b90,$(REVB_DIR)/reports/path_classes_$(grade).txt)

@@ -36,7 +36,8 @@ proc input_nets {inst pins} {
     return [lmap pin $pins {[$inst findITerm $pin] getNet}]
 }
 
-# a new gate beside the cell it drives, legalized into a free site later; inputs in pin order
+# a new gate beside the cell it drives, legalized into a free site later; inputs in pin order, and its output net
+# named apart from it, since a netlist reader takes cells and nets in one name space
 proc add_gate {name master beside inputs} {
     set block [ord::get_db_block]
     set inst [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__$master] $name]
@@ -49,7 +50,7 @@ proc add_gate {name master beside inputs} {
             continue
         }
         if {[$term getIoType] eq "OUTPUT"} {
-            set output [odb::dbNet_create $block $name]
+            set output [odb::dbNet_create $block ${name}_net]
             [$inst findITerm [$term getName]] connect $output
         } else {
             [$inst findITerm [$term getName]] connect [lindex $inputs $index]
@@ -70,6 +71,12 @@ proc move_data_pin {register net} {
     $term connect $net
     $register setDoNotTouch 1
 }
+
+# the supply pins of the new cells, and of the fill that the round places after them, by name as in the start
+add_global_connection -net VDD -pin_pattern {^VPWR$} -power
+add_global_connection -net VDD -pin_pattern {^VPB$}
+add_global_connection -net VSS -pin_pattern {^VGND$} -ground
+add_global_connection -net VSS -pin_pattern {^VNB$}
 
 # ring decode from the beat index that goes with the flag mask
 set beat {}
@@ -136,3 +143,4 @@ set bit_1 [add_gate u_regs.eco_identity_bit_1 nand4_4 $bit_1_gate \
 move_data_pin $data_1 $bit_1
 odb::dbInst_destroy $bit_1_gate
 odb::dbNet_destroy $bit_1_net
+
