@@ -88,10 +88,18 @@ set row_low_zero [add_gate u_peak.eco_ring_row_low_zero nor3_1 $near [lrange $be
 set row_high_zero [add_gate u_peak.eco_ring_row_high_zero nor3_1 $near [lrange $beat 6 8]]
 set row_low_ones [add_gate u_peak.eco_ring_row_low_ones and3_1 $near [lrange $beat 3 5]]
 set row_high_ones [add_gate u_peak.eco_ring_row_high_ones and3_1 $near [lrange $beat 6 8]]
-set inside_row [add_gate u_peak.eco_ring_inside_row a22oi_2 $near \
+set inside_row_near [add_gate u_peak.eco_ring_inside_row a22oi_2 $near \
     [list $row_low_zero $row_high_zero $row_low_ones $row_high_ones]]
-set not_first [add_gate u_peak.eco_ring_not_first or3_1 [find_cell {u_peak.flag_mask[0]$_DFF_PP0_}] [lrange $beat 0 2]]
-set not_last [add_gate u_peak.eco_ring_not_last nand3_1 [find_cell {u_peak.flag_mask[7]$_DFF_PP0_}] [lrange $beat 0 2]]
+
+# the row term and the three group bits run about 400 um to the flag-mask registers, more than the drivers' slew and
+# capacitance limits allow, so each gets a buffer at its source
+set inside_row [add_gate u_peak.eco_ring_inside_row_buffer buf_8 $near [list $inside_row_near]]
+set group {}
+foreach bit {0 1 2} {
+    lappend group [add_gate u_peak.eco_ring_group_buffer_$bit buf_4 $near [list [lindex $beat $bit]]]
+}
+set not_first [add_gate u_peak.eco_ring_not_first or3_1 [find_cell {u_peak.flag_mask[0]$_DFF_PP0_}] $group]
+set not_last [add_gate u_peak.eco_ring_not_last nand3_1 [find_cell {u_peak.flag_mask[7]$_DFF_PP0_}] $group]
 
 # flag mask, lane 0 and lane 7 also off at the row ends
 for {set lane 0} {$lane < 8} {incr lane} {
