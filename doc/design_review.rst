@@ -274,3 +274,49 @@ The plan of the 90 MHz speed grade was read against the requirements, the releas
      - On a miss, the best round's views and notes are made and marked as not signed off, the miss is listed with its figure and cause, and the release says so.
      - Not needed: round 1 meets 11.1 ns
      - not exercised
+
+Functional ECO review
+---------------------
+
+The plan of revision B, the border-ring rule as a functional ECO, was read against the requirements, the released project and its records before the work began. These rows answer its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 27 20 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - H1
+     - A bench case that expects a candidate in column 1 beside a brighter ring pixel contradicts the rule: with c 16 and e 8, residuals A at (1,y) and B > A at (0,y) give F(0,y) = 16B + 8A above F(1,y), so (1,y) is suppressed and (0,y), on the ring, is not a candidate.
+     - serious
+     - Each border case states its outcome: a dimmer ring neighbour gives one candidate, a brighter one none, an equal one follows the tie rule (none on the west and north sides, one on the east and south sides).
+     - The border cases of revision B's testbench pass on revision B's RTL and fail on revision A's (``make revb-bench-on-a``, ``runs/revb_rounds.rst``)
+     - passed
+   * - H2
+     - Revision B's testbench and model are patches outside the locked files, so a patch that drops a check or changes the peak rule beyond the request would still pass the lock and sign-off.
+     - serious
+     - The testbench and model patches are written from the changed Interface, apart from the RTL patch. The model patch changes only the candidate rule and its self-test, and the testbench patch removes no check.
+     - The removed lines of both patches are listed and explained in ``runs/revb_rounds.rst``; the new cases fail on revision A's RTL
+     - passed
+   * - H3
+     - The released route stage also reroutes nets with wires near changed cells (160 for one resized cell of the 90 MHz round), so a frozen check that allows only the patch's nets fails on them.
+     - serious
+     - The edit stage writes, before routing, the list of what may change: changed cells, reconnected pins, changed nets, the access nets that the route stage then frees, and removed nets. The frozen-database check fails on any cell or net that differs from the start outside the list.
+     - ``make eco-frozen-check`` of every round, and its case ``cell_outside_list``
+     - passed
+   * - H4
+     - The function changes while ``ID`` still reads 0x54445001, so host software cannot tell whether ring pixels can be candidates.
+     - serious
+     - ``ID`` is 0x54445002, a constant with no new flip-flop. Its read path lies beside the block's tightest hold and is timed at ff on sign-off's parasitics.
+     - ``ID`` reads in the testbench; ``ID`` hold +0.249 and +0.192 ns at ff on sign-off's parasitics; the proof against revision A fails at ``read_data[0]`` and ``[1]`` (``make revb-proof-against-a``)
+     - passed
+   * - H5
+     - The edit stage holds every clock sink, and the flag-mask registers' D nets run from one held flip-flop to another, so a gate can't be connected there and the round stops.
+     - serious
+     - The patch lifts the hold on those registers alone, moves only their D pins and holds them again. The frozen check lists the reconnected pins and shows their cells' type, place, clock and scan pins unchanged. The 83.3 MHz and 90 MHz rounds rebuild their DEFs byte for byte with the changed scripts.
+     - ``make eco-frozen-check ECO_REVISION=revb``; rounds of ``r83`` and ``r90`` run again
+     - passed

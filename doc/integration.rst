@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Katoomba-TDP is delivered as a hard block for the readout ASIC, which instantiates it once for each of the sensor's four windows. Each instance takes the pixel bus of its window from the receiver at its west edge, sends track reports to the link block at its east edge, and is configured over AXI4-Lite at its north edge. Three revisions are delivered: the base revision closed at 80 MHz, the timing ECO revision at 83.3 MHz, and the 90 MHz speed grade for the sensor's faster readout mode. Both later revisions are made from the routed database of run 04 and share its pins, floorplan, power grid, clock tree with its wires, and scan chains. The 83.3 MHz revision has run 04's layout unchanged, and the 90 MHz revision differs from it in one resized cell and the wires of 147 nets. The figures below are those of run 04 unless a row or column names another revision, and the timing figures of the ECO revisions are in their round tables in the run records. The ports and registers are specified in the Interface document, and the design in the Specification.
+Katoomba-TDP is delivered as a hard block for the readout ASIC, which instantiates it once for each of the sensor's four windows. Each instance takes the pixel bus of its window from the receiver at its west edge, sends track reports to the link block at its east edge, and is configured over AXI4-Lite at its north edge. Revision A is delivered in three speed grades: the base revision closed at 80 MHz, the timing ECO revision at 83.3 MHz, and the 90 MHz speed grade for the sensor's faster readout mode. Revision B changes the function (section Revision B) and is delivered at the same three speed grades on one layout. Both later revisions are made from the routed database of run 04 and share its pins, floorplan, power grid, clock tree with its wires, and scan chains. The 83.3 MHz revision has run 04's layout unchanged, and the 90 MHz revision differs from it in one resized cell and the wires of 147 nets. The figures below are those of run 04 unless a row or column names another revision, and the timing figures of the ECO revisions are in their round tables in the run records. The ports and registers are specified in the Interface document, and the design in the Specification.
 
 .. list-table::
    :header-rows: 1
@@ -26,6 +26,23 @@ Katoomba-TDP is delivered as a hard block for the readout ASIC, which instantiat
      - ECO round 1 of its own chain
      - 1 of 53,807 (resized and moved)
      - ``signoff/tdp_90.toml``
+   * - ``rb80``, ``rb83``, ``rb90``
+     - 12.5 and 25.0, 12.0 and 24.0, 11.1 and 22.2 ns
+     - revision B, functional ECO round 1 on the ``r90`` layout
+     - 23 of 53,807 from ``r90`` (22 added, 1 removed)
+     - ``signoff/tdp_b80.toml``, ``tdp_b83.toml``, ``tdp_b90.toml``
+
+Revision B
+----------
+
+In revision B a pixel of the window's border ring (column 0 or 63, row 0 or 63) is never a candidate, and ``ID`` reads 0x54445002 (Interface, sections Processing and Registers). Nothing else changes at the ports: the flag latency, the report formats, the counters and the register map are those of revision A, and no register bit controls the rule.
+
+* Host software tells the revisions apart by ``ID``: 0x54445001 is revision A, 0x54445002 revision B. With revision B, ``CANDIDATES`` and the closing report's count of candidates detected leave out the ring, so fewer candidates are counted on the same scene.
+* The link block receives no candidate at column 0 or 63 or at row 0 or 63 from revision B, so its own discard of ring candidates has nothing left to discard. A ring pixel whose filter response is greater than its inner neighbour's still suppresses that neighbour, so a source centred in column 1 or 62 or row 1 or 62 beside a brighter ring pixel gives no candidate at all.
+
+Revision B has one layout, to be signed off at each speed grade with that grade's constraints. It is not signed off in this release (README, section What is open). Its pins, outline, macros, power grid, clock tree with its wires and scan chains are those of revision A, so the pin and scan tables below hold for it. The last complete sign-off runs, of an earlier attempt of the patch with four cells fewer, read at 12.0 and 11.1 ns setup slack of +0.995 and +0.095 ns, hold slack of +0.072 ns at ff_n40C_1v95, static IR drop of 0.97% and 1.05%, and 1.01% and 1.10% on ``VDD`` and ``VSS``, and 189.6 and 199.1 mW on the workload. Their clock ports and insertion delay are those of the 90 MHz revision, since no clock cell or wire changed, and the port budgets of section Port timing hold at every grade. The committed layout changes 27 of 53,807 cells of the 90 MHz layout. These figures are not sign-off figures of the committed layout (``runs/revb_rounds.rst``).
+
+The hand-off SDC of revision B is written once for each corner and mode (``tdp_top_func_ss_100C_1v60.sdc`` and so on, six in each of ``build/views/rb80``, ``rb83`` and ``rb90``). Each is written in a session with only its own corner loaded, so the register named for a port budget is the one nearest the mean clock arrival at that corner, a fraction of a picosecond from it. The Liberty view of a corner is written from the functional SDC of the same corner. Time each corner in a session of its own with the SDC of that corner, because one SDC loaded for several corners would count every corner's port budgets from one corner's register.
 
 Clocks
 ------

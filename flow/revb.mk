@@ -76,16 +76,18 @@ $(REVB_DIR)/eqcheck/against_a.pass: build/eco90/final.v $(REVB_DIR)/stamps/rtl.s
 revb-proof-against-a: $(REVB_DIR)/eqcheck/against_a.pass
 
 # slack by path class at each speed grade, with that grade's constraints, on the parasitics of its own sign-off run
+# REVB_SIGNOFF_SUFFIX=-release takes the parasitics of the release runs
+REVB_SIGNOFF_SUFFIX ?=
 revb_grade_sdc_b80 = constraints/tdp_func.sdc
 revb_grade_sdc_b83 = eco/constraints/tdp_func.sdc
 revb_grade_sdc_b90 = eco/r90/constraints/tdp_func.sdc
 
 $(REVB_DIR)/reports/path_classes_%.txt: scripts/path_classes.tcl $(REVB_DIR)/final.odb
-	@test -f $(REVB_DIR)/signoff-$*/parasitics/ss_100C_1v60.spef -a -f $(REVB_DIR)/signoff-$*/parasitics/ff_n40C_1v95.spef || \
-		{ echo "no parasitics of the sign-off run in $(REVB_DIR)/signoff-$*"; exit 1; }
+	@test -f $(REVB_DIR)/signoff-$*$(REVB_SIGNOFF_SUFFIX)/parasitics/ss_100C_1v60.spef -a -f $(REVB_DIR)/signoff-$*$(REVB_SIGNOFF_SUFFIX)/parasitics/ff_n40C_1v95.spef || \
+		{ echo "no parasitics of the sign-off run in $(REVB_DIR)/signoff-$*$(REVB_SIGNOFF_SUFFIX)"; exit 1; }
 	mkdir -p $(REVB_DIR)/logs $(REVB_DIR)/reports
 	RESULTS=$(REVB_DIR) THREADS=4 SDC_FILE=$(revb_grade_sdc_$*) REPORT=$@ \
-	SPEF_SLOW=$(REVB_DIR)/signoff-$*/parasitics/ss_100C_1v60.spef SPEF_FAST=$(REVB_DIR)/signoff-$*/parasitics/ff_n40C_1v95.spef \
+	SPEF_SLOW=$(REVB_DIR)/signoff-$*$(REVB_SIGNOFF_SUFFIX)/parasitics/ss_100C_1v60.spef SPEF_FAST=$(REVB_DIR)/signoff-$*$(REVB_SIGNOFF_SUFFIX)/parasitics/ff_n40C_1v95.spef \
 	$(PNR) scripts/path_classes.tcl > $(REVB_DIR)/logs/path_classes_$*.log 2>&1 || { tail -30 $(REVB_DIR)/logs/path_classes_$*.log; exit 1; }
 	cat $@
 

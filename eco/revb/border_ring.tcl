@@ -122,12 +122,16 @@ for {set bit 0} {$bit <= 9} {incr bit} {
 }
 set data_0 [find_cell {u_regs.read_data[0]$_DFF_PP0_}]
 set data_1 [find_cell {u_regs.read_data[1]$_DFF_PP0_}]
-set address_low [add_gate u_regs.eco_identity_address_low nor4_1 $data_0 [lrange $address 0 3]]
-set address_middle [add_gate u_regs.eco_identity_address_middle nor4_1 $data_0 [lrange $address 4 7]]
-set address_high [add_gate u_regs.eco_identity_address_high nor2_1 $data_0 [lrange $address 8 9]]
-set identity [add_gate u_regs.eco_identity_address_zero and3_2 $data_0 \
+set source [find_cell {u_regs.read_address[4]$_DFF_P_}]
+set address_low [add_gate u_regs.eco_identity_address_low nor4_1 $source [lrange $address 0 3]]
+set address_middle [add_gate u_regs.eco_identity_address_middle nor4_1 $source [lrange $address 4 7]]
+set address_high [add_gate u_regs.eco_identity_address_high nor2_1 $source [lrange $address 8 9]]
+
+# the decode stands beside the address registers, whose outputs can't drive far, and its two terms run to the
+# multiplexers' last gates from stronger cells
+set identity [add_gate u_regs.eco_identity_address_zero and3_4 $source \
     [list $address_low $address_middle $address_high]]
-set other_address [add_gate u_regs.eco_identity_other_address nand3_1 $data_0 \
+set other_address [add_gate u_regs.eco_identity_other_address nand3_4 $source \
     [list $address_low $address_middle $address_high]]
 
 # both data bits arrive last in their cycle, from the pixel reset through the read multiplexer, so each takes the

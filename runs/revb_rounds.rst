@@ -1,0 +1,146 @@
+Revision B: functional ECO of the border-ring rule
+==================================================
+
+Revision B makes every pixel of the window's border ring (column 0 or 63, row 0 or 63) ineligible as a candidate, and changes ``ID`` from 0x54445001 to 0x54445002 (Interface, sections Processing and Registers; Specification, section Revision B: border ring). It is a base-layer functional ECO on the routed database of the 90 MHz revision (round 1 of its chain, DEF SHA-256 ``b6f6c16b7b01c8f9...``), which meets all three speed grades. The chain lives in ``eco/revb`` (round file, gate-level patch, RTL, model and testbench patches, design files per grade) and ``build/ecob``, and checks the start DEF's SHA-256 before it begins. Its targets are those of the other chains with ``ECO_REVISION=revb``.
+
+Revision A's RTL and testbench stay at the head of the repository. ``make revb-source`` copies ``rtl/`` and ``tb/`` to ``build/ecob/source`` and applies ``eco/revb/rtl.patch``, ``model.patch`` and ``bench.patch``. The sign-off configurations ``signoff/tdp_b80.toml``, ``tdp_b83.toml`` and ``tdp_b90.toml`` read that copy through ``eco/revb/design_b80.json`` and its siblings.
+
+RTL change and testbench
+------------------------
+
+The RTL patch clears flag-mask bit k of the peak detector where the pixel of lane k of the flagged beat lies on the ring, decoded from the beat index that goes with the mask, and changes the ``IDENTITY`` constant. The model and testbench patches were written from the changed Interface, apart from the RTL patch. The model patch changes only the candidate rule and its self-test (the corner pixel of that self-test is on the ring). The bench patch changes the expected ``ID`` in three reads, moves one source of the throughput test from column 63 to column 62 so that its check of at least 32 candidates in the first rows stands unchanged, and adds the border cases. No other line is removed.
+
+The border cases run after the throughput test in the same run (``+test=throughput +border``), because sign-off takes at most 12 bench runs. With c 16, e 8, k 4 and a threshold of 1024 on a flat background, each exposure states its expected candidates in the bench:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Exposure
+     - Case
+     - Expected candidates
+   * - 1
+     - Sources on each edge and in each corner
+     - None
+   * - 2
+     - Columns 1 and 62, rows 1 and 62, dimmer ring neighbour (residuals 100 and 40)
+     - One on each side, at the source
+   * - 3
+     - The same with a brighter ring neighbour (70 and 100)
+     - None, the ring pixel suppresses the source and is not a candidate
+   * - 4
+     - The same with an equal ring neighbour (80 and 80, F equal)
+     - None on the west and north sides, one each on the east and south sides
+   * - 5 to 8
+     - A source entering through column 0 and one leaving through row 63
+     - None in the exposure where a source is on the ring
+   * - 9
+     - Sources in column 7 and column 56 (lanes 7 and 0 inside a row)
+     - All six
+   * - After 9
+     - ``CANDIDATES`` and the closing reports' counts, then ``ID``
+     - 17 candidates, 0x54445002
+
+``make revb-bench-on-a`` runs revision B's testbench on revision A's RTL, and it fails as it must: ``FAIL bench 6 of 16 items passed``, with 10 of the 12 runs failing, among them ``test=registers`` (``ID at 000: expected 54445002, read 54445001``) and ``test=throughput,border`` (``exposure 1: 8 candidate reports, but only 0 candidates exist``). The other runs fail on ring candidates that revision A reports in their own stimulus. That run is the reason for the RTL change after freeze. On revision B's RTL every run passes (``PASS bench 16 of 16``), with line coverage 99.7 % and branch coverage 98.2 %, and 28 of 30 mutants caught (20 of 20 in control logic). The two survivors are those of revision A, which stay listed in the README.
+
+A full synthesis of revision B's RTL (``make revb-synth``, which sign-off's equivalence check reads as ``files.synth``) gives 43,008 cells against 43,587 for the frozen RTL (``FLOW-040``). The 579 fewer cells come from a different mapping of unchanged logic, which is why a resynthesis is not the ECO netlist.
+
+The gate-level patch
+--------------------
+
+``eco/revb/border_ring.tcl`` edits the frozen netlist in the round's edit stage. It finds every cell by name and checks the type of each cell that it takes over.
+
+* Ring decode from the nine ``u_peak.info_index`` bits that become ``flag_beat``: two ``nor3`` and two ``and3`` for rows 0 and 63, and an ``a22oi`` that gives "not a ring row", beside ``flag_beat``, followed by a ``buf_8``. The three group bits get a ``buf_4`` each beside their registers, and drive the ``or3`` (not the first beat of a row) and the ``nand3`` (not the last) beside the flag-mask registers of lanes 0 and 7, about 400 um away.
+* Flag mask: an ``and2`` (``and3`` for lanes 0 and 7) in front of each of the eight ``flag_mask`` registers. These registers are clock sinks, held by the edit stage, so the patch lifts the hold on each alone, moves its D pin to the new gate and holds it again.
+* ``ID``: ``read_address`` equal to 0 from two ``nor4``, a ``nor2``, an ``and3_4`` and a ``nand3_4``, beside the address registers. Both data bits arrive last in their cycle (from the pixel reset through the read multiplexer), so no gate is added behind them. Bit 0 takes an ``a41oi_4`` that repeats its multiplexer's last ``nand4`` with the address term folded in and bypasses that gate's buffer; bit 1's last ``nand3_4`` becomes a new ``nand4_4`` with the address term, and the old gate and its net are removed.
+
+Cells are placed beside their loads and legalized into free sites with every other cell locked.
+
+Round 1
+-------
+
+Round 1 is the only round. Three attempts were needed to make it, each from a cause read in its reports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Change
+     - Result
+   * - 1
+     - Whole decoder beside ``flag_beat``, ``ID`` by an ``and2`` and an ``or2b`` behind the multiplexer
+     - The route stage added antenna cells on the two single-load nets to lanes 0 and 7 (530 um each), which the splice refuses, since the routing session may add no cell
+   * - 2
+     - Antenna diodes beside those two loads
+     - The router still added two diodes on one of them
+   * - 3
+     - The ``or3`` and ``nand3`` beside their loads, no diodes
+     - Routed clean. Sign-off's slack check at 11.1 ns: setup -0.123 ns on ``ID`` bit 1 (``or2b_1`` behind the multiplexer, 0.54 ns)
+   * - 4
+     - ``or2_2`` and ``and2b_2`` in place of them
+     - The flow read -0.52 ns, worse, not signed off
+   * - 5
+     - Address term folded into the multiplexers' last gates (above)
+     - Routed clean. The first sign-off runs (``--record``) failed only ``electrical``: slew up to 2.69 ns against 1 ns at 45 pins and capacitance over the limit at 4 drivers, all on the row term and the three group bits, which drive 400 um of wire from an ``a22oi_2`` and from ``sdfrtp_1`` outputs
+   * - 6
+     - A buffer at the source of each of those four nets (above)
+     - Routed clean. The 11.1 ns release run, stopped after 18 checks, failed ``electrical`` on slew of 1.258 ns against 1 ns at 22 pins: the ``ID`` address decode stood beside the read-data registers, so the ``read_address`` outputs (``sdfxtp_1``) and the ``nand3_1`` of the address term drove long wires
+   * - 7
+     - The address decode beside ``read_address[4]``, with ``and3_4`` and ``nand3_4`` for the two address terms (above)
+     - Routed clean, the round kept; slack passes, ``electrical`` fails at 26 pins of the ``read_address`` outputs
+
+Attempts 1 to 6 were not kept. The round's figures (attempt 7):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Round 1
+   * - Cells changed, each counted once
+     - 27 of 53,807 (0.050 %): 26 added, 1 removed; budget 538 (1 %)
+   * - Nets routed
+     - 475: 61 changed, 414 freed for pin access; 399 differ from the start
+   * - Router and antenna violations on routed nets
+     - 0 and 0
+   * - Frozen check (``make eco-frozen-check ECO_REVISION=revb``)
+     - Passes: 9 macros, 56,572 taps, both grids, 8 scan chains, 1,354 clock nets with their wires, and every cell and net outside the list of allowed changes; reconnected pins only the D pins of the 8 flag-mask and 2 read-data registers
+   * - Proof of the round's routed netlist against revision B's RTL
+     - Complete, exit 0 (17 s)
+   * - Proof of revision B's RTL against revision A's netlist (the start)
+     - Fails, exit 1, at exactly the 10 listed points, 0 undecided
+   * - Setup and hold, flow's extraction, 11.1 ns
+     - -0.047 ns, hold +0.131 ns at ff
+   * - Setup and hold, sign-off's parasitics, 11.1 ns
+     - +0.149 ns and +0.072 ns (ff), sign-off's slack check; ``electrical`` fails (slew at 26 pins of the address decode)
+
+The flow's extraction reads the register-domain paths about 0.2 ns slower than sign-off's, as it did for the 90 MHz round, so the round is judged on sign-off's figures. In the complete runs of attempt 5 the worst setup path at 11.1 ns was ``ID`` bit 0 (``u_px_reset.stage1`` to ``u_regs.read_data[0]``, +0.095 ns), and the tightest hold stayed ``u_regs.read_data[21]`` at +0.072 ns at ff_n40C_1v95 (+0.073 ns in the start).
+
+The proof against revision A fails at ``u_peak.flag_mask[0]`` to ``[7]`` and ``u_regs.read_data[0]`` and ``[1]``, its diagnosis leaves no point undecided, and ``make revb-proof-against-a`` checks that list with ``scripts/changed_points.py``. The diagnosis is not certified by the checker, so that everything else holds rests also on the complete proof of the round against revision B's RTL and on the frozen check, which shows that no cell or net outside the patch's list differs from the start. The list check was seen to fail on the round's own complete proof (``the proof did not find the designs different``).
+
+The shared scripts changed for this chain (the edit stage writes the list of allowed changes, the route stage reads its access nets from it, the frozen check reads it, and the parasitics of a sign-off run are taken only for the DEF streamed to the GDS that it judged). The 83.3 MHz and 90 MHz rounds were run again after the change: their DEFs are ``3c58e1015577e005...`` and ``b6f6c16b7b01c8f9...`` byte for byte, and their frozen checks pass with the lists.
+
+Sign-off
+--------
+
+Revision B is not signed off. The complete runs were those of attempt 5, with ``--record`` in the project folder (figures in ``runs/signoff.csv`` under ``tdp_b83`` and ``tdp_b90``):
+
+.. code-block:: text
+
+   SIGNOFF FAIL tdp_b83 (not signed off): 30 passed; failed: electrical; not applicable: levels, faults, record
+   SIGNOFF FAIL tdp_b90 (not signed off): 30 passed; failed: electrical; not applicable: levels, faults, record
+   FAIL  electrical   13 of 19 items passed
+         fail slew/func/ss_100C_1v60: 45 pins over; worst u_peak.eco_ring_flag_5/B 2.69 ns (at most 1)
+         fail capacitance/func/ss_100C_1v60: 4 pins over; worst u_peak.eco_ring_inside_row/Y 146.8 fF (at most 105.3)
+
+Every other check passed there, ``frozen`` (ports, pins, pin order, outline, clock tree against the 90 MHz layout) and the 1 % budget goal (0.043 %) included, with setup +0.995 and +0.095 ns, hold +0.072 ns, IR drop 1.05 % and 1.10 % on ``VSS``, and 189.6 and 199.1 mW. The ``tdp_b80`` run of attempt 5 was stopped before its end. Attempt 6's ``tdp_b90`` release run passed 18 checks before it was stopped, and failed ``electrical``:
+
+.. code-block:: text
+
+   FAIL  electrical   17 of 19 items passed
+         fail slew/func/ss_100C_1v60: 22 pins over; worst u_regs.eco_identity_bit_1/D 1.258 ns (at most 1), u_regs.eco_identity_other_address/Y 1.258 ns (at most 1)
+
+For attempt 7, the committed patch, its slack and electrical checks at 11.1 ns (``signoff run signoff/tdp_b90.toml --only slack,electrical``) give setup +0.149 ns and hold +0.072 ns, and fail ``electrical`` on slew of up to 1.261 ns against 1 ns at 26 pins, now on the ``read_address`` outputs that the decode loads (``read_address[8]``, whose net already carries a buffer, among them); a buffer for the decode at each address register is the next fix, and was not made. Its views were not rebuilt and its configurations were not run in full. The three release runs are the next work, after the views of the committed layout are rebuilt and recorded.
+
+The change picture (``make eco-picture ECO_REVISION=revb``, attempt 7) shows the patch cells ringed and the rerouted nets highlighted over the dimmed layout:
+
+.. image:: revb_changes.png
+   :alt: revision B changes: ring decode beside flag_beat, flag-mask gates beside the flag-mask registers, ID decode beside the address registers, with their rerouted nets
