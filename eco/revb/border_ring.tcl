@@ -116,23 +116,15 @@ for {set lane 0} {$lane < 8} {incr lane} {
 }
 
 # ID 0x54445002: at address 0 bit 0 reads 0 and bit 1 reads 1, and no other address or bit changes
-set address {}
-for {set bit 0} {$bit <= 9} {incr bit} {
-    lappend address [output_net "u_regs.read_address\[$bit\]\$_DFF_P_"]
-}
+# the frozen netlist already decodes address 0 for its own ID read: u_regs._0807_ (and4) joins nor(a1,a0), nor(a3,a2),
+# nor(a8,a9) and and(not a4, nor(a5,a6,a7)), all taken from the address registers' buffered copies; its output is
+# used as it stands, since the registers' own outputs (sdfxtp_1) can't take a decode's load and wire (slew of 1.261 ns
+# at the slow corner, against 1 ns, with a decode of their own); the equivalence proof of the round shows the term right
 set data_0 [find_cell {u_regs.read_data[0]$_DFF_PP0_}]
 set data_1 [find_cell {u_regs.read_data[1]$_DFF_PP0_}]
-set source [find_cell {u_regs.read_address[4]$_DFF_P_}]
-set address_low [add_gate u_regs.eco_identity_address_low nor4_1 $source [lrange $address 0 3]]
-set address_middle [add_gate u_regs.eco_identity_address_middle nor4_1 $source [lrange $address 4 7]]
-set address_high [add_gate u_regs.eco_identity_address_high nor2_1 $source [lrange $address 8 9]]
-
-# the decode stands beside the address registers, whose outputs can't drive far, and its two terms run to the
-# multiplexers' last gates from stronger cells
-set identity [add_gate u_regs.eco_identity_address_zero and3_4 $source \
-    [list $address_low $address_middle $address_high]]
-set other_address [add_gate u_regs.eco_identity_other_address nand3_4 $source \
-    [list $address_low $address_middle $address_high]]
+set identity_gate [find_cell {u_regs._0807_}]
+expect_master $identity_gate and4_
+set identity [[$identity_gate findITerm X] getNet]
 
 # both data bits arrive last in their cycle, from the pixel reset through the read multiplexer, so each takes the
 # last gate of its multiplexer again with the address term folded in, instead of a gate behind it
@@ -150,6 +142,7 @@ expect_master $bit_1_gate nand3_
 if {[llength [$bit_1_net getITerms]] != 2} {
     fail "the last gate of ID bit 1 drives more than the register"
 }
+set other_address [add_gate u_regs.eco_identity_other_address inv_2 $bit_1_gate [list $identity]]
 set bit_1 [add_gate u_regs.eco_identity_bit_1 nand4_4 $bit_1_gate \
     [concat [input_nets $bit_1_gate {A B C}] [list $other_address]]]
 move_data_pin $data_1 $bit_1
