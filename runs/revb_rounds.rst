@@ -51,14 +51,14 @@ The gate-level patch
 
 * Ring decode from the nine ``u_peak.info_index`` bits that become ``flag_beat``: two ``nor3`` and two ``and3`` for rows 0 and 63, and an ``a22oi`` that gives "not a ring row", beside ``flag_beat``, followed by a ``buf_8``. The three group bits get a ``buf_4`` each beside their registers, and drive the ``or3`` (not the first beat of a row) and the ``nand3`` (not the last) beside the flag-mask registers of lanes 0 and 7, about 400 um away.
 * Flag mask: an ``and2`` (``and3`` for lanes 0 and 7) in front of each of the eight ``flag_mask`` registers. These registers are clock sinks, held by the edit stage, so the patch lifts the hold on each alone, moves its D pin to the new gate and holds it again.
-* ``ID``: ``read_address`` equal to 0 from two ``nor4``, a ``nor2``, an ``and3_4`` and a ``nand3_4``, beside the address registers. Both data bits arrive last in their cycle (from the pixel reset through the read multiplexer), so no gate is added behind them. Bit 0 takes an ``a41oi_4`` that repeats its multiplexer's last ``nand4`` with the address term folded in and bypasses that gate's buffer; bit 1's last ``nand3_4`` becomes a new ``nand4_4`` with the address term, and the old gate and its net are removed.
+* ``ID``: the frozen netlist already decodes ``read_address`` equal to 0 for its own ``ID`` read (``u_regs._0807_``, an ``and4_4`` on the buffered copies of the address bits), and the patch takes that term as it stands, with an ``inv_2`` for its complement; the round's equivalence proof shows the term right. Both data bits arrive last in their cycle (from the pixel reset through the read multiplexer), so no gate is added behind them. Bit 0 takes an ``a41oi_4`` that repeats its multiplexer's last ``nand4`` with the address term folded in and bypasses that gate's buffer; bit 1's last ``nand3_4`` becomes a new ``nand4_4`` with the address term, and the old gate and its net are removed.
 
 Cells are placed beside their loads and legalized into free sites with every other cell locked.
 
 Round 1
 -------
 
-Round 1 is the only round. Three attempts were needed to make it, each from a cause read in its reports.
+Round 1 is the only round. Eight attempts were needed to make it, each from a cause read in its reports.
 
 .. list-table::
    :header-rows: 1
@@ -86,9 +86,12 @@ Round 1 is the only round. Three attempts were needed to make it, each from a ca
      - Routed clean. The 11.1 ns release run, stopped after 18 checks, failed ``electrical`` on slew of 1.258 ns against 1 ns at 22 pins: the ``ID`` address decode stood beside the read-data registers, so the ``read_address`` outputs (``sdfxtp_1``) and the ``nand3_1`` of the address term drove long wires
    * - 7
      - The address decode beside ``read_address[4]``, with ``and3_4`` and ``nand3_4`` for the two address terms (above)
-     - Routed clean, the round kept; slack passes, ``electrical`` fails at 26 pins of the ``read_address`` outputs
+     - Routed clean; slack passes, ``electrical`` fails on slew of 1.261 ns against 1 ns at 26 pins: the ``read_address`` outputs (``sdfxtp_1``) now drove up to 220 um of wire to the decode, ``read_address[8]`` among them
+   * - 8
+     - No decode of its own: the frozen netlist's address-0 term (``u_regs._0807_``, ``and4_4`` on buffered address copies) and an ``inv_2`` beside bit 1's gate (above)
+     - Routed clean, the round kept; sign-off's slack and electrical checks at 11.1 ns pass (setup +0.142 ns, hold +0.072 ns, 19 of 19 electrical items)
 
-Attempts 1 to 6 were not kept. The round's figures (attempt 7):
+Attempts 1 to 7 were not kept. The round's figures (attempt 8):
 
 .. list-table::
    :header-rows: 1
@@ -96,21 +99,21 @@ Attempts 1 to 6 were not kept. The round's figures (attempt 7):
    * - Figure
      - Round 1
    * - Cells changed, each counted once
-     - 27 of 53,807 (0.050 %): 26 added, 1 removed; budget 538 (1 %)
+     - 23 of 53,807 (0.043 %): 22 added, 1 removed; budget 538 (1 %)
    * - Nets routed
-     - 475: 61 changed, 414 freed for pin access; 399 differ from the start
+     - 420: 48 changed, 372 freed for pin access; 351 differ from the start
    * - Router and antenna violations on routed nets
      - 0 and 0
    * - Frozen check (``make eco-frozen-check ECO_REVISION=revb``)
      - Passes: 9 macros, 56,572 taps, both grids, 8 scan chains, 1,354 clock nets with their wires, and every cell and net outside the list of allowed changes; reconnected pins only the D pins of the 8 flag-mask and 2 read-data registers
    * - Proof of the round's routed netlist against revision B's RTL
-     - Complete, exit 0 (17 s)
+     - Complete, exit 0 (25 s)
    * - Proof of revision B's RTL against revision A's netlist (the start)
      - Fails, exit 1, at exactly the 10 listed points, 0 undecided
    * - Setup and hold, flow's extraction, 11.1 ns
      - -0.047 ns, hold +0.131 ns at ff
    * - Setup and hold, sign-off's parasitics, 11.1 ns
-     - +0.149 ns and +0.072 ns (ff), sign-off's slack check; ``electrical`` fails (slew at 26 pins of the address decode)
+     - +0.142 ns and +0.072 ns (ff), sign-off's slack and electrical checks (``--only slack,electrical``); ``electrical`` passes
 
 The flow's extraction reads the register-domain paths about 0.2 ns slower than sign-off's, as it did for the 90 MHz round, so the round is judged on sign-off's figures. In the complete runs of attempt 5 the worst setup path at 11.1 ns was ``ID`` bit 0 (``u_px_reset.stage1`` to ``u_regs.read_data[0]``, +0.095 ns), and the tightest hold stayed ``u_regs.read_data[21]`` at +0.072 ns at ff_n40C_1v95 (+0.073 ns in the start).
 
