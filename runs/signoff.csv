@@ -52,20 +52,20 @@ tdp_b83,wire_length_um,3.00746e+06
 tdp_b90,bench_cycles,7026
 tdp_b90,bench_dropped_candidates,0
 tdp_b90,bench_pixels_per_cycle,8
-tdp_b90,cell_area_um2,685534
+tdp_b90,cell_area_um2,685546
 tdp_b90,core_area_um2,7.01366e+06
 tdp_b90,die_area_um2,7.15457e+06
 tdp_b90,eco_changed_cells_pct,0.0427454
 tdp_b90,excepted_endpoints,8
 tdp_b90,exceptions,6
-tdp_b90,hold_slack_ns,0.072258
+tdp_b90,hold_slack_ns,0.072036
 tdp_b90,max_delays_ns,5
 tdp_b90,period_ns,11.1
-tdp_b90,power_mw,199.138
-tdp_b90,setup_slack_ns,0.094684
+tdp_b90,power_mw,199.146
+tdp_b90,setup_slack_ns,0.142097
 tdp_b90,synth_cells,42999
 tdp_b90,timed_endpoints,66238
-tdp_b90,wire_length_um,3.00746e+06
+tdp_b90,wire_length_um,3.00523e+06
 tdp_eco,bench_cycles,7040
 tdp_eco,bench_dropped_candidates,0
 tdp_eco,bench_pixels_per_cycle,8
