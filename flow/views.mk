@@ -197,11 +197,13 @@ view-copy: $(VIEW).lef $(VIEW_LIBS) $(VIEWS_DIR)/MANIFEST.txt
 	mkdir -p views/$(REVISION)
 	cp $^ views/$(REVISION)/
 
-.PHONY: view-set view-check view-signoff-check view-check-cases view-copy views views-80 views-83 views-90 views-check \
-	views-check-80 views-check-83 views-check-90 views-signoff-check-80 views-signoff-check-83 views-signoff-check-90 \
-	views-check-cases views-copy-80 views-copy-83 views-copy-90 views-b views-b80 views-b83 views-b90 views-check-b80 \
-	views-check-b83 views-check-b90 views-signoff-check-b80 views-signoff-check-b83 views-signoff-check-b90 views-copy-b80 \
-	views-copy-b83 views-copy-b90
+# one target for each goal and revision: views-80, views-check-b90, views-signoff-check-83, views-copy-b80 and so on
+view_targets = views:view-set views-check:view-check views-signoff-check:view-signoff-check views-copy:view-copy
+view_revisions = 80 83 90 b80 b83 b90
+view_target_names = $(foreach pair,$(view_targets),$(foreach revision,$(view_revisions),$(firstword $(subst :, ,$(pair)))-$(revision)))
+
+.PHONY: view-set view-check view-signoff-check view-check-cases view-copy views views-check views-check-cases views-b \
+	$(view_target_names)
 
 view-set: $(VIEWS_DIR)/MANIFEST.txt
 
@@ -214,82 +216,13 @@ for_revision = $(MAKE) --no-print-directory REVISION=$(1) $(2)
 
 views: views-80 views-83 views-90
 
-views-80:
-	$(call for_revision,r80,view-set)
-
-views-83:
-	$(call for_revision,r83,view-set)
-
-views-90:
-	$(call for_revision,r90,view-set)
-
 views-check: views-check-80 views-check-83 views-check-90
-
-views-check-80:
-	$(call for_revision,r80,view-check)
-
-views-check-83:
-	$(call for_revision,r83,view-check)
-
-views-check-90:
-	$(call for_revision,r90,view-check)
-
-views-signoff-check-80:
-	$(call for_revision,r80,view-signoff-check)
-
-views-signoff-check-83:
-	$(call for_revision,r83,view-signoff-check)
-
-views-signoff-check-90:
-	$(call for_revision,r90,view-signoff-check)
 
 views-check-cases:
 	$(call for_revision,r80,view-check-cases)
 
-views-copy-80:
-	$(call for_revision,r80,view-copy)
-
-views-copy-83:
-	$(call for_revision,r83,view-copy)
-
-views-copy-90:
-	$(call for_revision,r90,view-copy)
-
 # revision B
 views-b: views-b80 views-b83 views-b90
 
-views-b80:
-	$(call for_revision,rb80,view-set)
-
-views-b83:
-	$(call for_revision,rb83,view-set)
-
-views-b90:
-	$(call for_revision,rb90,view-set)
-
-views-check-b80:
-	$(call for_revision,rb80,view-check)
-
-views-check-b83:
-	$(call for_revision,rb83,view-check)
-
-views-check-b90:
-	$(call for_revision,rb90,view-check)
-
-views-signoff-check-b80:
-	$(call for_revision,rb80,view-signoff-check)
-
-views-signoff-check-b83:
-	$(call for_revision,rb83,view-signoff-check)
-
-views-signoff-check-b90:
-	$(call for_revision,rb90,view-signoff-check)
-
-views-copy-b80:
-	$(call for_revision,rb80,view-copy)
-
-views-copy-b83:
-	$(call for_revision,rb83,view-copy)
-
-views-copy-b90:
-	$(call for_revision,rb90,view-copy)
+$(foreach pair,$(view_targets),$(foreach revision,$(view_revisions),$(eval \
+$(firstword $(subst :, ,$(pair)))-$(revision): ; $$(call for_revision,r$(revision),$(lastword $(subst :, ,$(pair)))))))
