@@ -32,6 +32,23 @@ tdp_90,setup_slack_ns,0.149242
 tdp_90,synth_cells,43578
 tdp_90,timed_endpoints,66238
 tdp_90,wire_length_um,3.00158e+06
+tdp_b80,bench_cycles,7026
+tdp_b80,bench_dropped_candidates,0
+tdp_b80,bench_pixels_per_cycle,8
+tdp_b80,cell_area_um2,685546
+tdp_b80,core_area_um2,7.01366e+06
+tdp_b80,die_area_um2,7.15457e+06
+tdp_b80,eco_changed_cells_pct,0.0427454
+tdp_b80,excepted_endpoints,8
+tdp_b80,exceptions,6
+tdp_b80,hold_slack_ns,0.072036
+tdp_b80,max_delays_ns,5
+tdp_b80,period_ns,12.5
+tdp_b80,power_mw,184.924
+tdp_b80,setup_slack_ns,1.13689
+tdp_b80,synth_cells,42999
+tdp_b80,timed_endpoints,66238
+tdp_b80,wire_length_um,3.00523e+06
 tdp_b83,bench_cycles,7026
 tdp_b83,bench_dropped_candidates,0
 tdp_b83,bench_pixels_per_cycle,8
