@@ -202,8 +202,10 @@ ECO_SIGNOFF_CHECKS = eco-frozen-check eco-frozen-check-cases eqcheck-eco \
 	$(if $(filter revb,$(ECO_REVISION)),revb-bench-on-a revb-proof-against-a)
 ECO_NETLIST = $(ECO_DIR)/final.v
 
-# the configurations of a revision share its layout, so they run side by side
+# the configurations of a revision share its layout, so they run side by side, at most two at once: a run holds about
+# 10 GB, and three of revision B's with a view check beside them ran out of memory on a 47 GB machine
 ECO_SIGNOFF_RUNS = $(foreach config,$(ECO_CONFIGS),$(config):$(call eco_signoff_dir,$(config)))
+ECO_SIGNOFF_PARALLEL ?= 2
 
 signoff-eco:
 	$(MAKE) eco $(eco_views_$(ECO_REVISION))
@@ -212,10 +214,8 @@ signoff-eco:
 		if $(MAKE) $$check; then result=pass; else result=FAIL; status=1; fi; \
 		echo "$$check: $$result" >> $(ECO_DIR)/signoff.txt; \
 	done; \
-	for run in $(ECO_SIGNOFF_RUNS); do \
-		signoff run $${run%%:*} -j $(ECO_THREADS) --out $${run#*:} > $${run#*:}.log 2>&1 & \
-	done; \
-	wait; \
+	printf '%s\n' $(ECO_SIGNOFF_RUNS) | xargs -P $(ECO_SIGNOFF_PARALLEL) -I RUN \
+		sh -c 'run=RUN; signoff run $${run%%:*} -j $(ECO_THREADS) --out $${run#*:} > $${run#*:}.log 2>&1' || true; \
 	for run in $(ECO_SIGNOFF_RUNS); do \
 		verdict=$$(tail -n 1 $${run#*:}.log); \
 		case "$$verdict" in "SIGNOFF PASS"*|"SIGNOFF OPEN"*) ;; *) status=1 ;; esac; \
