@@ -78,6 +78,9 @@ revb-proof-against-a: $(REVB_DIR)/eqcheck/against_a.pass
 # slack by path class at each speed grade, with that grade's constraints, on the parasitics of its own sign-off run
 # REVB_SIGNOFF_SUFFIX=-release takes the parasitics of the release runs
 REVB_SIGNOFF_SUFFIX ?=
+# the D pins that the patch drives: the eight flag-mask registers and ID bits 0 and 1 (? stands for a bracket)
+REVB_PATCH_ENDPOINTS = u_peak.flag_mask*/D u_regs.read_data?0?$$_DFF_PP0_/D u_regs.read_data?1?$$_DFF_PP0_/D
+REVB_PATCH_ENDPOINT_COUNT = 10
 revb_grade_sdc_b80 = constraints/tdp_func.sdc
 revb_grade_sdc_b83 = eco/constraints/tdp_func.sdc
 revb_grade_sdc_b90 = eco/r90/constraints/tdp_func.sdc
@@ -87,6 +90,7 @@ $(REVB_DIR)/reports/path_classes_%.txt: scripts/path_classes.tcl $(REVB_DIR)/fin
 		{ echo "no parasitics of the sign-off run in $(REVB_DIR)/signoff-$*$(REVB_SIGNOFF_SUFFIX)"; exit 1; }
 	mkdir -p $(REVB_DIR)/logs $(REVB_DIR)/reports
 	RESULTS=$(REVB_DIR) THREADS=4 SDC_FILE=$(revb_grade_sdc_$*) REPORT=$@ \
+	PATCH_ENDPOINTS='$(REVB_PATCH_ENDPOINTS)' PATCH_ENDPOINT_COUNT=$(REVB_PATCH_ENDPOINT_COUNT) \
 	SPEF_SLOW=$(REVB_DIR)/signoff-$*$(REVB_SIGNOFF_SUFFIX)/parasitics/ss_100C_1v60.spef SPEF_FAST=$(REVB_DIR)/signoff-$*$(REVB_SIGNOFF_SUFFIX)/parasitics/ff_n40C_1v95.spef \
 	$(PNR) scripts/path_classes.tcl > $(REVB_DIR)/logs/path_classes_$*.log 2>&1 || { tail -30 $(REVB_DIR)/logs/path_classes_$*.log; exit 1; }
 	cat $@

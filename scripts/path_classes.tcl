@@ -47,6 +47,17 @@ set classes [list \
     "hold, every path, fast corner" min fast {} \
     "hold, every path, slow corner" min slow {}]
 
+# a functional ECO names the D pins that its patch drives, as patterns, with their number
+if {[info exists ::env(PATCH_ENDPOINTS)] && $::env(PATCH_ENDPOINTS) ne ""} {
+    set patch [get_pins -hierarchical $::env(PATCH_ENDPOINTS)]
+    if {[llength $patch] != $::env(PATCH_ENDPOINT_COUNT)} {
+        fail "[llength $patch] patch endpoints found for $::env(PATCH_ENDPOINTS), $::env(PATCH_ENDPOINT_COUNT) expected"
+    }
+    lappend classes \
+        "setup, the patch's endpoints" max slow [list -to $patch] \
+        "hold, the patch's endpoints, fast corner" min fast [list -to $patch]
+}
+
 set report [open $::env(REPORT) w]
 puts $report "[file tail $::env(SDC_FILE)], parasitics [file tail $::env(SPEF_SLOW)] and [file tail $::env(SPEF_FAST)]"
 puts $report [format "%-50s %9s  %s" class "slack ns" "worst path"]
