@@ -52,20 +52,20 @@ tdp_b80,wire_length_um,3.00523e+06
 tdp_b83,bench_cycles,7026
 tdp_b83,bench_dropped_candidates,0
 tdp_b83,bench_pixels_per_cycle,8
-tdp_b83,cell_area_um2,685534
+tdp_b83,cell_area_um2,685546
 tdp_b83,core_area_um2,7.01366e+06
 tdp_b83,die_area_um2,7.15457e+06
 tdp_b83,eco_changed_cells_pct,0.0427454
 tdp_b83,excepted_endpoints,8
 tdp_b83,exceptions,6
-tdp_b83,hold_slack_ns,0.072258
+tdp_b83,hold_slack_ns,0.072036
 tdp_b83,max_delays_ns,5
 tdp_b83,period_ns,12
-tdp_b83,power_mw,189.615
-tdp_b83,setup_slack_ns,0.994684
+tdp_b83,power_mw,189.622
+tdp_b83,setup_slack_ns,1.04209
 tdp_b83,synth_cells,42999
 tdp_b83,timed_endpoints,66238
-tdp_b83,wire_length_um,3.00746e+06
+tdp_b83,wire_length_um,3.00523e+06
 tdp_b90,bench_cycles,7026
 tdp_b90,bench_dropped_candidates,0
 tdp_b90,bench_pixels_per_cycle,8
