@@ -312,8 +312,8 @@ The plan of revision B, the border-ring rule as a functional ECO, was read again
      - The function changes while ``ID`` still reads 0x54445001, so host software cannot tell whether ring pixels can be candidates.
      - serious
      - ``ID`` is 0x54445002, a constant with no new flip-flop. Its read path lies beside the block's tightest hold and is timed at ff on sign-off's parasitics.
-     - ``ID`` reads in the testbench; sign-off's slack check at 11.1 ns: hold at ff at least +0.072 ns on every path, ``read_data[21]`` the worst as in the start; the proof against revision A fails at ``read_data[0]`` and ``[1]`` (``make revb-proof-against-a``)
-     - passed for the function and hold; revision B is not signed off (``electrical``)
+     - ``ID`` reads in the testbench; revision B's sign-off runs at 12.5, 12.0 and 11.1 ns (SIGNOFF PASS): hold at ff at least +0.072 ns on every path, ``read_data[21]`` the worst as in the start, and at least +0.212 ns into the patch's endpoints, ``ID`` bits 0 and 1 among them (``make revb-path-classes``); the proof against revision A fails at ``read_data[0]`` and ``[1]`` (``make revb-proof-against-a``)
+     - passed
    * - H5
      - The edit stage holds every clock sink, and the flag-mask registers' D nets run from one held flip-flop to another, so a gate can't be connected there and the round stops.
      - serious

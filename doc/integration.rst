@@ -40,7 +40,53 @@ In revision B a pixel of the window's border ring (column 0 or 63, row 0 or 63) 
 * Host software tells the revisions apart by ``ID``: 0x54445001 is revision A, 0x54445002 revision B. With revision B, ``CANDIDATES`` and the closing report's count of candidates detected leave out the ring, so fewer candidates are counted on the same scene.
 * The link block receives no candidate at column 0 or 63 or at row 0 or 63 from revision B, so its own discard of ring candidates has nothing left to discard. A ring pixel whose filter response is greater than its inner neighbour's still suppresses that neighbour, so a source centred in column 1 or 62 or row 1 or 62 beside a brighter ring pixel gives no candidate at all.
 
-Revision B has one layout, to be signed off at each speed grade with that grade's constraints. It is not signed off in this release (README, section What is open). Its pins, outline, macros, power grid, clock tree with its wires and scan chains are those of revision A, so the pin and scan tables below hold for it. The last complete sign-off runs, of an earlier attempt of the patch with four cells fewer, read at 12.0 and 11.1 ns setup slack of +0.995 and +0.095 ns, hold slack of +0.072 ns at ff_n40C_1v95, static IR drop of 0.97% and 1.05%, and 1.01% and 1.10% on ``VDD`` and ``VSS``, and 189.6 and 199.1 mW on the workload. Their clock ports and insertion delay are those of the 90 MHz revision, since no clock cell or wire changed, and the port budgets of section Port timing hold at every grade. The committed layout changes 27 of 53,807 cells of the 90 MHz layout. These figures are not sign-off figures of the committed layout (``runs/revb_rounds.rst``).
+Revision B has one layout, signed off at each speed grade with that grade's constraints (``signoff/tdp_b80.toml``, ``tdp_b83.toml``, ``tdp_b90.toml``). Its pins, outline, macros, power grid, clock tree with its wires and scan chains are those of revision A, so the pin and scan tables below hold for it, and the port budgets of section Port timing hold at every grade. The columns give the figures of its ``--record`` sign-off runs, port slack from ``make revb-path-classes`` on their parasitics, and the clock at three corners from ``make eco-clock-corners ECO_REVISION=revb`` on the parasitics of the 11.1 ns run (the clock does not depend on the period).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``rb80``, 12.5 and 25.0 ns
+     - ``rb83``, 12.0 and 24.0 ns
+     - ``rb90``, 11.1 and 22.2 ns
+   * - Sign-off
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+   * - Port setup slack at ss_100C_1v60: pixel bus, track stream, AXI4-Lite
+     - +2.382, +2.488, +5.453 ns
+     - +1.882, +1.988, +4.453 ns
+     - +0.982, +1.088, +2.653 ns
+   * - Mean clock arrival at the registers, ``clk`` and ``cfg_clk`` (the port budgets' reference)
+     - 2.936 and 3.185 ns (ss_100C_1v60), 1.693 and 1.828 ns (tt_025C_1v80), 1.162 and 1.244 ns (ff_n40C_1v95)
+     - the same
+     - the same
+   * - Insertion delay and skew over both clocks, ss_100C_1v60
+     - 2.952 to 3.477 ns, 0.525 ns
+     - the same
+     - the same
+   * - The same at tt_025C_1v80
+     - 1.661 to 2.033 ns, 0.373 ns
+     - the same
+     - the same
+   * - The same at ff_n40C_1v95
+     - 1.115 to 1.393 ns, 0.277 ns
+     - the same
+     - the same
+   * - Static IR drop, ``VDD`` and ``VSS``
+     - 0.95% and 1.03%
+     - 0.97% and 1.05%
+     - 1.01% and 1.10%
+   * - Power on the workload, tt_025C_1v80
+     - 184.9 mW
+     - 189.6 mW
+     - 199.1 mW
+   * - Cells changed from ``r90``
+     - 23 of 53,807 (22 added, 1 removed)
+     - the same layout
+     - the same layout
+
+The latest ``cfg_clk`` arrival at the slow corner is 12 ps later than in the 90 MHz revision (3.477 against 3.465 ns), from patch wires routed beside ``cfg_clk`` wires in the register block; no clock cell or wire changed. The mean arrivals in this table are those of sign-off's clock check; they lie within 1 ps (``clk``) and 8 ps (``cfg_clk``) of the 90 MHz figures of section Port timing.
 
 The hand-off SDC of revision B is written once for each corner and mode (``tdp_top_func_ss_100C_1v60.sdc`` and so on, six in each of ``build/views/rb80``, ``rb83`` and ``rb90``). Each is written in a session with only its own corner loaded, so the register named for a port budget is the one nearest the mean clock arrival at that corner, a fraction of a picosecond from it. The Liberty view of a corner is written from the functional SDC of the same corner. Time each corner in a session of its own with the SDC of that corner, because one SDC loaded for several corners would count every corner's port budgets from one corner's register.
 

@@ -113,9 +113,11 @@ Attempts 1 to 7 were not kept. The round's figures (attempt 8):
    * - Setup and hold, flow's extraction, 11.1 ns
      - -0.047 ns, hold +0.131 ns at ff
    * - Setup and hold, sign-off's parasitics, 11.1 ns
-     - +0.142 ns and +0.072 ns (ff), sign-off's slack and electrical checks (``--only slack,electrical``); ``electrical`` passes
+     - +0.142 ns and +0.072 ns (ff), from the ``tdp_b90`` sign-off runs; ``electrical`` passes
+   * - The patch's ten endpoints, sign-off's parasitics (``make revb-path-classes``)
+     - setup +1.542, +1.042 and +0.142 ns at 12.5, 12.0 and 11.1 ns (``ID`` bit 0, the worst path of the block at 11.1 ns); hold +0.212 ns at ff (``ID`` bit 1)
 
-The flow's extraction reads the register-domain paths about 0.2 ns slower than sign-off's, as it did for the 90 MHz round, so the round is judged on sign-off's figures. In the complete runs of attempt 5 the worst setup path at 11.1 ns was ``ID`` bit 0 (``u_px_reset.stage1`` to ``u_regs.read_data[0]``, +0.095 ns), and the tightest hold stayed ``u_regs.read_data[21]`` at +0.072 ns at ff_n40C_1v95 (+0.073 ns in the start).
+The flow's extraction reads the register-domain paths about 0.2 ns slower than sign-off's, as it did for the 90 MHz round, so the round is judged on sign-off's figures. On the parasitics of the sign-off runs (``make revb-path-classes``, ``runs/revb_round1.txt``) the worst setup path at 11.1 ns is ``ID`` bit 0 (``u_px_reset.stage1`` to ``u_regs.read_data[0]``, +0.142 ns), ahead of the linker's slot update (+0.151 ns), and the tightest hold stays ``u_regs.read_data[21]`` at +0.072 ns at ff_n40C_1v95 (+0.073 ns in the start). The paths into the ten D pins that the patch drives hold by at least +0.212 ns at ff.
 
 The proof against revision A fails at ``u_peak.flag_mask[0]`` to ``[7]`` and ``u_regs.read_data[0]`` and ``[1]``, its diagnosis leaves no point undecided, and ``make revb-proof-against-a`` checks that list with ``scripts/changed_points.py``. The diagnosis is not certified by the checker, so that everything else holds rests also on the complete proof of the round against revision B's RTL and on the frozen check, which shows that no cell or net outside the patch's list differs from the start. The list check was seen to fail on the round's own complete proof (``the proof did not find the designs different``).
 
@@ -124,26 +126,58 @@ The shared scripts changed for this chain (the edit stage writes the list of all
 Sign-off
 --------
 
-Revision B is not signed off. The complete runs were those of attempt 5, with ``--record`` in the project folder (figures in ``runs/signoff.csv`` under ``tdp_b83`` and ``tdp_b90``):
+Revision B is signed off at all three speed grades. Each configuration ran with ``--record`` in the project folder on the layout and views of commit ff998f9 (figures in ``runs/signoff.csv``), and then with ``--release``; every run gave SIGNOFF PASS with ``frozen`` against the 90 MHz layout (ports, pins, pin order, outline, clock tree) and the 1 % budget goal (0.043 %). Verdict lines and excerpts are in ``revb_signoff.txt``.
 
 .. code-block:: text
 
-   SIGNOFF FAIL tdp_b83 (not signed off): 30 passed; failed: electrical; not applicable: levels, faults, record
-   SIGNOFF FAIL tdp_b90 (not signed off): 30 passed; failed: electrical; not applicable: levels, faults, record
-   FAIL  electrical   13 of 19 items passed
-         fail slew/func/ss_100C_1v60: 45 pins over; worst u_peak.eco_ring_flag_5/B 2.69 ns (at most 1)
-         fail capacitance/func/ss_100C_1v60: 4 pins over; worst u_peak.eco_ring_inside_row/Y 146.8 fF (at most 105.3)
+   SIGNOFF PASS tdp_b80: 31 passed; not applicable: levels, faults, record   (--record)
+   SIGNOFF PASS tdp_b83: 31 passed; not applicable: levels, faults, record   (--record)
+   SIGNOFF PASS tdp_b90: 31 passed; not applicable: levels, faults, record   (--record)
+   SIGNOFF PASS tdp_b80: 32 passed; not applicable: levels, faults   (--release)
+   SIGNOFF PASS tdp_b83: 32 passed; not applicable: levels, faults   (--release)
+   SIGNOFF PASS tdp_b90: 32 passed; not applicable: levels, faults   (--release)
 
-Every other check passed there, ``frozen`` (ports, pins, pin order, outline, clock tree against the 90 MHz layout) and the 1 % budget goal (0.043 %) included, with setup +0.995 and +0.095 ns, hold +0.072 ns, IR drop 1.05 % and 1.10 % on ``VSS``, and 189.6 and 199.1 mW. The ``tdp_b80`` run of attempt 5 was stopped before its end. Attempt 6's ``tdp_b90`` release run passed 18 checks before it was stopped, and failed ``electrical``:
+.. list-table::
+   :header-rows: 1
 
-.. code-block:: text
+   * - Figure
+     - 12.5 and 25.0 ns
+     - 12.0 and 24.0 ns
+     - 11.1 and 22.2 ns
+   * - Sign-off (``--record``; ``--release``)
+     - SIGNOFF PASS tdp_b80, 31 passed; SIGNOFF PASS tdp_b80, 32 passed
+     - SIGNOFF PASS tdp_b83, 31 passed; SIGNOFF PASS tdp_b83, 32 passed
+     - SIGNOFF PASS tdp_b90, 31 passed; SIGNOFF PASS tdp_b90, 32 passed
+   * - Setup slack, ss_100C_1v60, worst of both modes
+     - +1.137 ns
+     - +1.042 ns
+     - +0.142 ns
+   * - Hold slack, ff_n40C_1v95 and ss_100C_1v60
+     - +0.072 and +0.577 ns
+     - +0.072 and +0.577 ns
+     - +0.072 and +0.577 ns
+   * - Port setup slack: pixel bus, track stream, AXI4-Lite
+     - +2.382, +2.488, +5.453 ns
+     - +1.882, +1.988, +4.453 ns
+     - +0.982, +1.088, +2.653 ns
+   * - Static IR drop, VDD and VSS
+     - 0.95% and 1.03%
+     - 0.97% and 1.05%
+     - 1.01% and 1.10%
+   * - Power, tt_025C_1v80, workload
+     - 184.9 mW
+     - 189.6 mW
+     - 199.1 mW
+   * - Cells changed from the 90 MHz layout (sign-off's goal)
+     - 23 of 53,807 (0.043%)
+     - 23 of 53,807 (0.043%)
+     - 23 of 53,807 (0.043%)
 
-   FAIL  electrical   17 of 19 items passed
-         fail slew/func/ss_100C_1v60: 22 pins over; worst u_regs.eco_identity_bit_1/D 1.258 ns (at most 1), u_regs.eco_identity_other_address/Y 1.258 ns (at most 1)
+Clock insertion delay and skew on the parasitics of the 11.1 ns ``--record`` run (``make eco-clock-corners ECO_REVISION=revb``), over both clocks: 2.952 to 3.477 ns with 0.525 ns of skew at ss_100C_1v60, 1.661 to 2.033 ns (0.373 ns) at tt_025C_1v80 and 1.115 to 1.393 ns (0.277 ns) at ff_n40C_1v95. No clock cell or wire changed, but the latest ``cfg_clk`` arrival at the slow corner is 12 ps later than in the 90 MHz revision (3.477 against 3.465 ns), which sign-off's clock check and the 3.5 ns limit of the Specification take; the ``clk`` figures are the 90 MHz revision's.
 
-For attempt 7, the committed patch, its slack and electrical checks at 11.1 ns (``signoff run signoff/tdp_b90.toml --only slack,electrical``) give setup +0.149 ns and hold +0.072 ns, and fail ``electrical`` on slew of up to 1.261 ns against 1 ns at 26 pins, now on the ``read_address`` outputs that the decode loads (``read_address[8]``, whose net already carries a buffer, among them); a buffer for the decode at each address register is the next fix, and was not made. Its views were not rebuilt and its configurations were not run in full. The three release runs are the next work, after the views of the committed layout are rebuilt and recorded.
+Three sign-off runs side by side, with a view check beside them, ran out of memory on this 47 GB machine: the kernel killed the 12.0 ns ``--record`` run twice and a 12.5 ns ``--release`` run once, each before its end, and a 12.0 ns ``--release`` run that had started before its ``--record`` run ended was stopped. Those runs were started again, two at a time, and ``make signoff-eco`` now runs at most two at once.
 
-The change picture (``make eco-picture ECO_REVISION=revb``, attempt 7) shows the patch cells ringed and the rerouted nets highlighted over the dimmed layout:
+The layout picture (``routed`` in the same make target) is ``revb_routed.png``. The change picture (``make eco-picture ECO_REVISION=revb``, attempt 8, both scaled down with ImageMagick) shows the patch cells ringed and the rerouted nets highlighted over the dimmed layout, with each region named:
 
 .. image:: revb_changes.png
-   :alt: revision B changes: ring decode beside flag_beat, flag-mask gates beside the flag-mask registers, ID decode beside the address registers, with their rerouted nets
+   :alt: revision B changes: ring decode beside flag_beat, flag-mask gates beside the flag-mask registers, ID gates beside the read multiplexer, with their rerouted nets

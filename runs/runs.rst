@@ -107,12 +107,12 @@ Each row is a deciding run of the layout flow; its record is in this folder. Sla
      - as r04 and ECO90 1
      - same DEF and GDS for all three; SIGNOFF PASS three times with every figure within 2 % of the record
    * - ECOB 1
-     - revision B on the 90 MHz layout, 27 cells changed (26 added, 1 removed), 475 nets routed
-     - routed, sign-off's slack and electrical checks at 11.1 ns (attempt 7)
-     - +0.149 / 0
+     - revision B on the 90 MHz layout, patch attempt 8: 23 cells changed (22 added, 1 removed), 420 nets routed
+     - routed, sign-off of all three speed grades (``--record`` and ``--release``)
+     - +1.137 / 0 (12.5 ns), +0.142 / 0 (11.1 ns)
      - +0.072
      - 0
-     - not run for attempt 7 (clean in attempt 5's runs)
+     - clean
      - 46.3 %
-     - as ECO90 1 (no clock cell or wire changed)
-     - not signed off: ``electrical`` fails on slew at 26 pins of the ``ID`` address decode (``runs/revb_rounds.rst``)
+     - ``cfg_clk`` latest 3.477 ns at ss (12 ps over ECO90 1), no clock cell or wire changed
+     - SIGNOFF PASS at 12.5, 12.0 and 11.1 ns, ``frozen`` and the 1 % budget goal included (``runs/revb_rounds.rst``)
