@@ -761,3 +761,55 @@ Revision B changes the block's function after release 1.1: a pixel of the window
 The rule is applied where the peak detector registers its flag mask. The beat index that goes with the mask gives the row (bits 8:3) and the column group (bits 2:0), so the ring is decoded from six row bits and three group bits: every lane is cleared in rows 0 and 63, lane 0 in the first group of a row and lane 7 in the last. ``ID`` is a constant of the read multiplexer, so the new version costs no flip-flop.
 
 Revision B is made as a functional ECO on the routed database of the 90 MHz revision, which meets all three speed grades, and not as a new layout. The RTL and testbench at the head of the repository stay those of revision A, so that make rebuilds revision A's databases, and revision B's changes to the RTL, the reference model and the testbench are patches in ``eco/revb`` that make applies to a copy. The frozen netlist gets a gate-level patch of new cells in free sites, with every other cell, the clock tree with its wires, the scan chains, pins and power grid held. All its rounds together may add, resize, move or remove at most 1% of the start's standard cells. Revision B is signed off at 12.5, 12.0 and 11.1 ns for ``clk`` (25.0, 24.0 and 22.2 ns for ``cfg_clk``) on its one layout.
+
+Revision C: tapeout base
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Revision C is the base that the block's base layers are released from. Its function is revision B's, and ``ID`` still reads 0x54445002 (Interface, section Registers), so nothing seen at the ports changes. It is made on revision B's routed database by the same ECO machinery, and it adds spare cells for later metal-only changes, makes bits 3:0 of ``ID`` metal-programmable and removes the cells that revision B's patch left without a load. Its RTL, reference model and testbench are revision B's patched copy. The spare cells are counted apart from the size after synthesis, because they hold no function. They are there so that a late fix can be made in the metal layers alone, without new masks for the base layers.
+
+Spare cells stand in clusters, each with its own tie cell (``sky130_fd_sc_hd__conb_1``) that holds every input of the cluster. Every output is left unconnected. The mix follows the commonest late fixes: a missing inversion or a term added to or taken from a condition, which takes an inverter, a NAND2 or a NOR2, then the wider gates and a multiplexer for a changed selection, buffers for a load added far away, and flip-flops for a lost or added pipeline stage. Small cells are needed close to any gate, because a drive-1 gate meets the slow-corner slew limit over about 150 um of added route, while the other types are rarer and can reach further. There are two kinds of cluster.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cells
+     - Reach from every logic cell
+   * - Small (``spare_sNN``)
+     - ``inv_2``, ``nand2_1`` and ``nor2_1``, one to three of each by the number of logic cells nearest the cluster, and one ``conb_1``
+     - 150 um
+   * - Full (``spare_fNN``)
+     - ``and2_1``, ``or2_1``, ``a21oi_1``, ``o21ai_1``, ``mux2_1``, ``xor2_1``, ``xnor2_1``, ``buf_4``, two ``sdfrtp_1`` and one ``conb_1``
+     - 300 um
+
+The spare flip-flops are of the design's own scan type with an asynchronous reset. They are held inactive by the tie cell (clock, data, scan data and scan enable at 0, reset at 1), join no clock tree and no scan chain, and a change that uses one connects its clock then. Reach is measured from the centre of each logic cell (every standard cell but fill, taps, decap, diodes, spares and ties) to the centre of the nearest spare of each type, in a straight line.
+
+The clusters are placed for reach first. A greedy cover of the logic cells picks the cluster places, small clusters at 143 um and full ones at 290 um, which leaves room for the cells of a cluster to spread into free sites around its place. Only places with room for a whole cluster close by are taken, and two places whose own cells one place can reach are merged into it. The cells of a small cluster are then sized to the logic it serves: each logic cell is counted to its nearest small cluster, and a cluster gets one, two or three of each small type where it serves fewer than one and a half times, up to three times, or more than three times the mean count. Every cell goes into the nearest free sites with every cell of the start held, and the fill is placed again as in the timing ECO.
+
+``clk`` and ``cfg_clk`` have little margin to the insertion-delay limit (``cfg_clk`` latest 3.477 ns against 3.5 ns in revision B). Spare cells, ties and the version cells therefore stand at least 2 um from every wire of the tree's non-default rule and 1 um from every other clock wire on li1, met1 and met2, measured in plan from the cell's outline. The new wires are routed with blockages over and under every clock wire on the adjacent layers, as well as the spacing of the non-default rule beside them, which keeps them off the clock wires above the cells too.
+
+Bits 3:0 of ``ID`` each come from one output of a tie cell (``version_tie_0`` to ``version_tie_3``) beside the read multiplexer, so that a metal-only change sets a bit by moving its net from one output of the tie to the other. Each tie enters with the address-0 term of the frozen netlist (``u_regs._0807_``), never behind the multiplexer, because the read data arrives last in its cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Value
+     - Tie output in use
+     - Where the tie enters
+   * - 0
+     - 0
+     - ``HI``
+     - an ``and2`` of the address term and the tie, into the ``B1`` input of revision B's ``a41oi``, which clears the bit at address 0 while the tie is high
+   * - 1
+     - 1
+     - ``HI``
+     - an ``and2`` of the address term and the tie, in front of revision B's inverter, whose complement enters the multiplexer's last ``nand4``
+   * - 2, 3
+     - 0
+     - ``LO``
+     - an ``a21boi`` between the ``nand2`` of counter 3 and the multiplexer's last ``nand4``, which clears that input at address 0 while the tie is high
+
+Revision B's bit 0 gate bypasses the multiplexer's last ``nand4`` and its buffer ``rebuffer5312``, whose only load is the antenna-load buffer ``antload30``. Revision C removes all three. The round reports every cell outside the spares whose output drives no load.
+
+All of revision C's changes together, spares, ties, version cells and removed cells, may change at most 2% of the start's standard cells. Revision C is signed off at the same three speed grades as revision B.
