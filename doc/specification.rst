@@ -784,7 +784,7 @@ Spare cells stand in clusters, each with its own tie cell (``sky130_fd_sc_hd__co
 
 The spare flip-flops are of the design's own scan type with an asynchronous reset. They are held inactive by the tie cell (clock, data, scan data and scan enable at 0, reset at 1), join no clock tree and no scan chain, and a change that uses one connects its clock then. Reach is measured from the centre of each logic cell (every standard cell but fill, taps, decap, diodes, spares and ties) to the centre of the nearest spare of each type, in a straight line.
 
-The clusters are placed for reach first. A greedy cover of the logic cells picks the cluster places, small clusters at 143 um and full ones at 290 um, which leaves room for the cells of a cluster to spread into free sites around its place. Only places with room for a whole cluster close by are taken, and two places whose own cells one place can reach are merged into it. The cells of a small cluster are then sized to the logic it serves: each logic cell is counted to its nearest small cluster, and a cluster gets one, two or three of each small type where it serves fewer than one and a half times, up to three times, or more than three times the mean count. Every cell goes into the nearest free sites with every cell of the start held, and the fill is placed again as in the timing ECO.
+The clusters are placed for reach first. A greedy cover of the logic cells picks the cluster places, small clusters at 141 um and full ones at 287 um, which leaves room for the cells of a cluster to spread into free sites around its place. Only places with room for a whole cluster close by are taken, and two places whose own cells one place can reach are merged into it. The cells of a small cluster are then sized to the logic it serves: each logic cell is counted to its nearest small cluster, and a cluster gets one, two or three of each small type where it serves fewer than one and a half times, up to three times, or more than three times the mean count. Every cell goes into the nearest free sites with every cell of the start held, preferring within 10 um a site that no signal wire on li1, met1 or met2 passes within 0.6 um, so that few held wires are routed again to give the new cells' pins access. The fill is then placed again as in the timing ECO.
 
 ``clk`` and ``cfg_clk`` have little margin to the insertion-delay limit (``cfg_clk`` latest 3.477 ns against 3.5 ns in revision B). Spare cells, ties and the version cells therefore stand at least 2 um from every wire of the tree's non-default rule and 1 um from every other clock wire on li1, met1 and met2, measured in plan from the cell's outline. The new wires are routed with blockages over and under every clock wire on the adjacent layers, as well as the spacing of the non-default rule beside them, which keeps them off the clock wires above the cells too.
 

@@ -1,6 +1,7 @@
 # revisions by ECO on the routed database of this flow, each a chain of rounds of its own: r83 (83.3 MHz, round files
-# in eco/) and r90 (90 MHz, in eco/r90/) by timing ECO on run 04's layout, and revb (revision B, in eco/revb/), the
-# border-ring rule by functional ECO on the 90 MHz layout, signed off at all three periods
+# in eco/) and r90 (90 MHz, in eco/r90/) by timing ECO on run 04's layout, revb (revision B, in eco/revb/), the
+# border-ring rule by functional ECO on the 90 MHz layout, and revc (revision C, in eco/revc/), spare cells and the
+# version field on revision B's layout, both signed off at all three periods
 ECO_REVISION ?= r83
 eco_rounds_r83 = eco
 eco_dir_r83 = build/eco
@@ -18,6 +19,14 @@ eco_start_revb = build/eco90/final.odb
 eco_start_sha_revb = b6f6c16b7b01c8f97b186dfb72dfeea89b54b94db785cb6835e3ed508d8a4eff
 eco_sdc_revb = eco/r90/constraints/tdp_func.sdc
 eco_limit_revb = 1
+eco_rounds_revc = eco/revc
+eco_dir_revc = build/ecoc
+eco_configs_revc = signoff/tdp_c80.toml signoff/tdp_c83.toml signoff/tdp_c90.toml
+eco_views_revc = views-c
+eco_start_revc = build/ecob/final.odb
+eco_start_sha_revc = 55ec6996d2c22a70310f3cfdc497de7c9e1c972be4fefb3b83c9ccfb3bc5da26
+eco_sdc_revc = eco/r90/constraints/tdp_func.sdc
+eco_limit_revc = 2
 ifeq ($(eco_rounds_$(ECO_REVISION)),)
 $(error no ECO revision $(ECO_REVISION))
 endif
@@ -37,9 +46,11 @@ ECO_ANTENNA_PASSES = 3
 # standard cells added, resized, moved or removed over all rounds, in percent of the start's
 ECO_CELL_LIMIT = $(or $(eco_limit_$(ECO_REVISION)),4)
 # the rtl that the rounds are proved against, and the synthesis whose stages the proof reads
-ECO_RTL = $(if $(filter revb,$(ECO_REVISION)),$(REVB_RTL),$(RTL))
-ECO_RTL_STAMP = $(if $(filter revb,$(ECO_REVISION)),$(REVB_DIR)/stamps/rtl.sha,$(RTL))
-ECO_SYNTH_DIR = $(if $(filter revb,$(ECO_REVISION)),$(REVB_SYNTH_DIR),$(SYNTH_DIR))
+# the rtl that the rounds are proved against, and the synthesis whose stages the proof reads: revision C has revision
+# B's
+ECO_RTL = $(if $(filter revb revc,$(ECO_REVISION)),$(REVB_RTL),$(RTL))
+ECO_RTL_STAMP = $(if $(filter revb revc,$(ECO_REVISION)),$(REVB_DIR)/stamps/rtl.sha,$(RTL))
+ECO_SYNTH_DIR = $(if $(filter revb revc,$(ECO_REVISION)),$(REVB_SYNTH_DIR),$(SYNTH_DIR))
 
 $(ECO_DIR)/%: THREADS = $(ECO_THREADS)
 
@@ -64,6 +75,9 @@ eco_timing = RESULTS=$(1) REPORTS=$(1)/reports MODE=$(2) SDC_FILE=$(3) THREADS=$
 define eco_round_inputs
 ROUND_SDC := $(ECO_SDC)
 ROUND_EDITS :=
+ROUND_FILES :=
+ROUND_CLOCK_COVER :=
+ROUND_DONT_TOUCH :=
 ROUND_SETUP_MARGIN := $(SETUP_MARGIN)
 ROUND_HOLD_MARGIN := $(HOLD_MARGIN)
 include $(ECO_ROUND_DIR)/round$(1).mk
@@ -82,8 +96,8 @@ $(ECO_DIR)/stamps/round$(1).sha: $(filter-out $(ECO_START),$(ROUND_START)) FORCE
 	@test -z "$(ECO_START_SHA)" || echo "$(ECO_START_SHA)  $(ECO_FROZEN_DEF)" | sha256sum --check --quiet || \
 		{ echo "the start $(ECO_FROZEN_DEF) is not the DEF that the revision starts from ($(ECO_START_SHA))"; exit 1; }
 	@$$(call stamp,$(ROUND_START) $(ROUND_SCRIPTS) $(ECO_ROUND_DIR)/round$(1).mk $(ROUND_SDC) \
-		constraints/tdp_common.sdc $(ROUND_EDITS),$(PNR) $(PNR_ECO_SETUP_OPTIONS) $(PNR_ECO_HOLD_OPTIONS) \
-		$(ROUND_SETUP_MARGIN) $(ROUND_HOLD_MARGIN) $(ECO_CELL_LIMIT) $$(wildcard $$(call eco_parasitics,$(ROUND_START),ss_100C_1v60,slow)))
+		constraints/tdp_common.sdc $(ROUND_EDITS) $(ROUND_FILES),$(PNR) $(PNR_ECO_SETUP_OPTIONS) $(PNR_ECO_HOLD_OPTIONS) \
+		$(ROUND_SETUP_MARGIN) $(ROUND_HOLD_MARGIN) $(ECO_CELL_LIMIT) $(ROUND_CLOCK_COVER) $(ROUND_DONT_TOUCH) $$(wildcard $$(call eco_parasitics,$(ROUND_START),ss_100C_1v60,slow)))
 
 # edits, legalized around the cells that stay; a round that changes nothing writes its final database here
 $(ECO_DIR)/round$(1)/reports/eco.txt: $(ECO_DIR)/stamps/round$(1).sha
@@ -100,7 +114,7 @@ $(ECO_DIR)/round$(1)/reports/eco.txt: $(ECO_DIR)/stamps/round$(1).sha
 $(ECO_DIR)/round$(1)/reports/route.txt: $(ECO_DIR)/round$(1)/reports/eco.txt
 	if test -f $(ECO_DIR)/round$(1)/edited.def; then \
 		RESULTS=$(ECO_DIR)/round$(1) REPORTS=$(ECO_DIR)/round$(1)/reports THREADS=$(ECO_THREADS) SRAM_LEF=$(SRAM_LAYOUT_LEF) \
-		$$(PNR) flow/eco_route.tcl > $(ECO_DIR)/round$(1)/logs/route.log 2>&1 || { tail -30 $(ECO_DIR)/round$(1)/logs/route.log; exit 1; }; \
+		ECO_CLOCK_COVER='$(ROUND_CLOCK_COVER)' $$(PNR) flow/eco_route.tcl > $(ECO_DIR)/round$(1)/logs/route.log 2>&1 || { tail -30 $(ECO_DIR)/round$(1)/logs/route.log; exit 1; }; \
 	else \
 		echo "routing: not run, no change" > $$@; \
 	fi
@@ -112,7 +126,7 @@ $(ECO_DIR)/round$(1)/final.odb $(ECO_DIR)/round$(1)/final.def $(ECO_DIR)/round$(
 		python3 flow/eco_splice.py --edited $(ECO_DIR)/round$(1)/edited.def --routed $(ECO_DIR)/round$(1)/routed.def \
 			--nets $(ECO_DIR)/round$(1)/routed_nets.txt --output $(ECO_DIR)/round$(1)/final.def && \
 		RESULTS=$(ECO_DIR)/round$(1) REPORTS=$(ECO_DIR)/round$(1)/reports THREADS=$(ECO_THREADS) SRAM_LEF=$(SRAM_LAYOUT_LEF) \
-		$$(PNR) flow/eco_finish.tcl > $(ECO_DIR)/round$(1)/logs/finish.log 2>&1 || { tail -30 $(ECO_DIR)/round$(1)/logs/finish.log; exit 1; }; \
+		ECO_DONT_TOUCH='$(ROUND_DONT_TOUCH)' $$(PNR) flow/eco_finish.tcl > $(ECO_DIR)/round$(1)/logs/finish.log 2>&1 || { tail -30 $(ECO_DIR)/round$(1)/logs/finish.log; exit 1; }; \
 	else \
 		touch $(ECO_DIR)/round$(1)/final.odb $(ECO_DIR)/round$(1)/final.def $(ECO_DIR)/round$(1)/final.v; \
 	fi
@@ -199,7 +213,8 @@ ECO_DFT_DIR = $(ECO_DIR)/dft
 ECO_SIGNOFF_CHECKS = eco-frozen-check eco-frozen-check-cases eqcheck-eco \
 	'scan-shift SCAN_NETLIST=$(ECO_NETLIST) DFT_DIR=$(ECO_DFT_DIR)' \
 	'xcheck-netlist XCHECK_NETLIST=$(ECO_NETLIST) DFT_DIR=$(ECO_DFT_DIR)' eco-clock-report \
-	$(if $(filter revb,$(ECO_REVISION)),revb-bench-on-a revb-proof-against-a)
+	$(if $(filter revb,$(ECO_REVISION)),revb-bench-on-a revb-proof-against-a) \
+	$(if $(filter revc,$(ECO_REVISION)),spare-reach-case spare-map revc-version-proofs revc-version-cases)
 ECO_NETLIST = $(ECO_DIR)/final.v
 
 # the configurations of a revision share its layout, so they run side by side, at most two at once: a run holds about

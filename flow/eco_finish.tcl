@@ -24,6 +24,21 @@ if {[llength $open]} {
 }
 check_placement -verbose
 
+# DEF holds no dont_touch, so the cells that a round keeps for later changes get it again here
+if {[info exists ::env(ECO_DONT_TOUCH)] && $::env(ECO_DONT_TOUCH) ne ""} {
+    set kept 0
+    foreach inst [$block getInsts] {
+        foreach pattern $::env(ECO_DONT_TOUCH) {
+            if {[string match $pattern [$inst getName]]} {
+                $inst setDoNotTouch 1
+                incr kept
+                break
+            }
+        }
+    }
+    puts "dont_touch cells: $kept"
+}
+
 write_db $::env(RESULTS)/final.odb
 write_verilog $::env(RESULTS)/final.v
 foreach {corner rules} [list slow $::env(RCX_RULES_SLOW) fast $::env(RCX_RULES_FAST)] {

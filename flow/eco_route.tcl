@@ -81,6 +81,49 @@ proc keep_rule_spacing {net shapes} {
     return $count
 }
 
+# with the cover on, a clock wire also blocks the routing layers just above and below it near the routed nets, so that
+# no new wire runs over or under it, again except round the cells of the routed nets
+proc cover_clock_wire {shapes near} {
+    set block [ord::get_db_block]
+    set tech [[ord::get_db] getTech]
+    set count 0
+    foreach item $shapes {
+        lassign $item kind layer - - rect
+        if {$kind ne "segment" || ![near_routed $near $rect]} {
+            continue
+        }
+        foreach neighbour [list [$tech findRoutingLayer [expr {[$layer getRoutingLevel] - 1}]] \
+                [$tech findRoutingLayer [expr {[$layer getRoutingLevel] + 1}]]] {
+            if {$neighbour eq "NULL" || [$neighbour getRoutingLevel] < [[$tech findLayer $::env(MIN_ROUTING_LAYER)] getRoutingLevel]
+                || [$neighbour getRoutingLevel] > [[$tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]} {
+                continue
+            }
+            set spacing [$neighbour getSpacing]
+            lassign $rect x0 y0 x1 y1
+            set halo [list [expr {$x0 - $spacing}] [expr {$y0 - $spacing}] [expr {$x1 + $spacing}] [expr {$y1 + $spacing}]]
+            if {[near_access $halo]} {
+                continue
+            }
+            odb::dbObstruction_create $block $neighbour {*}$halo
+            incr count
+        }
+    }
+    return $count
+}
+
+proc near_routed {near rect} {
+    lassign $rect x0 y0 x1 y1
+    set bucket [dbu 50]
+    for {set x [expr {$x0 / $bucket}]} {$x <= $x1 / $bucket} {incr x} {
+        for {set y [expr {$y0 / $bucket}]} {$y <= $y1 / $bucket} {incr y} {
+            if {[dict exists $near $x,$y]} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
 lassign [clock_network] - clock_nets
 set clock [dict create]
 foreach net $clock_nets {
@@ -118,9 +161,28 @@ foreach name [dict keys $changed] {
         add_access [[$term getInst] getBBox]
     }
 }
+set cover [expr {[info exists ::env(ECO_CLOCK_COVER)] && $::env(ECO_CLOCK_COVER) eq "1"}]
+set near [dict create]
+set covered 0
+if {$cover} {
+    set bucket [dbu 50]
+    foreach name [dict keys $changed] {
+        foreach term [[$block findNet $name] getITerms] {
+            set box [[$term getInst] getBBox]
+            for {set x [expr {[$box xMin] / $bucket - 1}]} {$x <= [$box xMax] / $bucket + 1} {incr x} {
+                for {set y [expr {[$box yMin] / $bucket - 1}]} {$y <= [$box yMax] / $bucket + 1} {incr y} {
+                    dict set near $x,$y 1
+                }
+            }
+        }
+    }
+}
 foreach {net shapes} $kept {
     if {[dict exists $clock [$net getName]]} {
         incr spaced [keep_rule_spacing $net $shapes]
+        if {$cover} {
+            incr covered [cover_clock_wire $shapes $near]
+        }
     }
     hold_wire $net $shapes
     lappend holding $net
@@ -128,6 +190,9 @@ foreach {net shapes} $kept {
 }
 puts "held nets: $held, clock nets among them: [dict size $clock], released beside the changed nets: [llength $released]"
 puts "blockages for the spacing of the clock nets' rule: $spaced"
+if {$cover} {
+    puts "blockages over and under the clock wires: $covered"
+}
 set file [open $::env(RESULTS)/routed_nets.txt w]
 puts $file [join [lsort [dict keys $changed]] "\n"]
 close $file

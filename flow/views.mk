@@ -25,11 +25,26 @@ revision_dir_rb90 = build/ecob
 revision_func_sdc_rb90 = eco/r90/constraints/tdp_func.sdc
 revision_signoff_rb90 = build/ecob/signoff-b90/report.json
 
-# revision B gets constraints for each corner, since at 11.1 ns no one register lies within the read-back tolerance of
-# the mean clock arrival at all three corners
+# revision C: one database, signed off at all three speed grades
+revision_dir_rc80 = build/ecoc
+revision_func_sdc_rc80 = $(SDC_FUNC)
+revision_signoff_rc80 = build/ecoc/signoff-c80/report.json
+revision_dir_rc83 = build/ecoc
+revision_func_sdc_rc83 = eco/constraints/tdp_func.sdc
+revision_signoff_rc83 = build/ecoc/signoff-c83/report.json
+revision_dir_rc90 = build/ecoc
+revision_func_sdc_rc90 = eco/r90/constraints/tdp_func.sdc
+revision_signoff_rc90 = build/ecoc/signoff-c90/report.json
+
+# the 90 MHz revision and revisions B and C get constraints for each corner, since at 11.1 ns no one register lies
+# within the read-back tolerance of the mean clock arrival at all three corners
+revision_sdc_by_corner_r90 = yes
 revision_sdc_by_corner_rb80 = yes
 revision_sdc_by_corner_rb83 = yes
 revision_sdc_by_corner_rb90 = yes
+revision_sdc_by_corner_rc80 = yes
+revision_sdc_by_corner_rc83 = yes
+revision_sdc_by_corner_rc90 = yes
 
 REVISION ?= r80
 REVISION_DIR ?= $(revision_dir_$(REVISION))
@@ -199,10 +214,10 @@ view-copy: $(VIEW).lef $(VIEW_LIBS) $(VIEWS_DIR)/MANIFEST.txt
 
 # one target for each goal and revision: views-80, views-check-b90, views-signoff-check-83, views-copy-b80 and so on
 view_targets = views:view-set views-check:view-check views-signoff-check:view-signoff-check views-copy:view-copy
-view_revisions = 80 83 90 b80 b83 b90
+view_revisions = 80 83 90 b80 b83 b90 c80 c83 c90
 view_target_names = $(foreach pair,$(view_targets),$(foreach revision,$(view_revisions),$(firstword $(subst :, ,$(pair)))-$(revision)))
 
-.PHONY: view-set view-check view-signoff-check view-check-cases view-copy views views-check views-check-cases views-b \
+.PHONY: view-set view-check view-signoff-check view-check-cases view-copy views views-check views-check-cases views-b views-c \
 	$(view_target_names)
 
 view-set: $(VIEWS_DIR)/MANIFEST.txt
@@ -221,8 +236,10 @@ views-check: views-check-80 views-check-83 views-check-90
 views-check-cases:
 	$(call for_revision,r80,view-check-cases)
 
-# revision B
+# revisions B and C
 views-b: views-b80 views-b83 views-b90
+
+views-c: views-c80 views-c83 views-c90
 
 $(foreach pair,$(view_targets),$(foreach revision,$(view_revisions),$(eval \
 $(firstword $(subst :, ,$(pair)))-$(revision): ; $$(call for_revision,r$(revision),$(lastword $(subst :, ,$(pair)))))))

@@ -58,6 +58,12 @@ if {[info exists ::env(PATCH_ENDPOINTS)] && $::env(PATCH_ENDPOINTS) ne ""} {
         "hold, the patch's endpoints, fast corner" min fast [list -to $patch]
 }
 
+# a path that a round must not spoil, as a start and an end register
+if {[info exists ::env(WATCH_HOLD)] && $::env(WATCH_HOLD) ne ""} {
+    lassign $::env(WATCH_HOLD) from to
+    lappend classes "hold, $from to $to, fast corner" min fast [list -from [get_cells $from] -to [get_cells $to]]
+}
+
 set report [open $::env(REPORT) w]
 puts $report "[file tail $::env(SDC_FILE)], parasitics [file tail $::env(SPEF_SLOW)] and [file tail $::env(SPEF_FAST)]"
 puts $report [format "%-50s %9s  %s" class "slack ns" "worst path"]

@@ -1,0 +1,62 @@
+# revision C: revision B's rtl, model and testbench, and its layout with spare cells and a metal-programmable version
+REVC_DIR = build/ecoc
+REVC_VERSION_DIR = $(REVC_DIR)/version
+REVC_VERSION_BITS = 0 1 2 3
+
+# for each ID bit, revision B's rtl with the bit inverted against revision C's netlist with the bit's tie net on the
+# other output of its tie cell, which must prove equal
+$(REVC_VERSION_DIR)/bit_%/patched: $(REVB_SOURCE)/patched scripts/version_variant.py
+	rm -rf $(@D)/rtl
+	mkdir -p $(@D)
+	cp -r $(REVB_SOURCE)/rtl $(@D)/rtl
+	python3 scripts/version_variant.py --bit $* --rtl $(REVB_SOURCE)/rtl/tdp_regs.v --output $(@D)/rtl/tdp_regs.v
+	touch $@
+
+$(REVC_VERSION_DIR)/bit_%/final.v: $(REVC_DIR)/final.v scripts/version_variant.py
+	mkdir -p $(@D)
+	python3 scripts/version_variant.py --bit $* --netlist $< --output $@
+
+$(REVC_VERSION_DIR)/bit_%/proof.pass: RTL = $(patsubst $(REVB_SOURCE)/%,$(REVC_VERSION_DIR)/bit_$*/%,$(REVB_RTL))
+$(REVC_VERSION_DIR)/bit_%/proof.pass: $(REVC_VERSION_DIR)/bit_%/final.v $(REVC_VERSION_DIR)/bit_%/patched $(EQUIV_SCRIPT) tools/tools.mk
+	@test -f $(SRAM_LIB) -a -d $(REVB_SYNTH_DIR)/stages || { echo "no synthesis of revision B's rtl in $(REVB_SYNTH_DIR)"; exit 1; }
+	$(call prove,$(@D)/eqcheck,$<,$(REVB_SYNTH_DIR)/stages)
+	grep -h '^proof:' $(@D)/eqcheck.log > $@
+
+# the same variant against revision B's rtl as it stands must fail, or the proofs above would not see the tie
+$(REVC_VERSION_DIR)/bit_%/unchanged.failed: RTL = $(REVB_RTL)
+$(REVC_VERSION_DIR)/bit_%/unchanged.failed: $(REVC_VERSION_DIR)/bit_%/final.v $(REVB_DIR)/stamps/rtl.sha $(EQUIV_SCRIPT) tools/tools.mk
+	if ( $(call prove,$(@D)/unchanged,$<,$(REVB_SYNTH_DIR)/stages) ); then \
+		echo "bit $*: the netlist with the tie moved proves equal to revision B's rtl"; exit 1; fi
+	touch $@
+
+.PHONY: revc-version-proofs revc-version-cases
+revc-version-proofs: $(foreach bit,$(REVC_VERSION_BITS),$(REVC_VERSION_DIR)/bit_$(bit)/proof.pass)
+	cat $^
+
+revc-version-cases: $(foreach bit,$(REVC_VERSION_BITS),$(REVC_VERSION_DIR)/bit_$(bit)/unchanged.failed)
+
+# an attempt is judged before sign-off on sign-off's own parasitics: the clock at three corners, and the path classes
+# at 11.1 ns with the version bits' D pins and the tightest hold path of revision B
+REVC_JUDGE = $(REVC_DIR)/judge
+REVC_PATCH_ENDPOINTS = u_regs.read_data?0?$$_DFF_PP0_/D u_regs.read_data?1?$$_DFF_PP0_/D u_regs.read_data?2?$$_DFF_PP0_/D u_regs.read_data?3?$$_DFF_PP0_/D
+REVC_WATCH_HOLD = u_regs.store_data\[21\]$$_DFF_P_ u_regs.read_data\[21\]$$_DFF_PP0_
+
+$(REVC_JUDGE)/report.json: $(REVC_DIR)/final.def $(REVC_DIR)/final.gds
+	rm -rf $(REVC_JUDGE)
+	-signoff run signoff/tdp_c90.toml --only parasitics,slack,clocks -j 4 --out $(REVC_JUDGE) > $(REVC_JUDGE).log 2>&1
+	tail -n 1 $(REVC_JUDGE).log
+	test -f $@
+
+$(REVC_JUDGE)/clock_corners.txt: scripts/clock_corner.tcl $(REVC_JUDGE)/report.json
+	$(call clock_corners,$(REVC_DIR),$(REVC_JUDGE)/parasitics)
+
+$(REVC_JUDGE)/path_classes.txt: scripts/path_classes.tcl $(REVC_JUDGE)/report.json
+	mkdir -p $(REVC_DIR)/logs
+	RESULTS=$(REVC_DIR) THREADS=4 SDC_FILE=eco/r90/constraints/tdp_func.sdc REPORT=$@ \
+	PATCH_ENDPOINTS='$(REVC_PATCH_ENDPOINTS)' PATCH_ENDPOINT_COUNT=4 WATCH_HOLD='$(REVC_WATCH_HOLD)' \
+	SPEF_SLOW=$(REVC_JUDGE)/parasitics/ss_100C_1v60.spef SPEF_FAST=$(REVC_JUDGE)/parasitics/ff_n40C_1v95.spef \
+	$(PNR) scripts/path_classes.tcl > $(REVC_DIR)/logs/judge_classes.log 2>&1 || { tail -30 $(REVC_DIR)/logs/judge_classes.log; exit 1; }
+	cat $@
+
+.PHONY: revc-judge
+revc-judge: $(REVC_JUDGE)/clock_corners.txt $(REVC_JUDGE)/path_classes.txt
