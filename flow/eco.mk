@@ -113,8 +113,15 @@ $(ECO_DIR)/round$(1)/reports/eco.txt: $(ECO_DIR)/stamps/round$(1).sha
 # the changed nets alone, with every other wire held
 $(ECO_DIR)/round$(1)/reports/route.txt: $(ECO_DIR)/round$(1)/reports/eco.txt
 	if test -f $(ECO_DIR)/round$(1)/edited.def; then \
-		RESULTS=$(ECO_DIR)/round$(1) REPORTS=$(ECO_DIR)/round$(1)/reports THREADS=$(ECO_THREADS) SRAM_LEF=$(SRAM_LAYOUT_LEF) \
-		ECO_CLOCK_COVER='$(ROUND_CLOCK_COVER)' $$(PNR) flow/eco_route.tcl > $(ECO_DIR)/round$(1)/logs/route.log 2>&1 || { tail -30 $(ECO_DIR)/round$(1)/logs/route.log; exit 1; }; \
+		rm -f $(ECO_DIR)/round$(1)/shut_pins.txt; \
+		for try in 1 2 3 4 5 6; do \
+			RESULTS=$(ECO_DIR)/round$(1) REPORTS=$(ECO_DIR)/round$(1)/reports THREADS=$(ECO_THREADS) SRAM_LEF=$(SRAM_LAYOUT_LEF) \
+			ECO_CLOCK_COVER='$(ROUND_CLOCK_COVER)' $$(PNR) flow/eco_route.tcl > $(ECO_DIR)/round$(1)/logs/route.log 2>&1 && break; \
+			pin=$$$$(sed -n 's/.*DRT-0073\] No access point for \([^ ]*\) .*/\1/p' $(ECO_DIR)/round$(1)/logs/route.log); \
+			test -n "$$$$pin" -a $$$$try -lt 6 || { tail -30 $(ECO_DIR)/round$(1)/logs/route.log; exit 1; }; \
+			echo "$$$$pin has no access point: its access net keeps its wires"; \
+			echo "$$$$pin" >> $(ECO_DIR)/round$(1)/shut_pins.txt; \
+		done; \
 	else \
 		echo "routing: not run, no change" > $$@; \
 	fi

@@ -19,6 +19,7 @@ foreach name [split [string trim [read $file]] "\n"] {
     dict set changed $name 1
 }
 close $file
+set new_nets [dict keys $changed]
 puts "changed nets: [dict size $changed]"
 
 # the nets beside the changed cells that the edit stage chose for pin access, from its list of allowed changes
@@ -31,6 +32,23 @@ foreach line [split [read $file] "\n"] {
     }
 }
 close $file
+
+# an access net whose own pin the router found shut in by held wires, in an earlier try of this stage, keeps its wires
+set kept_access {}
+if {[file exists $::env(RESULTS)/shut_pins.txt]} {
+    set file [open $::env(RESULTS)/shut_pins.txt]
+    foreach pin [split [string trim [read $file]] "\n"] {
+        set inst [$block findInst [file dirname $pin]]
+        set net [expr {$inst eq "NULL" ? "NULL" : [[$inst findITerm [file tail $pin]] getNet]}]
+        if {$net eq "NULL" || ![dict exists $access_listed [$net getName]]} {
+            fail "$pin has no access point and is on no access net that could keep its wires"
+        }
+        dict unset access_listed [$net getName]
+        lappend kept_access [$net getName]
+    }
+    close $file
+}
+puts "access nets kept as routed, since a pin of theirs had no access point: [llength $kept_access]"
 
 # every other wire is held as special wiring of its own net, so that the router sees it as that net's and moves none
 # of it, which dont_touch and fixed wires do not achieve
@@ -81,8 +99,9 @@ proc keep_rule_spacing {net shapes} {
     return $count
 }
 
-# with the cover on, a clock wire also blocks the routing layers just above and below it near the routed nets, so that
-# no new wire runs over or under it, again except round the cells of the routed nets
+# with the cover on, a clock wire also blocks the routing layers just above and below it near the cells of the changed
+# nets, so that no new wire runs over or under it there, again except round the cells of the routed nets; the access
+# nets that run far from them are routed as the flow routed them first
 proc cover_clock_wire {shapes near} {
     set block [ord::get_db_block]
     set tech [[ord::get_db] getTech]
@@ -113,7 +132,7 @@ proc cover_clock_wire {shapes near} {
 
 proc near_routed {near rect} {
     lassign $rect x0 y0 x1 y1
-    set bucket [dbu 50]
+    set bucket [dbu $::env(ECO_COVER_BUCKET)]
     for {set x [expr {$x0 / $bucket}]} {$x <= $x1 / $bucket} {incr x} {
         for {set y [expr {$y0 / $bucket}]} {$y <= $y1 / $bucket} {incr y} {
             if {[dict exists $near $x,$y]} {
@@ -161,12 +180,12 @@ foreach name [dict keys $changed] {
         add_access [[$term getInst] getBBox]
     }
 }
-set cover [expr {[info exists ::env(ECO_CLOCK_COVER)] && $::env(ECO_CLOCK_COVER) eq "1"}]
+set cover [expr {[info exists ::env(ECO_CLOCK_COVER)] && $::env(ECO_CLOCK_COVER) in {rule all}}]
 set near [dict create]
 set covered 0
 if {$cover} {
-    set bucket [dbu 50]
-    foreach name [dict keys $changed] {
+    set bucket [dbu $::env(ECO_COVER_BUCKET)]
+    foreach name $new_nets {
         foreach term [[$block findNet $name] getITerms] {
             set box [[$term getInst] getBBox]
             for {set x [expr {[$box xMin] / $bucket - 1}]} {$x <= [$box xMax] / $bucket + 1} {incr x} {
@@ -180,7 +199,7 @@ if {$cover} {
 foreach {net shapes} $kept {
     if {[dict exists $clock [$net getName]]} {
         incr spaced [keep_rule_spacing $net $shapes]
-        if {$cover} {
+        if {$cover && ($::env(ECO_CLOCK_COVER) eq "all" || [$net getNonDefaultRule] ne "NULL")} {
             incr covered [cover_clock_wire $shapes $near]
         }
     }
@@ -200,7 +219,13 @@ close $file
 foreach {layer adjustment} $::env(GLOBAL_ROUTE_ADJUSTMENTS) {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -congestion_report_file $::env(REPORTS)/route_congestion.rpt
+# the cover leaves global-routing cells without capacity over the clock wires, where the detailed router still finds
+# room beside them, so its overflow is left to the detailed router, whose violations still stop the round
+if {$cover} {
+    global_route -congestion_report_file $::env(REPORTS)/route_congestion.rpt -allow_congestion
+} else {
+    global_route -congestion_report_file $::env(REPORTS)/route_congestion.rpt
+}
 route_in_detail
 
 set antennas [check_antennas -report_file $::env(REPORTS)/route_antenna.txt]
