@@ -14,6 +14,9 @@ PNR = $(PNR_TOOL) -no_init -no_splash -threads $(THREADS) -exit
 # cells at a time, to stay within its change budget.
 PNR_ECO_SETUP_OPTIONS = -few_cells
 PNR_ECO_HOLD_OPTIONS = -hold_missed_only
+# The detailed router cures antenna violations with diodes and load gates too, which a round that must add only its
+# listed cells can't take, so such a round asks for metal bridges alone.
+PNR_ECO_ROUTE_BRIDGES = -bridge_antennas
 
 # simulation
 SIM_TOOL = poppy
