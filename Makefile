@@ -42,7 +42,10 @@ STAMPS = build/stamps
 include tools/tools.mk
 -include flow/layout.mk
 -include flow/revb.mk
+-include flow/revc.mk
 -include flow/eco.mk
+-include flow/replay.mk
+-include flow/spares.mk
 
 LAYOUT_DIR ?= build/layout
 PLACED_NETLIST ?= $(LAYOUT_DIR)/placed.v
@@ -267,7 +270,7 @@ signoff:
 	case "$$verdict" in "SIGNOFF PASS"*|"SIGNOFF OPEN"*) ;; *) status=1 ;; esac; \
 	echo "signoff run: $${verdict:-no verdict}" >> $(DFT_DIR)/signoff.txt; \
 	cat $(DFT_DIR)/signoff.txt; \
-	for revision in r83 r90 revb; do \
+	for revision in r83 r90 revb revc; do \
 		if $(MAKE) signoff-eco ECO_REVISION=$$revision; then result=pass; else result=FAIL; status=1; fi; \
 		echo "signoff-eco $$revision: $$result"; \
 	done; \

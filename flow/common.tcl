@@ -153,8 +153,9 @@ proc hidden_contact_blockages {} {
 proc route_in_detail {} {
     set blockages [hidden_contact_blockages]
     puts "contact blockages under hidden pads: [llength $blockages]"
+    set options [expr {[info exists ::env(ROUTE_OPTIONS)] ? $::env(ROUTE_OPTIONS) : {}}]
     detailed_route -output_drc $::env(REPORTS)/route_drc.rpt -verbose 1 \
-        -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
+        -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) {*}$options
     foreach blockage $blockages {
         odb::dbObstruction_destroy $blockage
     }

@@ -78,6 +78,7 @@ ROUND_EDITS :=
 ROUND_FILES :=
 ROUND_CLOCK_COVER :=
 ROUND_DONT_TOUCH :=
+ROUND_ROUTE_OPTIONS :=
 ROUND_SETUP_MARGIN := $(SETUP_MARGIN)
 ROUND_HOLD_MARGIN := $(HOLD_MARGIN)
 include $(ECO_ROUND_DIR)/round$(1).mk
@@ -97,7 +98,7 @@ $(ECO_DIR)/stamps/round$(1).sha: $(filter-out $(ECO_START),$(ROUND_START)) FORCE
 		{ echo "the start $(ECO_FROZEN_DEF) is not the DEF that the revision starts from ($(ECO_START_SHA))"; exit 1; }
 	@$$(call stamp,$(ROUND_START) $(ROUND_SCRIPTS) $(ECO_ROUND_DIR)/round$(1).mk $(ROUND_SDC) \
 		constraints/tdp_common.sdc $(ROUND_EDITS) $(ROUND_FILES),$(PNR) $(PNR_ECO_SETUP_OPTIONS) $(PNR_ECO_HOLD_OPTIONS) \
-		$(ROUND_SETUP_MARGIN) $(ROUND_HOLD_MARGIN) $(ECO_CELL_LIMIT) $(ROUND_CLOCK_COVER) $(ROUND_DONT_TOUCH) $$(wildcard $$(call eco_parasitics,$(ROUND_START),ss_100C_1v60,slow)))
+		$(ROUND_SETUP_MARGIN) $(ROUND_HOLD_MARGIN) $(ECO_CELL_LIMIT) $(ROUND_CLOCK_COVER) $(ROUND_DONT_TOUCH) $(ROUND_ROUTE_OPTIONS) $$(wildcard $$(call eco_parasitics,$(ROUND_START),ss_100C_1v60,slow)))
 
 # edits, legalized around the cells that stay; a round that changes nothing writes its final database here
 $(ECO_DIR)/round$(1)/reports/eco.txt: $(ECO_DIR)/stamps/round$(1).sha
@@ -116,7 +117,7 @@ $(ECO_DIR)/round$(1)/reports/route.txt: $(ECO_DIR)/round$(1)/reports/eco.txt
 		rm -f $(ECO_DIR)/round$(1)/shut_pins.txt; \
 		for try in 1 2 3 4 5 6; do \
 			RESULTS=$(ECO_DIR)/round$(1) REPORTS=$(ECO_DIR)/round$(1)/reports THREADS=$(ECO_THREADS) SRAM_LEF=$(SRAM_LAYOUT_LEF) \
-			ECO_CLOCK_COVER='$(ROUND_CLOCK_COVER)' $$(PNR) flow/eco_route.tcl > $(ECO_DIR)/round$(1)/logs/route.log 2>&1 && break; \
+			ECO_CLOCK_COVER='$(ROUND_CLOCK_COVER)' ROUTE_OPTIONS='$(ROUND_ROUTE_OPTIONS)' $$(PNR) flow/eco_route.tcl > $(ECO_DIR)/round$(1)/logs/route.log 2>&1 && break; \
 			pin=$$$$(sed -n 's/.*DRT-0073\] No access point for \([^ ]*\) .*/\1/p' $(ECO_DIR)/round$(1)/logs/route.log); \
 			test -n "$$$$pin" -a $$$$try -lt 6 || { tail -30 $(ECO_DIR)/round$(1)/logs/route.log; exit 1; }; \
 			echo "$$$$pin has no access point: its access net keeps its wires"; \

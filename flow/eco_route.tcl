@@ -99,9 +99,10 @@ proc keep_rule_spacing {net shapes} {
     return $count
 }
 
-# with the cover on, a clock wire also blocks the routing layers just above and below it near the cells of the changed
-# nets, so that no new wire runs over or under it there, again except round the cells of the routed nets; the access
-# nets that run far from them are routed as the flow routed them first
+# with the cover on, a clock wire also blocks the routing layers just above and below it within 10 to 20 um of the cells
+# of the changed nets, where their new wires run, again except round the cells of the routed nets; a cover along the
+# whole length of the access nets, some of which cross the linker, left them unroutable (1,501 violations with the
+# cover on the rule's wires within 50 um)
 proc cover_clock_wire {shapes near} {
     set block [ord::get_db_block]
     set tech [[ord::get_db] getTech]
@@ -132,7 +133,7 @@ proc cover_clock_wire {shapes near} {
 
 proc near_routed {near rect} {
     lassign $rect x0 y0 x1 y1
-    set bucket [dbu $::env(ECO_COVER_BUCKET)]
+    set bucket [dbu 10]
     for {set x [expr {$x0 / $bucket}]} {$x <= $x1 / $bucket} {incr x} {
         for {set y [expr {$y0 / $bucket}]} {$y <= $y1 / $bucket} {incr y} {
             if {[dict exists $near $x,$y]} {
@@ -180,11 +181,11 @@ foreach name [dict keys $changed] {
         add_access [[$term getInst] getBBox]
     }
 }
-set cover [expr {[info exists ::env(ECO_CLOCK_COVER)] && $::env(ECO_CLOCK_COVER) in {rule all}}]
+set cover [expr {[info exists ::env(ECO_CLOCK_COVER)] && $::env(ECO_CLOCK_COVER) eq "1"}]
 set near [dict create]
 set covered 0
 if {$cover} {
-    set bucket [dbu $::env(ECO_COVER_BUCKET)]
+    set bucket [dbu 10]
     foreach name $new_nets {
         foreach term [[$block findNet $name] getITerms] {
             set box [[$term getInst] getBBox]
@@ -199,7 +200,7 @@ if {$cover} {
 foreach {net shapes} $kept {
     if {[dict exists $clock [$net getName]]} {
         incr spaced [keep_rule_spacing $net $shapes]
-        if {$cover && ($::env(ECO_CLOCK_COVER) eq "all" || [$net getNonDefaultRule] ne "NULL")} {
+        if {$cover} {
             incr covered [cover_clock_wire $shapes $near]
         }
     }
@@ -256,7 +257,63 @@ foreach violation $found {
 }
 set router "router violations: $counted on the routed nets, [expr {$total - $counted}] between held wires and the\
     blockages of the clock rule's spacing"
+# where the new wires cross a clock wire on the layer above or below, counted over the changed nets
+set crossings {}
+if {$cover} {
+    set clock_boxes [dict create]
+    set bucket [dbu 10]
+    foreach {net shapes} $kept {
+        if {![dict exists $clock [$net getName]]} {
+            continue
+        }
+        foreach item $shapes {
+            lassign $item kind layer - - rect
+            if {$kind ne "segment"} {
+                continue
+            }
+            lassign $rect x0 y0 x1 y1
+            for {set x [expr {$x0 / $bucket}]} {$x <= $x1 / $bucket} {incr x} {
+                for {set y [expr {$y0 / $bucket}]} {$y <= $y1 / $bucket} {incr y} {
+                    dict lappend clock_boxes $x,$y [list [$layer getRoutingLevel] $rect [$net getName]]
+                }
+            }
+        }
+    }
+    foreach name $new_nets {
+        set net [$block findNet $name]
+        if {[$net getWire] eq "NULL"} {
+            continue
+        }
+        foreach item [wire_shapes $net] {
+            lassign $item kind layer - - rect
+            if {$kind ne "segment"} {
+                continue
+            }
+            lassign $rect x0 y0 x1 y1
+            set level [$layer getRoutingLevel]
+            for {set x [expr {$x0 / $bucket}]} {$x <= $x1 / $bucket} {incr x} {
+                for {set y [expr {$y0 / $bucket}]} {$y <= $y1 / $bucket} {incr y} {
+                    if {![dict exists $clock_boxes $x,$y]} {
+                        continue
+                    }
+                    foreach box [dict get $clock_boxes $x,$y] {
+                        lassign $box other_level other clock_name
+                        lassign $other a0 b0 a1 b1
+                        if {abs($other_level - $level) == 1 && $x0 < $a1 && $a0 < $x1 && $y0 < $b1 && $b0 < $y1} {
+                            lappend crossings "$name/$clock_name"
+                        }
+                    }
+                }
+            }
+        }
+    }
+    set crossings [lsort -unique $crossings]
+}
+
 set report [open $::env(REPORTS)/route.txt w]
+if {$cover} {
+    puts $report "new wires over or under a clock wire: [llength $crossings] pairs of a changed net and a clock net        [lrange $crossings 0 9]"
+}
 puts $report "routed nets: [dict size $changed], of which [llength $released] only for access to the changed cells; every other wire held ($held nets), clock wires with the spacing of their rule"
 puts $report $router
 puts $report "antenna violations: $antennas"

@@ -41,14 +41,24 @@ REVC_JUDGE = $(REVC_DIR)/judge
 REVC_PATCH_ENDPOINTS = u_regs.read_data?0?$$_DFF_PP0_/D u_regs.read_data?1?$$_DFF_PP0_/D u_regs.read_data?2?$$_DFF_PP0_/D u_regs.read_data?3?$$_DFF_PP0_/D
 REVC_WATCH_HOLD = u_regs.store_data\[21\]$$_DFF_P_ u_regs.read_data\[21\]$$_DFF_PP0_
 
+# $(call judge_parasitics,folder,configuration)
+judge_parasitics = rm -rf $(1) && { signoff run $(2) --only parasitics,slack,clocks -j 4 --out $(1) > $(1).log 2>&1 || true; } && \
+	tail -n 1 $(1).log && test -f $(1)/report.json
+
 $(REVC_JUDGE)/report.json: $(REVC_DIR)/final.def $(REVC_DIR)/final.gds
-	rm -rf $(REVC_JUDGE)
-	-signoff run signoff/tdp_c90.toml --only parasitics,slack,clocks -j 4 --out $(REVC_JUDGE) > $(REVC_JUDGE).log 2>&1
-	tail -n 1 $(REVC_JUDGE).log
-	test -f $@
+	$(call judge_parasitics,$(REVC_JUDGE),signoff/tdp_c90.toml)
 
 $(REVC_JUDGE)/clock_corners.txt: scripts/clock_corner.tcl $(REVC_JUDGE)/report.json
 	$(call clock_corners,$(REVC_DIR),$(REVC_JUDGE)/parasitics)
+
+# the start, revision B, judged the same way, for the clock beside it
+REVB_JUDGE = $(REVB_DIR)/judge
+
+$(REVB_JUDGE)/report.json: $(REVB_DIR)/final.def $(REVB_DIR)/final.gds
+	$(call judge_parasitics,$(REVB_JUDGE),signoff/tdp_b90.toml)
+
+$(REVB_JUDGE)/clock_corners.txt: scripts/clock_corner.tcl $(REVB_JUDGE)/report.json
+	$(call clock_corners,$(REVB_DIR),$(REVB_JUDGE)/parasitics)
 
 $(REVC_JUDGE)/path_classes.txt: scripts/path_classes.tcl $(REVC_JUDGE)/report.json
 	mkdir -p $(REVC_DIR)/logs
@@ -58,5 +68,22 @@ $(REVC_JUDGE)/path_classes.txt: scripts/path_classes.tcl $(REVC_JUDGE)/report.js
 	$(PNR) scripts/path_classes.tcl > $(REVC_DIR)/logs/judge_classes.log 2>&1 || { tail -30 $(REVC_DIR)/logs/judge_classes.log; exit 1; }
 	cat $@
 
-.PHONY: revc-judge
+.PHONY: revc-judge revb-judge
 revc-judge: $(REVC_JUDGE)/clock_corners.txt $(REVC_JUDGE)/path_classes.txt
+
+revb-judge: $(REVB_JUDGE)/clock_corners.txt
+
+# the change picture: clusters, version cells and removed cells over a dimmed layout
+$(REVC_DIR)/changes.txt: scripts/change_marks.py $(REVC_DIR)/final.def
+	@test -f $(REVC_DIR)/final_spares/spare_map.csv || { echo "no spare map: make spare-map first"; exit 1; }
+	python3 scripts/change_marks.py --map $(REVC_DIR)/final_spares/spare_map.csv --changes $(REVC_DIR)/round1/reports/changes.txt \
+		--start $(REVB_DIR)/final.def --final $(REVC_DIR)/final.def > $@
+
+$(REVC_DIR)/spares.png: scripts/marks_picture.tcl $(REVC_DIR)/changes.txt
+	mkdir -p $(REVC_DIR)/logs
+	DEF=$(REVC_DIR)/final.def MARKS=$(REVC_DIR)/changes.txt PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+	openroad -no_init -no_splash -exit scripts/marks_picture.tcl > $(REVC_DIR)/logs/spares_picture.log 2>&1 || \
+		{ tail -20 $(REVC_DIR)/logs/spares_picture.log; exit 1; }
+
+.PHONY: revc-picture
+revc-picture: $(REVC_DIR)/spares.png

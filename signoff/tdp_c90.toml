@@ -47,8 +47,8 @@ reason = "registers are 32-bit words at word addresses, so address bits 1:0 are 
 [frozen]
 start = "build/ecob/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["spare_f*_flop_*", "REMOVED_CELLS"]
-reason = "revision C adds spare cells, tie cells and version cells on revision B's routed database and removes three dead cells, so its logic differs; the spare flip-flops (spare_f*_flop_*) are new registers with their clock pin on a tie cell and on no clock net, which clock_tree counts as added sinks, and the removed cells are revision B's bit 0 gate that its patch bypassed, the buffer rebuffer5312 behind it and the antenna-load buffer antload30, which placement counts as removed; make eco-frozen-check ECO_REVISION=revc compares every other cell and net, the macros, power grid, scan chains and the wiring of every clock net with revision B's database"
+except = ["spare_f*_flop_*", "u_regs._0857_", "rebuffer5312", "antload30"]
+reason = "revision C adds spare cells, tie cells and version cells on revision B's routed database and removes three dead cells, so its logic differs; the spare flip-flops (spare_f*_flop_*) are new registers with their clock pin on a tie cell and on no clock net, which clock_tree counts as added sinks, and the removed cells are revision B's bit 0 nand4 (u_regs._0857_) that its patch bypassed, the buffer rebuffer5312 behind it and the antenna-load buffer antload30, which placement counts as removed; make eco-frozen-check ECO_REVISION=revc compares every other cell and net, the macros, power grid, scan chains and the wiring of every clock net with revision B's database"
 
 [[goal]]
 figure = "period_ns"

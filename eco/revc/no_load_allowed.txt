@@ -1,16 +1,16 @@
-# cells of the start whose output drives no load, each with its reason
-cell antload17 added by the frozen layout's repair as an extra load on its input net, output open
-cell antload18 added by the frozen layout's repair as an extra load on its input net, output open
-cell antload20 added by the frozen layout's repair as an extra load on its input net, output open
-cell antload25 added by the frozen layout's repair as an extra load on its input net, output open
-cell antload29 added by the frozen layout's repair as an extra load on its input net, output open
-cell antload31 added by the frozen layout's repair as an extra load on its input net, output open
-cell antload32 added by the frozen layout's repair as an extra load on its input net, output open
-cell antload36 added by the frozen layout's repair as an extra load on its input net, output open
-cell antload39 added by the frozen layout's repair as an extra load on its input net, output open
-cell antload42 added by the frozen layout's repair as an extra load on its input net, output open
-cell antload46 added by the frozen layout's repair as an extra load on its input net, output open
-cell antload48 added by the frozen layout's repair as an extra load on its input net, output open
-cell antload49 added by the frozen layout's repair as an extra load on its input net, output open
-cell antload50 added by the frozen layout's repair as an extra load on its input net, output open
-cell antload51 added by the frozen layout's repair as an extra load on its input net, output open
+# cells of revision B whose output drives no load, each with its reason
+cell antload17 a load gate that the router's antenna cure put on its input net in the frozen layout in place of diodes, its output open by design
+cell antload18 a load gate that the router's antenna cure put on its input net in the frozen layout in place of diodes, its output open by design
+cell antload20 a load gate that the router's antenna cure put on its input net in the frozen layout in place of diodes, its output open by design
+cell antload25 a load gate that the router's antenna cure put on its input net in the frozen layout in place of diodes, its output open by design
+cell antload29 a load gate that the router's antenna cure put on its input net in the frozen layout in place of diodes, its output open by design
+cell antload31 a load gate that the router's antenna cure put on its input net in the frozen layout in place of diodes, its output open by design
+cell antload32 a load gate that the router's antenna cure put on its input net in the frozen layout in place of diodes, its output open by design
+cell antload36 a load gate that the router's antenna cure put on its input net in the frozen layout in place of diodes, its output open by design
+cell antload39 a load gate that the router's antenna cure put on its input net in the frozen layout in place of diodes, its output open by design
+cell antload42 a load gate that the router's antenna cure put on its input net in the frozen layout in place of diodes, its output open by design
+cell antload46 a load gate that the router's antenna cure put on its input net in the frozen layout in place of diodes, its output open by design
+cell antload48 a load gate that the router's antenna cure put on its input net in the frozen layout in place of diodes, its output open by design
+cell antload49 a load gate that the router's antenna cure put on its input net in the frozen layout in place of diodes, its output open by design
+cell antload50 a load gate that the router's antenna cure put on its input net in the frozen layout in place of diodes, its output open by design
+cell antload51 a load gate that the router's antenna cure put on its input net in the frozen layout in place of diodes, its output open by design

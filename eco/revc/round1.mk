@@ -7,3 +7,5 @@ ROUND_HOLD_MARGIN = 0.05
 # new wires stay off the layers next to a clock wire, over and under it, as well as beside it
 ROUND_CLOCK_COVER = 1
 ROUND_DONT_TOUCH = spare_* version_tie_*
+# antenna cures by metal bridges alone, since the router's diodes and load gates would be cells outside the list
+ROUND_ROUTE_OPTIONS = $(PNR_ECO_ROUTE_BRIDGES)

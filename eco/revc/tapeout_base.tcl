@@ -270,7 +270,7 @@ foreach line $lines {
     set tie [dict get $ties $group]
     foreach term [$inst getITerms] {
         set mterm [$term getMTerm]
-        if {[$mterm getSigType] ne "SIGNAL" || [$mterm getIoType] ne "INPUT"} {
+        if {[$mterm getSigType] in {POWER GROUND} || [$mterm getIoType] ne "INPUT"} {
             continue
         }
         set level [expr {[$mterm getName] eq "RESET_B" ? "HI" : "LO"}]

@@ -1,0 +1,146 @@
+#!/usr/bin/env python3
+import argparse
+import csv
+import re
+import sys
+
+from spare_reach import (VERSION_TIE, TIE, base_name, centre, find_clusters, pin_nets, plain, read_design,
+                         signal_pins, spare_type)
+
+
+def write_table(path, title, header, rows):
+    if path.endswith(".csv"):
+        with open(path, "w", newline="") as output:
+            writer = csv.writer(output)
+            writer.writerow(header)
+            writer.writerows(rows)
+        return
+    if not path.endswith(".rst"):
+        sys.exit(f"{path}: write .csv or .rst")
+    with open(path, "w") as output:
+        output.write(f".. list-table:: {title}\n   :header-rows: 1\n\n")
+        for row in [header] + rows:
+            for index, item in enumerate(row):
+                text = str(item).replace("\\", "\\\\").replace("*", "\\*").replace("`", "\\`") or "\\"
+                output.write(f"   {'*' if index == 0 else ' '} - {text}\n")
+        output.write("\n")
+
+
+def um(value):
+    return f"{value:.3f}"
+
+
+def spare_rows(design, masters, clusters):
+    names = [name for cluster in clusters.values() for name in cluster["cells"] + [cluster["tie"]] if name]
+    nets_of = pin_nets(design, names)
+    units = design["units"]
+    rows = []
+    for key in sorted(clusters, key=lambda item: (item[0] == "f", int(item[1:]))):
+        cluster = clusters[key]
+        members = cluster["cells"] + ([cluster["tie"]] if cluster["tie"] else [])
+        points = [centre(design, masters, name) for name in members]
+        x = sum(point[0] for point in points) / len(points)
+        y = sum(point[1] for point in points) / len(points)
+        tie_nets = " ".join(sorted(plain(net) for net in nets_of[cluster["tie"]].values())) if cluster["tie"] else ""
+        for name in sorted(cluster["cells"]) + ([cluster["tie"]] if cluster["tie"] else []):
+            component = design["components"][name]
+            kind = "tie" if name == cluster["tie"] else spare_type(component["master"])
+            rows.append([key, cluster["kind"], um(x), um(y), plain(name), component["master"], kind,
+                         um(component["x"] / units), um(component["y"] / units), component["orient"],
+                         plain(cluster["tie"] or "none"), tie_nets])
+    return rows
+
+
+# each version tie drives logic from exactly one of its outputs, and that output sets the bit
+def version_rows(design, masters, bits, inverted, problems):
+    ties = {}
+    for name, component in design["components"].items():
+        match = VERSION_TIE.fullmatch(plain(name))
+        if match:
+            ties[int(match.group(1))] = name
+    extra = sorted(set(ties) - set(range(bits)))
+    if extra:
+        problems.append(f"version ties for bits {extra}, the design has bits 0 to {bits - 1}")
+    nets_of = pin_nets(design, ties.values())
+    units = design["units"]
+    rows = []
+    for bit in range(bits):
+        name = ties.get(bit)
+        if name is None:
+            problems.append(f"no version tie version_tie_{bit} for bit {bit}")
+            continue
+        component = design["components"][name]
+        if not TIE.fullmatch(base_name(component["master"])):
+            problems.append(f"version tie {plain(name)} is a {component['master']}, not a tie cell")
+            continue
+        used = []
+        for pin in signal_pins(masters, component["master"], "OUTPUT"):
+            net = nets_of[name].get(pin)
+            if net is None:
+                continue
+            sinks = [f"{'port' if inst == 'PIN' else plain(inst)} {other}" for inst, other in design["nets"][net]
+                     if inst == "PIN" or (inst != name and masters[design["components"][inst]["master"]]["pins"]
+                                          .get(other, ("INPUT", ""))[0] == "INPUT")]
+            if sinks:
+                used.append((pin, net, sinks))
+        if len(used) != 1:
+            problems.append(f"version tie {plain(name)} drives logic from {len(used)} outputs, not exactly one")
+            continue
+        pin, net, sinks = used[0]
+        if any(re.match(r"spare_", sink) for sink in sinks):
+            problems.append(f"version tie {plain(name)} drives a spare cell")
+        rows.append([bit, plain(name), f"{um(component['x'] / units)} {um(component['y'] / units)} {component['orient']}",
+                     pin, plain(net), ", ".join(sinks), 1 if pin == "HI" else 0,
+                     (0 if pin == "HI" else 1) if bit in inverted else (1 if pin == "HI" else 0)])
+    return rows
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--map", required=True, help="spare map, .csv or .rst")
+    parser.add_argument("--versions", required=True, help="version tie table, .csv or .rst")
+    parser.add_argument("--bits", type=int, default=4)
+    parser.add_argument("--inverted", default="", help="bits that read the complement of their tie's level, as 0,2")
+    parser.add_argument("--expect", help="the value that ID bits bits-1 to 0 must read, as 0x2")
+    arguments = parser.parse_args()
+
+    _, design, masters = read_design(arguments.def_path, arguments.lef)
+    problems = []
+    clusters = find_clusters(design, masters, problems)
+    if not clusters:
+        problems.append("the design has no spare clusters")
+    unplaced = [key for key, cluster in clusters.items()
+                if any(design["components"][name]["x"] is None for name in cluster["cells"] + [cluster["tie"]] if name)]
+    for key in unplaced:
+        del clusters[key]
+    rows = spare_rows(design, masters, clusters)
+    write_table(arguments.map, "Spare cells", ["cluster", "kind", "centre x um", "centre y um", "cell", "master",
+                                               "type", "x um", "y um", "orientation", "tie cell", "tie nets"], rows)
+    print(f"spare map: {len(clusters)} clusters, {len(rows)} cells, written to {arguments.map}")
+
+    inverted = {int(bit) for bit in arguments.inverted.split(",") if bit.strip()}
+    versions = version_rows(design, masters, arguments.bits, inverted, problems)
+    header = ["bit", "cell", "place um", "output", "net", "drives", "level", "ID bit"]
+    write_table(arguments.versions, "Version ties", header, versions)
+    print(f"version ties: {len(versions)} of {arguments.bits} bits, written to {arguments.versions}")
+    for row in versions:
+        print(f"  bit {row[0]}: {row[1]} at {row[2]}, {row[3]} on {row[4]} to {row[5]}, level {row[6]}, reads {row[7]}")
+    if versions and len(versions) == arguments.bits:
+        value = sum(row[7] << row[0] for row in versions)
+        print(f"  ID bits {arguments.bits - 1}:0 read 0x{value:x}")
+        if arguments.expect is not None and value != int(arguments.expect, 0):
+            problems.append(f"ID bits {arguments.bits - 1}:0 read 0x{value:x}, not {arguments.expect}")
+
+    for problem in problems:
+        print(f"FAIL {problem}")
+    if problems:
+        print(f"SPARE MAP FAIL: {len(problems)} findings")
+        return 1
+    print("SPARE MAP PASS")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
