@@ -87,3 +87,13 @@ $(REVC_DIR)/spares.png: scripts/marks_picture.tcl $(REVC_DIR)/changes.txt
 
 .PHONY: revc-picture
 revc-picture: $(REVC_DIR)/spares.png
+
+# the spare map and the version tie table join each set of revision C's hand-off views
+.PHONY: revc-view-maps
+revc-view-maps: spare-map
+	for grade in rc80 rc83 rc90; do \
+		test -d $(VIEWS_ROOT)/$$grade || { echo "no views in $(VIEWS_ROOT)/$$grade"; exit 1; }; \
+		cp $(REVC_DIR)/final_spares/spare_map.csv $(REVC_DIR)/final_spares/version_ties.rst $(VIEWS_ROOT)/$$grade/; \
+	done
+
+views-c: revc-view-maps
