@@ -46,6 +46,7 @@ include tools/tools.mk
 -include flow/eco.mk
 -include flow/replay.mk
 -include flow/spares.mk
+-include flow/atpg.mk
 
 LAYOUT_DIR ?= build/layout
 PLACED_NETLIST ?= $(LAYOUT_DIR)/placed.v
@@ -151,6 +152,7 @@ ci:
 	signoff run signoff/tdp_b80.toml --only design,bench
 	$(MAKE) prove-mutants
 	$(MAKE) prove-mutants-cases
+	$(MAKE) atpg-case
 	$(MAKE) synth
 	$(MAKE) $(PLACE_TARGET)
 	$(MAKE) eqcheck
