@@ -97,3 +97,11 @@ revc-view-maps: spare-map
 	done
 
 views-c: revc-view-maps
+
+# the stuck-at patterns of revision C's routed netlist, with their report and fault list, into each set of its views
+.PHONY: patterns
+patterns: atpg
+	for grade in rc80 rc83 rc90; do \
+		mkdir -p $(VIEWS_ROOT)/$$grade/patterns; \
+		cp $(ATPG_DIR)/patterns.txt $(ATPG_DIR)/report.txt $(ATPG_DIR)/faults.txt $(VIEWS_ROOT)/$$grade/patterns/; \
+	done
