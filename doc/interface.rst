@@ -485,4 +485,88 @@ Scan
      - 8
      - Chain outputs
 
-Chains 0 to 6 hold the pixel-domain flip-flops and shift on ``clk``, chain 7 holds the register-domain flip-flops and shifts on ``cfg_clk``. In shift mode the tester drives both clocks with the 25 MHz shift clock. In functional use ``scan_en`` and ``test_mode`` are held at 0, and ``scan_out`` is then not specified.
+Every flip-flop is a scan flip-flop on one of eight chains, and ``scan_in[c]`` and ``scan_out[c]`` are the ends of chain c. Chains 0 to 6 hold the pixel-domain flip-flops and shift on ``clk``, and chain 7 holds the register-domain flip-flops and shifts on ``cfg_clk``. The order of each chain is part of the delivered netlist, and the lengths are listed in the Integration notes, section Scan. Flip-flop i of a chain is the i-th from its ``scan_in`` end, counting from 0. In functional use ``scan_en`` and ``test_mode`` are held at 0, and ``scan_out`` is then not specified.
+
+Test conditions
+~~~~~~~~~~~~~~~
+
+A scan test consists of a chain test followed by patterns, each of which is a load, one capture cycle and an unload. ``test_mode`` is held at 1 for the whole test. Both clock pins are driven by one tester clock at 25 MHz, so ``clk`` and ``cfg_clk`` have the same edges, and in capture both domains take the same single edge.
+
+``rst_n`` and ``cfg_rst_n`` are held at 1 for the whole test. With ``test_mode`` at 1 the reset pins clear the flip-flops directly, without the synchronisers, so a low reset pin would clear the chains during a load and the captured state during capture. The scan test therefore does not cover a fault that keeps a flip-flop out of reset.
+
+Every tester cycle is 40 ns long and has the same timing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Time in the cycle
+     - Event
+   * - 0 ns
+     - ``scan_en``, ``scan_in`` and the functional inputs change. Both clocks are low.
+   * - 15 ns
+     - ``scan_out`` and the functional outputs are strobed.
+   * - 20 ns
+     - ``clk`` and ``cfg_clk`` rise together.
+   * - 40 ns
+     - Both clocks fall, and the next cycle begins.
+
+The ports are driven and observed as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Chain test
+     - Load and unload
+     - Capture cycle
+   * - ``test_mode``, ``rst_n``, ``cfg_rst_n``
+     - 1
+     - 1
+     - 1
+   * - ``scan_en``
+     - 1
+     - 1
+     - 0
+   * - ``clk``, ``cfg_clk``
+     - tester clock
+     - tester clock
+     - tester clock, one rising edge
+   * - ``scan_in``
+     - 0, 0, 1, 1 repeated
+     - the load
+     - any value
+   * - Functional inputs
+     - any value, held
+     - the pattern's values from the first cycle
+     - held from the load
+   * - ``scan_out``
+     - compared from cycle L on
+     - the unload of the previous pattern, compared
+     - not compared
+   * - Functional outputs
+     - not compared
+     - not compared
+     - compared at 15 ns
+
+The functional inputs are every input other than the clocks, resets and scan ports (``px_valid``, ``px_sof``, ``px_data``, ``trk_ready`` and the AXI4-Lite inputs). The functional outputs are ``trk_valid``, ``trk_data``, ``trk_last``, ``irq`` and the AXI4-Lite outputs. A bit that the pattern set gives as unknown is not compared.
+
+Load and unload
+~~~~~~~~~~~~~~~
+
+A load is L shift cycles with ``scan_en`` at 1, where L is the length of the longest chain. On shift cycle k (0 to L-1) ``scan_in[c]`` takes bit k of the load of chain c. After the load, flip-flop i of a chain holds the bit taken on cycle L-1-i. A chain shorter than L takes its first L-n bits as fill, which leave through its end, where n is the length of the chain.
+
+Each load also unloads the state that the previous pattern captured. At 15 ns of shift cycle k, ``scan_out[c]`` shows the captured value of flip-flop n-1-k of chain c, for k from 0 to n-1. From cycle n on, the ``scan_out`` of a shorter chain shows the bits of the current load, which are not part of the unload. The last pattern is unloaded by one more load, whose bits can take any value.
+
+Capture
+~~~~~~~
+
+The functional inputs take the pattern's values at 0 ns of the first shift cycle of its load and hold them until the capture cycle ends. The capture cycle follows the last shift cycle directly. ``scan_en`` falls at 0 ns, the functional outputs are strobed at 15 ns, and both clocks rise once at 20 ns. The next cycle is the first shift cycle of the next load, with ``scan_en`` at 1 again.
+
+Each clock gate acts on the capture edge as in functional use. Its latch is open while the clock is low, so from 0 ns of the capture cycle it takes the functional enable that the loaded state and the held inputs give. A gate whose enable is 0 holds the capture edge back, and its flip-flops keep their loaded values. Every other flip-flop takes its functional data input.
+
+The nine SRAM macros are not tested by the scan test, and their read data is taken as unknown. Every captured bit and functional output that depends on it is therefore given as unknown and not compared. The macros' clocks run during the test and their selects and write enables follow the chain contents, so the contents of the macros are undefined after a scan test.
+
+Chain test
+~~~~~~~~~~
+
+The test starts with a chain test of 2L+8 shift cycles, with ``scan_en`` at 1 throughout and no capture. Every ``scan_in`` takes the sequence 0, 0, 1, 1, repeated from cycle 0. From cycle L on, ``scan_out[c]`` must show the bit that ``scan_in[c]`` took n cycles earlier, and every such bit is compared. The chain test covers the shift path, which capture can't reach because no scan data pin is selected while ``scan_en`` is 0. This includes the scan data pins, the scan enables of the flip-flops and the buffers between the flip-flops of a chain.

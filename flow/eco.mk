@@ -222,7 +222,9 @@ ECO_SIGNOFF_CHECKS = eco-frozen-check eco-frozen-check-cases eqcheck-eco \
 	'scan-shift SCAN_NETLIST=$(ECO_NETLIST) DFT_DIR=$(ECO_DFT_DIR)' \
 	'xcheck-netlist XCHECK_NETLIST=$(ECO_NETLIST) DFT_DIR=$(ECO_DFT_DIR)' eco-clock-report \
 	$(if $(filter revb,$(ECO_REVISION)),revb-bench-on-a revb-proof-against-a) \
-	$(if $(filter revc,$(ECO_REVISION)),spare-reach-case spare-map revc-version-proofs revc-version-cases)
+	$(if $(filter revc,$(ECO_REVISION)),spare-reach-case spare-map revc-version-proofs revc-version-cases patterns \
+		'patterns-replay REPLAY_NETLIST=$(ECO_NETLIST) PATTERNS=$(ATPG_DIR)/patterns.txt REPLAY_DIR=$(ECO_DIR)/replay' \
+		'patterns-replay-cases REPLAY_NETLIST=$(ECO_NETLIST) PATTERNS=$(ATPG_DIR)/patterns.txt REPLAY_DIR=$(ECO_DIR)/replay')
 ECO_NETLIST = $(ECO_DIR)/final.v
 
 # the configurations of a revision share its layout, so they run side by side, at most two at once: a run holds about

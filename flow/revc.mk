@@ -105,3 +105,17 @@ patterns: atpg
 		mkdir -p $(VIEWS_ROOT)/$$grade/patterns; \
 		cp $(ATPG_DIR)/patterns.txt $(ATPG_DIR)/report.txt $(ATPG_DIR)/faults.txt $(VIEWS_ROOT)/$$grade/patterns/; \
 	done
+
+# slack by path class at each speed grade, with that grade's constraints, on the parasitics of its own sign-off run
+$(REVC_DIR)/reports/path_classes_%.txt: scripts/path_classes.tcl $(REVC_DIR)/final.odb
+	@test -f $(REVC_DIR)/signoff-$*/parasitics/ss_100C_1v60.spef -a -f $(REVC_DIR)/signoff-$*/parasitics/ff_n40C_1v95.spef || \
+		{ echo "no parasitics of the sign-off run in $(REVC_DIR)/signoff-$*"; exit 1; }
+	mkdir -p $(REVC_DIR)/logs $(REVC_DIR)/reports
+	RESULTS=$(REVC_DIR) THREADS=4 SDC_FILE=$(revb_grade_sdc_b$(*:c%=%)) REPORT=$@ \
+	PATCH_ENDPOINTS='$(REVC_PATCH_ENDPOINTS)' PATCH_ENDPOINT_COUNT=4 WATCH_HOLD='$(REVC_WATCH_HOLD)' \
+	SPEF_SLOW=$(REVC_DIR)/signoff-$*/parasitics/ss_100C_1v60.spef SPEF_FAST=$(REVC_DIR)/signoff-$*/parasitics/ff_n40C_1v95.spef \
+	$(PNR) scripts/path_classes.tcl > $(REVC_DIR)/logs/path_classes_$*.log 2>&1 || { tail -30 $(REVC_DIR)/logs/path_classes_$*.log; exit 1; }
+	cat $@
+
+.PHONY: revc-path-classes
+revc-path-classes: $(foreach grade,c80 c83 c90,$(REVC_DIR)/reports/path_classes_$(grade).txt)
