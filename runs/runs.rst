@@ -116,3 +116,23 @@ Each row is a deciding run of the layout flow; its record is in this folder. Sla
      - 46.3 %
      - ``cfg_clk`` latest 3.477 ns at ss (12 ps over ECO90 1), no clock cell or wire changed
      - SIGNOFF PASS at 12.5, 12.0 and 11.1 ns, ``frozen`` and the 1 % budget goal included (``runs/revb_rounds.rst``)
+   * - ECOC 1a
+     - revision C on revision B's layout, attempt 1: 783 spares, 8 version cells, 3 cells removed
+     - routed after four route variants (cover over and under clock wires along the access nets: 9,759, 6,216 and 1,501 router violations; near the new cells only: 0)
+     - -0.046 / -0.072 flow; +0.145 / 0 sign-off's parasitics (11.1 ns)
+     - +0.075
+     - 0
+     - clean
+     - 47.4 % (sign-off's figure)
+     - ``clk`` 2.950 to 3.339, ``cfg_clk`` 3.250 to 3.480 (sign-off's parasitics)
+     - not kept: the spare flip-flops' ``CLK`` pins were left open, which the spare reach check failed on (62 findings)
+   * - ECOC 1
+     - attempt 2: the same with ``CLK`` tied; 794 cells changed, 1,059 nets routed
+     - routed, sign-off of all three speed grades
+     - +1.137 / 0 (12.5 ns), +0.145 / 0 (11.1 ns)
+     - +0.075
+     - 0
+     - clean
+     - 47.4 % (sign-off's figure)
+     - ``clk`` 2.950 to 3.340 (14 ps over ECOB 1), ``cfg_clk`` 3.248 to 3.478 (1 ps over), skew 0.528
+     - SIGNOFF PASS at 12.5 ns (``--record``) with ``frozen`` and the 2 % budget goal; 12.0 and 11.1 ns below (``runs/revc_rounds.rst``)
