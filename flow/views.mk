@@ -14,37 +14,17 @@ revision_dir_r90 = build/eco90
 revision_func_sdc_r90 = eco/r90/constraints/tdp_func.sdc
 revision_signoff_r90 = build/eco90/signoff/report.json
 
-# revision B: one database, signed off at all three speed grades
-revision_dir_rb80 = build/ecob
-revision_func_sdc_rb80 = $(SDC_FUNC)
-revision_signoff_rb80 = build/ecob/signoff-b80/report.json
-revision_dir_rb83 = build/ecob
-revision_func_sdc_rb83 = eco/constraints/tdp_func.sdc
-revision_signoff_rb83 = build/ecob/signoff-b83/report.json
-revision_dir_rb90 = build/ecob
-revision_func_sdc_rb90 = eco/r90/constraints/tdp_func.sdc
-revision_signoff_rb90 = build/ecob/signoff-b90/report.json
-
-# revision C: one database, signed off at all three speed grades
-revision_dir_rc80 = build/ecoc
-revision_func_sdc_rc80 = $(SDC_FUNC)
-revision_signoff_rc80 = build/ecoc/signoff-c80/report.json
-revision_dir_rc83 = build/ecoc
-revision_func_sdc_rc83 = eco/constraints/tdp_func.sdc
-revision_signoff_rc83 = build/ecoc/signoff-c83/report.json
-revision_dir_rc90 = build/ecoc
-revision_func_sdc_rc90 = eco/r90/constraints/tdp_func.sdc
-revision_signoff_rc90 = build/ecoc/signoff-c90/report.json
+# revisions B and C: one database each, signed off at all three speed grades with each grade's constraints
+grade_func_sdc_80 = $(SDC_FUNC)
+grade_func_sdc_83 = eco/constraints/tdp_func.sdc
+grade_func_sdc_90 = eco/r90/constraints/tdp_func.sdc
+$(foreach revision,b c,$(foreach grade,80 83 90,$(eval revision_dir_r$(revision)$(grade) = build/eco$(revision)) \
+	$(eval revision_func_sdc_r$(revision)$(grade) = $(grade_func_sdc_$(grade))) \
+	$(eval revision_signoff_r$(revision)$(grade) = build/eco$(revision)/signoff-$(revision)$(grade)/report.json)))
 
 # the 90 MHz revision and revisions B and C get constraints for each corner, since at 11.1 ns no one register lies
 # within the read-back tolerance of the mean clock arrival at all three corners
-revision_sdc_by_corner_r90 = yes
-revision_sdc_by_corner_rb80 = yes
-revision_sdc_by_corner_rb83 = yes
-revision_sdc_by_corner_rb90 = yes
-revision_sdc_by_corner_rc80 = yes
-revision_sdc_by_corner_rc83 = yes
-revision_sdc_by_corner_rc90 = yes
+$(foreach revision,r90 rb80 rb83 rb90 rc80 rc83 rc90,$(eval revision_sdc_by_corner_$(revision) = yes))
 
 REVISION ?= r80
 REVISION_DIR ?= $(revision_dir_$(REVISION))

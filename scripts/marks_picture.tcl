@@ -1,25 +1,4 @@
-read_lef $::env(TECH_LEF)
-read_lef $::env(CELL_LEF)
-read_lef $::env(SRAM_LEF)
-read_def $::env(DEF)
-
-# the grid, taps and rows are taken out of this copy, so that the marks stand over the cells and wires alone
-set block [ord::get_db_block]
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] eq "CORE_WELLTAP"} {
-        odb::dbInst_destroy $inst
-    }
-}
-foreach net [$block getNets] {
-    if {[$net isSpecial]} {
-        foreach wire [$net getSWires] {
-            odb::dbSWire_destroy $wire
-        }
-    }
-}
-foreach row [$block getRows] {
-    odb::dbRow_destroy $row
-}
+source [file join [file dirname [info script]] picture_layout.tcl]
 
 # marks by group, a symbol and colour each, and a key in the north-west corner
 set file [open $::env(MARKS)]
