@@ -117,6 +117,23 @@ tdp_c83,setup_slack_ns,1.04492
 tdp_c83,synth_cells,42999
 tdp_c83,timed_endpoints,66238
 tdp_c83,wire_length_um,3.00944e+06
+tdp_c90,bench_cycles,7026
+tdp_c90,bench_dropped_candidates,0
+tdp_c90,bench_pixels_per_cycle,8
+tdp_c90,cell_area_um2,691102
+tdp_c90,core_area_um2,7.01366e+06
+tdp_c90,die_area_um2,7.15457e+06
+tdp_c90,eco_changed_cells_pct,1.47507
+tdp_c90,excepted_endpoints,8
+tdp_c90,exceptions,6
+tdp_c90,hold_slack_ns,0.075074
+tdp_c90,max_delays_ns,5
+tdp_c90,period_ns,11.1
+tdp_c90,power_mw,199.208
+tdp_c90,setup_slack_ns,0.144924
+tdp_c90,synth_cells,42999
+tdp_c90,timed_endpoints,66238
+tdp_c90,wire_length_um,3.00944e+06
 tdp_eco,bench_cycles,7040
 tdp_eco,bench_dropped_candidates,0
 tdp_eco,bench_pixels_per_cycle,8
