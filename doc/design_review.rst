@@ -320,3 +320,49 @@ The plan of revision B, the border-ring rule as a functional ECO, was read again
      - The patch lifts the hold on those registers alone, moves only their D pins and holds them again. The frozen check lists the reconnected pins and shows their cells' type, place, clock and scan pins unchanged. The 83.3 MHz and 90 MHz rounds rebuild their DEFs byte for byte with the changed scripts.
      - ``make eco-frozen-check ECO_REVISION=revb``; rounds of ``r83`` and ``r90`` run again
      - passed
+
+Tapeout base review
+-------------------
+
+The plan of revision C, the tapeout base with spare cells, a metal-programmable version field, the removal of revision B's dead cells and stuck-at test patterns, was read against the requirements, the released project and its records before the work began. These rows answer its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 27 20 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - J1
+     - Every flip-flop is a scan flip-flop, so the faults on the scan-data and scan-enable pins never show in a capture pattern. Graded on capture alone, fault coverage stops near 91 %, or a SAT step on a capture-only model calls these faults redundant and inflates test coverage.
+     - serious
+     - The pattern set starts with a chain test graded by simulating the shift, and its detections form a class of their own. No fault is called redundant on a model that leaves the shift out.
+     - The chain-test class of ``make patterns`` and its replay; the replay with a planted scan-data fault fails the chain test (``make patterns-replay-cases``, ``runs/revc_patterns.rst``)
+     - passed
+   * - J2
+     - Sign-off's frozen check counts an added flip-flop against ``clock_tree`` and a removed cell against ``placement``, so every grade fails ``frozen`` on the spare flip-flops unless they are named.
+     - serious
+     - The spare flip-flops (``spare_f*_flop_*``, clock pin on a tie cell and on no clock net) and the three removed cells stand under ``except`` with their reason. ``make eco-frozen-check ECO_REVISION=revc`` still compares the wiring of every clock net with revision B's.
+     - ``frozen`` in the three sign-off runs; ``make eco-frozen-check ECO_REVISION=revc``
+     - STATUS_J2
+   * - J3
+     - Revision B's latest ``cfg_clk`` arrival is 3.477 ns at ss against 3.5 ns, its 22 cells moved it 12 ps without touching a clock wire, and the released route drops the clock rule's blockages round changed cells and covers no adjacent layer. Revision C adds about thirty times as many cells.
+     - serious
+     - Spares, ties and version cells stand at least 1 um from clock wires on li1 to met2 and 2 um from wires of the non-default rule. New wires are blocked over and under clock wires within 10 to 20 um of the new cells, and each attempt's clock at three corners and the hold path ``u_regs.store_data[21]`` to ``u_regs.read_data[21]`` at ff are judged on sign-off's parasitics before sign-off.
+     - ``make revc-judge`` and ``make revb-judge`` (``runs/revc_rounds.rst``); ``clocks`` and ``slack`` in sign-off
+     - passed
+   * - J4
+     - Revision B's bit 0 gate bypasses the read multiplexer's last ``nand4`` and its buffer. Removing ``rebuffer5312`` and ``antload30`` alone leaves that ``nand4`` (``u_regs._0857_``) driving nothing.
+     - serious
+     - The whole chain is removed, each cell named under ``except``, and the round reports every cell outside the spares that drives no load against a list of reasons.
+     - ``make no-load``; the round's complete proof against revision B's RTL
+     - passed
+   * - J5
+     - Reaching every logic cell within 150 um takes about 76 clusters, which 500 to 700 spare cells can't fill with the whole mix of twelve types, and "within 150 um of a cluster" says nothing about how far the needed type is.
+     - serious
+     - Small clusters (inverters, NAND2, NOR2, tie) within 150 um of every logic cell and full clusters within 300 um, placed for reach first, with the write channels and column strips as regions, the worst distance measured for each type, and a budget of 2 %.
+     - ``make spare-reach`` and its failing case with a cluster taken out (``make spare-reach-case``)
+     - passed

@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Katoomba-TDP is delivered as a hard block for the readout ASIC, which instantiates it once for each of the sensor's four windows. Each instance takes the pixel bus of its window from the receiver at its west edge, sends track reports to the link block at its east edge, and is configured over AXI4-Lite at its north edge. Revision A is delivered in three speed grades: the base revision closed at 80 MHz, the timing ECO revision at 83.3 MHz, and the 90 MHz speed grade for the sensor's faster readout mode. Revision B changes the function (section Revision B) and is delivered at the same three speed grades on one layout. Both later revisions are made from the routed database of run 04 and share its pins, floorplan, power grid, clock tree with its wires, and scan chains. The 83.3 MHz revision has run 04's layout unchanged, and the 90 MHz revision differs from it in one resized cell and the wires of 147 nets. The figures below are those of run 04 unless a row or column names another revision, and the timing figures of the ECO revisions are in their round tables in the run records. The ports and registers are specified in the Interface document, and the design in the Specification.
+Katoomba-TDP is delivered as a hard block for the readout ASIC, which instantiates it once for each of the sensor's four windows. Each instance takes the pixel bus of its window from the receiver at its west edge, sends track reports to the link block at its east edge, and is configured over AXI4-Lite at its north edge. Revision A is delivered in three speed grades: the base revision closed at 80 MHz, the timing ECO revision at 83.3 MHz, and the 90 MHz speed grade for the sensor's faster readout mode. Revision B changes the function (section Revision B) and is delivered at the same three speed grades on one layout. Revision C, the tapeout base (section Revision C), keeps revision B's function on revision B's layout with spare cells and a metal-programmable version field added, and is delivered at the same three speed grades with stuck-at test patterns. Both later revisions are made from the routed database of run 04 and share its pins, floorplan, power grid, clock tree with its wires, and scan chains. The 83.3 MHz revision has run 04's layout unchanged, and the 90 MHz revision differs from it in one resized cell and the wires of 147 nets. The figures below are those of run 04 unless a row or column names another revision, and the timing figures of the ECO revisions are in their round tables in the run records. The ports and registers are specified in the Interface document, and the design in the Specification.
 
 .. list-table::
    :header-rows: 1
@@ -31,6 +31,11 @@ Katoomba-TDP is delivered as a hard block for the readout ASIC, which instantiat
      - revision B, functional ECO round 1 on the ``r90`` layout
      - 23 of 53,807 from ``r90`` (22 added, 1 removed)
      - ``signoff/tdp_b80.toml``, ``tdp_b83.toml``, ``tdp_b90.toml``
+   * - ``rc80``, ``rc83``, ``rc90``
+     - 12.5 and 25.0, 12.0 and 24.0, 11.1 and 22.2 ns
+     - revision C, ECO round 1 on the ``rb`` layout
+     - 794 of 53,828 from ``rb`` (791 added, 3 removed)
+     - ``signoff/tdp_c80.toml``, ``tdp_c83.toml``, ``tdp_c90.toml``
 
 Revision B
 ----------
@@ -89,6 +94,155 @@ Revision B has one layout, signed off at each speed grade with that grade's cons
 The latest ``cfg_clk`` arrival at the slow corner is 12 ps later than in the 90 MHz revision (3.477 against 3.465 ns), from patch wires routed beside ``cfg_clk`` wires in the register block; no clock cell or wire changed. The mean arrivals in this table are those of sign-off's clock check; they lie within 1 ps (``clk``) and 8 ps (``cfg_clk``) of the 90 MHz figures of section Port timing.
 
 The hand-off SDC of revision B is written once for each corner and mode (``tdp_top_func_ss_100C_1v60.sdc`` and so on, six in each of ``build/views/rb80``, ``rb83`` and ``rb90``). Each is written in a session with only its own corner loaded, so the register named for a port budget is the one nearest the mean clock arrival at that corner, a fraction of a picosecond from it. The Liberty view of a corner is written from the functional SDC of the same corner. Time each corner in a session of its own with the SDC of that corner, because one SDC loaded for several corners would count every corner's port budgets from one corner's register.
+
+Revision C
+----------
+
+Revision C is the tapeout base. Its function and everything seen at its ports are revision B's, and ``ID`` reads 0x54445002, so host software can't tell it from revision B. The two are told apart by their layout, hand-off views and test patterns: revision C's routed DEF (SHA-256 ``f915b7d555625ab3...``) holds 783 spare cells, four version tie cells and four version gates, and lacks three dead cells of revision B. Its pins, outline, macros, power grid, clock tree with its wires and scan chains are revision B's, so the pin, port and scan tables of this document hold for it.
+
+Spare cells
+~~~~~~~~~~~
+
+The spare cells stand in 85 small and 31 full clusters. Every input of a spare cell is on its cluster's tie cell (``spare_sNN_tie`` or ``spare_fNN_tie``, nets ``spare_sNN_tie_lo`` and ``spare_fNN_tie_hi`` and ``_lo``), and every output is open. The spare flip-flops have clock, data, scan data and scan enable on the low tie and the reset on the high tie, and belong to no clock tree or scan chain. The database marks every spare and version tie dont_touch. The map of every cluster, with its place, cells and tie nets, is ``spare_map.csv`` in each set of revision C's hand-off views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Type
+     - Cell
+     - Cells
+     - Worst distance from a logic cell
+   * - Inverter
+     - ``inv_2``
+     - 119
+     - 145.0 um (limit 150)
+   * - NAND2
+     - ``nand2_1``
+     - 119
+     - 147.0 um (limit 150)
+   * - NOR2
+     - ``nor2_1``
+     - 119
+     - 145.2 um (limit 150)
+   * - AND2, OR2, AOI21, OAI21
+     - ``and2_1``, ``or2_1``, ``a21oi_1``, ``o21ai_1``
+     - 31 each
+     - 287.8 to 290.4 um (limit 300)
+   * - MUX2, XOR2, XNOR2
+     - ``mux2_1``, ``xor2_1``, ``xnor2_1``
+     - 31 each
+     - 288.2 to 290.6 um (limit 300)
+   * - Buffer
+     - ``buf_4``
+     - 31
+     - 289.9 um (limit 300)
+   * - Flip-flop with reset
+     - ``sdfrtp_1``
+     - 62
+     - 288.1 um (limit 300)
+   * - Tie
+     - ``conb_1``
+     - 116
+     -
+
+A metal-only change that uses a spare cell takes the cell's inputs off the tie net and wires them and its output on met1 to met4. The clock of a spare flip-flop is connected to a clock net by that change, which then needs its own clock and hold analysis. The spare cells keep 1 um from clock wires on li1 to met2 and 2 um from the wider wires of the clock tree's non-default rule, and a change should keep its new wires off the layers just above and below a clock wire, as revision C's own wires are.
+
+Version field
+~~~~~~~~~~~~~
+
+Bits 3:0 of ``ID`` come from the tie cells ``version_tie_0`` to ``version_tie_3`` beside the register block's read multiplexer. A metal-only change sets a bit by moving the bit's net from the tie output in use to the other output of the same tie cell, and changes nothing else.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Tie cell
+     - Net
+     - Output in use
+     - Reads
+     - After moving the net
+   * - 0
+     - ``version_tie_0``
+     - ``version_tie_0_hi``
+     - ``HI``
+     - 0
+     - 1 (on ``LO``)
+   * - 1
+     - ``version_tie_1``
+     - ``version_tie_1_hi``
+     - ``HI``
+     - 1
+     - 0 (on ``LO``)
+   * - 2
+     - ``version_tie_2``
+     - ``version_tie_2_lo``
+     - ``LO``
+     - 0
+     - 1 (on ``HI``)
+   * - 3
+     - ``version_tie_3``
+     - ``version_tie_3_lo``
+     - ``LO``
+     - 0
+     - 1 (on ``HI``)
+
+For each bit, revision C's routed netlist with that bit's net moved is proved equal to revision B's RTL with that ``ID`` bit inverted (``make revc-version-proofs``), and the same netlist fails against revision B's RTL as it stands (``make revc-version-cases``).
+
+Revision C has one layout, signed off at each speed grade with that grade's constraints (``signoff/tdp_c80.toml``, ``tdp_c83.toml``, ``tdp_c90.toml``). The columns give the figures of its ``--record`` sign-off runs, port slack from ``make revc-path-classes`` on their parasitics, and the clock at three corners from ``make eco-clock-corners ECO_REVISION=revc`` on the parasitics of the 11.1 ns run, beside revision B's from ``make revb-judge``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``rc80``, 12.5 and 25.0 ns
+     - ``rc83``, 12.0 and 24.0 ns
+     - ``rc90``, 11.1 and 22.2 ns
+   * - Sign-off
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+   * - Setup slack, ss_100C_1v60; hold slack, ff_n40C_1v95 and ss_100C_1v60
+     - +1.137 ns; +0.075 and +0.566 ns
+     - +1.045 ns; +0.075 and +0.566 ns
+     - +0.145 ns; +0.075 and +0.566 ns
+   * - Port setup slack at ss_100C_1v60: pixel bus, track stream, AXI4-Lite
+     - +2.367, +2.483, +5.451 ns
+     - +1.867, +1.983, +4.451 ns
+     - +0.967, +1.083, +2.651 ns
+   * - Mean clock arrival at the registers, ``clk`` and ``cfg_clk`` (the port budgets' reference)
+     - 2.938 and 3.185 ns (ss_100C_1v60), 1.694 and 1.829 ns (tt_025C_1v80), 1.163 and 1.244 ns (ff_n40C_1v95)
+     - the same
+     - the same
+   * - Insertion delay and skew over both clocks, ss_100C_1v60 (revision B)
+     - 2.950 to 3.478 ns, 0.528 ns (2.952 to 3.477 ns, 0.525 ns)
+     - the same
+     - the same
+   * - Latest arrival of ``clk`` and of ``cfg_clk``, ss_100C_1v60 (revision B)
+     - 3.340 and 3.478 ns (3.326 and 3.477 ns)
+     - the same
+     - the same
+   * - The same over both clocks at tt_025C_1v80 (revision B)
+     - 1.661 to 2.034 ns, 0.373 ns (1.661 to 2.033 ns)
+     - the same
+     - the same
+   * - The same at ff_n40C_1v95 (revision B)
+     - 1.116 to 1.393 ns, 0.278 ns (1.115 to 1.393 ns)
+     - the same
+     - the same
+   * - Static IR drop, ``VDD`` and ``VSS``
+     - 0.95% and 1.03%
+     - 0.97% and 1.05%
+     - 1.01% and 1.10%
+   * - Power on the workload, tt_025C_1v80
+     - 185.0 mW
+     - 189.7 mW
+     - 199.2 mW
+   * - Cells changed from revision B (sign-off's goal)
+     - 794 of 53,828 (1.48 %): 791 added, 3 removed
+     - the same layout
+     - the same layout
+
+The spare cells draw only leakage, since every input is tied, and add no switching power. The hand-off views of revision C carry one hand-off SDC for each corner and mode, as revision B's do, and read back at 0.0 ps at every corner and mode, from the project's constraints (``make views-check-c80``, ``-c83``, ``-c90``) and from the worst slacks of each grade's ``--record`` run (``make views-signoff-check-c80``, ``-c83``, ``-c90``).
 
 Clocks
 ------
@@ -466,7 +620,89 @@ The netlist holds 86 clock gates, all ``sky130_fd_sc_hd__sdlclkp_4`` behind ``td
      -
      - 86
 
-No ATPG tool is installed on the machine that builds the block. No test patterns are delivered, and the fault coverage has not been measured.
+Stuck-at test patterns
+~~~~~~~~~~~~~~~~~~~~~~
+
+Revision C is delivered with stuck-at test patterns for the protocol of the Interface, section Scan: a chain test, then loads, single capture cycles on both clocks at once and unloads, with ``test_mode``, ``rst_n`` and ``cfg_rst_n`` held at 1 and the SRAM macros' read data unknown. ``make patterns`` makes them with the project's own generator (``atpg/``) from revision C's routed netlist and puts them, with their report and fault list, into ``patterns/`` of each set of revision C's views. They are not kept in the repository. Revisions A and B have no patterns.
+
+The fault list holds a stuck-at-0 and a stuck-at-1 fault on every pin of every standard cell of the routed netlist, fill, taps, decap and diodes excepted, and on every bit of the macros' pins. The 4,724 faults of the spare cells and their ties can't be tested, since every input is tied and every output open, and are counted apart. The figures below are those of ``make patterns`` on the routed netlist of revision C (``runs/revc_patterns.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Faults
+     - Meaning
+   * - Detected by the chain test
+     - 94,241
+     - Seen at a scan output when the chain test is simulated with the fault, which includes the scan data and scan enable pins, the clock trees and the buffers between flip-flops
+   * - Detected by capture
+     - 321,812
+     - Seen at a compared bit of an unload or a functional output
+   * - Proved redundant
+     - 713
+     - No pattern can show the fault in capture, proved by a SAT query with macro outputs and held pins left free, and shift can't reach the fault site
+   * - Untestable for a stated cause
+     - 15,716
+     - Held by the protocol (9,642 on the reset and ``test_mode`` pins and their trees), on the macros' pins (2,214), seen only at macro inputs (2,044), needing known macro outputs (1,673), and 143 others (tied, open output, no path to an observed point)
+   * - Aborted
+     - 2
+     - The SAT query ran out of its budget
+   * - Undetected
+     - 4,678
+     - Mostly scan enable stuck-at 0 on flip-flops whose functional data during the chain test is unknown (4,298), and 380 proved untestable in capture but reachable in shift
+   * - Fault coverage
+     - 95.17 %
+     - Detected over all 437,162 counted faults
+   * - Test coverage
+     - 95.33 %
+     - Detected over the counted faults less the proved redundant ones
+
+The set has 3,610 patterns. The chain test takes 3,368 shift cycles and each pattern 1,681 (1,680 of load and unload and one capture), so the test takes 6,071,778 cycles, 242.9 ms at 25 MHz.
+
+Pattern file
+~~~~~~~~~~~~
+
+The stuck-at patterns of a netlist are delivered as one text file, which the tester program is made from and which ``make patterns-replay`` replays on the netlist. The protocol that the file describes is given in the Interface, section Scan. The file holds one record a line, and each record starts with its keyword. A line that starts with ``#`` is a comment. A bit string has one character a cycle or a port bit, with character k for shift cycle k, counting from 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record
+     - Content
+   * - ``format tdp-scan 1``
+     - The format and its version. It comes first.
+   * - ``chains 8 length L``
+     - The number of chains and L, the length of the longest chain, which is the number of shift cycles of a load.
+   * - ``chain C N``
+     - One for each chain C (0 to 7), with N, its number of flip-flops. N must equal the length of chain C in the netlist's scan order.
+   * - ``inputs NAME ...``
+     - The functional input bits in the order of the ``pi`` strings, each named as the port bit, such as ``px_data[3]``, or as the port alone for a 1-bit port, such as ``px_valid``. Every functional input bit is named once.
+   * - ``outputs NAME ...``
+     - The functional output bits in the order of the ``po`` strings, named in the same way. Every functional output bit is named once.
+   * - ``chaintest CYCLES``
+     - The length of the chain test in shift cycles (2L+8).
+   * - ``chaintest_in C BITS``
+     - One for each chain, CYCLES characters 0 or 1, the bit that ``scan_in[C]`` takes on each cycle of the chain test.
+   * - ``chaintest_out C BITS``
+     - One for each chain, CYCLES characters 0, 1 or X, the bit expected on ``scan_out[C]`` at the strobe of each cycle. The first L are X.
+   * - ``pattern P``
+     - Starts pattern P. Patterns are numbered from 0 without gaps.
+   * - ``load C BITS``
+     - One for each chain, L characters 0 or 1, the bit that ``scan_in[C]`` takes on each shift cycle of the pattern's load. A chain of N flip-flops takes L-N fill bits first.
+   * - ``pi BITS``
+     - One character 0 or 1 for each name of ``inputs``, the values held on the functional inputs from the first shift cycle of the load to the end of the capture cycle.
+   * - ``po BITS``
+     - One character 0, 1 or X for each name of ``outputs``, the values expected at the strobe of the capture cycle.
+   * - ``unload C BITS``
+     - One for each chain, L characters 0, 1 or X, the bit expected on ``scan_out[C]`` on each shift cycle of the next load, which is the state that the pattern captured. A chain of N flip-flops has X from character N on, because its output then shows the next load. After the last pattern, one more load of any value unloads it.
+   * - ``end``
+     - Ends the pattern. Every pattern has all eight ``load`` and ``unload`` records, one ``pi`` and one ``po``, in any order before its ``end``.
+
+An X stands for a value that the pattern set does not predict, which is never compared. Every bit that depends on the SRAM macros' read data is X.
+
+The replay drives the file on the routed netlist in the simulator and compares every bit that is not X. It runs the chain test on its own and the patterns in slices (``REPLAY_SLICE``, 100 by default), each slice starting with a load of its first pattern, at most four simulator processes at a time. ``make patterns-replay REPLAY_NETLIST=NETLIST PATTERNS=FILE REPLAY_DIR=FOLDER`` fails unless every slice gives ``PATTERNS PASS``, and lists each slice's verdict with the sums in FOLDER/replay.txt. A file that breaks one of the rules above fails the replay.
+
 
 Hand-off views
 --------------
@@ -496,8 +732,18 @@ The views of a revision are built by make from its routed database, and each set
      - ``eco/r90/constraints/tdp_func.sdc``
      - ``build/views/r90``
      - ``make views-90``
+   * - ``rb80``, ``rb83``, ``rb90``
+     - ``build/ecob``
+     - those of ``r80``, ``r83`` and ``r90``
+     - ``build/views/rb80`` and so on
+     - ``make views-b``
+   * - ``rc80``, ``rc83``, ``rc90``
+     - ``build/ecoc``
+     - those of ``r80``, ``r83`` and ``r90``
+     - ``build/views/rc80`` and so on, with ``spare_map.csv``, ``version_ties.rst`` and, after ``make patterns``, ``patterns/``
+     - ``make views-c``
 
-Every revision uses ``constraints/tdp_shift.sdc`` for scan shift, and ``make views`` builds all three sets.
+Every revision uses ``constraints/tdp_shift.sdc`` for scan shift, and ``make views`` builds the three sets of revision A.
 
 .. list-table::
    :header-rows: 1
@@ -531,12 +777,12 @@ The SRAM macro has a typical timing view only. The block's slow and fast views u
 
 Each Liberty view is written in a session with only its own corner loaded, from the functional constraints without the port drivers. The SPEF is extracted from the DEF as in sign-off, with the kit's nominal via resistances at every corner.
 
-The LEF and Liberty views are kept in ``views/r80``, ``views/r83`` and ``views/r90`` (``make views-copy-80``, ``-83`` and ``-90``), together with a manifest that gives the size and SHA-256 of every view of the revision. Sign-off compares the kept LEF and Liberty views with a rebuild.
+The LEF and Liberty views are kept in ``views/r80``, ``views/r83``, ``views/r90`` and the folders of revisions B and C (``make views-copy-80``, ``-83``, ``-90``, ``-b80`` and so on), together with a manifest that gives the size and SHA-256 of every view of the revision. Sign-off compares the kept LEF and Liberty views with a rebuild.
 
 Hand-off constraints
 ~~~~~~~~~~~~~~~~~~~~
 
-The hand-off SDC stands alone. It holds the project's constraints of its mode with every sourced file inlined, and it propagates the clocks. Where the project's constraints count a port budget from the mean clock arrival at the registers, which is found at each corner on the built tree, the hand-off SDC names the clock pin of one register instead, the one nearest that mean over the three corners. A comment above each of these pins gives its distance from the mean at each corner. At the fast corner the pin of ``clk`` lies about 18 ps from the mean, so port slacks there differ from sign-off's by that much. For the 80 MHz and 83.3 MHz revisions the worst slacks still agree, because no port path is the worst at any corner. At 11.1 ns the worst functional setup path at the typical and fast corners is a port path, and the 90 MHz hand-off SDC reads it 11.4 ps and 17.1 ps lower than sign-off does. Its reference pin of ``clk`` lies -6.2, +10.6 and +16.3 ps from the mean at the three corners, the closest that one register of the 11,754 comes at all three. The hand-off figures are thus on the safe side, and ``make views-check-90`` fails on these two figures, which stand in the pending list.
+The hand-off SDC stands alone. It holds the project's constraints of its mode with every sourced file inlined, and it propagates the clocks. Where the project's constraints count a port budget from the mean clock arrival at the registers, which is found at each corner on the built tree, the hand-off SDC names the clock pin of one register instead, the one nearest that mean over the three corners. A comment above each of these pins gives its distance from the mean at each corner. At the fast corner the pin of ``clk`` lies about 18 ps from the mean, so port slacks there differ from sign-off's by that much. For the 80 MHz and 83.3 MHz revisions the worst slacks still agree, because no port path is the worst at any corner. At 11.1 ns the worst functional setup path at the typical and fast corners is a port path, and one reference register for all three corners read it up to 17.1 ps lower than sign-off. The 90 MHz revision and revisions B and C therefore have one hand-off SDC for each corner and mode (``tdp_top_func_ss_100C_1v60.sdc`` and so on), each written with its own corner alone loaded, so that the register named is the one nearest the mean at that corner, and ``make views-check-90`` reads back at 0.0 ps.
 
 ``make views-check`` reads each hand-off SDC back with the hand-off netlist and SPEF, in one session for each corner and mode, and compares it with the same session on the project's constraints. It fails when a worst setup or hold slack differs by more than 5 ps, when the constraints that the timer holds differ in anything but those reference pins, or when a figure cannot be read. ``make views-signoff-check-80`` (and ``-83``, ``-90``) compares the hand-off worst slacks with the revision's sign-off report in the same way, and fails unless that report judged the DEF of the views. ``make views-check-cases`` runs the failing cases in ``tests/cases/views``.
 
