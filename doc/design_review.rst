@@ -347,7 +347,7 @@ The plan of revision C, the tapeout base with spare cells, a metal-programmable 
      - serious
      - The spare flip-flops (``spare_f*_flop_*``, clock pin on a tie cell and on no clock net) and the three removed cells stand under ``except`` with their reason. ``make eco-frozen-check ECO_REVISION=revc`` still compares the wiring of every clock net with revision B's.
      - ``frozen`` in the three sign-off runs; ``make eco-frozen-check ECO_REVISION=revc``
-     - STATUS_J2
+     - passed
    * - J3
      - Revision B's latest ``cfg_clk`` arrival is 3.477 ns at ss against 3.5 ns, its 22 cells moved it 12 ps without touching a clock wire, and the released route drops the clock rule's blockages round changed cells and covers no adjacent layer. Revision C adds about thirty times as many cells.
      - serious
