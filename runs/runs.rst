@@ -135,4 +135,4 @@ Each row is a deciding run of the layout flow; its record is in this folder. Sla
      - clean
      - 47.4 % (sign-off's figure)
      - ``clk`` 2.950 to 3.340 (14 ps over ECOB 1), ``cfg_clk`` 3.248 to 3.478 (1 ps over), skew 0.528
-     - SIGNOFF PASS at 12.5 ns (``--record``) with ``frozen`` and the 2 % budget goal; 12.0 and 11.1 ns below (``runs/revc_rounds.rst``)
+     - SIGNOFF PASS at 12.5, 12.0 and 11.1 ns (``--record`` and ``--release``), ``frozen`` and the 2 % budget goal included (``runs/revc_rounds.rst``)
