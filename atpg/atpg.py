@@ -153,10 +153,11 @@ def main():
             if not targets:
                 break
 
-            # care bits of compatible targets share one pattern, the rest of its bits are random
+            # care bits of compatible targets share one pattern, the rest of its bits are random; the results come
+            # in the order of the targets, so that a run repeats exactly whatever the threads finish first
             merged = []
             owners = []
-            for number, outcome, assignment, seconds in pool.imap_unordered(sat.target, targets, chunksize=4):
+            for number, outcome, assignment, seconds in pool.imap(sat.target, targets, chunksize=4):
                 outcomes[outcome] += 1
                 slowest = max(slowest, (seconds, number), key=lambda item: item[0])
                 fault = faults[number]

@@ -637,7 +637,7 @@ The fault list holds a stuck-at-0 and a stuck-at-1 fault on every pin of every s
      - 94,241
      - Seen at a scan output when the chain test is simulated with the fault, which includes the scan data and scan enable pins, the clock trees and the buffers between flip-flops
    * - Detected by capture
-     - 321,812
+     - 321,879
      - Seen at a compared bit of an unload or a functional output
    * - Proved redundant
      - 713
@@ -649,16 +649,16 @@ The fault list holds a stuck-at-0 and a stuck-at-1 fault on every pin of every s
      - 2
      - The SAT query ran out of its budget
    * - Undetected
-     - 4,678
-     - Mostly scan enable stuck-at 0 on flip-flops whose functional data during the chain test is unknown (4,298), and 380 proved untestable in capture but reachable in shift
+     - 4,611
+     - Mostly scan enable stuck-at 0 on flip-flops whose functional data during the chain test is unknown (4,231), and 380 proved untestable in capture but reachable in shift
    * - Fault coverage
-     - 95.17 %
+     - 95.19 %
      - Detected over all 437,162 counted faults
    * - Test coverage
-     - 95.33 %
+     - 95.34 %
      - Detected over the counted faults less the proved redundant ones
 
-The set has 3,610 patterns. The chain test takes 3,368 shift cycles and each pattern 1,681 (1,680 of load and unload and one capture), so the test takes 6,071,778 cycles, 242.9 ms at 25 MHz.
+The set has 3,653 patterns. The chain test takes 3,368 shift cycles and each pattern 1,681 (1,680 of load and unload and one capture), so the test takes 6,144,061 cycles, 245.8 ms at 25 MHz.
 
 Pattern file
 ~~~~~~~~~~~~
