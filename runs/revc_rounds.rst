@@ -184,7 +184,7 @@ Path classes at 11.1 ns on the same parasitics (``build/ecoc/judge/path_classes.
 Version field
 -------------
 
-The version table of the routed DEF (``make spare-map``) gives ``ID`` bits 3:0 as 0x2 and fails otherwise. For each bit, revision C's routed netlist with that bit's net on the other output of its tie (``scripts/version_variant.py``) is proved equal to revision B's RTL with that ``ID`` bit inverted (0x54445003, 0x54445000, 0x54445006 and 0x5444500a), and the same netlist fails against revision B's RTL as it stands:
+The version table of the routed DEF (``make spare-map``) gives ``ID`` bits 3:0 as 0x2 and fails otherwise; run by hand with 0x3 expected, it failed as it should ("FAIL ID bits 3:0 read 0x2, not 0x3"). For each bit, revision C's routed netlist with that bit's net on the other output of its tie (``scripts/version_variant.py``) is proved equal to revision B's RTL with that ``ID`` bit inverted (0x54445003, 0x54445000, 0x54445006 and 0x5444500a), and the same netlist fails against revision B's RTL as it stands:
 
 .. list-table::
    :header-rows: 1
