@@ -16,11 +16,12 @@ $(REVC_VERSION_DIR)/bit_%/final.v: $(REVC_DIR)/final.v scripts/version_variant.p
 	mkdir -p $(@D)
 	python3 scripts/version_variant.py --bit $* --netlist $< --output $@
 
-$(REVC_VERSION_DIR)/bit_%/proof.pass: RTL = $(patsubst $(REVB_SOURCE)/%,$(REVC_VERSION_DIR)/bit_$*/%,$(REVB_RTL))
+# the variant rtl is private to the proof, so that the patched copy that it depends on is still made from revision A's rtl
+$(REVC_VERSION_DIR)/bit_%/proof.pass: private RTL = $(patsubst $(REVB_SOURCE)/%,$(REVC_VERSION_DIR)/bit_$*/%,$(REVB_RTL))
 $(REVC_VERSION_DIR)/bit_%/proof.pass: $(REVC_VERSION_DIR)/bit_%/final.v $(REVC_VERSION_DIR)/bit_%/patched $(EQUIV_SCRIPT) tools/tools.mk
 	@test -f $(SRAM_LIB) -a -d $(REVB_SYNTH_DIR)/stages || { echo "no synthesis of revision B's rtl in $(REVB_SYNTH_DIR)"; exit 1; }
-	$(call prove,$(@D)/eqcheck,$<,$(REVB_SYNTH_DIR)/stages)
-	grep -h '^proof:' $(@D)/eqcheck.log > $@
+	$(call prove,$(@D)/proof,$<,$(REVB_SYNTH_DIR)/stages)
+	grep -h '^proof:' $(@D)/proof.log > $@
 
 # the same variant against revision B's rtl as it stands must fail, or the proofs above would not see the tie
 $(REVC_VERSION_DIR)/bit_%/unchanged.failed: RTL = $(REVB_RTL)
