@@ -813,3 +813,14 @@ Bits 3:0 of ``ID`` each come from one output of a tie cell (``version_tie_0`` to
 Revision B's bit 0 gate bypasses the multiplexer's last ``nand4`` and its buffer ``rebuffer5312``, whose only load is the antenna-load buffer ``antload30``. Revision C removes all three. The round reports every cell outside the spares whose output drives no load.
 
 All of revision C's changes together, spares, ties, version cells and removed cells, may change at most 2% of the start's standard cells. Revision C is signed off at the same three speed grades as revision B.
+
+Revision D: pixel reset event
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Revision D tells the host that the pixel domain was reset. A reset of the pixel domain alone, which the sensor's sequencer may assert on a readout-mode switch, clears the status bits 5:0, the counters and the list information. ``STATUS`` bit 8 shows the reset only while it lasts, so counts that restart from 0 looked like a quiet sky. Revision D adds the sticky bit ``pixel_reset_seen`` in ``STATUS`` bit 6, its enable in ``IRQ_ENABLE`` bit 6, and ``ID`` 0x54445003 (Interface, sections Clocks and resets, Registers and Resets). Everything else behaves as in revision C.
+
+The bit lives in the register domain, since a pixel-domain reset must not clear it. The reset synchroniser asserts on a ``clk`` edge, so a pixel-domain reset can last a single ``clk`` cycle, and a ``cfg_clk`` flip-flop that sampled ``STATUS`` bit 8 would miss it when that cycle ends between two ``cfg_clk`` edges. The set term therefore spans a whole ``cfg_clk`` period: a flip-flop on an ungated ``clk`` net holds the synchronised pixel reset for one more ``clk`` cycle, and the set term is active while either the synchronised reset or that copy is asserted. The copy is taken from the synchroniser's output, never from its first stage, which may be metastable. The bit's own flip-flop is on an ungated ``cfg_clk`` net and is cleared by the register-domain reset. A write of 1 clears it unless the set term is active on the same edge, and the enable is an ordinary ``IRQ_ENABLE`` bit on that register's gated clock.
+
+Revision D is a metal-only change on revision C's routed database, and the first use of its spare cells. No cell is added, removed, resized or moved, fill, taps, decaps and diodes included, and the base layers are revision C's. The three new flip-flops are spare ``sdfrtp_1`` cells and the gates come from the spare clusters nearest the register file. Each used cell has its pins moved from its cluster's tie nets onto logic and clock nets, and each input that is not used stays tied. ``ID`` bit 0 moves to the other output of its version tie cell. The used flip-flops stay on no scan chain, since joining a chain by metal would change the chain lengths and the test protocol. The pattern generator takes them as unknown in every pattern.
+
+The change is confined to the masks from ``mcon`` to ``met3``, so that ``via3``, ``met4``, ``via4`` and ``met5``, which carry the power grid's straps, keep revision C's masks. The router's top layer is ``met3`` for this change. A net that gains or loses a pin keeps its wiring, and only the new branch is routed or the freed pin's branch is cut. A clock net that gains a sink keeps every wire and gets a branch to the new sink alone. Revision D is signed off at the same three speed grades as revisions B and C.
