@@ -43,6 +43,7 @@ include tools/tools.mk
 -include flow/layout.mk
 -include flow/revb.mk
 -include flow/revc.mk
+-include flow/revd.mk
 -include flow/eco.mk
 -include flow/replay.mk
 -include flow/spares.mk

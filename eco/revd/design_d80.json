@@ -1,0 +1,89 @@
+{
+  "top": "tdp_top",
+  "files": [
+    "build/ecod/source/rtl/tdp_sram_512x32.v",
+    "build/ecod/source/rtl/tdp_clock_gate.v",
+    "build/ecod/source/rtl/tdp_reset_sync.v",
+    "build/ecod/source/rtl/tdp_compander.v",
+    "build/ecod/source/rtl/tdp_history.v",
+    "build/ecod/source/rtl/tdp_median5.v",
+    "build/ecod/source/rtl/tdp_lane.v",
+    "build/ecod/source/rtl/tdp_filter.v",
+    "build/ecod/source/rtl/tdp_peak.v",
+    "build/ecod/source/rtl/tdp_cand_queue.v",
+    "build/ecod/source/rtl/tdp_linker.v",
+    "build/ecod/source/rtl/tdp_report.v",
+    "build/ecod/source/rtl/tdp_regs.v",
+    "build/ecod/source/rtl/tdp_top.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 12.5,
+      "target_ns": 12.5
+    },
+    {
+      "port": "cfg_clk",
+      "period_ns": 25.0,
+      "target_ns": 25.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "tdp_tb",
+    "files": [
+      "build/ecod/source/tb/tdp_model.sv",
+      "build/ecod/source/tb/tdp_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=resets",
+      "+test=registers",
+      "+test=stalls",
+      "+test=framing",
+      "+test=linker",
+      "+test=overflow",
+      "+test=commits",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=compander",
+      "+test=throughput +border"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "build/ecod/source/tb/tdp_model.sv",
+  "macros": [
+    "sky130_sram_2kbyte_1rw1r_32x512_8"
+  ],
+  "platform": "sky130hd",
+  "flow": {
+    "config": "flow/settings.mk",
+    "sdc": [
+      "constraints/tdp_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
