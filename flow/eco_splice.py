@@ -24,6 +24,7 @@ def main():
     parser.add_argument("--routed", required=True)
     parser.add_argument("--nets", required=True)
     parser.add_argument("--output", required=True)
+    parser.add_argument("--append", help="nets whose routed wiring is added to their own as new branches")
     arguments = parser.parse_args()
 
     edited = open(arguments.edited).read()
@@ -44,9 +45,20 @@ def main():
         if not re.search(r"\+ ROUTED", theirs[name]):
             raise SystemExit(f"changed net {name} has no routing")
         body = body.replace(mine[name], theirs[name], 1)
+    branches = open(arguments.append).read().split() if arguments.append else []
+    for name in branches:
+        if name not in mine or name not in theirs:
+            raise SystemExit(f"branch net {name} is missing from the {'edited' if name not in mine else 'routed'} DEF")
+        added = re.search(r"\+ ROUTED (.*?)\s*;\s*$", theirs[name], re.S)
+        kept = re.search(r"\s*;\s*$", mine[name])
+        if not added or "+ ROUTED" not in mine[name]:
+            raise SystemExit(f"branch net {name} has no {'branch' if not added else 'wiring of its own'}")
+        branch = " ".join(added.group(1).split())
+        body = body.replace(mine[name], mine[name][:kept.start()] + "\n      NEW " + branch.replace(" NEW ", "\n      NEW ")
+                            + mine[name][kept.start():], 1)
     output = edited[:nets.start(1)] + body + edited[nets.end(1):]
     open(arguments.output, "w").write(output)
-    print(f"spliced {len(names)} routed nets into {arguments.output}")
+    print(f"spliced {len(names)} routed nets and {len(branches)} branches into {arguments.output}")
     return 0
 
 

@@ -34,3 +34,109 @@ $(REVD_SYNTH_DIR)/$(TOP).v: $(REVD_DIR)/stamps/synth.sha $(SRAM_LIB)
 
 .PHONY: revd-synth
 revd-synth: $(REVD_SYNTH_DIR)/$(TOP).v
+
+# the metal-only change, in stages that each keep their result: pins moved by the connection list, freed branches
+# cut, new nets and branches routed on met1 to met3 with every other wire held, the routing spliced into the DEF
+REVD_START = build/ecoc/final.odb
+REVD_START_SHA = f915b7d555625ab32297c0819feed5800b625825e33def472d0fbf037b0c4a9b
+REVD_CONNECTIONS = eco/revd/connections.txt
+REVD_TOP_LAYER = met3
+REVD_CHANGE = $(REVD_DIR)/change
+REVD_SCRIPTS = flow/eco_metal.tcl flow/eco_cut.py flow/eco_metal_route.tcl flow/eco_splice.py flow/eco_finish.tcl \
+	flow/eco_access.tcl flow/common.tcl flow/settings.mk
+
+$(REVD_DIR)/stamps/change.sha: FORCE
+	@test -f $(REVD_START) || { echo "no start database $(REVD_START): make eco ECO_REVISION=revc first"; exit 1; }
+	@echo "$(REVD_START_SHA)  $(basename $(REVD_START)).def" | sha256sum --check --quiet || \
+		{ echo "the start $(basename $(REVD_START)).def is not revision C's DEF ($(REVD_START_SHA))"; exit 1; }
+	@$(call stamp,$(REVD_START) $(REVD_SCRIPTS) $(REVD_CONNECTIONS),$(PNR) $(REVD_TOP_LAYER) $(PNR_ECO_ROUTE_BRIDGES))
+
+$(REVD_CHANGE)/connected.def: $(REVD_DIR)/stamps/change.sha
+	rm -rf $(REVD_CHANGE)
+	mkdir -p $(REVD_CHANGE)/logs $(REVD_CHANGE)/reports
+	RESULTS=$(REVD_CHANGE) REPORTS=$(REVD_CHANGE)/reports THREADS=$(ECO_THREADS) ECO_START=$(REVD_START) \
+	ECO_CONNECTIONS=$(REVD_CONNECTIONS) $(PNR) flow/eco_metal.tcl > $(REVD_CHANGE)/logs/edit.log 2>&1 || \
+		{ tail -30 $(REVD_CHANGE)/logs/edit.log; exit 1; }
+
+$(REVD_CHANGE)/cut.def: $(REVD_CHANGE)/connected.def
+	python3 flow/eco_cut.py --def $< --changes $(REVD_CHANGE)/changed_nets.txt --whole 'spare_*_tie_*' \
+		--output $@ --report $(REVD_CHANGE)/reports/cut.txt
+
+$(REVD_CHANGE)/routed.def: $(REVD_CHANGE)/cut.def
+	RESULTS=$(REVD_CHANGE) REPORTS=$(REVD_CHANGE)/reports THREADS=$(ECO_THREADS) SRAM_LEF=$(SRAM_LAYOUT_LEF) \
+	MAX_ROUTING_LAYER=$(REVD_TOP_LAYER) ROUTE_OPTIONS='$(PNR_ECO_ROUTE_BRIDGES)' \
+	$(PNR) flow/eco_metal_route.tcl > $(REVD_CHANGE)/logs/route.log 2>&1 || { tail -30 $(REVD_CHANGE)/logs/route.log; exit 1; }
+
+# the unused spares and version ties keep dont_touch, which DEF does not hold
+$(REVD_CHANGE)/final.def: $(REVD_CHANGE)/routed.def
+	python3 flow/eco_splice.py --edited $(REVD_CHANGE)/cut.def --routed $< --nets $(REVD_CHANGE)/routed_nets.txt \
+		--append $(REVD_CHANGE)/branch_nets.txt --output $@
+
+$(REVD_DIR)/final.odb $(REVD_DIR)/final.def $(REVD_DIR)/final.v $(REVD_DIR)/final_slow.spef $(REVD_DIR)/final_fast.spef &: $(REVD_CHANGE)/final.def
+	awk '/^ *- (spare_|version_tie_)/ && /PLACED|FIXED/ {print $$2}' $< | grep -vxF -f <(awk '!/^#/ && NF == 3 {print $$1}' $(REVD_CONNECTIONS)) \
+		> $(REVD_CHANGE)/dont_touch.txt
+	RESULTS=$(REVD_CHANGE) REPORTS=$(REVD_CHANGE)/reports THREADS=$(ECO_THREADS) SRAM_LEF=$(SRAM_LAYOUT_LEF) \
+	ECO_DONT_TOUCH="$$(cat $(REVD_CHANGE)/dont_touch.txt)" $(PNR) flow/eco_finish.tcl > $(REVD_CHANGE)/logs/finish.log 2>&1 || \
+		{ tail -30 $(REVD_CHANGE)/logs/finish.log; exit 1; }
+	cp $(REVD_CHANGE)/final.odb $(REVD_CHANGE)/final.def $(REVD_CHANGE)/final.v $(REVD_CHANGE)/final_slow.spef \
+		$(REVD_CHANGE)/final_fast.spef $(REVD_DIR)/
+
+$(REVD_DIR)/final.gds: flow/stream.py $(REVD_DIR)/final.def
+	@test -f $(SRAM_LAYOUT_LEF) || { echo "no macro view $(SRAM_LAYOUT_LEF): make gds first"; exit 1; }
+	mkdir -p $(REVD_DIR)/logs
+	klayout -zz -r flow/stream.py -rd def_file=$(abspath $(REVD_DIR)/final.def) -rd gds_file=$(abspath $@) \
+		-rd lefs='$(abspath $(TECH_LEF) $(CELL_LEF) $(SRAM_LAYOUT_LEF))' -rd layouts='$(abspath $(CELL_GDS) $(SRAM_GDS))' \
+		-rd technology_file=$(abspath $(PLATFORM_DIR)/sky130hd.lyt) > $(REVD_DIR)/logs/stream.log 2>&1 || { tail -30 $(REVD_DIR)/logs/stream.log; exit 1; }
+	tail -4 $(REVD_DIR)/logs/stream.log
+
+.PHONY: revd revd-change
+revd-change: $(REVD_DIR)/final.def
+revd: $(REVD_DIR)/final.gds
+
+# revision D's rtl against revision C's routed netlist: the proof must fail, and exactly at the points that the change
+# names (the new bits' registers, irq, the read data bits of STATUS and IRQ_ENABLE bit 6, and ID bit 0)
+$(REVD_DIR)/eqcheck/against_c.pass: RTL = $(REVD_RTL)
+$(REVD_DIR)/eqcheck/against_c.pass: build/ecoc/final.v $(REVD_DIR)/stamps/rtl.sha eco/revd/changed_points.txt \
+		scripts/changed_points.py $(EQUIV_SCRIPT) tools/tools.mk
+	@test -d $(REVD_SYNTH_DIR)/stages || { echo "no synthesis of revision D's rtl in $(REVD_SYNTH_DIR)"; exit 1; }
+	mkdir -p $(@D)
+	-$(call prove,$(REVD_DIR)/eqcheck/against_c,$<,$(REVD_SYNTH_DIR)/stages)
+	python3 scripts/changed_points.py --report $(REVD_DIR)/eqcheck/against_c/report.json \
+		--expected eco/revd/changed_points.txt > $(REVD_DIR)/eqcheck/against_c.txt; \
+	status=$$?; cat $(REVD_DIR)/eqcheck/against_c.txt; exit $$status
+	touch $@
+
+# the routed netlist of the change against revision D's rtl, a complete proof
+$(REVD_DIR)/eqcheck/final.pass: RTL = $(REVD_RTL)
+$(REVD_DIR)/eqcheck/final.pass: $(REVD_DIR)/final.v $(REVD_DIR)/stamps/rtl.sha $(EQUIV_SCRIPT) tools/tools.mk
+	@test -f $(SRAM_LIB) -a -d $(REVD_SYNTH_DIR)/stages || { echo "no synthesis of revision D's rtl in $(REVD_SYNTH_DIR)"; exit 1; }
+	mkdir -p $(@D)
+	$(call prove,$(REVD_DIR)/eqcheck/final,$<,$(REVD_SYNTH_DIR)/stages)
+	grep -h '^proof:' $(REVD_DIR)/eqcheck/final.log > $@
+
+.PHONY: revd-proof revd-proof-against-c
+revd-proof: $(REVD_DIR)/eqcheck/final.pass
+revd-proof-against-c: $(REVD_DIR)/eqcheck/against_c.pass
+
+# the change is judged before sign-off on sign-off's own parasitics at 11.1 ns, the tightest grade: the clock at three
+# corners, and the path classes with the new terms' endpoints and the tightest hold path of revision B
+REVD_JUDGE = $(REVD_DIR)/judge
+REVD_PATCH_ENDPOINTS = u_regs.read_data?0?$$_DFF_PP0_/D u_regs.read_data?6?$$_DFF_PP0_/D u_regs.irq_level$$_DFF_PP0_/D \
+	spare_f00_flop_0/D spare_f00_flop_1/D spare_f03_flop_0/D
+
+$(REVD_JUDGE)/report.json: $(REVD_DIR)/final.def $(REVD_DIR)/final.gds
+	$(call judge_parasitics,$(REVD_JUDGE),signoff/tdp_d90.toml)
+
+$(REVD_JUDGE)/clock_corners.txt: scripts/clock_corner.tcl $(REVD_JUDGE)/report.json
+	$(call clock_corners,$(REVD_DIR),$(REVD_JUDGE)/parasitics)
+
+$(REVD_JUDGE)/path_classes.txt: scripts/path_classes.tcl $(REVD_JUDGE)/report.json
+	mkdir -p $(REVD_DIR)/logs
+	RESULTS=$(REVD_DIR) THREADS=4 SDC_FILE=eco/r90/constraints/tdp_func.sdc REPORT=$@ \
+	PATCH_ENDPOINTS='$(REVD_PATCH_ENDPOINTS)' PATCH_ENDPOINT_COUNT=6 WATCH_HOLD='$(REVC_WATCH_HOLD)' \
+	SPEF_SLOW=$(REVD_JUDGE)/parasitics/ss_100C_1v60.spef SPEF_FAST=$(REVD_JUDGE)/parasitics/ff_n40C_1v95.spef \
+	$(PNR) scripts/path_classes.tcl > $(REVD_DIR)/logs/judge_classes.log 2>&1 || { tail -30 $(REVD_DIR)/logs/judge_classes.log; exit 1; }
+	cat $@
+
+.PHONY: revd-judge
+revd-judge: $(REVD_JUDGE)/clock_corners.txt $(REVD_JUDGE)/path_classes.txt
