@@ -41,12 +41,14 @@ STAMPS = build/stamps
 
 include tools/tools.mk
 -include flow/layout.mk
+-include flow/clock_sinks.mk
 -include flow/revb.mk
 -include flow/revc.mk
 -include flow/revd.mk
 -include flow/eco.mk
 -include flow/replay.mk
 -include flow/spares.mk
+-include flow/revd_spares.mk
 -include flow/atpg.mk
 
 LAYOUT_DIR ?= build/layout

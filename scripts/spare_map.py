@@ -5,7 +5,7 @@ import re
 import sys
 
 from spare_reach import (VERSION_TIE, TIE, base_name, centre, find_clusters, pin_nets, plain, read_design,
-                         signal_pins, spare_type)
+                         signal_pins, spare_type, spare_use)
 
 
 def write_table(path, title, header, rows):
@@ -30,7 +30,7 @@ def um(value):
     return f"{value:.3f}"
 
 
-def spare_rows(design, masters, clusters):
+def spare_rows(design, masters, clusters, use=None):
     names = [name for cluster in clusters.values() for name in cluster["cells"] + [cluster["tie"]] if name]
     nets_of = pin_nets(design, names)
     units = design["units"]
@@ -48,6 +48,8 @@ def spare_rows(design, masters, clusters):
             rows.append([key, cluster["kind"], um(x), um(y), plain(name), component["master"], kind,
                          um(component["x"] / units), um(component["y"] / units), component["orient"],
                          plain(cluster["tie"] or "none"), tie_nets])
+            if use is not None:
+                rows[-1] += ["yes", use[name]["connections"]] if use[name]["used"] else ["no", ""]
     return rows
 
 
@@ -104,6 +106,7 @@ def main():
     parser.add_argument("--bits", type=int, default=4)
     parser.add_argument("--inverted", default="", help="bits that read the complement of their tie's level, as 0,2")
     parser.add_argument("--expect", help="the value that ID bits bits-1 to 0 must read, as 0x2")
+    parser.add_argument("--mark-used", action="store_true", help="add the used and connections columns")
     arguments = parser.parse_args()
 
     _, design, masters = read_design(arguments.def_path, arguments.lef)
@@ -115,10 +118,22 @@ def main():
                 if any(design["components"][name]["x"] is None for name in cluster["cells"] + [cluster["tie"]] if name)]
     for key in unplaced:
         del clusters[key]
-    rows = spare_rows(design, masters, clusters)
-    write_table(arguments.map, "Spare cells", ["cluster", "kind", "centre x um", "centre y um", "cell", "master",
-                                               "type", "x um", "y um", "orientation", "tie cell", "tie nets"], rows)
+    use = spare_use(design, masters, clusters) if arguments.mark_used else None
+    rows = spare_rows(design, masters, clusters, use)
+    header = ["cluster", "kind", "centre x um", "centre y um", "cell", "master", "type", "x um", "y um", "orientation",
+              "tie cell", "tie nets"]
+    write_table(arguments.map, "Spare cells", header + (["used", "connections"] if use is not None else []), rows)
     print(f"spare map: {len(clusters)} clusters, {len(rows)} cells, written to {arguments.map}")
+    if use is not None:
+        used = [row for row in rows if row[-2] == "yes"]
+        print(f"used: {len(used)} of {len(rows)} spare and tie cells")
+        for row in used:
+            print(f"  {row[4]} ({row[6]} of {row[0]}): {row[-1]}")
+
+        # the released check fails on any used spare, so a floating input is caught here
+        for name in sorted(use, key=plain):
+            for pin in use[name]["open"]:
+                problems.append(f"spare {plain(name)} input {pin} is on no net")
 
     inverted = {int(bit) for bit in arguments.inverted.split(",") if bit.strip()}
     versions = version_rows(design, masters, arguments.bits, inverted, problems)

@@ -182,6 +182,32 @@ def check_connections(design, masters, clusters, problems):
                     problems.append(f"spare {plain(name)} output {pin} is connected to {plain(net)}")
 
 
+# a spare is used once a pin leaves its cluster's tie nets or its output is on any net, and a tie once its nets reach
+# beyond its cluster
+def spare_use(design, masters, clusters):
+    names = [name for cluster in clusters.values() for name in cluster["cells"] + [cluster["tie"]] if name]
+    nets_of = pin_nets(design, names)
+    use = {}
+    for key, cluster in clusters.items():
+        tie = cluster["tie"]
+        tie_nets = set(nets_of[tie].values()) if tie else set()
+        members = set(cluster["cells"]) | {tie}
+        for name in cluster["cells"] + ([tie] if tie else []):
+            master = design["components"][name]["master"]
+            pins = sorted(pin for pin, (_, kind) in masters[master]["pins"].items() if kind not in ("POWER", "GROUND"))
+            nets = nets_of[name]
+            if name == tie:
+                used = any(inst not in members for net in tie_nets for inst, _ in design["nets"][net])
+                open_inputs = []
+            else:
+                used = any(masters[master]["pins"].get(pin, ("INPUT", ""))[0] == "OUTPUT" or net not in tie_nets
+                           for pin, net in nets.items())
+                open_inputs = [pin for pin in signal_pins(masters, master, "INPUT") if pin not in nets]
+            use[name] = {"cluster": key, "used": used, "open": open_inputs,
+                         "connections": ";".join(f"{pin}={plain(nets[pin]) if pin in nets else 'none'}" for pin in pins)}
+    return use
+
+
 # the layout database keeps dont_touch, and a DEF can carry it only as a component property
 def check_dont_touch(text, clusters, problems, notes):
     block = re.search(r"^PROPERTYDEFINITIONS\b(.*?)^END\s+PROPERTYDEFINITIONS", text, re.S | re.M)
@@ -438,6 +464,59 @@ def check(arguments):
     return 0
 
 
+# reach of the spares that a metal-only change left unused, recorded and never judged
+def measure_remaining(arguments):
+    if not os.path.isfile(arguments.def_path):
+        sys.exit(f"no DEF {arguments.def_path}")
+    text, design, masters = read_design(arguments.def_path, arguments.lef)
+    if not re.search(r"^END DESIGN\s*$", text, re.M):
+        sys.exit(f"{arguments.def_path}: no END DESIGN, the file is cut short")
+    for name in ("COMPONENTS", "NETS"):
+        if not section(text, name).strip():
+            sys.exit(f"{arguments.def_path}: no {name} section")
+    del text
+
+    notes = []
+    clusters = find_clusters(design, masters, notes)
+    if not clusters:
+        sys.exit(f"{arguments.def_path}: no spare clusters")
+    use = spare_use(design, masters, clusters)
+    remaining = {key: dict(cluster, cells=[name for name in cluster["cells"] if not use[name]["used"]])
+                 for key, cluster in clusters.items()}
+    used = sorted((name for name in use if use[name]["used"]), key=plain)
+
+    floorplan = Floorplan(design, masters)
+    logic, spares = measure(design, masters, remaining, notes)
+    rows, distances = reach_table(logic, spares)
+    used_types = Counter(spare_type(design["components"][name]["master"]) or "tie" for name in used)
+    print(f"design {arguments.def_path}: {len(logic)} logic cells, {len(clusters)} spare clusters, "
+          f"{len(used)} spare and tie cells used")
+    print("distances to the spares left unused, measured and not judged against the reach")
+    print()
+    print_table(["type", "reach um", "used", "left", "worst um", "logic cell", "nearest spare", "beyond"],
+                [[row["type"], f"{row['reach']:.0f}", used_types[row["type"]], row["spares"],
+                  f"{row['worst']:.1f}" if row["spare"] else "none",
+                  plain(row["cell"] or "-"), plain(row["spare"] or "-"), row["beyond"]] for row in rows])
+
+    table = region_table(design, masters, logic, remaining, distances, floorplan)
+    used_regions = Counter(remaining[use[name]["cluster"]].get("region", "other") for name in used)
+    print()
+    print_table(["region", "logic cells", "small clusters", "full clusters", "spare cells", "used",
+                 "worst small um", "worst full um"],
+                [[label, values["logic"], values["small"], values["full"], values["cells"], used_regions[label],
+                  worst(values["worst small"]), worst(values["worst full"])] for label, values in table.items()])
+
+    print()
+    print(f"used: {len(used)} spare and tie cells")
+    for name in used:
+        label = spare_type(design["components"][name]["master"]) or "tie"
+        print(f"  {plain(name)} ({label} of {use[name]['cluster']}): {use[name]['connections']}")
+    for note in notes:
+        print(f"note: {note}")
+    print(f"SPARE MEASURE DONE: {sum(row['spares'] for row in rows)} spares left, {len(used)} used")
+    return 0
+
+
 # the small cluster whose removal leaves some logic cell farthest from a spare of one of the small types
 def farthest_small_cluster(design, masters, clusters):
     problems = []
@@ -560,7 +639,20 @@ def main():
     editing.add_argument("--lef", action="append", required=True)
     editing.add_argument("--case", required=True)
     editing.add_argument("--output", required=True)
+    measuring = commands.add_parser("measure")
+    measuring.add_argument("--def", dest="def_path", required=True)
+    measuring.add_argument("--lef", action="append", required=True)
     arguments = parser.parse_args()
+    if arguments.command == "measure":
+        # an input that can't be read is the only failure, and it must reach the log as one
+        try:
+            return measure_remaining(arguments)
+        except (SystemExit, OSError) as error:
+            if isinstance(error, SystemExit) and not isinstance(error.code, str):
+                raise
+            print(f"FAIL {error.code if isinstance(error, SystemExit) else error}")
+            print("SPARE MEASURE FAIL: the input could not be read")
+            return 1
     return check(arguments) if arguments.command == "check" else case(arguments)
 
 
