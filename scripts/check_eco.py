@@ -131,26 +131,32 @@ def tcl_words(line):
 
 
 # the lists of allowed changes that the edit stage of each round writes before routing
-def read_allowed(paths):
-    allowed = {"cell": set(), "pin": set(), "net": set(), "access": set(), "removed": set()}
-    for path, line in ((path, line) for path in paths for line in open(path)):
+def read_allowed(paths, extra=()):
+    allowed = {"cell": set(), "pin": set(), "net": set(), "access": set(), "removed": set(), "sink": set()}
+    sizes = {"pin": 3, "sink": 4}
+    lines = [(path, line) for path in paths for line in open(path)] + [("case", line) for line in extra]
+    for path, line in lines:
         if not line.strip() or line.lstrip().startswith("#"):
             continue
         words = tcl_words(line)
-        if words[0] not in allowed or len(words) != (3 if words[0] == "pin" else 2):
+        if words[0] not in allowed or len(words) != sizes.get(words[0], 2):
             raise ValueError(f"{path}: unreadable line '{line.strip()}'")
-        allowed[words[0]].add((plain(words[1]), words[2]) if words[0] == "pin" else plain(words[1]))
+        if words[0] == "sink":
+            allowed["sink"].add((plain(words[1]), plain(words[2]), words[3]))
+        else:
+            allowed[words[0]].add((plain(words[1]), words[2]) if words[0] == "pin" else plain(words[1]))
     return allowed
 
 
 class Check:
-    def __init__(self, settings, masters, start, final, limit, allowed=None):
+    def __init__(self, settings, masters, start, final, limit, allowed=None, cells_held=False):
         self.settings = settings
         self.masters = masters
         self.start = start
         self.final = final
         self.limit = limit
         self.allowed = allowed
+        self.cells_held = cells_held
         self.failures = []
         self.notes = []
 
@@ -177,10 +183,13 @@ class Check:
         start, final = self.cells(self.start, kind), self.cells(self.final, kind)
         if not start:
             self.fail(f"the start has no {kind}s to compare")
-        for name in sorted(set(start) - set(final)):
+        missing, new = sorted(set(start) - set(final)), sorted(set(final) - set(start))
+        for name in missing[:5]:
             self.fail(f"{kind} {plain(name)} of the start is missing")
-        for name in sorted(set(final) - set(start)):
+        for name in new[:5]:
             self.fail(f"{kind} {plain(name)} is new")
+        if len(missing) > 5 or len(new) > 5:
+            self.fail(f"{len(missing)} {kind}s of the start are missing and {len(new)} are new")
         changed = [name for name in sorted(set(start) & set(final))
                    if self.placement(start[name]) != self.placement(final[name])]
         for name in changed[:5]:
@@ -238,7 +247,12 @@ class Check:
                 self.fail(f"the start has no clock nets of {clock} to compare")
             nets |= found
             counts.append(f"{len(found)} of {clock}")
-        differing = []
+        sinks = defaultdict(list)
+        for net, inst, pin in sorted(self.allowed["sink"] if self.allowed else ()):
+            sinks[net].append((inst, pin))
+        for net in sorted(set(sinks) - {plain(name) for name in nets}):
+            self.fail(f"net {net} of a listed sink is not a clock net of the start")
+        differing, grown = [], []
         for name in sorted(nets):
             attributes, text, segments = routing(self.start["entries"].get(name, ""))
             if not segments:
@@ -247,6 +261,15 @@ class Check:
                 differing.append(f"clock net {plain(name)} of the start is missing")
                 continue
             now_attributes, now_text, now_segments = routing(self.final["entries"][name])
+            if plain(name) in sinks:
+                found = self.grown(name, sinks[plain(name)], (attributes, text, segments),
+                                   (now_attributes, now_text, now_segments))
+                differing.extend(found)
+                if not found:
+                    added = sum((now_segments - segments).values())
+                    grown.append(f"{plain(name)} (+{', +'.join(' '.join(sink) for sink in sinks[plain(name)])}, "
+                                 f"{added} segments added)")
+                continue
             before, after = sorted(self.start["nets"][name]), sorted(self.final["nets"].get(name, []))
             if before != after:
                 lost = [" ".join(pin) for pin in before if pin not in after]
@@ -267,6 +290,34 @@ class Check:
         if len(differing) > 5:
             self.fail(f"{len(differing)} differences in all on the clock nets")
         self.notes.append(f"{len(nets)} clock nets compared ({', '.join(counts)})")
+        if sinks:
+            self.notes.append(f"{len(grown)} clock nets passed with listed sinks added and the start's wiring kept: "
+                              f"{'; '.join(grown) or 'none'}")
+
+    # a clock net that gains the listed sinks and keeps every connection, segment and attribute of the start
+    def grown(self, name, sinks, start, final):
+        label = f"clock net {plain(name)}"
+        before = Counter((plain(inst), pin) for inst, pin in self.start["nets"][name])
+        after = Counter((plain(inst), pin) for inst, pin in self.final["nets"].get(name, []))
+        added = after - before
+        differing = []
+        lost = sorted(before - after)
+        if lost:
+            differing.append(f"{label}: connections of the start lost {[' '.join(pin) for pin in lost[:3]]}")
+        for inst, pin in sorted(Counter(sinks) - added):
+            differing.append(f"{label}: listed sink {inst} {pin} is not added")
+        stray = sorted(added - Counter(sinks))
+        if stray:
+            differing.append(f"{label}: added sinks {[' '.join(pin) for pin in stray[:3]]} are not listed")
+        if start[0] != final[0]:
+            differing.append(f"{label}: '{final[0]}' differs from the start's '{start[0]}'")
+        kept = start[2] - final[2]
+        if kept:
+            differing.append(f"{label}: {sum(kept.values())} segments of the start lost, such as '{next(iter(kept))}'")
+        status = [" ".join(wiring[1].split()[:1]) or "unrouted" for wiring in (start, final)]
+        if status[0] != status[1]:
+            differing.append(f"{label}: wiring is {status[1]}, was {status[0]}")
+        return differing
 
     def budget(self):
         start, final = self.cells(self.start, "cell"), self.cells(self.final, "cell")
@@ -309,7 +360,7 @@ class Check:
             for pin in sorted(set(before) | set(after)):
                 if before.get(pin) == after.get(pin):
                     continue
-                if (name, pin) in allowed["pin"]:
+                if (name, pin) in allowed["pin"] or (after.get(pin), name, pin) in allowed["sink"]:
                     reconnected.append(f"{name}/{pin}")
                 else:
                     differing.append(f"cell {name} pin {pin} is on {after.get(pin)}, was {before.get(pin)}, "
@@ -319,7 +370,8 @@ class Check:
                 differing.append(f"cell {name} of a reconnected pin is not the start's cell in its place")
         nets = {"start": {plain(name): " ".join(entry.split()) for name, entry in self.start["entries"].items()},
                 "final": {plain(name): " ".join(entry.split()) for name, entry in self.final["entries"].items()}}
-        free = allowed["net"] | allowed["access"] | allowed["removed"]
+        sink_nets = {net for net, _, _ in allowed["sink"]}
+        free = allowed["net"] | allowed["access"] | allowed["removed"] | sink_nets
         changed = 0
         for name in sorted(set(nets["start"]) | set(nets["final"])):
             if nets["start"].get(name) == nets["final"].get(name):
@@ -331,14 +383,16 @@ class Check:
             self.fail(message)
         if len(differing) > 5:
             self.fail(f"{len(differing)} differences in all outside the allowed changes")
+        grown = f", {len(sink_nets)} clock nets with {len(allowed['sink'])} listed sinks" if sink_nets else ""
         self.notes.append(f"{len(start)} standard cells and {len(nets['start'])} nets compared outside the allowed "
                           f"changes ({len(allowed['cell'])} cells, {len(allowed['pin'])} pins, {len(allowed['net'])} "
-                          f"changed, {len(allowed['access'])} access and {len(allowed['removed'])} removed nets): "
+                          f"changed, {len(allowed['access'])} access and {len(allowed['removed'])} removed nets"
+                          f"{grown}): "
                           f"{changed} nets differ, pins reconnected "
                           f"on held cells: {', '.join(reconnected) or 'none'}")
 
     def run(self):
-        for kind in ("macro", "tap"):
+        for kind in ("macro", "tap") + (("cell", "fill") if self.cells_held else ()):
             self.fixed(kind)
         for step in (self.grid, self.scan, self.clock, self.budget, self.outside):
             step()
@@ -352,9 +406,10 @@ def load(text):
     return design
 
 
-# a case edits the final DEF by regular expression, exchanges two flops of a chain by name, or sets the limit
-def edit_case(path, text, start, masters, settings):
-    limit = None
+# a case edits the final DEF by regular expression, exchanges two flops of a chain by name, edits the first listed
+# sink of a clock net, adds a line to the lists of allowed changes, or sets the limit
+def edit_case(path, text, start, masters, settings, allowed):
+    limit, extra = None, []
     for line in open(path):
         if not line.strip() or line.startswith("#"):
             continue
@@ -370,9 +425,93 @@ def edit_case(path, text, start, masters, settings):
             names = [escaped(flops[first]), escaped(flops[second])]
             text = re.sub(r"(?<=\s)(" + "|".join(map(re.escape, names)) + r")(?=\s)",
                           lambda match: names[1 - names.index(match.group(1))], text)
+        elif key == "sink":
+            text = edit_sink(value, text, start, masters, allowed)
+        elif key == "allow":
+            extra.append(value)
         elif key == "limit":
             limit = float(value)
-    return text, limit
+        elif key != "expect":
+            raise ValueError(f"unknown key {key!r}")
+    return text, limit, extra
+
+
+# cut: the last start segment of the sink's net dropped; back: the sink's pin returned to its start net; stray: the
+# clock pin of a flop on another clock net moved onto the sink's net
+def edit_sink(action, text, start, masters, allowed):
+    if not allowed or not allowed["sink"]:
+        raise ValueError("the lists of allowed changes name no sink")
+    net, inst, pin = min(allowed["sink"])
+    if action == "cut":
+        entry = next((entry for name, entry in start["entries"].items() if plain(name) == net), None)
+        if entry is None:
+            raise ValueError(f"the start has no net {net}")
+        return cut_segment(text, net, routing(entry)[2])
+    if action == "back":
+        home = next((plain(name) for name, pins in start["nets"].items()
+                     if any(plain(member) == inst and name_pin == pin for member, name_pin in pins)), None)
+        return move_pin(text, inst, pin, home)
+    if action == "stray":
+        listed = {sink_net for sink_net, _, _ in allowed["sink"]}
+        nets = clock_nets(start, masters, "clk") | clock_nets(start, masters, "cfg_clk")
+        source = next(((plain(member), name_pin) for name in sorted(nets) if plain(name) not in listed
+                       for member, name_pin in start["nets"][name] if name_pin == "CLK" and member != "PIN"
+                       and "Q" in masters[start["components"][member]["master"]]["pins"]), None)
+        if source is None:
+            raise ValueError("no flop of the start to move")
+        return move_pin(text, *source, net)
+    raise ValueError(f"no sink edit {action!r}")
+
+
+# a DEF name as a pattern, with or without its escapes
+def name_pattern(name):
+    return "".join(r"\\?" + re.escape(character) for character in plain(name))
+
+
+def nets_span(text):
+    found = re.search(r"\nNETS\s+\d+\s*;(.*?)\nEND\s+NETS", text, re.S)
+    if not found:
+        raise ValueError("the final DEF has no NETS section")
+    return found.start(1), found.end(1)
+
+
+def move_pin(text, inst, pin, net):
+    begin, end = nets_span(text)
+    nets = text[begin:end]
+    found = re.search(r" ?\(\s*(" + name_pattern(inst) + r")\s+" + re.escape(pin) + r"\s*\)", nets)
+    if not found:
+        raise ValueError(f"the final DEF does not connect {inst} {pin}")
+    nets = nets[:found.start()] + nets[found.end():]
+    if net is not None:
+        nets, count = re.subn(r"(\n\s*-\s+" + name_pattern(net) + r")(?=\s)",
+                              lambda match: f"{match.group(1)} ( {found.group(1)} {pin} )", nets, count=1)
+        if count != 1:
+            raise ValueError(f"the final DEF has no net {net}")
+    return text[:begin] + nets + text[end:]
+
+
+def cut_segment(text, net, segments):
+    begin, end = nets_span(text)
+    nets = text[begin:end]
+    found = re.search(r"\n\s*-\s+" + name_pattern(net) + r"\s[^;]*;", nets)
+    if not found:
+        raise ValueError(f"the final DEF has no net {net}")
+    entry = found.group(0)[:-1]
+    wiring = re.search(r"\+\s+(?=(?:ROUTED|FIXED|COVER|NOSHIELD)\b)", entry)
+    if not wiring:
+        raise ValueError(f"net {net} has no wiring in the final DEF")
+    parts = re.split(r"\b(ROUTED|FIXED|COVER|NOSHIELD|NEW)\b", entry[wiring.end():])
+    pairs = [list(pair) for pair in zip(parts[1::2], parts[2::2])]
+    kept = [index for index, (_, segment) in enumerate(pairs) if " ".join(segment.split()) in segments]
+    if not kept:
+        raise ValueError(f"net {net} keeps no segment of the start")
+
+    # the status word stays at the head when the first segment goes
+    if kept[-1] == 0 and len(pairs) > 1:
+        pairs[1][0] = pairs[0][0]
+    del pairs[kept[-1]]
+    entry = entry[:wiring.end()] + "".join(word + segment for word, segment in pairs).rstrip() + " ;"
+    return text[:begin] + nets[:found.start()] + entry + nets[found.end():] + text[end:]
 
 
 def escaped(name):
@@ -386,8 +525,12 @@ def main():
     parser.add_argument("--settings", action="append", required=True)
     parser.add_argument("--limit", type=float, required=True)
     parser.add_argument("--allowed", action="append", help="a round's list of allowed changes, one for each round")
+    parser.add_argument("--cells-held", action="store_true",
+                        help="metal only: every cell, fill and tap of the start stays, in its place")
     parser.add_argument("--expect-fail", metavar="FOLDER")
     arguments = parser.parse_args()
+    if arguments.cells_held and not arguments.allowed:
+        parser.error("--cells-held needs the lists of allowed changes, which name the pins that may be reconnected")
 
     settings = read_settings(arguments.settings)
     masters = read_lef([settings["CELL_LEF"], settings["SRAM_LEF"]])
@@ -396,7 +539,7 @@ def main():
     allowed = read_allowed(arguments.allowed) if arguments.allowed else None
 
     if not arguments.expect_fail:
-        result = Check(settings, masters, start, load(text), arguments.limit, allowed)
+        result = Check(settings, masters, start, load(text), arguments.limit, allowed, arguments.cells_held)
         failures = result.run()
         for note in result.notes:
             print(note)
@@ -415,13 +558,14 @@ def main():
         path = os.path.join(arguments.expect_fail, case)
         expect = next((line.split(":", 1)[1].strip() for line in open(path) if line.startswith("expect:")), None)
         try:
-            edited, limit = edit_case(path, text, start, masters, settings)
+            edited, limit, extra = edit_case(path, text, start, masters, settings, allowed)
+            listed = read_allowed(arguments.allowed or [], extra) if extra else allowed
         except ValueError as error:
             print(f"{case}: {error}")
             status = 1
             continue
         failures = Check(settings, masters, start, load(edited), arguments.limit if limit is None else limit,
-                         allowed).run()
+                         listed, arguments.cells_held).run()
         hits = [failure for failure in failures if expect and expect in failure]
         if hits:
             print(f"{case}: fails as expected: {hits[0]}")
