@@ -60,8 +60,8 @@
       "+test=linker",
       "+test=overflow",
       "+test=commits",
-      "+test=random +seed=1",
-      "+test=random +seed=2",
+      "+test=random +seed=1 +reset_event +pixel_release=2",
+      "+test=random +seed=2 +pixel_release=1",
       "+test=compander",
       "+test=throughput +border"
     ]
