@@ -34,6 +34,7 @@ def arguments():
     parser.add_argument("--scan-in", default="scan_in")
     parser.add_argument("--scan-out", default="scan_out")
     parser.add_argument("--untestable-prefix", action="append", help="instance name prefix of untestable spare logic")
+    parser.add_argument("--spare-map", help="spare map (csv) whose used column names the spare cells in use")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--random-batches", type=int, default=400)
@@ -55,8 +56,7 @@ def log(text):
     print(text, flush=True)
 
 
-def main():
-    options = arguments()
+def main(options):
     started = time.time()
     os.makedirs(options.output, exist_ok=True)
 
@@ -70,6 +70,10 @@ def main():
     log(f"cells {len(design.instances)} (physical cells left out: {design.physical}), flip-flops {len(design.flops)}, "
         f"clock gates {len(design.gates)}, chains {len(design.chains)}, longest {design.length}")
     log(f"faults {len(faults)} counted, {len(design.spare_faults)} on spare cells left out")
+    if design.spare_map is not None:
+        log(f"spare cells in use, from {options.spare_map}: {len(design.spares_used)} modelled with "
+            f"{len(design.spare_ties_used)} tie cells, {len(design.unscanned)} of them flip-flops on no chain, "
+            "taken as unknown")
 
     # untestable by structure
     for fault in faults:
@@ -231,7 +235,8 @@ def main():
     counts = write_report(options, design, shape, patterns, elapsed, unconfirmed, cycles, planted)
     write_fault_list(options, design)
     if options.expect:
-        check_expectation(options.expect, dict(counts, spare=len(design.spare_faults)))
+        check_expectation(options.expect, dict(counts, spare=len(design.spare_faults), used=len(design.spares_used),
+                                               unscanned=len(design.unscanned)))
 
 
 FLIP = str.maketrans("01", "10")
@@ -364,6 +369,8 @@ def sat_class(shape, fault, outcome):
         return "UT", "scan-in-unknown-in-capture"
     if outcome == "needs-held":
         return "UT", "blocked-by-held-pins"
+    if outcome == "needs-unscanned-state":
+        return "UT", "unscanned-flop-state-unknown"
     if shape.in_shift(fault):
         return "UD", "capture-untestable-reachable-in-shift"
     return "RE", "sat-proof"
@@ -442,10 +449,13 @@ def write_report(options, design, shape, patterns, elapsed, unconfirmed, cycles,
     length = design.length
     test_cycles = len(patterns) * (length + 1) + cycles
     causes = collections.Counter((fault.classification, fault.cause) for fault in faults if fault.cause)
+    used = f" ({len(design.spares_used)} of them spare cells in use, {len(design.spare_ties_used)} their tie cells)" \
+        if design.spare_map is not None else ""
+    unscanned = f", {len(design.unscanned)} on no chain, taken as unknown" if design.unscanned else ""
     lines = [f"netlist: {options.source or options.netlist}",
-             f"cells: {len(design.instances)} with faults, {design.spare_cells} spare cells apart, "
+             f"cells: {len(design.instances)} with faults{used}, {design.spare_cells} spare cells apart, "
              f"{design.physical} fill, tap, decap and diode cells left out",
-             f"flip-flops: {len(design.flops)} on {len(design.chains)} chains, longest {length}",
+             f"flip-flops: {len(design.flops)} on {len(design.chains)} chains, longest {length}{unscanned}",
              f"faults counted: {total}",
              f"spare-cell faults, left out of the count: {len(design.spare_faults)}", ""]
     lines.append("class  faults")
@@ -502,4 +512,12 @@ def check_expectation(path, counts):
 
 
 if __name__ == "__main__":
-    main()
+    settings = arguments()
+    try:
+        main(settings)
+    except SystemExit as stop:
+        # a case that expects a stop sees its message as a failed case
+        if settings.expect and isinstance(stop.code, str):
+            print(f"ATPG CASE FAIL: {stop.code}")
+            sys.exit(1)
+        raise

@@ -3,6 +3,7 @@ import re
 
 import liberty
 import netlist
+import spares
 
 PHYSICAL = re.compile(r"__(fill|fill_diode|tapvpwrvgnd|tap|decap|diode)_\d+$|__(fakediode|lpflow_decapkapwr)_")
 
@@ -42,6 +43,12 @@ class Model:
         self.gates = []
         self.clock_nets = {}
         self.messages = []
+        self.spare_map = spares.SpareMap(arguments.spare_map) if arguments.spare_map else None
+        self.spares_used = []
+        self.spare_ties_used = []
+        self.unscanned = set()
+        self.free_states = {}
+        self.free_clock = {}
 
         modules = netlist.read(arguments.netlist)
         instantiated = {instance.cell for module in modules.values() for instance in module.instances}
@@ -100,6 +107,84 @@ class Model:
         prefixes = ["spare_"] + list(self.arguments.untestable_prefix or [])
         return any(plain.startswith(prefix) for prefix in prefixes)
 
+    def sort_spares(self, collected):
+        # spare cells in use: those of the map are modelled, any other stops the run
+        references = collections.Counter(net for _, pins, _ in collected for net in pins.values() if net is not None)
+        for bit in self.inputs + self.outputs:
+            references[self.nets[bit]] += 1
+        tie_cells = set()
+        tie_nets = set()
+        for instance, pins, spare in collected:
+            if not spare:
+                continue
+            if not self.pin_inputs(instance.cell):
+                tie_cells.add(instance.name)
+                tie_nets.update(net for net in pins.values() if net is not None)
+
+        def uses(instance, pins):
+            found = []
+            for pin, net in sorted(pins.items()):
+                if net is None or net <= 2 or net in tie_nets:
+                    continue
+                direction = self.direction(instance.cell, pin)
+                if direction == "input" or references[net] > 1:
+                    found.append(f"{pin} on {display(self.net_names[net])}")
+            return found
+
+        spare_map = self.spare_map
+        chosen = set()
+        for instance, pins, spare in collected:
+            name = display(instance.name)
+            if not spare or not name.startswith("spare_"):
+                continue
+            if spare_map is not None and name not in spare_map:
+                raise SystemExit(f"spare cell {name} of the netlist is not in the spare map {spare_map.path}")
+            if instance.name in tie_cells:
+                continue
+            found = uses(instance, pins)
+            if spare_map is None:
+                if found:
+                    raise SystemExit(f"spare cell {name} is in use ({', '.join(found[:3])}), so the run needs the "
+                                     "spare map that names the cells in use (--spare-map)")
+                continue
+            if not spare_map.used(name):
+                if found:
+                    raise SystemExit(f"spare cell {name} is in use in the netlist ({', '.join(found[:3])}) but not "
+                                     f"marked used in the spare map {spare_map.path}")
+                continue
+            if not found:
+                raise SystemExit(f"spare cell {name} is marked used in the spare map {spare_map.path} but is still "
+                                 "tied in the netlist (every input on a tie net, every output open)")
+            for pin, net in sorted(spare_map.connections(name).items()):
+                if pin not in self.pin_directions(instance.cell):
+                    raise SystemExit(f"spare cell {name}: the spare map connects pin {pin}, which "
+                                     f"{instance.cell} does not have")
+                actual = pins.get(pin)
+                shown = "" if actual is None else display(self.net_names[actual])
+                names = {shown} if actual is None else {shown} | self.alias_names.get(self.net_names[actual], set())
+                if net not in {spares.plain(other) for other in names}:
+                    raise SystemExit(f"spare cell {name}: pin {pin} is on net '{spares.plain(shown)}' in the "
+                                     f"netlist, and on '{net}' in the spare map {spare_map.path}")
+            chosen.add(instance.name)
+        if spare_map is not None:
+            present = {display(instance.name) for instance, _, spare in collected if spare}
+            missing = sorted(name for name in spare_map.rows if name not in present)
+            if missing:
+                raise SystemExit(f"the spare map {spare_map.path} names {len(missing)} cells that are not in the "
+                                 f"netlist, such as {missing[0]}")
+
+        # a cluster's tie cell is modelled once a modelled cell reads one of its nets
+        read = set()
+        for instance, pins, spare in collected:
+            if spare and instance.name not in chosen:
+                continue
+            read.update(net for pin, net in pins.items()
+                        if net is not None and self.direction(instance.cell, pin) == "input")
+        for instance, pins, spare in collected:
+            if instance.name in tie_cells and read & set(pins.values()):
+                chosen.add(instance.name)
+        return chosen
+
     def build(self):
         arguments = self.arguments
         top = self.top
@@ -118,6 +203,9 @@ class Model:
             if target is None:
                 continue
             alias[target] = source if source is not None else "__unknown__"
+        self.alias_names = collections.defaultdict(set)
+        for target in alias:
+            self.alias_names[resolve(target)].add(display(target))
 
         def net_of(bit):
             if bit is None:
@@ -140,6 +228,7 @@ class Model:
         self.instances = []
         self.physical = 0
         spare_instances = []
+        collected = []
         for instance in top.instances:
             cell = self.cells.get(instance.cell)
             if cell is None and instance.cell not in self.macros and instance.cell not in self.black_boxes:
@@ -166,9 +255,19 @@ class Model:
                     raise SystemExit(f"{display(instance.name)}.{pin}: {len(bits)} bits for a pin of {len(names)}")
                 for name, bit in zip(names, bits):
                     pins[name] = net_of(bit)
-            if self.is_spare(instance.name):
+            collected.append((instance, pins, self.is_spare(instance.name)))
+        chosen = self.sort_spares(collected)
+        for instance, pins, spare in collected:
+            if spare and instance.name not in chosen:
                 spare_instances.append((instance, pins))
                 continue
+            if spare and not self.pin_inputs(instance.cell):
+                self.spare_ties_used.append(instance.name)
+            elif spare:
+                self.spares_used.append(instance.name)
+                cell = self.cells.get(instance.cell)
+                if cell is not None and cell.flop:
+                    self.unscanned.add(instance.name)
             self.instances.append((instance, pins))
 
         # drivers and loads
@@ -203,6 +302,16 @@ class Model:
         self.spare_cells = len(spare_instances)
         self.build_faults(spare_instances)
 
+    def pin_directions(self, cell_name):
+        if cell_name in self.macros:
+            return self.macros[cell_name].pins
+        if cell_name in self.black_boxes:
+            return {pin: direction for pin, direction in self.black_boxes[cell_name].items() if pin != "__buses__"}
+        return self.cells[cell_name].pins
+
+    def pin_inputs(self, cell_name):
+        return [pin for pin, direction in self.pin_directions(cell_name).items() if direction == "input"]
+
     def direction(self, cell_name, pin):
         if cell_name in self.macros:
             return self.macros[cell_name].pins.get(pin)
@@ -218,6 +327,8 @@ class Model:
                 self.kind.append("macro")
             elif cell.clock_gate:
                 self.kind.append("gate")
+            elif cell.flop and instance.name in self.unscanned:
+                self.kind.append("free")
             elif cell.flop:
                 if "test_scan_in" not in cell.scan_pins or "test_scan_enable" not in cell.scan_pins:
                     raise SystemExit(f"{display(instance.name)}: flip-flop {instance.cell} has no scan input")
@@ -282,6 +393,8 @@ class Model:
                 unary = self.unary(index)
                 if kind == "flop" and pin == self.clock_pin(index):
                     self.flop_clock[index] = net
+                elif kind == "free" and pin == self.clock_pin(index):
+                    self.free_clock[index] = net
                 elif kind == "gate" and pin == self.cells[instance.cell].clock_gate["clock"]:
                     output = pins.get(self.cells[instance.cell].clock_gate["output"])
                     self.clock_cells.add(index)
@@ -323,6 +436,19 @@ class Model:
                     self.flops_below[clock] += 1
                     clock = self.clock_parent[clock]
         return self.flops_below[net]
+
+    def clock_free_only(self, net):
+        # a clock net whose only loads are flip-flops on no chain
+        if not hasattr(self, "free_below"):
+            self.free_below = collections.Counter()
+            self.macro_below = collections.Counter()
+            macro_clocks = [self.instances[index][1][pin] for index, pin in self.macro_clock_pins]
+            for counter, nets in ((self.free_below, self.free_clock.values()), (self.macro_below, macro_clocks)):
+                for clock in nets:
+                    while clock is not None:
+                        counter[clock] += 1
+                        clock = self.clock_parent[clock]
+        return self.free_below[net] > 0 and not self.macro_below[net]
 
     def clock_pin(self, index):
         cell = self.cells[self.instances[index][0].cell]
@@ -382,26 +508,16 @@ class Model:
                     self.cell_nodes[index].append(node)
                     for slot, pin in enumerate(used):
                         self.pin_slots[(index, pin)].append((node, slot))
+            elif kind == "free":
+                # a flip-flop on no chain is an unknown source, and its captured value is not observed
+                state = self.net(f"__state__{instance.name}")
+                self.free_states[index] = state
+                self.flop_outputs(index, cell, pins, state)
             elif kind == "flop":
                 flop = cell.flop
                 state = self.net(f"__state__{instance.name}")
                 self.state_net[index] = state
-                for output, text in cell.functions.items():
-                    out_net = pins.get(output)
-                    if out_net is None:
-                        continue
-                    expression = function_cache_get(cell.name, output, text)
-                    variables = expression.variables()
-                    if variables != [flop["state"]] and variables != [flop["state"] + "_N"] and \
-                            not set(variables) <= {flop["state"], "IQ_N"}:
-                        raise SystemExit(f"{cell.name}.{output}: function '{text}' is not of the state alone")
-
-                    def output_function(values, expression=expression, state=flop["state"]):
-                        return expression.evaluate({state: values["IQ"], "IQ_N": 1 - values["IQ"],
-                                                    state + "_N": 1 - values["IQ"]})
-                    cover = self.cover((cell.name, output), ["IQ"], output_function)
-                    node = self.add_node("output", cover, out_net, [state], index)
-                    self.cell_nodes[index].append(node)
+                self.flop_outputs(index, cell, pins, state)
 
                 # the captured value: clear, preset, enable, next state or hold
                 next_state = function_cache_get(cell.name, "next_state", flop["next_state"])
@@ -466,7 +582,9 @@ class Model:
 
         # unknown sources
         driven = {node["output"] for node in self.nodes}
-        self.state_nets = set(self.state_net.values())
+        self.state_nets = set(self.state_net.values()) | set(self.free_states.values())
+        self.free_input_nets = {net for index in self.free_states for pin, net in self.instances[index][1].items()
+                                if net is not None and self.direction(self.instances[index][0].cell, pin) == "input"}
         self.unknown_sources = set()
         for net, source in self.driver.items():
             if source[0] == "cell" and self.kind[source[1]] == "macro":
@@ -479,6 +597,25 @@ class Model:
         if self.undriven:
             names = ", ".join(self.net_names[net] for net in sorted(self.undriven)[:5])
             self.messages.append(f"{len(self.undriven)} nets read by logic have no driver and are taken as unknown: {names}")
+
+    def flop_outputs(self, index, cell, pins, state):
+        flop = cell.flop
+        for output, text in cell.functions.items():
+            out_net = pins.get(output)
+            if out_net is None:
+                continue
+            expression = function_cache_get(cell.name, output, text)
+            variables = expression.variables()
+            if variables != [flop["state"]] and variables != [flop["state"] + "_N"] and \
+                    not set(variables) <= {flop["state"], "IQ_N"}:
+                raise SystemExit(f"{cell.name}.{output}: function '{text}' is not of the state alone")
+
+            def output_function(values, expression=expression, state=flop["state"]):
+                return expression.evaluate({state: values["IQ"], "IQ_N": 1 - values["IQ"],
+                                            state + "_N": 1 - values["IQ"]})
+            cover = self.cover((cell.name, output), ["IQ"], output_function)
+            node = self.add_node("output", cover, out_net, [state], index)
+            self.cell_nodes[index].append(node)
 
     def pin_net(self, pins, pin):
         net = pins.get(pin)
@@ -643,6 +780,10 @@ class Model:
                     if net is None:
                         fault.classification = "UT"
                         fault.cause = "unconnected-output" if direction == "output" else "unconnected-input"
+                        continue
+                    if kind == "free" and direction == "input":
+                        fault.classification = "UT"
+                        fault.cause = "unscanned-flop-input"
                         continue
                     if index in self.clock_cells or (kind == "flop" and pin == self.clock_pin(index)):
                         if kind == "flop":

@@ -4,7 +4,7 @@ from pysat.solvers import Solver
 
 import structure
 
-PROTOCOL, MACROS_FREE, SCAN_IN_FREE, ALL_FREE = range(4)
+PROTOCOL, MACROS_FREE, SCAN_IN_FREE, ALL_FREE, STATES_FREE = range(5)
 
 
 class Generator:
@@ -20,6 +20,7 @@ class Generator:
         self.input_index = {model.nets[bit]: index for index, bit in enumerate(shape.functional_inputs)}
         self.holds = shape.holds
         self.input_offset = len(model.flops)
+        self.free_states = set(model.free_states.values())
 
     def cones(self, fault):
         kind, data = fault.site
@@ -56,7 +57,7 @@ class Generator:
             return count[0]
         true = 1
         clauses.append([true])
-        unknown_nets = self.shape.unknown_nets if mode == PROTOCOL else \
+        unknown_nets = self.shape.unknown_nets if mode in (PROTOCOL, STATES_FREE) else \
             self.shape.scan_in_nets if mode == MACROS_FREE else ()
 
         # good circuit, as (known one, known zero) rails
@@ -71,8 +72,9 @@ class Generator:
                 if kind == structure.SCAN_ENABLE:
                     good[net] = (-true, true)
                     continue
-                if (kind == structure.UNKNOWN and mode == PROTOCOL) or \
-                        (kind == structure.SCAN_IN and mode in (PROTOCOL, MACROS_FREE)):
+                if (kind == structure.UNKNOWN and (mode == PROTOCOL or
+                                                   (mode == STATES_FREE and net not in self.free_states))) or \
+                        (kind == structure.SCAN_IN and mode in (PROTOCOL, MACROS_FREE, STATES_FREE)):
                     good[net] = (-true, -true)
                     continue
             if net in unknown_nets and net in self.shape.driver:
@@ -204,6 +206,12 @@ def classify(number, fault, outcome):
         return outcome
 
     # what would make it testable
+    if GENERATOR.free_states and GENERATOR.free_states & GENERATOR.cones(fault)[3]:
+        outcome, _ = GENERATOR.solve(fault, STATES_FREE)
+        if outcome == "pattern":
+            return "needs-unscanned-state"
+        if outcome == "aborted":
+            return "aborted"
     outcome, _ = GENERATOR.solve(fault, MACROS_FREE)
     if outcome == "pattern":
         return "needs-macro"

@@ -46,7 +46,7 @@ class Structure:
             else:
                 self.sources[net] = (INPUT, len(self.functional_inputs))
                 self.functional_inputs.append(bit)
-        for net in model.unknown_sources | model.undriven:
+        for net in model.unknown_sources | model.undriven | set(model.free_states.values()):
             self.sources.setdefault(net, (UNKNOWN, 0))
         self.functional_outputs = [bit for bit in model.outputs if model.nets[bit] not in scan_outputs]
         self.output_nets = [model.nets[bit] for bit in self.functional_outputs]
@@ -210,12 +210,13 @@ class Structure:
     def unobserved_cause(self, fault):
         kind, data = fault.site
         if kind == "clock" and not self.model.clock_flops(data):
-            return "macro-input-only"
+            return "unscanned-flop-input-only" if self.model.clock_free_only(data) else "macro-input-only"
         if kind in ("clock", "flop-clock"):
             return None
         nets = [data] if kind == "net" else [self.model.nodes[node]["output"] for node, _ in data]
         if any(net in self.observed_nets for net in nets):
             return None
         reached = self.forward(set(nets))
-        macro_inputs = self.model.macro_input_nets
-        return "macro-input-only" if reached & macro_inputs else "no-observation-path"
+        if reached & self.model.macro_input_nets:
+            return "macro-input-only"
+        return "unscanned-flop-input-only" if reached & self.model.free_input_nets else "no-observation-path"

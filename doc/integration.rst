@@ -627,6 +627,8 @@ Revision C is delivered with stuck-at test patterns for the protocol of the Inte
 
 The fault list holds a stuck-at-0 and a stuck-at-1 fault on every pin of every standard cell of the routed netlist, fill, taps, decap and diodes excepted, and on every bit of the macros' pins. The 4,724 faults of the spare cells and their ties can't be tested, since every input is tied and every output open, and are counted apart. The figures below are those of ``make patterns`` on the routed netlist of revision C (``runs/revc_patterns.rst``).
 
+A metal-only change that puts spare cells to use marks them in the spare map (columns ``used`` and ``connections``), and the generator is then given that map (``make atpg ATPG_SPARE_MAP=FILE``). A spare cell in use is modelled like any other cell and its faults are counted, together with its cluster's tie cell when it still reads a tie net. The run stops if a cell marked used is still tied, if a spare cell is in use without being marked, or if a connection differs from the map. A spare flip-flop in use stays on no chain, with its scan enable on the tie, because joining a chain by metal would change the chain lengths and the protocol of the Interface. Its state is taken as unknown (X) in every pattern, so its captured value is never observed, and a fault that only it could show or control is counted as untestable. Any other flip-flop that is on no chain stops the run.
+
 .. list-table::
    :header-rows: 1
 
@@ -699,7 +701,7 @@ The stuck-at patterns of a netlist are delivered as one text file, which the tes
    * - ``end``
      - Ends the pattern. Every pattern has all eight ``load`` and ``unload`` records, one ``pi`` and one ``po``, in any order before its ``end``.
 
-An X stands for a value that the pattern set does not predict, which is never compared. Every bit that depends on the SRAM macros' read data is X.
+An X stands for a value that the pattern set does not predict, which is never compared. Every bit that depends on the SRAM macros' read data, or on the state of a flip-flop on no chain, is X.
 
 The replay drives the file on the routed netlist in the simulator and compares every bit that is not X. It runs the chain test on its own and the patterns in slices (``REPLAY_SLICE``, 100 by default), each slice starting with a load of its first pattern, at most four simulator processes at a time. ``make patterns-replay REPLAY_NETLIST=NETLIST PATTERNS=FILE REPLAY_DIR=FOLDER`` fails unless every slice gives ``PATTERNS PASS``, and lists each slice's verdict with the sums in FOLDER/replay.txt. A file that breaks one of the rules above fails the replay.
 

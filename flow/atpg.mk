@@ -5,6 +5,7 @@ ATPG_NETLIST ?= build/ecoc/final.v
 ATPG_DIR ?= build/ecoc/atpg
 ATPG_THREADS ?= 4
 ATPG_HOLDS ?= test_mode=1,rst_n=1,cfg_rst_n=1
+ATPG_SPARE_MAP ?=
 ATPG_ENGINE = build/atpg/engine
 ATPG_SOURCES = $(wildcard atpg/*.py)
 ATPG_CASES = $(basename $(notdir $(wildcard tests/cases/atpg/*.case)))
@@ -23,15 +24,25 @@ $(ATPG_DIR)/netlist.v: FORCE
 	@mkdir -p $(@D)
 	@cmp -s $(ATPG_NETLIST) $@ || cp $(ATPG_NETLIST) $@
 
-$(ATPG_DIR)/report.txt: $(ATPG_DIR)/netlist.v $(ATPG_ENGINE) $(ATPG_SOURCES) $(LIB_TYPICAL) $(SRAM_LIB_KIT)
+# a netlist with spare cells in use needs its spare map, which is copied in the same way
+$(ATPG_DIR)/spare_map.csv: FORCE
+	@test -f $(ATPG_SPARE_MAP) || { echo "$(ATPG_SPARE_MAP) does not exist"; exit 1; }
+	@mkdir -p $(@D)
+	@cmp -s $(ATPG_SPARE_MAP) $@ || cp $(ATPG_SPARE_MAP) $@
+
+atpg_spare_map = $(if $(ATPG_SPARE_MAP),$(ATPG_DIR)/spare_map.csv)
+
+$(ATPG_DIR)/report.txt: $(ATPG_DIR)/netlist.v $(atpg_spare_map) $(ATPG_ENGINE) $(ATPG_SOURCES) $(LIB_TYPICAL) $(SRAM_LIB_KIT)
 	@$(atpg_check_sat)
 	set -o pipefail; python3 atpg/atpg.py $< --source $(ATPG_NETLIST) --liberty $(LIB_TYPICAL) --macro-liberty $(SRAM_LIB_KIT) \
-		--engine $(ATPG_ENGINE) --hold $(ATPG_HOLDS) --threads $(ATPG_THREADS) --output $(@D) 2>&1 | tee $(@D)/atpg.log
+		$(if $(ATPG_SPARE_MAP),--spare-map $(atpg_spare_map)) --engine $(ATPG_ENGINE) --hold $(ATPG_HOLDS) \
+		--threads $(ATPG_THREADS) --output $(@D) 2>&1 | tee $(@D)/atpg.log
 
 atpg: $(ATPG_DIR)/report.txt
 
 # a case without expect lines must meet its counts, and one with expect lines must fail with them
-build/atpg/cases/%/atpg.log: tests/cases/atpg/%.case $(ATPG_ENGINE) $(ATPG_SOURCES) $(wildcard tests/cases/atpg/*.v) FORCE
+build/atpg/cases/%/atpg.log: tests/cases/atpg/%.case $(ATPG_ENGINE) $(ATPG_SOURCES) $(wildcard tests/cases/atpg/*.v) \
+		$(wildcard tests/cases/atpg/*.csv) FORCE
 	@$(atpg_check_sat)
 	@mkdir -p $(@D)
 	-python3 atpg/atpg.py tests/cases/atpg/$$(sed -n 's/^netlist: //p' $<) $$(sed -n 's/^options: //p' $<) \

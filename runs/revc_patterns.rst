@@ -61,7 +61,7 @@ A first run on revision C gave 3,610 patterns, and a second one 3,592, because t
      - 492 s
      - 470 s
 
-Untestable faults of revision C by cause: the reset pins and ``test_mode`` with their trees, which the protocol holds (9,642), the macros' own pins (2,214), faults seen only at macro inputs (2,044), faults that need known macro outputs (1,673), and 143 tied, open or unobservable. They stay in the count, so the test coverage of 95.33 % includes every fault that only the macros could control or observe. The undetected faults are mostly scan enable stuck-at 0 on flip-flops whose functional data is unknown during the chain test (4,231), which would need a chain test with known functional inputs, and 380 faults that no capture pattern shows but shift can reach.
+Untestable faults of revision C by cause: the reset pins and ``test_mode`` with their trees, which the protocol holds (9,642), the macros' own pins (2,214), faults seen only at macro inputs (2,044), faults that need known macro outputs (1,673), and 143 tied, open or unobservable. They stay in the count, so the test coverage of 95.34 % includes every fault that only the macros could control or observe. The undetected faults are mostly scan enable stuck-at 0 on flip-flops whose functional data is unknown during the chain test (4,231), which would need a chain test with known functional inputs, and 380 faults that no capture pattern shows but shift can reach.
 
 The generator's small case (``make atpg-case``, ``tests/cases/atpg/small.v``: two short chains, a clock gate, a macro stand-in, one redundant fault) gives the counts set in ``small.case`` in about 7 s, and a second case with a wrong expectation fails as it should ("count: DT 64, expected 65"). Both run in CI.
 
