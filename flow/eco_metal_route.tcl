@@ -24,6 +24,8 @@ foreach line [split [read $file] "\n"] {
             if {$net eq "NULL"} {
                 fail "changed net $name is not in the cut database"
             }
+            # names as this session holds them, with DEF's escapes
+            set name [$net getName]
             dict set branches $name {}
         }
         gained {
@@ -170,6 +172,20 @@ dict for {name items} $branches {
     $bpin setPlacementStatus FIRM
     lappend anchors "$name: from [[lindex $best 0] getName] [lrange $best 1 end], [format %.1f [expr {$distance / 1000.0}]] um from its new pins"
 }
+# a clock branch takes the clock tree's rule in this session, so that the new wires beside it keep the rule's spacing
+# and add no coupling to its sinks' arrival; the net's own rule in the layout stays as it was
+if {[info exists ::env(ECO_CLOCK_RULE)] && $::env(ECO_CLOCK_RULE) ne ""} {
+    set rule [$block findNonDefaultRule $::env(ECO_CLOCK_RULE)]
+    if {$rule eq "NULL"} {
+        fail "no rule $::env(ECO_CLOCK_RULE) for the clock branches"
+    }
+    foreach name [dict keys $branches] {
+        if {[dict exists $clock $name]} {
+            [$block findNet $name] setNonDefaultRule $rule
+            lappend anchors "$name: routed with the rule $::env(ECO_CLOCK_RULE)"
+        }
+    }
+}
 set file [open $::env(REPORTS)/branches.txt w]
 puts $file [join $anchors "\n"]
 close $file
@@ -200,6 +216,9 @@ if {[llength $found] != $total} {
 set tech [[ord::get_db] getTech]
 set new_boxes {}
 foreach name [dict keys $branches] {
+    if {[[$block findNet $name] getWire] eq "NULL"} {
+        fail "branch net $name got no wire"
+    }
     foreach item [wire_shapes [$block findNet $name]] {
         lassign $item kind object - layer rect
         lappend new_boxes [list $layer $rect]

@@ -49,7 +49,7 @@ $(REVD_DIR)/stamps/change.sha: FORCE
 	@test -f $(REVD_START) || { echo "no start database $(REVD_START): make eco ECO_REVISION=revc first"; exit 1; }
 	@echo "$(REVD_START_SHA)  $(basename $(REVD_START)).def" | sha256sum --check --quiet || \
 		{ echo "the start $(basename $(REVD_START)).def is not revision C's DEF ($(REVD_START_SHA))"; exit 1; }
-	@$(call stamp,$(REVD_START) $(REVD_SCRIPTS) $(REVD_CONNECTIONS),$(PNR) $(REVD_TOP_LAYER) $(PNR_ECO_ROUTE_BRIDGES))
+	@$(call stamp,$(REVD_START) $(REVD_SCRIPTS) $(REVD_CONNECTIONS),$(PNR) $(REVD_TOP_LAYER) $(REVD_CLOCK_RULE) $(PNR_ECO_ROUTE_BRIDGES))
 
 $(REVD_CHANGE)/connected.def: $(REVD_DIR)/stamps/change.sha
 	rm -rf $(REVD_CHANGE)
@@ -64,7 +64,7 @@ $(REVD_CHANGE)/cut.def: $(REVD_CHANGE)/connected.def
 
 $(REVD_CHANGE)/routed.def: $(REVD_CHANGE)/cut.def
 	RESULTS=$(REVD_CHANGE) REPORTS=$(REVD_CHANGE)/reports THREADS=$(ECO_THREADS) SRAM_LEF=$(SRAM_LAYOUT_LEF) \
-	MAX_ROUTING_LAYER=$(REVD_TOP_LAYER) ROUTE_OPTIONS='$(PNR_ECO_ROUTE_BRIDGES)' \
+	MAX_ROUTING_LAYER=$(REVD_TOP_LAYER) ROUTE_OPTIONS='$(PNR_ECO_ROUTE_BRIDGES)' ECO_CLOCK_RULE=$(REVD_CLOCK_RULE) \
 	$(PNR) flow/eco_metal_route.tcl > $(REVD_CHANGE)/logs/route.log 2>&1 || { tail -30 $(REVD_CHANGE)/logs/route.log; exit 1; }
 
 # the unused spares and version ties keep dont_touch, which DEF does not hold
@@ -94,16 +94,34 @@ revd-change: $(REVD_DIR)/final.def
 revd: $(REVD_DIR)/final.gds
 
 # revision D's rtl against revision C's routed netlist: the proof must fail, and exactly at the points that the change
-# names (the new bits' registers, irq, the read data bits of STATUS and IRQ_ENABLE bit 6, and ID bit 0)
-$(REVD_DIR)/eqcheck/against_c.pass: RTL = $(REVD_RTL)
-$(REVD_DIR)/eqcheck/against_c.pass: build/ecoc/final.v $(REVD_DIR)/stamps/rtl.sha eco/revd/changed_points.txt \
+# names. The checker stops at its first witness, which is ID bit 0, so a second proof takes revision C's netlist with
+# bit 0's tie moved as revision D has it, and fails at irq and read data bit 6; each finds the three new registers of
+# the rtl (pixel_reset_seen, its one-cycle copy and IRQ_ENABLE bit 6) without partner
+REVD_AGAINST_C = $(REVD_DIR)/eqcheck/against_c
+
+$(REVD_AGAINST_C)_id/final.v: build/ecoc/final.v scripts/version_variant.py
+	mkdir -p $(@D)
+	python3 scripts/version_variant.py --bit 0 --netlist $< --output $@
+
+# $(call revd_points,folder,expected points)
+revd_points = python3 scripts/changed_points.py --report $(1)/report.json --expected $(2) --unpartnered 3 > $(1).txt; \
+	status=$$?; cat $(1).txt; exit $$status
+
+$(REVD_AGAINST_C).pass: RTL = $(REVD_RTL)
+$(REVD_AGAINST_C).pass: build/ecoc/final.v $(REVD_DIR)/stamps/rtl.sha eco/revd/changed_points.txt \
 		scripts/changed_points.py $(EQUIV_SCRIPT) tools/tools.mk
 	@test -d $(REVD_SYNTH_DIR)/stages || { echo "no synthesis of revision D's rtl in $(REVD_SYNTH_DIR)"; exit 1; }
-	mkdir -p $(@D)
-	-$(call prove,$(REVD_DIR)/eqcheck/against_c,$<,$(REVD_SYNTH_DIR)/stages)
-	python3 scripts/changed_points.py --report $(REVD_DIR)/eqcheck/against_c/report.json \
-		--expected eco/revd/changed_points.txt > $(REVD_DIR)/eqcheck/against_c.txt; \
-	status=$$?; cat $(REVD_DIR)/eqcheck/against_c.txt; exit $$status
+	mkdir -p $(REVD_DIR)/eqcheck
+	-$(call prove,$(REVD_AGAINST_C),$<,$(REVD_SYNTH_DIR)/stages)
+	$(call revd_points,$(REVD_AGAINST_C),eco/revd/changed_points.txt)
+	touch $@
+
+$(REVD_AGAINST_C)_id.pass: RTL = $(REVD_RTL)
+$(REVD_AGAINST_C)_id.pass: $(REVD_AGAINST_C)_id/final.v $(REVD_DIR)/stamps/rtl.sha eco/revd/changed_points_id.txt \
+		scripts/changed_points.py $(EQUIV_SCRIPT) tools/tools.mk
+	@test -d $(REVD_SYNTH_DIR)/stages || { echo "no synthesis of revision D's rtl in $(REVD_SYNTH_DIR)"; exit 1; }
+	-$(call prove,$(REVD_AGAINST_C)_id/proof,$<,$(REVD_SYNTH_DIR)/stages)
+	$(call revd_points,$(REVD_AGAINST_C)_id/proof,eco/revd/changed_points_id.txt)
 	touch $@
 
 # the routed netlist of the change against revision D's rtl, a complete proof
@@ -116,7 +134,7 @@ $(REVD_DIR)/eqcheck/final.pass: $(REVD_DIR)/final.v $(REVD_DIR)/stamps/rtl.sha $
 
 .PHONY: revd-proof revd-proof-against-c
 revd-proof: $(REVD_DIR)/eqcheck/final.pass
-revd-proof-against-c: $(REVD_DIR)/eqcheck/against_c.pass
+revd-proof-against-c: $(REVD_AGAINST_C).pass $(REVD_AGAINST_C)_id.pass
 
 # the change is judged before sign-off on sign-off's own parasitics at 11.1 ns, the tightest grade: the clock at three
 # corners, and the path classes with the new terms' endpoints and the tightest hold path of revision B
@@ -140,3 +158,45 @@ $(REVD_JUDGE)/path_classes.txt: scripts/path_classes.tcl $(REVD_JUDGE)/report.js
 
 .PHONY: revd-judge
 revd-judge: $(REVD_JUDGE)/clock_corners.txt $(REVD_JUDGE)/path_classes.txt
+
+# the frozen-database check of the metal-only change: every cell, fill included, held in type and place, and each clock
+# net that gains a sink keeps every start segment and differs by the listed sinks alone
+REVD_FROZEN_CHECK = python3 scripts/check_eco.py --start $(basename $(REVD_START)).def --final $(REVD_DIR)/final.def \
+	--settings flow/settings.mk --limit 0 --cells-held --allowed $(REVD_CHANGE)/allowed_changes.txt
+
+.PHONY: revd-frozen-check revd-frozen-check-cases
+revd-frozen-check: $(REVD_DIR)/final.def
+	$(REVD_FROZEN_CHECK)
+
+# each case must fail, with its own reason: revision C's cases and those of the metal-only change
+revd-frozen-check-cases: $(REVD_DIR)/final.def
+	$(REVD_FROZEN_CHECK) --expect-fail tests/cases/eco
+	$(REVD_FROZEN_CHECK) --expect-fail tests/cases/ecod
+
+# revision D's testbench on revision C's rtl (revision B's patched copy), which must fail
+REVD_ON_C = $(REVD_DIR)/bench-on-c
+
+$(REVD_ON_C)/design.json: eco/revd/design_d80.json $(REVB_SOURCE)/patched
+	mkdir -p $(@D)/source
+	rm -rf $(@D)/source/rtl $(@D)/source/tb
+	cp -r $(REVB_SOURCE)/rtl $(@D)/source/
+	cp -r $(REVD_SOURCE)/tb $(@D)/source/
+	python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
+		design["files"] = [name.replace("$(REVD_SOURCE)/", "$(@D)/source/") for name in design["files"]]; \
+		design["bench"]["files"] = [name.replace("$(REVD_SOURCE)/", "$(@D)/source/") for name in design["bench"]["files"]]; \
+		design["model"] = design["model"].replace("$(REVD_SOURCE)/", "$(@D)/source/"); \
+		json.dump(design, open(sys.argv[2], "w"), indent=2)' $< $@
+
+$(REVD_ON_C)/bench.toml: $(REVD_ON_C)/design.json flow/revd.mk
+	printf 'include = "signoff/tdp.limits.toml"\ndesign = "%s"\n\n[[macro]]\nname = "%s"\nlef = "%s"\n' \
+		$< $(SRAM) $(SRAM_LAYOUT_LEF) > $@
+
+$(REVD_ON_C)/bench.txt: $(REVD_ON_C)/bench.toml $(REVD_SOURCE)/patched
+	-signoff run $< --only design,bench -j 4 --out $(REVD_ON_C)/signoff > $(REVD_ON_C)/signoff.log 2>&1
+	grep -h '^FAIL\|^PASS\|^SIGNOFF' $(REVD_ON_C)/signoff.log > $@
+	grep -h 'error\|expected\|but only' $(REVD_ON_C)/signoff/bench/*.log 2>/dev/null | sort | uniq | head -40 >> $@ || true
+	cat $@
+	grep -q '^FAIL *bench' $@ || { echo "revision D's testbench passes on revision C's rtl"; exit 1; }
+
+.PHONY: revd-bench-on-c
+revd-bench-on-c: $(REVD_ON_C)/bench.txt

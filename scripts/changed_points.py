@@ -9,6 +9,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--report", required=True)
     parser.add_argument("--expected", required=True)
+    parser.add_argument("--unpartnered", type=int, help="registers of the rtl that must have no partner in the netlist")
     arguments = parser.parse_args()
 
     expected = {line.strip() for line in open(arguments.expected) if line.strip() and not line.startswith("#")}
@@ -31,6 +32,12 @@ def main():
         problems.append(f"expected to fail, not among the failing points: {point}")
     for point in sorted(failing - expected):
         problems.append(f"fails, but the change request does not name it: {point}")
+    if arguments.unpartnered is not None:
+        lone = [item["register"] for item in diagnosis.get("unmatched", [])
+                if item.get("design") == "golden" and item.get("cause") == "no partner"]
+        print(f"registers of the rtl without partner: {len(lone)} ({', '.join(lone)})")
+        if len(lone) != arguments.unpartnered:
+            problems.append(f"{len(lone)} registers of the rtl have no partner, not {arguments.unpartnered}")
     for problem in problems:
         print(f"FAIL {problem}")
     print("changed points " + ("differ from the list" if problems else "are exactly the listed ones"))

@@ -1,4 +1,3 @@
-# compare points where revision D's rtl must differ from revision C's netlist: irq, and read data bits 0 and 6
-u_regs.irq_level$_DFF_PP0_:data
+# compare points where revision D's rtl must differ from revision C's netlist: ID bit 0, found first, where irq and read
+# data bit 6 only differ once a pixel reset has set the new register
 u_regs.read_data[0]$_DFF_PP0_:data
-u_regs.read_data[6]$_DFF_PP0_:data

@@ -25,31 +25,41 @@ spare_f00_flop_0 RESET_B net8919
 spare_f00_flop_0 D revd_seen_next
 spare_f00_flop_0 Q revd_pixel_reset_seen
 
-# IRQ_ENABLE bit 6, on the gated clock of IRQ_ENABLE byte 0
-spare_f00_flop_1 CLK u_regs._0017_
+# IRQ_ENABLE bit 6 on the same ungated cfg_clk net, loaded when the clock gate of IRQ_ENABLE byte 0 is enabled, since a
+# branch of that gate's own clock net to this flop put its sinks 0.17 ns later
+spare_f00_mux_0 A0 revd_irq_enable_6
+spare_f00_mux_0 A1 net3274
+spare_f00_mux_0 S u_regs.staging_byte[0].u_gate._01_
+spare_f00_mux_0 X revd_irq_enable_6_next
+spare_f00_flop_1 CLK clknet_leaf_3_cfg_clk_tap_registers
 spare_f00_flop_1 RESET_B net8919
-spare_f00_flop_1 D net3274
+spare_f00_flop_1 D revd_irq_enable_6_next
 spare_f00_flop_1 Q revd_irq_enable_6
 
-# read data bit 6, at input A of the multiplexer's last nand3
-spare_s28_inv_0 A u_regs._0111_
-spare_s28_inv_0 Y revd_status_address_n
-spare_s28_inv_1 A revd_pixel_reset_seen
-spare_s28_inv_1 Y revd_pixel_reset_seen_n
-spare_f00_oai_0 A1 revd_status_address_n
-spare_f00_oai_0 A2 revd_pixel_reset_seen_n
-spare_f00_oai_0 B1 u_regs._0210_
-spare_f00_oai_0 Y revd_read_6_status_n
+# read data bit 6, at input C1 of the a221oi whose output the multiplexer's last nand3 takes at B, which arrives
+# 3.4 ns before its latest input; A2 of the o21ai stays on the tie
+spare_f00_and_0 A u_regs._0111_
+spare_f00_and_0 B revd_pixel_reset_seen
+spare_f00_and_0 X revd_read_6_status
 spare_f00_aoi_0 A1 u_regs._0121_
 spare_f00_aoi_0 A2 revd_irq_enable_6
-spare_f00_aoi_0 B1 revd_read_6_status_n
-spare_f00_aoi_0 Y revd_read_6_term
-u_regs._0918_ A revd_read_6_term
+spare_f00_aoi_0 B1 revd_read_6_status
+spare_f00_aoi_0 Y revd_read_6_none
+spare_s28_inv_0 A u_regs._0214_
+spare_s28_inv_0 Y revd_read_6_other_n
+spare_f00_oai_0 A1 revd_read_6_other_n
+spare_f00_oai_0 B1 revd_read_6_none
+spare_f00_oai_0 Y revd_read_6_term
+u_regs._0916_ C1 revd_read_6_term
 
 # irq
-spare_f00_and_0 A revd_pixel_reset_seen
-spare_f00_and_0 B revd_irq_enable_6
-spare_f00_and_0 X revd_irq_reset_term
+spare_s28_inv_1 A revd_pixel_reset_seen
+spare_s28_inv_1 Y revd_pixel_reset_seen_n
+spare_s28_inv_2 A revd_irq_enable_6
+spare_s28_inv_2 Y revd_irq_enable_6_n
+spare_s28_nor_0 A revd_pixel_reset_seen_n
+spare_s28_nor_0 B revd_irq_enable_6_n
+spare_s28_nor_0 Y revd_irq_reset_term
 spare_f00_or_0 A u_regs._0725_
 spare_f00_or_0 B revd_irq_reset_term
 spare_f00_or_0 X revd_irq_next
