@@ -823,4 +823,39 @@ The bit lives in the register domain, since a pixel-domain reset must not clear 
 
 Revision D is a metal-only change on revision C's routed database, and the first use of its spare cells. No cell is added, removed, resized or moved, fill, taps, decaps and diodes included, and the base layers are revision C's. The three new flip-flops are spare ``sdfrtp_1`` cells and the gates come from the spare clusters nearest the register file. Each used cell has its pins moved from its cluster's tie nets onto logic and clock nets, and each input that is not used stays tied. ``ID`` bit 0 moves to the other output of its version tie cell. The used flip-flops stay on no scan chain, since joining a chain by metal would change the chain lengths and the test protocol. The pattern generator takes them as unknown in every pattern.
 
+The change uses 17 spare cells of the two full clusters nearest the register file's read multiplexer (``f00`` and ``f03``) and of the small cluster beside it (``s28``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Spare cells
+     - Connection
+   * - One-cycle copy of the synchronised pixel reset
+     - ``spare_f03_flop_0``
+     - D on the synchronised pixel reset (net ``_2453__tree_0_222``), clock on the ungated ``clk`` leaf ``clknet_leaf_30_clk_tap_east_10``, reset pin on its tie
+   * - Set term, active low while neither copy is in reset
+     - ``spare_f03_and_0``, ``spare_f03_buffer_0``
+     - and of the synchronised reset and its copy, buffered for the 200 um to ``s28``
+   * - Next state of ``pixel_reset_seen``
+     - ``spare_s28_nand_0`` to ``spare_s28_nand_2``
+     - ``~(write_status & wstrb[0] & wdata[6])``, the bit kept unless cleared, and the set term
+   * - ``pixel_reset_seen``
+     - ``spare_f00_flop_0``
+     - ungated ``cfg_clk`` leaf ``clknet_leaf_3_cfg_clk_tap_registers``, reset pin on the synchronised register reset
+   * - ``IRQ_ENABLE`` bit 6
+     - ``spare_f00_flop_1``, ``spare_f00_mux_0``
+     - the same ``cfg_clk`` leaf, and a multiplexer that loads ``wdata[6]`` when the clock gate of ``IRQ_ENABLE`` byte 0 is enabled and holds the bit otherwise
+   * - Read data bit 6
+     - ``spare_f00_and_0``, ``spare_f00_aoi_0``, ``spare_s28_inv_0``, ``spare_f00_oai_0``
+     - the two new read terms ORed into input ``C1`` of the ``a221oi`` whose output the multiplexer's last ``nand3`` takes at ``B``
+   * - ``irq``
+     - ``spare_s28_inv_1``, ``spare_s28_inv_2``, ``spare_s28_nor_0``, ``spare_f00_or_0``
+     - the new term ORed behind the ``a31oi`` that ends the interrupt's OR, in front of the ``irq`` register
+   * - ``ID`` bit 0
+     - ``version_tie_0``
+     - its net moves from ``HI`` to ``LO``
+
+The enable bit is not clocked by its byte's gated clock. That clock net is driven by the clock gate itself, and a branch of about 200 um from it to cluster ``f00`` put the six ``IRQ_ENABLE`` registers 0.17 ns later and over the clock slew limit. Both new ``cfg_clk`` registers sit on the earliest ungated ``cfg_clk`` leaf instead, whose registers arrive at 3.469 ns. The read term enters the multiplexer at an input that arrives 3.4 ns before the latest input of its ``nand3``, so the multiplexer's slowest path is unchanged, and no gate stands behind the multiplexer.
+
 The change is confined to the masks from ``mcon`` to ``met3``, so that ``via3``, ``met4``, ``via4`` and ``met5``, which carry the power grid's straps, keep revision C's masks. The router's top layer is ``met3`` for this change. A net that gains or loses a pin keeps its wiring, and only the new branch is routed or the freed pin's branch is cut. A clock net that gains a sink keeps every wire and gets a branch to the new sink alone. Revision D is signed off at the same three speed grades as revisions B and C.
