@@ -172,20 +172,6 @@ dict for {name items} $branches {
     $bpin setPlacementStatus FIRM
     lappend anchors "$name: from [[lindex $best 0] getName] [lrange $best 1 end], [format %.1f [expr {$distance / 1000.0}]] um from its new pins"
 }
-# a clock branch takes the clock tree's rule in this session, so that the new wires beside it keep the rule's spacing
-# and add no coupling to its sinks' arrival; the net's own rule in the layout stays as it was
-if {[info exists ::env(ECO_CLOCK_RULE)] && $::env(ECO_CLOCK_RULE) ne ""} {
-    set rule [$block findNonDefaultRule $::env(ECO_CLOCK_RULE)]
-    if {$rule eq "NULL"} {
-        fail "no rule $::env(ECO_CLOCK_RULE) for the clock branches"
-    }
-    foreach name [dict keys $branches] {
-        if {[dict exists $clock $name]} {
-            [$block findNet $name] setNonDefaultRule $rule
-            lappend anchors "$name: routed with the rule $::env(ECO_CLOCK_RULE)"
-        }
-    }
-}
 set file [open $::env(REPORTS)/branches.txt w]
 puts $file [join $anchors "\n"]
 close $file

@@ -49,7 +49,7 @@ $(REVD_DIR)/stamps/change.sha: FORCE
 	@test -f $(REVD_START) || { echo "no start database $(REVD_START): make eco ECO_REVISION=revc first"; exit 1; }
 	@echo "$(REVD_START_SHA)  $(basename $(REVD_START)).def" | sha256sum --check --quiet || \
 		{ echo "the start $(basename $(REVD_START)).def is not revision C's DEF ($(REVD_START_SHA))"; exit 1; }
-	@$(call stamp,$(REVD_START) $(REVD_SCRIPTS) $(REVD_CONNECTIONS),$(PNR) $(REVD_TOP_LAYER) $(REVD_CLOCK_RULE) $(PNR_ECO_ROUTE_BRIDGES))
+	@$(call stamp,$(REVD_START) $(REVD_SCRIPTS) $(REVD_CONNECTIONS),$(PNR) $(REVD_TOP_LAYER) $(PNR_ECO_ROUTE_BRIDGES))
 
 $(REVD_CHANGE)/connected.def: $(REVD_DIR)/stamps/change.sha
 	rm -rf $(REVD_CHANGE)
@@ -64,7 +64,7 @@ $(REVD_CHANGE)/cut.def: $(REVD_CHANGE)/connected.def
 
 $(REVD_CHANGE)/routed.def: $(REVD_CHANGE)/cut.def
 	RESULTS=$(REVD_CHANGE) REPORTS=$(REVD_CHANGE)/reports THREADS=$(ECO_THREADS) SRAM_LEF=$(SRAM_LAYOUT_LEF) \
-	MAX_ROUTING_LAYER=$(REVD_TOP_LAYER) ROUTE_OPTIONS='$(PNR_ECO_ROUTE_BRIDGES)' ECO_CLOCK_RULE=$(REVD_CLOCK_RULE) \
+	MAX_ROUTING_LAYER=$(REVD_TOP_LAYER) ROUTE_OPTIONS='$(PNR_ECO_ROUTE_BRIDGES)' \
 	$(PNR) flow/eco_metal_route.tcl > $(REVD_CHANGE)/logs/route.log 2>&1 || { tail -30 $(REVD_CHANGE)/logs/route.log; exit 1; }
 
 # the unused spares and version ties keep dont_touch, which DEF does not hold
