@@ -48,6 +48,7 @@ include tools/tools.mk
 -include flow/eco.mk
 -include flow/replay.mk
 -include flow/spares.mk
+-include flow/masks.mk
 -include flow/revd_spares.mk
 -include flow/atpg.mk
 
