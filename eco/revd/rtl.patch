@@ -9,7 +9,7 @@
  
      // hypotheses, seed tolerance, miss limit, beta, alpha, gate, threshold, k, e, c
      localparam [93:0] DEFAULT_SET = {32'hF0100F01, 2'd1, 3'd3, 3'd2, 2'd1, 8'h30, 20'h00400, 8'h04, 8'h08, 8'h10};
-@@ -494,6 +494,31 @@
+@@ -494,6 +494,35 @@
              store_data <= store_read_data;
      end
  
@@ -31,17 +31,21 @@
 +        else
 +            pixel_reset_seen <= pixel_reset_event | (pixel_reset_seen & ~clear_reset_seen);
 +
-+    // its enable, IRQ_ENABLE bit 6, beside the gated byte
++    // its enable, IRQ_ENABLE bit 6, beside the gated byte. it loads with
++    // the enable of that byte's clock gate, which also opens during reset,
++    // so that both act alike on the edge that ends a reset
++    wire irq_enable_load = staging_enable[0] | ~cfg_rst_sync_n;
++
 +    always @(posedge cfg_clk or negedge cfg_rst_sync_n)
 +        if (!cfg_rst_sync_n)
 +            irq_enable_reset_seen <= 1'b0;
-+        else if (staging_enable[0])
++        else if (irq_enable_load)
 +            irq_enable_reset_seen <= write_data[6];
 +
      // pixel registers read as their reset values from the cycle the pixel
      // domain enters reset, one clk edge before their synchronous reset lands
      wire [5:0]  status_visible = status & {6{px_rst_n}};
-@@ -509,8 +534,8 @@
+@@ -509,8 +538,8 @@
      always @(*) begin
          case (read_address)
              ADDRESS_ID:             read_value = IDENTITY;
@@ -52,7 +56,7 @@
              ADDRESS_FILTER_COEF:    read_value = {8'd0, staging_coef_k, staging_coef_e, staging_coef_c};
              ADDRESS_THRESHOLD:      read_value = {12'd0, staging_threshold};
              ADDRESS_GATE:           read_value = {24'd0, staging_gate};
-@@ -590,7 +615,7 @@
+@@ -590,7 +619,7 @@
          if (!cfg_rst_sync_n)
              irq_level <= 1'b0;
          else
