@@ -93,7 +93,7 @@ def inside(point, box):
 
 
 # removes the wiring that serves a lost pin alone: from the pin's contacts back to a junction or a kept pin
-def cut(statements, lost, kept, known):
+def cut(statements, lost, kept, known, held=()):
     edges = []
     for number, statement in enumerate(statements):
         for piece in pieces(statement, known):
@@ -139,6 +139,11 @@ def cut(statements, lost, kept, known):
     def live(node):
         return [edge for edge in nodes[node] if edge not in removed and graph[edge][2] is not None]
 
+    # wires and vias that touch a held layer stay, so the cut ends below them
+    def kept_layer(edge):
+        number, a, b = graph[edge]
+        return a[0] in held or (b is not None and b[0] in held)
+
     removed = set()
     for box in lost:
         starts = []
@@ -159,7 +164,7 @@ def cut(statements, lost, kept, known):
             while frontier:
                 node = frontier.pop()
                 edges = live(node)
-                if len(edges) != 1 or (keeper(node) and node != start):
+                if len(edges) != 1 or (keeper(node) and node != start) or kept_layer(edges[0]):
                     continue
                 edge = edges[0]
                 removed.add(edge)
@@ -215,6 +220,7 @@ def main():
     parser.add_argument("--changes", required=True)
     parser.add_argument("--output", required=True)
     parser.add_argument("--report", required=True)
+    parser.add_argument("--held-layers", default="", help="layers whose wires a cut never removes, as 'met4 met5'")
     parser.add_argument("--whole", default="", help="nets, as a pattern, that lose all their wiring when a pin leaves "
                         "them and are routed again whole")
     arguments = parser.parse_args()
@@ -239,10 +245,14 @@ def main():
             raise SystemExit(f"net {name} has no wiring to cut")
         kept_pins = [box for inst, pin, box in change["kept"]
                      if (inst, pin) not in {(i, p) for i, p, b in change["gained"]}]
+        held = arguments.held_layers.split()
         if arguments.whole and fnmatch.fnmatchcase(name, arguments.whole):
+            if any(statement.split()[0] in held or any(via in statement for via in ("M3M4", "M4M5"))
+                   for statement in statements):
+                raise SystemExit(f"net {name} has wires on a held layer and can't be routed again whole")
             remaining, dropped = [], len(statements)
         else:
-            remaining, dropped = cut(statements, [box for inst, pin, box in change["lost"]], kept_pins, known)
+            remaining, dropped = cut(statements, [box for inst, pin, box in change["lost"]], kept_pins, known, held)
         body = body.replace(entry, join_routing(head, tail, remaining), 1)
         lines.append(f"{name}: {len(statements)} statements, {dropped} cut or shortened, {len(remaining)} left, "
                      f"for {' '.join(inst + '/' + pin for inst, pin, box in change['lost'])}")

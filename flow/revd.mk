@@ -41,6 +41,8 @@ REVD_START = build/ecoc/final.odb
 REVD_START_SHA = f915b7d555625ab32297c0819feed5800b625825e33def472d0fbf037b0c4a9b
 REVD_CONNECTIONS = eco/revd/connections.txt
 REVD_TOP_LAYER = met3
+# layers above the top one, whose wires a cut of a freed branch leaves in place
+REVD_HELD_LAYERS = met4 met5
 REVD_CHANGE = $(REVD_DIR)/change
 REVD_SCRIPTS = flow/eco_metal.tcl flow/eco_cut.py flow/eco_metal_route.tcl flow/eco_splice.py flow/eco_finish.tcl \
 	flow/eco_access.tcl flow/common.tcl flow/settings.mk
@@ -49,7 +51,7 @@ $(REVD_DIR)/stamps/change.sha: FORCE
 	@test -f $(REVD_START) || { echo "no start database $(REVD_START): make eco ECO_REVISION=revc first"; exit 1; }
 	@echo "$(REVD_START_SHA)  $(basename $(REVD_START)).def" | sha256sum --check --quiet || \
 		{ echo "the start $(basename $(REVD_START)).def is not revision C's DEF ($(REVD_START_SHA))"; exit 1; }
-	@$(call stamp,$(REVD_START) $(REVD_SCRIPTS) $(REVD_CONNECTIONS),$(PNR) $(REVD_TOP_LAYER) $(PNR_ECO_ROUTE_BRIDGES))
+	@$(call stamp,$(REVD_START) $(REVD_SCRIPTS) $(REVD_CONNECTIONS),$(PNR) $(REVD_TOP_LAYER) $(REVD_HELD_LAYERS) $(PNR_ECO_ROUTE_BRIDGES))
 
 $(REVD_CHANGE)/connected.def: $(REVD_DIR)/stamps/change.sha
 	rm -rf $(REVD_CHANGE)
@@ -59,7 +61,7 @@ $(REVD_CHANGE)/connected.def: $(REVD_DIR)/stamps/change.sha
 		{ tail -30 $(REVD_CHANGE)/logs/edit.log; exit 1; }
 
 $(REVD_CHANGE)/cut.def: $(REVD_CHANGE)/connected.def
-	python3 flow/eco_cut.py --def $< --changes $(REVD_CHANGE)/changed_nets.txt --whole 'spare_*_tie_*' \
+	python3 flow/eco_cut.py --def $< --changes $(REVD_CHANGE)/changed_nets.txt --whole 'spare_*_tie_*' --held-layers '$(REVD_HELD_LAYERS)' \
 		--output $@ --report $(REVD_CHANGE)/reports/cut.txt
 
 $(REVD_CHANGE)/routed.def: $(REVD_CHANGE)/cut.def
@@ -95,8 +97,9 @@ revd: $(REVD_DIR)/final.gds
 
 # revision D's rtl against revision C's routed netlist: the proof must fail, and exactly at the points that the change
 # names. The checker stops at its first witness, which is ID bit 0, so a second proof takes revision C's netlist with
-# bit 0's tie moved as revision D has it, and fails at irq and read data bit 6; each finds the three new registers of
-# the rtl (pixel_reset_seen, its one-cycle copy and IRQ_ENABLE bit 6) without partner
+# bit 0's tie moved as revision D has it, and fails at irq and read data bit 6. That one stops after its witness with
+# points undecided, which the first decides; each finds the three new registers of the rtl (pixel_reset_seen, its
+# one-cycle copy and IRQ_ENABLE bit 6) without partner
 REVD_AGAINST_C = $(REVD_DIR)/eqcheck/against_c
 
 $(REVD_AGAINST_C)_id/final.v: build/ecoc/final.v scripts/version_variant.py
@@ -121,7 +124,7 @@ $(REVD_AGAINST_C)_id.pass: $(REVD_AGAINST_C)_id/final.v $(REVD_DIR)/stamps/rtl.s
 		scripts/changed_points.py $(EQUIV_SCRIPT) tools/tools.mk
 	@test -d $(REVD_SYNTH_DIR)/stages || { echo "no synthesis of revision D's rtl in $(REVD_SYNTH_DIR)"; exit 1; }
 	-$(call prove,$(REVD_AGAINST_C)_id/proof,$<,$(REVD_SYNTH_DIR)/stages)
-	$(call revd_points,$(REVD_AGAINST_C)_id/proof,eco/revd/changed_points_id.txt)
+	$(call revd_points,$(REVD_AGAINST_C)_id/proof,eco/revd/changed_points_id.txt --undecided-allowed)
 	touch $@
 
 # the routed netlist of the change against revision D's rtl, a complete proof
@@ -200,3 +203,11 @@ $(REVD_ON_C)/bench.txt: $(REVD_ON_C)/bench.toml $(REVD_SOURCE)/patched
 
 .PHONY: revd-bench-on-c
 revd-bench-on-c: $(REVD_ON_C)/bench.txt
+
+# the masks that revision D changes, by a per-layer XOR of its GDS against revision C's, with the check's failing case
+.PHONY: revd-masks revd-masks-cases
+revd-masks: $(REVD_DIR)/final.gds
+	$(MAKE) --no-print-directory mask-diff BEFORE=build/ecoc/final.gds AFTER=$(REVD_DIR)/final.gds OUT=$(REVD_DIR)/masks
+
+revd-masks-cases:
+	$(MAKE) --no-print-directory mask-diff-cases MASK_DIR=$(REVD_DIR)/masks-cases

@@ -10,6 +10,8 @@ def main():
     parser.add_argument("--report", required=True)
     parser.add_argument("--expected", required=True)
     parser.add_argument("--unpartnered", type=int, help="registers of the rtl that must have no partner in the netlist")
+    parser.add_argument("--undecided-allowed", action="store_true",
+                        help="points left undecided are counted and printed, not failed, where another proof decides them")
     arguments = parser.parse_args()
 
     expected = {line.strip() for line in open(arguments.expected) if line.strip() and not line.startswith("#")}
@@ -24,7 +26,7 @@ def main():
     problems = []
     if report.get("verdict") != "NOT-EQUIVALENT":
         problems.append(f"the proof did not find the designs different ({report.get('verdict')})")
-    if diagnosis.get("undecided") != 0:
+    if diagnosis.get("undecided") != 0 and not arguments.undecided_allowed:
         problems.append(f"{diagnosis.get('undecided')} compare points are left undecided, so the rest is not shown to hold")
     if diagnosis.get("failing_found") != len(diagnosis.get("failing", [])):
         problems.append("the report lists fewer failing points than it found")
