@@ -211,3 +211,14 @@ revd-masks: $(REVD_DIR)/final.gds
 
 revd-masks-cases:
 	$(MAKE) --no-print-directory mask-diff-cases MASK_DIR=$(REVD_DIR)/masks-cases
+
+# insertion delay and skew against the limits, on the flow's own extraction, as for the other revisions
+$(REVD_DIR)/reports/clock_routed.pass: scripts/clock_report.tcl $(REVD_DIR)/final.odb $(REVD_DIR)/final_slow.spef
+	mkdir -p $(REVD_DIR)/logs $(REVD_DIR)/reports
+	RESULTS=$(REVD_DIR) REPORTS=$(REVD_DIR)/reports THREADS=4 CLOCK_SPEF=$(REVD_DIR)/final_slow.spef \
+	SDC_FILE=eco/r90/constraints/tdp_func.sdc $(PNR) scripts/clock_report.tcl > $(REVD_DIR)/logs/clock_routed.log 2>&1; \
+	status=$$?; cat $(REVD_DIR)/reports/clock_routed.txt; exit $$status
+	touch $@
+
+.PHONY: revd-clock-report
+revd-clock-report: $(REVD_DIR)/reports/clock_routed.pass
