@@ -222,3 +222,52 @@ $(REVD_DIR)/reports/clock_routed.pass: scripts/clock_report.tcl $(REVD_DIR)/fina
 
 .PHONY: revd-clock-report
 revd-clock-report: $(REVD_DIR)/reports/clock_routed.pass
+
+# the change picture: moved cells named, changed nets bright, over a dimmed layout
+$(REVD_DIR)/changes.png: scripts/revd_picture.tcl scripts/picture_layout.tcl $(REVD_DIR)/final.def
+	mkdir -p $(REVD_DIR)/logs
+	DEF=$(REVD_DIR)/final.def ALLOWED=$(REVD_CHANGE)/allowed_changes.txt PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+	openroad -no_init -no_splash -exit scripts/revd_picture.tcl > $(REVD_DIR)/logs/changes_picture.log 2>&1 || \
+		{ tail -20 $(REVD_DIR)/logs/changes_picture.log; exit 1; }
+
+.PHONY: revd-picture
+revd-picture: $(REVD_DIR)/changes.png
+
+# the spare map with the used cells marked and the version tie table join each set of revision D's hand-off views
+.PHONY: revd-view-maps
+revd-view-maps: revd-spare-map
+	for grade in rd80 rd83 rd90; do \
+		test -d $(VIEWS_ROOT)/$$grade || { echo "no views in $(VIEWS_ROOT)/$$grade"; exit 1; }; \
+		cp $(REVD_DIR)/final_spares/spare_map.csv $(REVD_DIR)/final_spares/version_ties.rst $(VIEWS_ROOT)/$$grade/; \
+	done
+
+views-d: revd-view-maps
+
+# stuck-at patterns of revision D's routed netlist, with the used spares read from its spare map, into its views;
+# revision C's make patterns stays as released
+REVD_ATPG_DIR = $(REVD_DIR)/atpg
+
+.PHONY: revd-patterns revd-patterns-replay revd-patterns-replay-cases
+revd-patterns: revd-spare-map
+	$(MAKE) --no-print-directory atpg ATPG_NETLIST=$(REVD_DIR)/final.v ATPG_DIR=$(REVD_ATPG_DIR) \
+		ATPG_SPARE_MAP=$(REVD_DIR)/final_spares/spare_map.csv
+	for grade in rd80 rd83 rd90; do \
+		mkdir -p $(VIEWS_ROOT)/$$grade/patterns; \
+		cp $(REVD_ATPG_DIR)/patterns.txt $(REVD_ATPG_DIR)/report.txt $(REVD_ATPG_DIR)/faults.txt $(VIEWS_ROOT)/$$grade/patterns/; \
+	done
+
+revd-patterns-replay:
+	$(MAKE) --no-print-directory patterns-replay REPLAY_NETLIST=$(REVD_DIR)/final.v PATTERNS=$(REVD_ATPG_DIR)/patterns.txt \
+		REPLAY_DIR=$(REVD_DIR)/replay
+
+revd-patterns-replay-cases:
+	$(MAKE) --no-print-directory patterns-replay-cases REPLAY_NETLIST=$(REVD_DIR)/final.v \
+		PATTERNS=$(REVD_ATPG_DIR)/patterns.txt REPLAY_DIR=$(REVD_DIR)/replay
+
+# every sink of the clock nets that gain a sink, before and after at three corners on sign-off's parasitics, with the
+# sinks that moved most traced to the nets beside their clock wires
+.PHONY: revd-clock-sinks
+revd-clock-sinks:
+	@test -f $(REVD_JUDGE)/report.json || { echo "no judged parasitics of revision D: make revd-judge first"; exit 1; }
+	$(MAKE) --no-print-directory clock-sinks clock-sinks-trace CLOCK_BEFORE=build/ecoc CLOCK_AFTER=$(REVD_DIR) \
+		CLOCK_BEFORE_SPEF=build/ecoc/judge/parasitics CLOCK_AFTER_SPEF=$(REVD_JUDGE)/parasitics CLOCK_NETS=eco/revd/clock_nets.txt
