@@ -271,3 +271,65 @@ revd-clock-sinks:
 	@test -f $(REVD_JUDGE)/report.json || { echo "no judged parasitics of revision D: make revd-judge first"; exit 1; }
 	$(MAKE) --no-print-directory clock-sinks clock-sinks-trace CLOCK_BEFORE=build/ecoc CLOCK_AFTER=$(REVD_DIR) \
 		CLOCK_BEFORE_SPEF=build/ecoc/judge/parasitics CLOCK_AFTER_SPEF=$(REVD_JUDGE)/parasitics CLOCK_NETS=eco/revd/clock_nets.txt
+
+# revision D's own checks and its three sign-off runs, the runs two at a time beside the checks; REVD_SIGNOFF_OPTIONS
+# takes --record or --release
+REVD_SIGNOFF_OPTIONS ?=
+REVD_CONFIGS = signoff/tdp_d80.toml signoff/tdp_d83.toml signoff/tdp_d90.toml
+revd_signoff_dir = $(REVD_DIR)/signoff-$(patsubst tdp_%,%,$(basename $(notdir $(1))))$(if $(findstring release,$(REVD_SIGNOFF_OPTIONS)),-release)
+REVD_SIGNOFF_RUNS = $(foreach config,$(REVD_CONFIGS),$(config):$(call revd_signoff_dir,$(config)))
+REVD_SIGNOFF_CHECKS = revd-frozen-check revd-frozen-check-cases revd-proof revd-proof-against-c revd-masks revd-masks-cases \
+	revd-clock-report revd-spare-cases revd-bench-on-c \
+	'scan-shift SCAN_NETLIST=$(REVD_DIR)/final.v DFT_DIR=$(REVD_DIR)/dft' \
+	'xcheck-netlist XCHECK_NETLIST=$(REVD_DIR)/final.v DFT_DIR=$(REVD_DIR)/dft' \
+	revd-patterns revd-patterns-replay revd-patterns-replay-cases
+
+.PHONY: revd-signoff signoff-revision
+revd-signoff:
+	$(MAKE) revd revd-synth views-d
+	@rm -f $(REVD_DIR)/signoff.txt; status=0; \
+	{ printf '%s\n' $(REVD_SIGNOFF_RUNS) | xargs -P 2 -I RUN \
+		sh -c 'run=RUN; signoff run $${run%%:*} $(REVD_SIGNOFF_OPTIONS) -j 4 --out $${run#*:} > $${run#*:}.log 2>&1' || true; } & \
+	runs=$$!; \
+	for check in $(REVD_SIGNOFF_CHECKS); do \
+		if $(MAKE) $$check; then result=pass; else result=FAIL; status=1; fi; \
+		echo "$$check: $$result" >> $(REVD_DIR)/signoff.txt; \
+	done; \
+	wait $$runs; \
+	for run in $(REVD_SIGNOFF_RUNS); do \
+		verdict=$$(tail -n 1 $${run#*:}.log); \
+		case "$$verdict" in "SIGNOFF PASS"*|"SIGNOFF OPEN"*) ;; *) status=1 ;; esac; \
+		echo "signoff run $${run%%:*} $(REVD_SIGNOFF_OPTIONS): $${verdict:-no verdict}" >> $(REVD_DIR)/signoff.txt; \
+	done; \
+	cat $(REVD_DIR)/signoff.txt; \
+	exit $$status
+
+# one revision with all that it starts from, from an empty build folder: run 04's layout and its sign-off run, whose
+# parasitics the 90 MHz round reads, each ECO chain up to the revision, then the revision's views, own checks and
+# sign-off runs; revision D is the one revision it builds so far
+SIGNOFF_REVISION ?= revd
+signoff-revision:
+	@test "$(SIGNOFF_REVISION)" = revd || { echo "signoff-revision builds revision D (SIGNOFF_REVISION=revd) alone"; exit 1; }
+	$(MAKE) gds
+	mkdir -p $(DFT_DIR)
+	signoff run signoff/$(LEVEL).toml -j 4 > $(DFT_DIR)/run04_signoff.log 2>&1 || true
+	tail -n 1 $(DFT_DIR)/run04_signoff.log
+	$(MAKE) eco ECO_REVISION=r90
+	$(MAKE) revb-source revb-synth
+	$(MAKE) eco ECO_REVISION=revb
+	$(MAKE) eco ECO_REVISION=revc
+	$(MAKE) revd-signoff
+
+# slack by path class at each speed grade, with that grade's constraints, on the parasitics of its own sign-off run
+$(REVD_DIR)/reports/path_classes_%.txt: scripts/path_classes.tcl $(REVD_DIR)/final.odb
+	@test -f $(REVD_DIR)/signoff-$*/parasitics/ss_100C_1v60.spef -a -f $(REVD_DIR)/signoff-$*/parasitics/ff_n40C_1v95.spef || \
+		{ echo "no parasitics of the sign-off run in $(REVD_DIR)/signoff-$*"; exit 1; }
+	mkdir -p $(REVD_DIR)/logs $(REVD_DIR)/reports
+	RESULTS=$(REVD_DIR) THREADS=4 SDC_FILE=$(revb_grade_sdc_b$(*:d%=%)) REPORT=$@ \
+	PATCH_ENDPOINTS='$(REVD_PATCH_ENDPOINTS)' PATCH_ENDPOINT_COUNT=6 WATCH_HOLD='$(REVC_WATCH_HOLD)' \
+	SPEF_SLOW=$(REVD_DIR)/signoff-$*/parasitics/ss_100C_1v60.spef SPEF_FAST=$(REVD_DIR)/signoff-$*/parasitics/ff_n40C_1v95.spef \
+	$(PNR) scripts/path_classes.tcl > $(REVD_DIR)/logs/path_classes_$*.log 2>&1 || { tail -30 $(REVD_DIR)/logs/path_classes_$*.log; exit 1; }
+	cat $@
+
+.PHONY: revd-path-classes
+revd-path-classes: $(foreach grade,d80 d83 d90,$(REVD_DIR)/reports/path_classes_$(grade).txt)
