@@ -92,8 +92,8 @@ def inside(point, box):
     return box[0] <= point[0] <= box[2] and box[1] <= point[1] <= box[3]
 
 
-# removes the wiring that serves a lost pin alone: from the pin's contacts back to a junction or a kept pin
-def cut(statements, lost, kept, known, held=()):
+# the wiring as a graph: pieces between points of a layer, vias between two layers, patches at a point
+def wire_graph(statements, known):
     edges = []
     for number, statement in enumerate(statements):
         for piece in pieces(statement, known):
@@ -122,10 +122,45 @@ def cut(statements, lost, kept, known, held=()):
             graph.append([number, (layer[0], point), (layer[1], point)])
         else:
             graph.append([number, (layer, point), None])
+    nodes = defaultdict(set)
     for index, (number, a, b) in enumerate(graph):
         nodes[a].add(index)
         if b is not None:
             nodes[b].add(index)
+    return graph, nodes
+
+
+# the segments that reach the driver's pin over wires and vias below the held layers, whose shapes the routing of a
+# branch may end on: a branch on a piece that only a held layer joins to the driver breaks the antenna rule sooner
+WIDTHS = {"li1": 170, "met1": 140, "met2": 140, "met3": 300, "met4": 300, "met5": 1600}
+
+
+def driver_segments(statements, driver, known, held):
+    graph, nodes = wire_graph(statements, known)
+    start = [node for node in nodes if node[0] in ("li1", "met1") and inside(node[1], driver)]
+    seen, frontier = set(start), list(start)
+    while frontier:
+        node = frontier.pop()
+        for edge in nodes[node]:
+            number, a, b = graph[edge]
+            if b is None or a[0] in held or b[0] in held:
+                continue
+            other = b if a == node else a
+            if other not in seen:
+                seen.add(other)
+                frontier.append(other)
+    found = []
+    for number, a, b in graph:
+        if b is not None and a[0] == b[0] and a in seen and a[1] != b[1]:
+            half = WIDTHS[a[0]] // 2
+            found.append((a[0], min(a[1][0], b[1][0]) - half, min(a[1][1], b[1][1]) - half,
+                          max(a[1][0], b[1][0]) + half, max(a[1][1], b[1][1]) + half))
+    return found
+
+
+# removes the wiring that serves a lost pin alone: from the pin's contacts back to a junction or a kept pin
+def cut(statements, lost, kept, known, held=()):
+    graph, nodes = wire_graph(statements, known)
 
     # pins lie on li1, a few on met1 as well, where a wire ends without a contact
     def keeper(node):
@@ -167,9 +202,14 @@ def cut(statements, lost, kept, known, held=()):
                 if len(edges) != 1 or (keeper(node) and node != start) or kept_layer(edges[0]):
                     continue
                 edge = edges[0]
-                removed.add(edge)
                 number, a, b = graph[edge]
-                frontier.append(b if a == node else a)
+                other = b if a == node else a
+                # a via to a held layer keeps the wire before it, since its pad alone breaks the minimum area
+                rest = [item for item in live(other) if item != edge]
+                if rest and all(kept_layer(item) for item in rest):
+                    continue
+                removed.add(edge)
+                frontier.append(other)
     # patches go with the last wire at their point
     for index, (number, a, b) in enumerate(graph):
         if b is None and not any(edge not in removed and graph[edge][2] is not None for edge in nodes[a]):
@@ -206,8 +246,9 @@ def read_changes(path):
         if not words:
             continue
         if words[0] == "net":
-            current = nets.setdefault(words[1], {"kind": words[2], "type": words[3], "lost": [], "gained": [], "kept": []})
-        elif words[0] in ("lost", "gained", "kept") and len(words) == 7 and current is not None:
+            current = nets.setdefault(words[1], {"kind": words[2], "type": words[3], "lost": [], "gained": [], "kept": [],
+                                                 "driver": []})
+        elif words[0] in ("lost", "gained", "kept", "driver") and len(words) == 7 and current is not None:
             current[words[0]].append((words[1], words[2], tuple(int(value) for value in words[3:])))
         else:
             raise SystemExit(f"{path}: unreadable line '{line.strip()}'")
@@ -220,6 +261,8 @@ def main():
     parser.add_argument("--changes", required=True)
     parser.add_argument("--output", required=True)
     parser.add_argument("--report", required=True)
+    parser.add_argument("--anchors", required=True, help="for each net that gains a pin, the segments on which its "
+                        "branch may end")
     parser.add_argument("--held-layers", default="", help="layers whose wires a cut never removes, as 'met4 met5'")
     parser.add_argument("--whole", default="", help="nets, as a pattern, that lose all their wiring when a pin leaves "
                         "them and are routed again whole")
@@ -256,6 +299,21 @@ def main():
         body = body.replace(entry, join_routing(head, tail, remaining), 1)
         lines.append(f"{name}: {len(statements)} statements, {dropped} cut or shortened, {len(remaining)} left, "
                      f"for {' '.join(inst + '/' + pin for inst, pin, box in change['lost'])}")
+    # where the branches may end, on the wiring as cut
+    anchors = []
+    found = entries(body)
+    for name, change in sorted(changes.items()):
+        entry = found.get(name.replace("[", "\\[").replace("]", "\\]")) or found.get(name)
+        if not change["gained"] or entry is None or not change["driver"]:
+            continue
+        statements = split_routing(entry)[2]
+        if not statements:
+            continue
+        segments = driver_segments(statements, change["driver"][0][2], known, arguments.held_layers.split())
+        for segment in segments:
+            anchors.append(f"{name} {' '.join(str(value) for value in segment)}")
+        lines.append(f"{name}: {len(segments)} segments joined to the driver below the held layers, for a branch")
+    open(arguments.anchors, "w").write("\n".join(anchors) + "\n")
     open(arguments.output, "w").write(text[:nets.start(1)] + body + text[nets.end(1):])
     open(arguments.report, "w").write("\n".join(lines) + "\n")
     print("\n".join(lines))

@@ -168,6 +168,9 @@ foreach name [lsort -unique [concat [dict keys $gained] [dict keys $lost]]] {
     }
     foreach term [[$block findNet $name] getITerms] {
         puts $file "kept [[$term getInst] getName] [[$term getMTerm] getName] [join [pin_box $term]]"
+        if {[$term isOutputSignal]} {
+            puts $file "driver [[$term getInst] getName] [[$term getMTerm] getName] [join [pin_box $term]]"
+        }
     }
 }
 close $file

@@ -118,6 +118,23 @@ puts "held nets: [llength $held], blockages for the clock rule's spacing: $space
 
 # a branch net keeps its new pins and gets a pin of its own on its nearest held wire, so that the router draws the
 # branch alone and ends it on that wire; its old pins, whose access is the held wires', leave it in this session only
+# the segments of each net joined to its driver below the held layers, from the cut; a branch ends on one of them
+# where there are any, since a branch on a piece that only a held layer joins to the driver breaks the antenna rule
+set driver_joined [dict create]
+set file [open $::env(RESULTS)/anchors.txt]
+foreach line [split [string trim [read $file]] "\n"] {
+    if {$line eq ""} {
+        continue
+    }
+    lassign $line name layer a0 b0 a1 b1
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        fail "net $name of the anchors is not in the cut database"
+    }
+    dict lappend driver_joined [$net getName] [list [[[ord::get_db] getTech] findLayer $layer] $a0 $b0 $a1 $b1]
+}
+close $file
+
 set anchors {}
 set old_pins [dict create]
 set gained_boxes {}
@@ -141,7 +158,21 @@ dict for {name items} $branches {
     set sy [expr {$sy / [llength $new]}]
     set best ""
     set distance 1e18
-    foreach box [[lindex [$net getSWires] 0] getWires] {
+    if {[dict exists $driver_joined $name]} {
+        foreach item [dict get $driver_joined $name] {
+            lassign $item layer a0 b0 a1 b1
+            if {[$layer getRoutingLevel] > [$top getRoutingLevel]} {
+                continue
+            }
+            set dx [expr {$sx < $a0 ? $a0 - $sx : ($sx > $a1 ? $sx - $a1 : 0)}]
+            set dy [expr {$sy < $b0 ? $b0 - $sy : ($sy > $b1 ? $sy - $b1 : 0)}]
+            if {$dx + $dy < $distance} {
+                set distance [expr {$dx + $dy}]
+                set best [list $layer $a0 $b0 $a1 $b1]
+            }
+        }
+    }
+    foreach box [expr {$best eq "" ? [[lindex [$net getSWires] 0] getWires] : {}}] {
         if {[$box isVia]} {
             continue
         }

@@ -62,7 +62,7 @@ $(REVD_CHANGE)/connected.def: $(REVD_DIR)/stamps/change.sha
 
 $(REVD_CHANGE)/cut.def: $(REVD_CHANGE)/connected.def
 	python3 flow/eco_cut.py --def $< --changes $(REVD_CHANGE)/changed_nets.txt --whole 'spare_*_tie_*' --held-layers '$(REVD_HELD_LAYERS)' \
-		--output $@ --report $(REVD_CHANGE)/reports/cut.txt
+		--anchors $(REVD_CHANGE)/anchors.txt --output $@ --report $(REVD_CHANGE)/reports/cut.txt
 
 $(REVD_CHANGE)/routed.def: $(REVD_CHANGE)/cut.def
 	RESULTS=$(REVD_CHANGE) REPORTS=$(REVD_CHANGE)/reports THREADS=$(ECO_THREADS) SRAM_LEF=$(SRAM_LAYOUT_LEF) \
