@@ -823,7 +823,7 @@ The bit lives in the register domain, since a pixel-domain reset must not clear 
 
 Revision D is a metal-only change on revision C's routed database, and the first use of its spare cells. No cell is added, removed, resized or moved, fill, taps, decaps and diodes included, and the base layers are revision C's. The three new flip-flops are spare ``sdfrtp_1`` cells and the gates come from the spare clusters nearest the register file. Each used cell has its pins moved from its cluster's tie nets onto logic and clock nets, and each input that is not used stays tied. ``ID`` bit 0 moves to the other output of its version tie cell. The used flip-flops stay on no scan chain, since joining a chain by metal would change the chain lengths and the test protocol. The pattern generator takes them as unknown in every pattern.
 
-The change uses 17 spare cells of the two full clusters nearest the register file's read multiplexer (``f00`` and ``f03``) and of the small cluster beside it (``s28``).
+The change uses 21 spare cells of the two full clusters nearest the register file's read multiplexer (``f00`` and ``f03``), of the small cluster beside it (``s28``) and of the small cluster nearest the interrupt register (``s72``).
 
 .. list-table::
    :header-rows: 1
@@ -844,14 +844,14 @@ The change uses 17 spare cells of the two full clusters nearest the register fil
      - ``spare_f00_flop_0``
      - ungated ``cfg_clk`` leaf ``clknet_leaf_3_cfg_clk_tap_registers``, reset pin on the synchronised register reset
    * - ``IRQ_ENABLE`` bit 6
-     - ``spare_f00_flop_1``, ``spare_f00_mux_0``
-     - the same ``cfg_clk`` leaf, and a multiplexer that loads ``wdata[6]`` when the clock gate of ``IRQ_ENABLE`` byte 0 is enabled and holds the bit otherwise
+     - ``spare_f00_flop_1``, ``spare_f00_mux_0``, ``spare_s72_inv_0``, ``spare_s72_inv_1``
+     - the same ``cfg_clk`` leaf, and a multiplexer that loads ``wdata[6]`` when the clock gate of ``IRQ_ENABLE`` byte 0 is enabled and holds the bit otherwise; the gate's enable reaches the multiplexer through two inverters
    * - Read data bit 6
      - ``spare_f00_and_0``, ``spare_f00_aoi_0``, ``spare_s28_inv_0``, ``spare_f00_oai_0``
      - the two new read terms ORed into input ``C1`` of the ``a221oi`` whose output the multiplexer's last ``nand3`` takes at ``B``
    * - ``irq``
-     - ``spare_s28_inv_1``, ``spare_s28_inv_2``, ``spare_s28_nor_0``, ``spare_f00_or_0``
-     - the new term ORed behind the ``a31oi`` that ends the interrupt's OR, in front of the ``irq`` register
+     - ``spare_s28_inv_1``, ``spare_s28_inv_2``, ``spare_s28_nor_0``, ``spare_f00_buffer_0``, ``spare_s72_nor_0``, ``spare_s72_nor_1``
+     - the new term, buffered to ``s72``, ORed behind the ``a31oi`` that ends the interrupt's OR, in front of the ``irq`` register
    * - ``ID`` bit 0
      - ``version_tie_0``
      - its net moves from ``HI`` to ``LO``
