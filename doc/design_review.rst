@@ -366,3 +366,49 @@ The plan of revision C, the tapeout base with spare cells, a metal-programmable 
      - Small clusters (inverters, NAND2, NOR2, tie) within 150 um of every logic cell and full clusters within 300 um, placed for reach first, with the write channels and column strips as regions, the worst distance measured for each type, and a budget of 2 %.
      - ``make spare-reach`` and its failing case with a cluster taken out (``make spare-reach-case``)
      - passed
+
+Metal-only change review
+------------------------
+
+The plan of revision D, a sticky pixel-reset event made on revision C's routed database with its spare and tie cells alone, was read against the requirements, the released project (register file RTL, reset synchroniser, ECO edit, route and frozen-check scripts, pattern generator) and its records before the work began. These rows answer its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 27 20 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - K1
+     - The reset synchroniser asserts on a ``clk`` edge, so a one-cycle ``rst_n`` pulse gives a one-cycle pixel-domain reset that a ``cfg_clk`` flip-flop sampling ``STATUS`` bit 8 misses at one phase.
+     - serious
+     - The set term is the synchronised reset or its one-cycle copy on an ungated ``clk`` leaf, so it spans a ``cfg_clk`` edge. The Interface states the power-up case exactly.
+     - Revision D's testbench places the one-cycle reset at both phases of ``clk`` against ``cfg_clk`` (``+reset_event``), passes on revision D's RTL with coverage and mutants in the ``--record`` runs, and fails on revision C's RTL (``make revd-bench-on-c``)
+     - passed
+   * - K2
+     - The released edit stage holds every clock net, reroutes a net whose pins change whole, and the frozen check compares every clock net's wiring, so a spare flip-flop cannot join a clock net.
+     - serious
+     - The edit stage lifts dont_touch on the named clock nets alone and lists each added sink. The route keeps the net's wires and draws only the branch to the new sink. The frozen check passes such a net only if every start segment is kept and its pins differ by the listed sinks.
+     - ``make revd-frozen-check`` and its case with one start segment of such a net dropped (``make revd-frozen-check-cases``)
+     - passed
+   * - K3
+     - The released route uses met1 to met4, reroutes changed nets whole and frees 897 neighbours for 162 changed nets in revision C, so ``via3`` and ``met4`` would change on nets that the change never names.
+     - serious
+     - Top layer ``met3``, branches alone on nets that gain or lose a pin, and no neighbour freed. A per-layer XOR of the GDS gives the masks that change.
+     - ``make revd-masks`` and its case with one cell moved; ``frozen`` with ``layers`` in the three sign-off runs
+     - passed
+   * - K4
+     - The pattern generator drops every ``spare_*`` cell and stops on a flip-flop on no chain, so the used spares would leave their nets undriven and uncounted.
+     - serious
+     - The generator models the used spares from the spare map and takes a flip-flop on no chain as unknown. Revision C's pattern set comes out byte for byte.
+     - ``make revd-patterns`` with its replay and both planted faults, and revision C's set rebuilt
+     - @K4@
+   * - K5
+     - The released edit stage removes all fill before refilling it, and ``version_tie_0`` is dont_touch, so switching off the refill fails ``base_layers`` and the move of bit 0's net is refused.
+     - serious
+     - This change removes and places no fill, and the version tie is released with the used spares.
+     - ``frozen`` with ``base_layers`` in the three sign-off runs, ``make revd-frozen-check`` with every cell and fill held, and the version table reading 0x3
+     - passed

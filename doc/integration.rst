@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Katoomba-TDP is delivered as a hard block for the readout ASIC, which instantiates it once for each of the sensor's four windows. Each instance takes the pixel bus of its window from the receiver at its west edge, sends track reports to the link block at its east edge, and is configured over AXI4-Lite at its north edge. Revision A is delivered in three speed grades: the base revision closed at 80 MHz, the timing ECO revision at 83.3 MHz, and the 90 MHz speed grade for the sensor's faster readout mode. Revision B changes the function (section Revision B) and is delivered at the same three speed grades on one layout. Revision C, the tapeout base (section Revision C), keeps revision B's function on revision B's layout with spare cells and a metal-programmable version field added, and is delivered at the same three speed grades with stuck-at test patterns. Both later revisions are made from the routed database of run 04 and share its pins, floorplan, power grid, clock tree with its wires, and scan chains. The 83.3 MHz revision has run 04's layout unchanged, and the 90 MHz revision differs from it in one resized cell and the wires of 147 nets. The figures below are those of run 04 unless a row or column names another revision, and the timing figures of the ECO revisions are in their round tables in the run records. The ports and registers are specified in the Interface document, and the design in the Specification.
+Katoomba-TDP is delivered as a hard block for the readout ASIC, which instantiates it once for each of the sensor's four windows. Each instance takes the pixel bus of its window from the receiver at its west edge, sends track reports to the link block at its east edge, and is configured over AXI4-Lite at its north edge. Revision A is delivered in three speed grades: the base revision closed at 80 MHz, the timing ECO revision at 83.3 MHz, and the 90 MHz speed grade for the sensor's faster readout mode. Revision B changes the function (section Revision B) and is delivered at the same three speed grades on one layout. Revision C, the tapeout base (section Revision C), keeps revision B's function on revision B's layout with spare cells and a metal-programmable version field added, and is delivered at the same three speed grades with stuck-at test patterns. Revision D (section Revision D) adds a sticky pixel-reset event by a metal-only change on revision C's layout. Both later revisions are made from the routed database of run 04 and share its pins, floorplan, power grid, clock tree with its wires, and scan chains. The 83.3 MHz revision has run 04's layout unchanged, and the 90 MHz revision differs from it in one resized cell and the wires of 147 nets. The figures below are those of run 04 unless a row or column names another revision, and the timing figures of the ECO revisions are in their round tables in the run records. The ports and registers are specified in the Interface document, and the design in the Specification.
 
 .. list-table::
    :header-rows: 1
@@ -36,6 +36,11 @@ Katoomba-TDP is delivered as a hard block for the readout ASIC, which instantiat
      - revision C, ECO round 1 on the ``rb`` layout
      - 794 of 53,828 from ``rb`` (791 added, 3 removed)
      - ``signoff/tdp_c80.toml``, ``tdp_c83.toml``, ``tdp_c90.toml``
+   * - ``rd80``, ``rd83``, ``rd90``
+     - 12.5 and 25.0, 12.0 and 24.0, 11.1 and 22.2 ns
+     - revision D, metal-only change on the ``rc`` layout
+     - 0 from ``rc`` (pins of 21 spare cells and the version tie moved)
+     - ``signoff/tdp_d80.toml``, ``tdp_d83.toml``, ``tdp_d90.toml``
 
 Revision B
 ----------
@@ -243,6 +248,160 @@ Revision C has one layout, signed off at each speed grade with that grade's cons
      - the same layout
 
 The spare cells draw only leakage, since every input is tied, and add no switching power. The hand-off views of revision C carry one hand-off SDC for each corner and mode, as revision B's do, and read back at 0.0 ps at every corner and mode, from the project's constraints (``make views-check-c80``, ``-c83``, ``-c90``) and from the worst slacks of each grade's ``--record`` run (``make views-signoff-check-c80``, ``-c83``, ``-c90``).
+
+Revision D
+----------
+
+Revision D adds one status bit and its interrupt enable, and changes nothing else that host software sees. Its base layers are revision C's: the same cells stand in the same places, fill included, and only the masks mcon, met1, via, met2, via2 and met3 differ (``make revd-masks``, the per-layer XOR against revision C's GDS). Its routed DEF has SHA-256 ``d26947d64d74dc1f...`` and its GDS ``6d60a7adff4909a5...``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Revision C
+     - Revision D
+   * - ``ID``
+     - 0x54445002
+     - 0x54445003
+   * - ``STATUS`` bit 6
+     - reads 0
+     - ``pixel_reset_seen``: set by every pixel-domain reset, a one-cycle one included, cleared by writing 1 with byte 0's strobe unless set on the same edge, cleared by ``cfg_rst_n``, kept by ``rst_n``
+   * - ``IRQ_ENABLE`` bit 6
+     - reads 0, writes ignored
+     - enables ``STATUS`` bit 6 onto ``irq``, reset to 0 by ``cfg_rst_n``
+
+After power-up the bit reads 1 when the pixel domain was still in reset in either of the two ``clk`` cycles that end at the first ``cfg_clk`` edge after the register domain leaves reset (Interface, section Registers). Firmware should therefore write 0x40 to ``STATUS`` once at start, and can then take a set bit as a pixel-domain reset that cleared the status bits 5:0, the counters and the list information. A driver written for revision C runs on revision D unchanged, since bit 6 of ``IRQ_ENABLE`` resets to 0.
+
+The change as a connection list
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every pin below moved from its cluster's tie net, or from no net for an output, to the net named. Every other input of the used cells stays on its tie, and every unused spare keeps its ties and dont_touch. The file ``eco/revd/connections.txt`` is the source of the change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Type
+     - Pins and nets
+   * - ``spare_f00_and_0``
+     - ``and2_1``
+     - A ``u_regs._0111_``, B ``revd_pixel_reset_seen``, X ``revd_read_6_status``
+   * - ``spare_f00_aoi_0``
+     - ``a21oi_1``
+     - A1 ``u_regs._0121_``, A2 ``revd_irq_enable_6``, B1 ``revd_read_6_status``, Y ``revd_read_6_none``
+   * - ``spare_f00_buffer_0``
+     - ``buf_4``
+     - A ``revd_irq_reset_term``, X ``revd_irq_reset_term_far``
+   * - ``spare_f00_flop_0``
+     - ``sdfrtp_1``
+     - CLK ``clknet_leaf_3_cfg_clk_tap_registers``, RESET_B ``net8919``, D ``revd_seen_next``, Q ``revd_pixel_reset_seen``
+   * - ``spare_f00_flop_1``
+     - ``sdfrtp_1``
+     - CLK ``clknet_leaf_3_cfg_clk_tap_registers``, RESET_B ``net8919``, D ``revd_irq_enable_6_next``, Q ``revd_irq_enable_6``
+   * - ``spare_f00_mux_0``
+     - ``mux2_1``
+     - A0 ``revd_irq_enable_6``, A1 ``net3274``, S ``revd_irq_enable_load``, X ``revd_irq_enable_6_next``
+   * - ``spare_f00_oai_0``
+     - ``o21ai_1``
+     - A1 ``revd_read_6_other_n``, B1 ``revd_read_6_none``, Y ``revd_read_6_term``
+   * - ``spare_f03_and_0``
+     - ``and2_1``
+     - A ``_2453__tree_0_222``, B ``revd_pixel_reset_delayed_n``, X ``revd_pixel_reset_idle``
+   * - ``spare_f03_buffer_0``
+     - ``buf_4``
+     - A ``revd_pixel_reset_idle``, X ``revd_pixel_reset_idle_far``
+   * - ``spare_f03_flop_0``
+     - ``sdfrtp_1``
+     - CLK ``clknet_leaf_30_clk_tap_east_10``, D ``_2453__tree_0_222``, Q ``revd_pixel_reset_delayed_n``
+   * - ``spare_s28_inv_0``
+     - ``inv_2``
+     - A ``u_regs._0214_``, Y ``revd_read_6_other_n``
+   * - ``spare_s28_inv_1``
+     - ``inv_2``
+     - A ``revd_pixel_reset_seen``, Y ``revd_pixel_reset_seen_n``
+   * - ``spare_s28_inv_2``
+     - ``inv_2``
+     - A ``revd_irq_enable_6``, Y ``revd_irq_enable_6_n``
+   * - ``spare_s28_nand_0``
+     - ``nand2_1``
+     - A ``u_regs._0594_``, B ``net3274``, Y ``revd_keep_seen``
+   * - ``spare_s28_nand_1``
+     - ``nand2_1``
+     - A ``revd_pixel_reset_seen``, B ``revd_keep_seen``, Y ``revd_hold_seen_n``
+   * - ``spare_s28_nand_2``
+     - ``nand2_1``
+     - A ``revd_pixel_reset_idle_far``, B ``revd_hold_seen_n``, Y ``revd_seen_next``
+   * - ``spare_s28_nor_0``
+     - ``nor2_1``
+     - A ``revd_pixel_reset_seen_n``, B ``revd_irq_enable_6_n``, Y ``revd_irq_reset_term``
+   * - ``spare_s72_inv_0``
+     - ``inv_2``
+     - A ``u_regs.staging_byte[0].u_gate._01_``, Y ``revd_irq_enable_load_n``
+   * - ``spare_s72_inv_1``
+     - ``inv_2``
+     - A ``revd_irq_enable_load_n``, Y ``revd_irq_enable_load``
+   * - ``spare_s72_nor_0``
+     - ``nor2_1``
+     - A ``u_regs._0725_``, B ``revd_irq_reset_term_far``, Y ``revd_irq_next_n``
+   * - ``spare_s72_nor_1``
+     - ``nor2_1``
+     - A ``revd_irq_next_n``, B ``revd_irq_next_n``, Y ``revd_irq_next``
+
+Two pins of revision C's logic move: ``u_regs._0916_/C1`` to ``revd_read_6_term`` and the ``irq`` register's ``D`` to ``revd_irq_next``. ``ID`` bit 0's net ``version_tie_0_hi`` moves from ``HI`` to ``LO`` of ``version_tie_0``. The clock nets ``clknet_leaf_3_cfg_clk_tap_registers`` (``cfg_clk``) and ``clknet_leaf_30_clk_tap_east_10`` (``clk``) keep every wire and gain a branch to their new sinks. The three used flip-flops are on no scan chain, so the chains, their lengths and the scan protocol are revision C's.
+
+Spares that remain
+~~~~~~~~~~~~~~~~~~
+
+762 spare cells remain, with the same mix as revision C less the 21 used. The used cells were the nearest of clusters ``f00``, ``f03``, ``s28`` and ``s72`` to the register file, so the reach of a few types grew there (``make revd-spare-reach``, measured and not a target). The spare map in each set of revision D's views marks the used cells and their connections.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Type
+     - Left
+     - Worst distance from a logic cell (revision C)
+   * - Inverter
+     - 114 (5 used)
+     - 213.9 um (145.0 um)
+   * - NAND2
+     - 116 (3 used)
+     - 219.7 um (147.0 um)
+   * - NOR2
+     - 116 (3 used)
+     - 182.5 um (145.2 um)
+   * - AND2
+     - 29 (2 used)
+     - 620.6 um (287.8 um)
+   * - OR2
+     - 31 (0 used)
+     - 290.4 um (290.4 um)
+   * - AOI21
+     - 30 (1 used)
+     - 321.6 um (287.8 um)
+   * - OAI21
+     - 30 (1 used)
+     - 315.9 um (290.1 um)
+   * - MUX2
+     - 30 (1 used)
+     - 325.9 um (290.6 um)
+   * - XOR2
+     - 31 (0 used)
+     - 288.2 um (288.2 um)
+   * - XNOR2
+     - 31 (0 used)
+     - 290.4 um (290.4 um)
+   * - Buffer
+     - 29 (2 used)
+     - 629.0 um (289.9 um)
+   * - Flip-flop with reset
+     - 59 (3 used)
+     - 325.0 um (288.1 um)
+
+Timing, clock and power
+~~~~~~~~~~~~~~~~~~~~~~~
+
+@GRADES@
+
 
 Clocks
 ------

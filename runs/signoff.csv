@@ -134,6 +134,22 @@ tdp_c90,setup_slack_ns,0.144924
 tdp_c90,synth_cells,42999
 tdp_c90,timed_endpoints,66238
 tdp_c90,wire_length_um,3.00944e+06
+tdp_d80,bench_cycles,7026
+tdp_d80,bench_dropped_candidates,0
+tdp_d80,bench_pixels_per_cycle,8
+tdp_d80,cell_area_um2,691102
+tdp_d80,core_area_um2,7.01366e+06
+tdp_d80,die_area_um2,7.15457e+06
+tdp_d80,excepted_endpoints,8
+tdp_d80,exceptions,6
+tdp_d80,hold_slack_ns,0.076121
+tdp_d80,max_delays_ns,5
+tdp_d80,period_ns,12.5
+tdp_d80,power_mw,184.996
+tdp_d80,setup_slack_ns,1.13569
+tdp_d80,synth_cells,43936
+tdp_d80,timed_endpoints,66248
+tdp_d80,wire_length_um,3.0123e+06
 tdp_eco,bench_cycles,7040
 tdp_eco,bench_dropped_candidates,0
 tdp_eco,bench_pixels_per_cycle,8

@@ -1,0 +1,130 @@
+Revision D: the pixel reset event by metal alone
+================================================
+
+Revision D adds ``STATUS`` bit 6 (``pixel_reset_seen``), its enable in ``IRQ_ENABLE`` bit 6 and ``ID`` 0x54445003 (Interface, sections Clocks and resets, Registers and Resets; Specification, section Revision D). It is a metal-only change on revision C's routed database (DEF SHA-256 ``f915b7d555625ab3...``, checked before the change starts), made with revision C's spare and tie cells alone. The chain lives in ``eco/revd`` (RTL, model and testbench patches, connection list, changed points) and ``build/ecod``, and its targets are the ``revd-*`` targets of ``flow/revd.mk``.
+
+The change
+----------
+
+``flow/eco_metal.tcl`` moves the pins of ``eco/revd/connections.txt`` from their tie nets or from no net onto logic and clock nets, lifts dont_touch from the used spares, the version tie and the two clock nets that gain sinks, and writes the list of allowed changes (every moved pin, every changed net, and a ``sink`` entry for each added clock sink) before anything is routed. ``flow/eco_cut.py`` then cuts the wiring that served a freed pin alone, from the pin back to a junction or a kept pin, and leaves wires and vias on met4 and met5 in place. A spare cluster's tie net that loses pins is routed again whole, since its wires run over the cluster's pins. ``flow/eco_metal_route.tcl`` reads the cut DEF, holds every other wire as special wiring, routes the new nets whole and gives each existing net that gains a pin a branch from the new pin to a pin of its own on its nearest held wire, on met1 to met3, and ``flow/eco_splice.py`` appends the branches to the nets' wiring. No cell is added, removed, resized or moved, and no fill is removed or placed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Revision D (attempt 4)
+   * - Pins moved
+     - 64, on 21 spare cells, the version tie and 2 logic cells (``u_regs._0916_/C1``, the ``irq`` register's ``D``)
+   * - Nets
+     - 21 new, 17 existing ones changed (10 with a branch, 8 cut, 5 of them spare ties routed again whole), 2 clock nets with 3 added sinks
+   * - Cells changed
+     - 0 of 54,616 (every cell, fill and tap held, ``make revd-frozen-check``)
+   * - Router violations on the new wires
+     - 0 (15,673 between held wires, pins and the held clock wires' blockages, which stay in the routing session)
+   * - Antenna violations on the nets routed whole
+     - 0
+   * - Masks that change, with differing shapes
+     - mcon 56, met1 100, via 110, met2 140, via2 160, met3 80; none below mcon and none from via3 up (``make revd-masks``)
+
+Each branch ends on a held wire that reaches its net's driver below met4, 43 to 503 um from the new pins (``build/ecod/change/reports/branches.txt``). The clock branch of ``clknet_leaf_3_cfg_clk_tap_registers`` runs 163 um from the interrupt register's clock wire to cluster ``f00``.
+
+Attempts
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Change
+     - Result on sign-off's parasitics at 11.1 ns
+   * - 1
+     - ``IRQ_ENABLE`` bit 6 on its byte's gated clock ``u_regs._0017_``; the read term at input ``A`` of the multiplexer's last ``nand3`` through an ``o21ai`` and an ``a21oi`` of cluster ``f00``
+     - Setup -1.076 ns at ``read_data[6]``: the two drive-1 gates sit 70 to 100 um from the multiplexer and added 1.85 ns to an input that arrived 0.78 ns before its limit. The gated clock net's 220 um branch put its six registers 0.17 ns later (``cfg_clk`` latest 3.539 ns) and its pins at 207 ps of slew at tt, over the 150 ps limit
+   * - 2
+     - Both new ``cfg_clk`` registers on the ungated leaf ``clknet_leaf_3_cfg_clk_tap_registers`` (3.469 ns, the earliest ungated ``cfg_clk`` leaf), ``IRQ_ENABLE`` bit 6 loaded through a spare mux with its byte's clock-gate enable; the read term at input ``C1`` of ``u_regs._0916_``, which arrives 3.4 ns before the latest input of the ``nand3``
+     - Setup +0.145 ns, the change's endpoints +0.197 ns, hold +0.076 ns, clocks pass. ``cfg_clk`` latest 3.507 ns. The cut of ``u_regs._0214_``'s freed branch took out a via3 and met4 jog, which the mask check caught; with met4 and met5 held in the cut, only mcon to met3 change and ``cfg_clk``'s latest arrival is 3.506 ns. Kept
+   * - 3
+     - Both new ``cfg_clk`` registers one level up, on ``clknet_2_1_0_cfg_clk_tap_registers`` (3.250 ns, an ``inv_6`` that drives the buffer of leaves 2 and 3)
+     - Clock slew 214 ps at tt on the new pins, over 150 ps: an ``inv_6`` can't drive a 130 um branch. Setup +0.145 ns. Dropped
+   * - 2, full sign-off at 11.1 ns
+     - ``signoff run signoff/tdp_d90.toml --record`` on attempt 2
+     - ``antenna``: ``net3274`` on met3 at the mux, 414 against 400, because its branch ended on a piece that only met4 joins to its driver. ``electrical``: slew 1.95 ns and 63 fF on the clock gate's enable (an ``o21ai_1``) with its 200 um branch to the mux, and 1.44 ns on the ``a31oi_1`` that ends the interrupt's OR, with 140 um to the ``or2`` of ``f00``. ``routing``: met3's minimum area at the pad of a via3 that the cut of ``u_regs._0214_`` left alone. Every other check passed, ``frozen`` with ``base_layers`` and ``layers`` included
+   * - 4
+     - Branches end on wiring joined to the driver below met4; the enable reaches the mux through two inverters of ``s72``, the small cluster nearest it; the interrupt's OR moves to ``s72`` (a ``nor2`` and a ``nor2`` as inverter), with the new term buffered by ``f00``'s ``buf_4``; a cut keeps the wire before a via to a held layer
+     - Antenna and routing pass, the enable's slew passes. Setup +0.145 ns, hold +0.076 ns, the change's endpoints +0.202 ns. The electrical check still fails at 10 pins at ss_100C_1v60: 1.20 ns of slew at the ``a31oi_1`` (``u_regs._1426_/Y``) over the 100 um to ``s72``, and 1.011 ns at the ``and3_1`` of the ``STATUS`` write strobe (``u_regs._1295_/X``) with its 200 um to ``s28``, against 1.0 ns. ``cfg_clk``'s latest arrival is 3.507 ns. Kept
+
+The proof of attempt 2 with ``IRQ_ENABLE`` bit 6 in the RTL on its byte's gated clock found no relation between the registers in 799 s (exit 2). The RTL patch then put the bit on the ungated ``cfg_clk`` with the load enable of its byte, and the proof found the two differing on the edge that ends a register reset, since the clock gate's enable also opens during reset. With that enable in the RTL too, the routed netlist proves equal to revision D's RTL (complete, exit 0 after 71 s).
+
+Clock
+-----
+
+The two clock nets that gain sinks keep every wire and get one branch each. On sign-off's parasitics of the 11.1 ns judging run (``make revd-clock-sinks``, per sink in ``runs/revd_clock_sinks.txt``), ranges over each net's sinks, before and after:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Sinks
+     - ss before, after ns
+     - tt before, after ns
+     - ff before, after ns
+   * - ``clknet_leaf_3_cfg_clk_tap_registers``
+     - 7, and ``spare_f00_flop_0``, ``spare_f00_flop_1``
+     - 3.469 to 3.470; 3.500 to 3.507
+     - 2.027; 2.046 to 2.051
+     - 1.388; 1.402 to 1.406
+   * - ``clknet_leaf_30_clk_tap_east_10``
+     - 15, and ``spare_f03_flop_0``
+     - 3.132 to 3.134; 3.148 to 3.150
+     - 1.829 to 1.831; 1.839 to 1.841
+     - 1.271 to 1.273; 1.278 to 1.279
+
+``cfg_clk``'s latest arrival rose from 3.478 to 3.507 ns at ss and misses the 3.5 ns limit by 7 ps; the registers already on the leaf move 31 to 34 ps, the interrupt register to 3.504 ns, and the two new ones arrive at 3.507 ns. Skew is 0.258 ns for ``cfg_clk`` and 0.557 ns for both clocks, within 0.6 ns, and ``clk``'s arrivals are unchanged (2.950 to 3.340 ns). The leaf's inverter drives a 163 um branch, and no spare flip-flop lies nearer than 120 um to any of the register file's ungated ``cfg_clk`` leaves, which arrive at 3.469 to 3.478 ns: a branch that long costs about 30 ps on any of them, and one level up the tree (attempt 3) the inverter can't drive it. No choice of spare and net keeps the limit, so this is a finding for the base layers: a flip-flop within about 50 um of those leaves (about x 1770 to 1810 um, y 1880 to 1915 um) would have served. The flow's own extraction, which reads the tree lighter, gives 3.344 ns (``make revd-clock-report``, which passes).
+
+Revision C's 14 ps at ``clk``'s latest sink was traced with the same script (``runs/revc_clock_trace.rst``).
+
+Spares after the change
+-----------------------
+
+The spare map marks the 21 used cells with their connections (``make revd-spare-map``), and the version table reads 0x3, and fails against 0x2 (``make revd-spare-cases``). The reach of the 762 spares that remain is measured and not judged (``make revd-spare-reach``). The change took the nearest cells of clusters ``f00``, ``f03``, ``s28`` and ``s72``, so near the register file the farthest logic cell now lies 213.9 um from an inverter (1,963 logic cells beyond 150 um), 219.7 um from a NAND2 (1,249), 182.5 um from a NOR2 (395), 620.6 um from an AND2, 629.0 um from a buffer and 325.0 um from a flip-flop. The other types are as in revision C.
+
+Findings for the base layers
+----------------------------
+
+Three limits of this change come from where the spares stand, not from the change itself, and no choice of the spares left mends them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net or clock
+     - Driver
+     - Nearest usable spare
+     - Result
+     - Missing cell
+   * - ``irq``'s new OR, on ``u_regs._0725_``
+     - ``a31oi_1`` ``u_regs._1426_`` (1800, 1880 um)
+     - ``s72``, about 100 um
+     - 1.20 ns of slew
+     - an inverter or OR within about 60 um
+   * - The ``STATUS`` write strobe ``u_regs._0594_``
+     - ``and3_1`` ``u_regs._1295_`` (1780, 1915 um)
+     - ``s28``, about 200 um, where the rest of the bit's next-state logic stands
+     - 1.011 ns of slew
+     - a NAND2 beside the bit's next-state logic, or that logic nearer the strobe
+   * - Ungated ``cfg_clk`` leaves of the register file
+     - ``clkinv_16`` and ``inv_16`` leaves at 3.469 to 3.478 ns
+     - ``spare_f00_flop_0`` and ``_1``, 163 um of branch
+     - 3.507 ns, 7 ps over
+     - a flip-flop within about 50 um of those leaves (x 1770 to 1810 um, y 1880 to 1915 um)
+
+The spare placement of revision C reached every logic cell from its cell's own type, and rated a drive-1 gate for 150 um of added route. The drivers here are weaker: a gate with three transistors in series, a drive-1 ``and3`` with seven loads already, and clock leaves that arrive within 31 ps of the insertion limit.
+
+Test patterns
+-------------
+
+``make revd-patterns`` on revision D's routed netlist with its spare map: 437,306 faults counted (4,580 on the 760 unused spares counted apart), the 21 used spares and two of their tie cells modelled, the three new flip-flops on no chain taken as unknown in every pattern. Fault coverage 95.14 %, test coverage 95.30 %, 3,778 patterns and the chain test, 254.2 ms of test at 25 MHz, 586 s. The planted capture fault of the replay now falls in pattern 11, which the replay case reads from the generator's report. Revision C's pattern set comes out byte for byte with the changed generator (its patterns, fault list and report but the run time). @REPLAYRESULT@
+
+What was not run
+----------------
+
+@REPLAY@
