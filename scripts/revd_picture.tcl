@@ -72,16 +72,24 @@ gui::show {
         gui::highlight_inst $name 4
     }
 
-    # names beside the cells, staggered so that neighbours stay legible, with a black copy under each
-    set row 0
-    foreach name [lsort [dict keys $boxes]] {
-        lassign [dict get $boxes $name] a0 b0 a1 b1
-        set text [string map {spare_ {} u_regs. {} {$_DFF_PP0_} {}} $name]
-        set x [expr {$a1 + 2}]
-        set y [expr {($b0 + $b1) / 2 + (($row % 3) - 1) * 2.5}]
-        add_label -position [list [expr {$x + 0.3}] [expr {$y - 0.3}]] -anchor "left center" -color black -size 16 $text
-        add_label -position [list $x $y] -anchor "left center" -color white -size 16 $text
-        incr row
+    # names in a column beside each cluster, a line apart, with a black copy under each
+    set groups [dict create]
+    foreach name [dict keys $boxes] {
+        set group [expr {[regexp {^spare_([sf][0-9]+)_} $name - cluster] ? $cluster : $name}]
+        dict lappend groups $group $name
+    }
+    dict for {group names} $groups {
+        set right [tcl::mathfunc::max {*}[lmap name $names {lindex [dict get $boxes $name] 2}]]
+        set top [tcl::mathfunc::max {*}[lmap name $names {lindex [dict get $boxes $name] 3}]]
+        set row 0
+        foreach name [lsort $names] {
+            set text [string map {spare_ {} u_regs. {} {$_DFF_PP0_} {}} $name]
+            set x [expr {$right + 3}]
+            set y [expr {$top - 5 * $row}]
+            add_label -position [list [expr {$x + 0.3}] [expr {$y - 0.3}]] -anchor "left center" -color black -size 16 $text
+            add_label -position [list $x $y] -anchor "left center" -color white -size 16 $text
+            incr row
+        }
     }
     save_image -resolution 0.12 -area $area $::env(PICTURE)
 } false
