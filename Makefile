@@ -280,4 +280,6 @@ signoff:
 		if $(MAKE) signoff-eco ECO_REVISION=$$revision; then result=pass; else result=FAIL; status=1; fi; \
 		echo "signoff-eco $$revision: $$result"; \
 	done; \
+	if $(MAKE) revd-signoff; then result=pass; else result=FAIL; status=1; fi; \
+	echo "revd-signoff: $$result"; \
 	exit $$status
