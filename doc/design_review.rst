@@ -405,7 +405,7 @@ The plan of revision D, a sticky pixel-reset event made on revision C's routed d
      - serious
      - The generator models the used spares from the spare map and takes a flip-flop on no chain as unknown. Revision C's pattern set comes out byte for byte.
      - ``make revd-patterns`` with its replay and both planted faults, and revision C's set rebuilt
-     - @K4@
+     - passed
    * - K5
      - The released edit stage removes all fill before refilling it, and ``version_tie_0`` is dont_touch, so switching off the refill fails ``base_layers`` and the move of bit 0's net is refused.
      - serious

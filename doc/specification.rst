@@ -858,4 +858,4 @@ The change uses 21 spare cells of the two full clusters nearest the register fil
 
 The enable bit is not clocked by its byte's gated clock. That clock net is driven by the clock gate itself, and a branch of about 200 um from it to cluster ``f00`` put the six ``IRQ_ENABLE`` registers 0.17 ns later and over the clock slew limit. Both new ``cfg_clk`` registers sit on the earliest ungated ``cfg_clk`` leaf instead, whose registers arrive at 3.469 ns. The read term enters the multiplexer at an input that arrives 3.4 ns before the latest input of its ``nand3``, so the multiplexer's slowest path is unchanged, and no gate stands behind the multiplexer.
 
-The change is confined to the masks from ``mcon`` to ``met3``, so that ``via3``, ``met4``, ``via4`` and ``met5``, which carry the power grid's straps, keep revision C's masks. The router's top layer is ``met3`` for this change. A net that gains or loses a pin keeps its wiring, and only the new branch is routed or the freed pin's branch is cut. A clock net that gains a sink keeps every wire and gets a branch to the new sink alone. Revision D is signed off at the same three speed grades as revisions B and C.
+The change is confined to the masks from ``mcon`` to ``met3``, so that ``via3``, ``met4``, ``via4`` and ``met5``, which carry the power grid's straps, keep revision C's masks. The router's top layer is ``met3`` for this change. A net that gains or loses a pin keeps its wiring, and only the new branch is routed or the freed pin's branch is cut. A clock net that gains a sink keeps every wire and gets a branch to the new sink alone. Revision D is judged at the same three speed grades as revisions B and C. It misses the slew limit at two weak drivers of the register file and the clock insertion-delay limit by 7 ps, because no spare cell stands near enough to them, and it is not signed off (integration notes, section Revision D).

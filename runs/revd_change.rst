@@ -122,9 +122,13 @@ The spare placement of revision C reached every logic cell from its cell's own t
 Test patterns
 -------------
 
-``make revd-patterns`` on revision D's routed netlist with its spare map: 437,306 faults counted (4,580 on the 760 unused spares counted apart), the 21 used spares and two of their tie cells modelled, the three new flip-flops on no chain taken as unknown in every pattern. Fault coverage 95.14 %, test coverage 95.30 %, 3,778 patterns and the chain test, 254.2 ms of test at 25 MHz, 586 s. The planted capture fault of the replay now falls in pattern 11, which the replay case reads from the generator's report. Revision C's pattern set comes out byte for byte with the changed generator (its patterns, fault list and report but the run time). @REPLAYRESULT@
+``make revd-patterns`` on revision D's routed netlist with its spare map: 437,306 faults counted (4,580 on the 760 unused spares counted apart), the 21 used spares and two of their tie cells modelled, the three new flip-flops on no chain taken as unknown in every pattern. Fault coverage 95.14 %, test coverage 95.30 %, 3,778 patterns and the chain test, 254.2 ms of test at 25 MHz, 586 s. The planted capture fault of the replay now falls in pattern 11, which the replay case reads from the generator's report. Revision C's pattern set comes out byte for byte with the changed generator (its patterns, fault list and report but the run time). The gate-level replay of every pattern and the chain test passes (44,872,625 bits compared, 0 mismatches, 2,176 s of simulation on 4 jobs), the planted capture fault fails it at pattern 11 as the report names, a report edited to name pattern 12 misses, and the planted scan-data fault fails the chain test at cycle 1681 (``make revd-patterns-replay``, ``make revd-patterns-replay-cases``).
 
 What was not run
 ----------------
 
-@REPLAY@
+* The ``--release`` runs of ``tdp_d80``, ``tdp_d83`` and ``tdp_d90`` were not made: with electrical open, a release run fails on the open item.
+* The electrical misses were not taken further than attempt 4. A third drive stage for the interrupt's new OR, or the whole ``STATUS`` bit 6 next-state logic moved beside the write strobe, would need spares that are not there (section Findings for the base layers).
+* The proof against revision C with bit 0's tie moved stops after its witness and leaves 33,309 points undecided; the first proof, against revision C as it stands, decides every point. Neither diagnosis is certified by the checker.
+* ``make signoff`` with revision D was not run as a whole; run 07 ran ``make signoff-revision``, which builds revision D with all that it starts from (section Run 07).
+* Gate-level simulation of revision D's bench on the routed netlist ran only inside sign-off (``gatesim``), as for the other revisions.

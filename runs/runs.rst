@@ -136,3 +136,43 @@ Each row is a deciding run of the layout flow; its record is in this folder. Sla
      - 47.4 % (sign-off's figure)
      - ``clk`` 2.950 to 3.340 (14 ps over ECOB 1), ``cfg_clk`` 3.248 to 3.478 (1 ps over), skew 0.528
      - SIGNOFF PASS at 12.5, 12.0 and 11.1 ns (``--record`` and ``--release``), ``frozen`` and the 2 % budget goal included (``runs/revc_rounds.rst``)
+   * - ECOD 1
+     - revision D on revision C's layout, attempt 1: 3 spare flip-flops, the enable on its byte's gated clock, the read term at the ``nand3``'s input ``A``
+     - routed; judged on sign-off's parasitics
+     - -1.076 at ``read_data[6]`` (11.1 ns)
+     - +0.076
+     - 0
+     - 0 on the new wires
+     - 47.4 % (every cell held)
+     - ``cfg_clk`` latest 3.539, the gated clock's pins at 207 ps of slew at tt
+     - not kept (``runs/revd_change.rst``)
+   * - ECOD 2
+     - attempt 2: both new ``cfg_clk`` registers on the earliest ungated leaf, the read term at ``C1`` of the ``a221oi`` that the ``nand3`` takes at ``B``
+     - routed, full sign-off at 11.1 ns
+     - +0.145 / 0 (11.1 ns)
+     - +0.076
+     - 0
+     - 0 on the new wires; sign-off: met3 minimum area at one via pad
+     - 47.4 %
+     - ``cfg_clk`` latest 3.506 to 3.507
+     - not kept: antenna 414 against 400 on ``net3274``, slew 1.95 and 1.44 ns at two weak drivers
+   * - ECOD 3
+     - attempt 3: both new ``cfg_clk`` registers one level up the tree
+     - routed, judged
+     - +0.145 / 0 (11.1 ns)
+     - +0.077
+     - 0
+     - 0 on the new wires
+     - 47.4 %
+     - slew 214 ps at tt on the new clock pins
+     - not kept
+   * - ECOD 4
+     - attempt 4: branches on wiring joined to the driver, two inverters for the enable, irq's OR in cluster ``s72``; 21 spares and the version tie, 64 pins moved
+     - routed, sign-off of all three speed grades
+     - +1.136 / 0 (12.5 ns), +0.145 / 0 (11.1 ns)
+     - +0.076
+     - 0
+     - 0 on the new wires; sign-off's drc, lvs, routing and antenna pass
+     - 47.4 %
+     - ``clk`` 2.950 to 3.340, ``cfg_clk`` 3.249 to 3.507 (29 ps over ECOC 1), skew 0.557
+     - kept, not signed off: electrical fails at 10 pins (1.20 and 1.011 ns of slew), ``cfg_clk`` 7 ps over its limit (``runs/revd_change.rst``)

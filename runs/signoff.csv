@@ -150,6 +150,22 @@ tdp_d80,setup_slack_ns,1.13569
 tdp_d80,synth_cells,43936
 tdp_d80,timed_endpoints,66248
 tdp_d80,wire_length_um,3.0123e+06
+tdp_d90,bench_cycles,7026
+tdp_d90,bench_dropped_candidates,0
+tdp_d90,bench_pixels_per_cycle,8
+tdp_d90,cell_area_um2,691102
+tdp_d90,core_area_um2,7.01366e+06
+tdp_d90,die_area_um2,7.15457e+06
+tdp_d90,excepted_endpoints,8
+tdp_d90,exceptions,6
+tdp_d90,hold_slack_ns,0.076121
+tdp_d90,max_delays_ns,5
+tdp_d90,period_ns,11.1
+tdp_d90,power_mw,199.228
+tdp_d90,setup_slack_ns,0.144924
+tdp_d90,synth_cells,43936
+tdp_d90,timed_endpoints,66248
+tdp_d90,wire_length_um,3.0123e+06
 tdp_eco,bench_cycles,7040
 tdp_eco,bench_dropped_candidates,0
 tdp_eco,bench_pixels_per_cycle,8
