@@ -400,7 +400,49 @@ Spares that remain
 Timing, clock and power
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-@GRADES@
+Revision D has one layout, judged at each speed grade with that grade's constraints (``signoff/tdp_d80.toml``, ``tdp_d83.toml``, ``tdp_d90.toml``). The columns give the figures of its ``--record`` sign-off runs, port slack from ``make revd-path-classes`` on their parasitics, and the clock at three corners on the parasitics of the 11.1 ns judging run (``make revd-judge``, ``make revd-clock-sinks``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``rd80``, 12.5 and 25.0 ns
+     - ``rd83``, 12.0 and 24.0 ns
+     - ``rd90``, 11.1 and 22.2 ns
+   * - Sign-off
+     - not signed off: SIGNOFF FAIL tdp_d80, 30 passed, electrical failed (run made before its pending row)
+     - not signed off: SIGNOFF OPEN tdp_d83, 30 passed, electrical open
+     - not signed off: SIGNOFF OPEN tdp_d90, 30 passed, electrical open
+   * - Setup slack, ss_100C_1v60; hold slack, ff_n40C_1v95 and ss_100C_1v60
+     - +1.136 ns; +0.076 and +0.565 ns
+     - +1.045 ns; +0.076 and +0.565 ns
+     - +0.145 ns; +0.076 and +0.565 ns
+   * - Port setup slack at ss_100C_1v60: pixel bus, track stream, AXI4-Lite
+     - +2.367, +2.483, +5.450 ns
+     - +1.867, +1.983, +4.450 ns
+     - +0.967, +1.083, +2.650 ns
+   * - Mean clock arrival at the registers, ``clk`` and ``cfg_clk`` (the port budgets' reference)
+     - 2.938 and 3.187 ns (ss_100C_1v60), 1.694 and 1.830 ns (tt_025C_1v80), 1.163 and 1.245 ns (ff_n40C_1v95)
+     - the same
+     - the same
+   * - Insertion delay and skew over both clocks, ss_100C_1v60 (revision C)
+     - 2.950 to 3.507 ns, 0.557 ns (2.950 to 3.478 ns, 0.528 ns)
+     - the same
+     - the same
+   * - The same at tt_025C_1v80 and ff_n40C_1v95
+     - 1.661 to 2.051 ns; 1.116 to 1.406 ns
+     - the same
+     - the same
+   * - Static IR drop, ``VDD`` and ``VSS``
+     - 0.95% and 1.03%
+     - 0.97% and 1.05%
+     - 1.01% and 1.10%
+   * - Power on the workload, tt_025C_1v80
+     - 185.0 mW
+     - 189.7 mW
+     - 199.2 mW
+
+The change's new sinks add load to two clock nets. On ``clknet_leaf_3_cfg_clk_tap_registers`` the seven registers of revision C move from 3.469 to 3.500 to 3.504 ns at ss_100C_1v60 and the two new ones arrive at 3.507 ns, over the 3.5 ns limit by 7 ps; on ``clknet_leaf_30_clk_tap_east_10`` the fifteen registers move 16 ps to about 3.149 ns and the new one arrives at 3.150 ns (every sink at three corners in ``runs/revd_clock_sinks.txt``). The slew limit fails at 10 pins: 1.20 ns at the output of ``u_regs._1426_``, the ``a31oi_1`` that ends the interrupt's OR, and 1.011 ns on the ``STATUS`` write strobe ``u_regs._0594_``, against 1.0 ns. ``irq`` and every register of revision C work as in the Interface at the speed grades above, since setup and hold pass with these slews, but the slews are outside the library's characterised range. The hand-off views read back at 0.0 ps at every corner and mode from the project's constraints and from the worst slacks of the ``--record`` run (``make views-check-d80`` and ``views-signoff-check-d80``; the checks at 12.0 and 11.1 ns are listed in the README). The spare map with the used cells, the version tie table and the pattern set are in each set of views.
 
 
 Clocks

@@ -150,6 +150,22 @@ tdp_d80,setup_slack_ns,1.13569
 tdp_d80,synth_cells,43936
 tdp_d80,timed_endpoints,66248
 tdp_d80,wire_length_um,3.0123e+06
+tdp_d83,bench_cycles,7026
+tdp_d83,bench_dropped_candidates,0
+tdp_d83,bench_pixels_per_cycle,8
+tdp_d83,cell_area_um2,691102
+tdp_d83,core_area_um2,7.01366e+06
+tdp_d83,die_area_um2,7.15457e+06
+tdp_d83,excepted_endpoints,8
+tdp_d83,exceptions,6
+tdp_d83,hold_slack_ns,0.076121
+tdp_d83,max_delays_ns,5
+tdp_d83,period_ns,12
+tdp_d83,power_mw,189.698
+tdp_d83,setup_slack_ns,1.04492
+tdp_d83,synth_cells,43936
+tdp_d83,timed_endpoints,66248
+tdp_d83,wire_length_um,3.0123e+06
 tdp_d90,bench_cycles,7026
 tdp_d90,bench_dropped_candidates,0
 tdp_d90,bench_pixels_per_cycle,8
