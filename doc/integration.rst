@@ -252,7 +252,7 @@ The spare cells draw only leakage, since every input is tied, and add no switchi
 Revision D
 ----------
 
-Revision D is not signed off. Its layout misses the slew limit at 10 pins and the clock insertion-delay limit by 7 ps (section Timing, clock and power below), so its views and these notes stand for the best layout, attempt 4, and are marked not signed off. Revision D adds one status bit and its interrupt enable, and changes nothing else that host software sees. Its base layers are revision C's: the same cells stand in the same places, fill included, and only the masks mcon, met1, via, met2, via2 and met3 differ (``make revd-masks``, the per-layer XOR against revision C's GDS). Its routed DEF has SHA-256 ``d26947d64d74dc1f...`` and its GDS ``6d60a7adff4909a5...``.
+Revision D is not signed off. Its layout misses the slew limit at 10 pins and the clock insertion-delay limit by 7 ps (section Timing, clock and power below), so its views and these notes stand for the best layout, attempt 4, and are marked not signed off. Revision D adds one status bit and its interrupt enable, and changes nothing else that host software sees. Its base layers are revision C's: the same cells stand in the same places, fill included, and only the masks mcon, met1, via, met2, via2 and met3 differ. These six masks are the mask set of the change; the per-layer XOR against revision C's GDS finds 56, 100, 110, 140, 160 and 80 differing shapes on them and none on any other layer (``make revd-masks``). Its routed DEF has SHA-256 ``d26947d64d74dc1f...`` and its GDS ``6d60a7adff4909a5...``.
 
 .. list-table::
    :header-rows: 1

@@ -6,7 +6,7 @@ Revision D adds ``STATUS`` bit 6 (``pixel_reset_seen``), its enable in ``IRQ_ENA
 The change
 ----------
 
-``flow/eco_metal.tcl`` moves the pins of ``eco/revd/connections.txt`` from their tie nets or from no net onto logic and clock nets, lifts dont_touch from the used spares, the version tie and the two clock nets that gain sinks, and writes the list of allowed changes (every moved pin, every changed net, and a ``sink`` entry for each added clock sink) before anything is routed. ``flow/eco_cut.py`` then cuts the wiring that served a freed pin alone, from the pin back to a junction or a kept pin, and leaves wires and vias on met4 and met5 in place. A spare cluster's tie net that loses pins is routed again whole, since its wires run over the cluster's pins. ``flow/eco_metal_route.tcl`` reads the cut DEF, holds every other wire as special wiring, routes the new nets whole and gives each existing net that gains a pin a branch from the new pin to a pin of its own on its nearest held wire, on met1 to met3, and ``flow/eco_splice.py`` appends the branches to the nets' wiring. No cell is added, removed, resized or moved, and no fill is removed or placed.
+``flow/eco_metal.tcl`` moves the pins of ``eco/revd/connections.txt`` from their tie nets or from no net onto logic and clock nets, lifts dont_touch from the used spares, the version tie and the two clock nets that gain sinks, and writes the list of allowed changes (every moved pin, every changed net, and a ``sink`` entry for each added clock sink) before anything is routed. ``flow/eco_cut.py`` then cuts the wiring that served a freed pin alone, from the pin back to a junction or a kept pin, and leaves wires and vias on met4 and met5 in place. A spare cluster's tie net that loses pins is routed again whole, since its wires run over the cluster's pins. ``flow/eco_metal_route.tcl`` reads the cut DEF, holds every other wire as special wiring, routes the new nets whole and gives each existing net that gains a pin a branch from the new pin to a pin of its own on the nearest of its held wires that reach its driver below met4, on met1 to met3, and ``flow/eco_splice.py`` appends the branches to the nets' wiring. No cell is added, removed, resized or moved, and no fill is removed or placed.
 
 .. list-table::
    :header-rows: 1
@@ -42,7 +42,7 @@ Attempts
      - Setup -1.076 ns at ``read_data[6]``: the two drive-1 gates sit 70 to 100 um from the multiplexer and added 1.85 ns to an input that arrived 0.78 ns before its limit. The gated clock net's 220 um branch put its six registers 0.17 ns later (``cfg_clk`` latest 3.539 ns) and its pins at 207 ps of slew at tt, over the 150 ps limit
    * - 2
      - Both new ``cfg_clk`` registers on the ungated leaf ``clknet_leaf_3_cfg_clk_tap_registers`` (3.469 ns, the earliest ungated ``cfg_clk`` leaf), ``IRQ_ENABLE`` bit 6 loaded through a spare mux with its byte's clock-gate enable; the read term at input ``C1`` of ``u_regs._0916_``, which arrives 3.4 ns before the latest input of the ``nand3``
-     - Setup +0.145 ns, the change's endpoints +0.197 ns, hold +0.076 ns, clocks pass. ``cfg_clk`` latest 3.507 ns. The cut of ``u_regs._0214_``'s freed branch took out a via3 and met4 jog, which the mask check caught; with met4 and met5 held in the cut, only mcon to met3 change and ``cfg_clk``'s latest arrival is 3.506 ns. Kept
+     - Setup +0.145 ns, the change's endpoints +0.197 ns, hold +0.076 ns, clocks pass. ``cfg_clk`` latest 3.507 ns. The cut of ``u_regs._0214_``'s freed branch took out a via3 and met4 jog, which the mask check caught; with met4 and met5 held in the cut, only mcon to met3 change and ``cfg_clk``'s latest arrival is 3.506 ns. Taken to a full sign-off run
    * - 3
      - Both new ``cfg_clk`` registers one level up, on ``clknet_2_1_0_cfg_clk_tap_registers`` (3.250 ns, an ``inv_6`` that drives the buffer of leaves 2 and 3)
      - Clock slew 214 ps at tt on the new pins, over 150 ps: an ``inv_6`` can't drive a 130 um branch. Setup +0.145 ns. Dropped
@@ -53,7 +53,7 @@ Attempts
      - Branches end on wiring joined to the driver below met4; the enable reaches the mux through two inverters of ``s72``, the small cluster nearest it; the interrupt's OR moves to ``s72`` (a ``nor2`` and a ``nor2`` as inverter), with the new term buffered by ``f00``'s ``buf_4``; a cut keeps the wire before a via to a held layer
      - Antenna and routing pass, the enable's slew passes. Setup +0.145 ns, hold +0.076 ns, the change's endpoints +0.202 ns. The electrical check still fails at 10 pins at ss_100C_1v60: 1.20 ns of slew at the ``a31oi_1`` (``u_regs._1426_/Y``) over the 100 um to ``s72``, and 1.011 ns at the ``and3_1`` of the ``STATUS`` write strobe (``u_regs._1295_/X``) with its 200 um to ``s28``, against 1.0 ns. ``cfg_clk``'s latest arrival is 3.507 ns. Kept
 
-The proof of attempt 2 with ``IRQ_ENABLE`` bit 6 in the RTL on its byte's gated clock found no relation between the registers in 799 s (exit 2). The RTL patch then put the bit on the ungated ``cfg_clk`` with the load enable of its byte, and the proof found the two differing on the edge that ends a register reset, since the clock gate's enable also opens during reset. With that enable in the RTL too, the routed netlist proves equal to revision D's RTL (complete, exit 0 after 71 s).
+The proof of attempt 2 with ``IRQ_ENABLE`` bit 6 in the RTL on its byte's gated clock found no relation between the registers in 799 s (exit 2). The RTL patch then put the bit on the ungated ``cfg_clk`` with the load enable of its byte, and the proof found the two differing on the edge that ends a register reset, since the clock gate's enable also opens during reset. With that enable in the RTL too, the routed netlist of attempt 2 proves equal to revision D's RTL (complete, exit 0 after 71 s), and so does attempt 4's (exit 0 after 68 s, ``make revd-proof``). Revision D's RTL against revision C's netlist fails at ``read_data[0]`` alone with every other point decided, and with ``ID`` bit 0's tie moved at ``irq`` and ``read_data[6]``; in both the three new registers of the RTL have no partner (``make revd-proof-against-c``).
 
 Clock
 -----
