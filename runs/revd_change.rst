@@ -124,6 +124,41 @@ Test patterns
 
 ``make revd-patterns`` on revision D's routed netlist with its spare map: 437,306 faults counted (4,580 on the 760 unused spares counted apart), the 21 used spares and two of their tie cells modelled, the three new flip-flops on no chain taken as unknown in every pattern. Fault coverage 95.14 %, test coverage 95.30 %, 3,778 patterns and the chain test, 254.2 ms of test at 25 MHz, 586 s. The planted capture fault of the replay now falls in pattern 11, which the replay case reads from the generator's report. Revision C's pattern set comes out byte for byte with the changed generator (its patterns, fault list and report but the run time). The gate-level replay of every pattern and the chain test passes (44,872,625 bits compared, 0 mismatches, 2,176 s of simulation on 4 jobs), the planted capture fault fails it at pattern 11 as the report names, a report edited to name pattern 12 misses, and the planted scan-data fault fails the chain test at cycle 1681 (``make revd-patterns-replay``, ``make revd-patterns-replay-cases``).
 
+Run 07
+------
+
+Run 07 is ``make signoff-revision`` on a clean checkout of commit e98a7e2 with an empty build folder, on 15 cores beside this session's own sign-off runs. It began at 06:08:30.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - DEF SHA-256
+     - GDS SHA-256
+     - As recorded
+   * - Run 04 (80 MHz)
+     - ``3c58e1015577e005...``
+     - ``f53e56fbec3f3e08...``
+     - yes
+   * - 90 MHz round 1
+     - ``b6f6c16b7b01c8f9...``
+     - ``5400c3ce212e8057...``
+     - yes
+   * - Revision B
+     - ``55ec6996d2c22a70...``
+     - ``947de822dd7f1e1d...``
+     - yes
+   * - Revision C
+     - ``f915b7d555625ab3...``
+     - ``2c5cf766d74789b0...``
+     - yes
+   * - Revision D
+     - ``d26947d64d74dc1f...``
+     - ``6d60a7adff4909a5...``
+     - yes
+
+@RUN07@
+
 What was not run
 ----------------
 
