@@ -127,7 +127,7 @@ Test patterns
 Run 07
 ------
 
-Run 07 is ``make signoff-revision`` on a clean checkout of commit e98a7e2 with an empty build folder, on 15 cores beside this session's own sign-off runs. It began at 06:08:30.
+Run 07 is ``make signoff-revision`` on a clean checkout of commit e98a7e2 with an empty build folder, on 15 cores, beside the ``--record`` runs of revision D in the development checkout. It began at 06:08:30 and ended at 07:48:46, after 6,016 s (100 minutes), with exit status 2.
 
 .. list-table::
    :header-rows: 1
@@ -157,13 +157,39 @@ Run 07 is ``make signoff-revision`` on a clean checkout of commit e98a7e2 with a
      - ``6d60a7adff4909a5...``
      - yes
 
-@RUN07@
+Times, from the build folder's files: the 80 MHz layout in 3.5 minutes, run 04's sign-off run (for the parasitics that the 90 MHz round reads) in 31, the 90 MHz, revision B and revision C rounds in 9, revision D's change in 1.5, then ``make revd-signoff`` in 55: its own checks one after another (the proofs, the patterns in 9 minutes and their replay in 1,881 s of simulation on 4 jobs) beside its three sign-off runs, two at a time, of 27 to 32 minutes each.
+
+Every own check passed: ``revd-frozen-check`` and its cases, ``revd-proof``, ``revd-proof-against-c``, ``revd-masks`` and its case, ``revd-clock-report``, ``revd-spare-cases``, ``revd-bench-on-c`` (failing on revision C's RTL, as it must), the scan shift, the four-state simulation, ``revd-patterns`` (patterns and fault list equal byte for byte to the recorded ones; fault coverage 95.14 %, test coverage 95.30 %), ``revd-patterns-replay`` (3,778 patterns and the chain test, 44,872,625 bits compared, 0 mismatches) and its three cases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Run 07
+     - Setup, hold (ns), power (mW), run 07
+     - As recorded (``--record``)
+   * - ``tdp_d80``
+     - SIGNOFF FAIL, 29 passed; failed: electrical, record
+     - +1.136, +0.076, 185.0
+     - SIGNOFF FAIL (electrical), +1.136, +0.076, 185.0
+   * - ``tdp_d83``
+     - SIGNOFF FAIL, 29 passed; failed: electrical, record
+     - +1.045, +0.076, 189.7
+     - SIGNOFF OPEN (electrical), +1.045, +0.076, 189.7
+   * - ``tdp_d90``
+     - SIGNOFF FAIL, 29 passed; failed: electrical, record
+     - +0.145, +0.076, 199.2
+     - SIGNOFF OPEN (electrical), +0.145, +0.076, 199.2
+
+Apart from run times and file paths, each report of run 07 equals the recorded one item for item, IR drop, power and every slack included, except in three checks. ``electrical`` fails at the same 10 pins; it is open in the recorded runs of ``tdp_d83`` and ``tdp_d90`` because their pending rows came in after commit e98a7e2. ``record`` is an error in run 07, since e98a7e2 holds no row of revision D in ``runs/signoff.csv`` (the ``--record`` runs wrote them later). ``lock`` found no lock to compare with in run 07's checkout and does not apply there.
+
+The kernel stopped run 07's ``tdp_d80`` run at 07:16 for memory, while three sign-off runs were going on the machine (run 07's two and a ``--record`` run in the development checkout). Its summary line in ``build/ecod/signoff.txt`` is therefore not a verdict, and the make ended with exit status 2. ``signoff run signoff/tdp_d80.toml`` was started again by hand in run 07's checkout at 07:43:42 and ended at 08:11:00 with the verdict in the table. Without the stop, ``make signoff-revision`` would have taken about 2 hours.
 
 What was not run
 ----------------
 
 * The ``--release`` runs of ``tdp_d80``, ``tdp_d83`` and ``tdp_d90`` were not made: with electrical open, a release run fails on the open item.
-* The electrical misses were not taken further than attempt 4. A third drive stage for the interrupt's new OR, or the whole ``STATUS`` bit 6 next-state logic moved beside the write strobe, would need spares that are not there (section Findings for the base layers).
+* The electrical misses were not taken further than attempt 4. A third drive stage for the interrupt's new OR, or the whole ``STATUS`` bit 6 next-state logic moved beside the write strobe, would need spares that are not there (section Findings for the base layers). Four more arrangements were weighed on attempt 4's parasitics and not built. The clear's NAND in cluster ``s72``, 54 um from the strobe's ``and3_1``, leaves about 300 um from ``s72`` to the bit's next-state logic in ``s28`` on a drive-1 gate, where the drive-1 spares of this change give 0.74 to 0.79 ns of slew over about 130 um (``revd_read_6_term``, ``revd_irq_next``). Gating the inputs of the interrupt's ``a31oi_1`` instead of its output needs a NOR with the pixel reset and two ORs on one status bit and its enable, five new drive-1 nets of 90 to 180 um. The interrupt register's own scan multiplexer as the OR would take its scan data through spare gates, which the pattern generator's chain tracing and the frozen check's chain comparison do not follow. Only the event register on the ``cfg_clk`` leaf, without the enable's, saves about 26 um of branch and one clock pin, an estimated 6 ps of the 7 (from the leaf's 31 to 34 ps for its 40 fF of branch), and the enable register would still need an ungated leaf of its own.
 * The proof against revision C with bit 0's tie moved stops after its witness and leaves 33,309 points undecided; the first proof, against revision C as it stands, decides every point. Neither diagnosis is certified by the checker.
 * ``make signoff`` with revision D was not run as a whole; run 07 ran ``make signoff-revision``, which builds revision D with all that it starts from (section Run 07).
 * Gate-level simulation of revision D's bench on the routed netlist ran only inside sign-off (``gatesim``), as for the other revisions.

@@ -176,3 +176,13 @@ Each row is a deciding run of the layout flow; its record is in this folder. Sla
      - 47.4 %
      - ``clk`` 2.950 to 3.340, ``cfg_clk`` 3.249 to 3.507 (29 ps over ECOC 1), skew 0.557
      - kept, not signed off: electrical fails at 10 pins (1.20 and 1.011 ns of slew), ``cfg_clk`` 7 ps over its limit (``runs/revd_change.rst``)
+   * - r07
+     - release 1.4's revision D, rebuilt from a clean checkout of e98a7e2 with an empty build folder
+     - routed, ``make signoff-revision``: run 04, the 90 MHz, revision B, C and D chains, revision D's checks and three sign-off runs
+     - +1.136 / 0 (12.5 ns), +0.145 / 0 (11.1 ns)
+     - +0.076
+     - 0
+     - clean
+     - 47.4 %
+     - as ECOD 4
+     - same DEF and GDS for all five layouts, every own check passed, figures equal to the record; electrical fails as in ECOD 4, and ``record`` as an error since e98a7e2 held no record rows; 100 minutes, one sign-off run stopped for memory and run again (``runs/revd_change.rst``, section Run 07)
