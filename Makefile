@@ -152,6 +152,7 @@ prove-mutants-cases:
 
 ci:
 	$(MAKE) checks
+	$(MAKE) stream-cases
 	$(MAKE) revb-source
 	signoff run signoff/tdp_b80.toml --only design,bench
 	$(MAKE) prove-mutants

@@ -175,9 +175,7 @@ $(ECO_DIR)/final.odb $(ECO_DIR)/final.def $(ECO_DIR)/final.v $(ECO_DIR)/final_sl
 $(ECO_DIR)/final.gds: flow/stream.py $(ECO_DIR)/final.def
 	@test -f $(SRAM_LAYOUT_LEF) || { echo "no macro view $(SRAM_LAYOUT_LEF): make gds first"; exit 1; }
 	mkdir -p $(ECO_DIR)/logs
-	klayout -zz -r flow/stream.py -rd def_file=$(abspath $(ECO_DIR)/final.def) -rd gds_file=$(abspath $@) \
-		-rd lefs='$(abspath $(TECH_LEF) $(CELL_LEF) $(SRAM_LAYOUT_LEF))' -rd layouts='$(abspath $(CELL_GDS) $(SRAM_GDS))' \
-		-rd technology_file=$(abspath $(PLATFORM_DIR)/sky130hd.lyt) > $(ECO_DIR)/logs/stream.log 2>&1 || { tail -30 $(ECO_DIR)/logs/stream.log; exit 1; }
+	$(call stream_gds,$(ECO_DIR)/final.def,$@,$(ECO_DIR)/logs/stream.log)
 	tail -4 $(ECO_DIR)/logs/stream.log
 
 # equivalence with the frozen rtl, as for the placed netlist

@@ -84,11 +84,41 @@ $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v &: $(STAMP
 $(LAYOUT_DIR)/reports/final_shift_timing.txt: $(STAMPS)/layout-shift_timing.sha $(LAYOUT_DIR)/final.odb
 	$(call layout_stage,shift_timing,15_shift_timing)
 
+# a DEF streamed to GDS with the kit's cell layouts and the macro's, for every layout of the project:
+# $(call stream_gds,def,gds,log)
+STREAM_LEFS = $(TECH_LEF) $(CELL_LEF) $(SRAM_LAYOUT_LEF)
+STREAM_LAYOUTS = $(CELL_GDS) $(SRAM_GDS)
+stream_gds = klayout -zz -r flow/stream.py -rd def_file=$(abspath $(1)) -rd gds_file=$(abspath $(2)) \
+	-rd lefs='$(abspath $(STREAM_LEFS))' -rd layouts='$(abspath $(STREAM_LAYOUTS))' \
+	-rd technology_file=$(abspath $(PLATFORM_DIR)/sky130hd.lyt) > $(3) 2>&1 || { tail -30 $(3); exit 1; }
+
 $(LAYOUT_DIR)/final.gds: flow/stream.py $(LAYOUT_DIR)/final.def $(SRAM_LAYOUT_LEF)
-	klayout -zz -r flow/stream.py -rd def_file=$(abspath $(LAYOUT_DIR)/final.def) -rd gds_file=$(abspath $@) \
-		-rd lefs='$(abspath $(TECH_LEF) $(CELL_LEF) $(SRAM_LAYOUT_LEF))' -rd layouts='$(abspath $(CELL_GDS) $(SRAM_GDS))' \
-		-rd technology_file=$(abspath $(PLATFORM_DIR)/sky130hd.lyt) > $(LAYOUT_DIR)/logs/stream.log 2>&1 || { tail -30 $(LAYOUT_DIR)/logs/stream.log; exit 1; }
+	$(call stream_gds,$(LAYOUT_DIR)/final.def,$@,$(LAYOUT_DIR)/logs/stream.log)
 	tail -4 $(LAYOUT_DIR)/logs/stream.log
+
+# the stream stops on a cell that has no layout: one cell streamed without the cell library's layouts must fail with
+# its message, and with them must pass
+STREAM_CASE_DIR = build/stream-cases
+
+$(STREAM_CASE_DIR)/cell_without_layout.failed: STREAM_LEFS = $(TECH_LEF) $(CELL_LEF)
+$(STREAM_CASE_DIR)/cell_without_layout.failed: STREAM_LAYOUTS =
+$(STREAM_CASE_DIR)/cell_without_layout.failed: flow/stream.py tests/cases/stream/one_cell.def
+	mkdir -p $(@D)
+	if ( $(call stream_gds,tests/cases/stream/one_cell.def,$(@D)/without.gds,$(@D)/without.log) ); then \
+		echo "one_cell.def streamed without the cell layouts, but must fail"; exit 1; fi
+	grep -F "cells without layout: ['sky130_fd_sc_hd__inv_1']" $(@D)/without.log
+	test ! -f $(@D)/without.gds
+	touch $@
+
+$(STREAM_CASE_DIR)/cell_with_layout.passed: STREAM_LEFS = $(TECH_LEF) $(CELL_LEF)
+$(STREAM_CASE_DIR)/cell_with_layout.passed: STREAM_LAYOUTS = $(CELL_GDS)
+$(STREAM_CASE_DIR)/cell_with_layout.passed: flow/stream.py tests/cases/stream/one_cell.def
+	mkdir -p $(@D)
+	$(call stream_gds,tests/cases/stream/one_cell.def,$(@D)/with.gds,$(@D)/with.log)
+	grep -F "1 instances, 0 empty cells" $(@D)/with.log
+	touch $@
+
+stream-cases: $(STREAM_CASE_DIR)/cell_without_layout.failed $(STREAM_CASE_DIR)/cell_with_layout.passed
 
 # the report stays when the tree misses its limits, the pass mark only when it meets them
 $(LAYOUT_DIR)/reports/clock.pass: scripts/clock_report.tcl $(LAYOUT_DIR)/8_cts.odb

@@ -86,9 +86,7 @@ $(REVD_DIR)/final.odb $(REVD_DIR)/final.def $(REVD_DIR)/final.v $(REVD_DIR)/fina
 $(REVD_DIR)/final.gds: flow/stream.py $(REVD_DIR)/final.def
 	@test -f $(SRAM_LAYOUT_LEF) || { echo "no macro view $(SRAM_LAYOUT_LEF): make gds first"; exit 1; }
 	mkdir -p $(REVD_DIR)/logs
-	klayout -zz -r flow/stream.py -rd def_file=$(abspath $(REVD_DIR)/final.def) -rd gds_file=$(abspath $@) \
-		-rd lefs='$(abspath $(TECH_LEF) $(CELL_LEF) $(SRAM_LAYOUT_LEF))' -rd layouts='$(abspath $(CELL_GDS) $(SRAM_GDS))' \
-		-rd technology_file=$(abspath $(PLATFORM_DIR)/sky130hd.lyt) > $(REVD_DIR)/logs/stream.log 2>&1 || { tail -30 $(REVD_DIR)/logs/stream.log; exit 1; }
+	$(call stream_gds,$(REVD_DIR)/final.def,$@,$(REVD_DIR)/logs/stream.log)
 	tail -4 $(REVD_DIR)/logs/stream.log
 
 .PHONY: revd revd-change

@@ -1,3 +1,5 @@
+import sys
+
 import klayout.db as db
 
 technology = db.Technology()
@@ -13,8 +15,11 @@ top = layout.top_cell()
 
 # a cell with no layout in the kit's files would stream as an empty abstract
 empty = [layout.cell(index).name for index in top.called_cells() if layout.cell(index).is_empty()]
+# KLayout's batch mode ends with status 0 on a SystemExit that carries a message, so the message goes to stderr and
+# the status is given as a number
 if empty:
-    raise SystemExit(f"cells without layout: {sorted(empty)[:10]}")
+    sys.stderr.write(f"cells without layout: {sorted(empty)[:10]}\n")
+    sys.exit(1)
 
 # block pins are drawn as metal as well, so wires from outside end on real metal
 for number in range(68, 73):
