@@ -88,8 +88,9 @@ endef
 
 # the frozen database is no target here, since no rule of the revision may rebuild it, so its content is stamped, and
 # so are the parasitics that the round may start from
-ROUND_SCRIPTS = flow/eco.tcl flow/eco_access.tcl flow/eco_route.tcl flow/eco_splice.py flow/eco_finish.tcl flow/common.tcl \
-	flow/settings.mk scripts/check_eco.py scripts/check_floorplan.py scripts/judged_parasitics.py
+ROUND_SCRIPTS = flow/eco.tcl flow/eco_access.tcl flow/eco_session.tcl flow/eco_route.tcl flow/eco_splice.py flow/def_sections.py \
+	flow/eco_finish.tcl flow/common.tcl flow/settings.mk scripts/check_eco.py scripts/check_floorplan.py \
+	scripts/judged_parasitics.py
 
 define eco_round
 $(ECO_DIR)/stamps/round$(1).sha: $(filter-out $(ECO_START),$(ROUND_START)) FORCE

@@ -5,20 +5,11 @@ import re
 import sys
 from collections import defaultdict
 
+from def_sections import entries, section
+
 LAYERS = ["li1", "met1", "met2", "met3", "met4", "met5"]
 VIA_RULES = {"L1M1": ("li1", "met1"), "M1M2": ("met1", "met2"), "M2M3": ("met2", "met3"),
              "M3M4": ("met3", "met4"), "M4M5": ("met4", "met5")}
-
-
-def section(text, name):
-    match = re.search(rf"^{name} \d+ ;\n(.*?)^END {name}$", text, re.S | re.M)
-    if not match:
-        raise SystemExit(f"no {name} section")
-    return match
-
-
-def entries(body):
-    return {entry.split()[1]: entry for entry in re.findall(r"^\s*- .*?;\s*$", body, re.S | re.M)}
 
 
 # the two metal layers of every via that the DEF or the technology names

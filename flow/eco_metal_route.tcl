@@ -1,15 +1,9 @@
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] eco_session.tcl]
 
 # a session from the DEF whose freed branches are cut already: new nets are routed whole, and a net that gains a pin
 # keeps its wires and gets a branch from the new pin to its nearest pin, below the top layer of the change
-read_lef $::env(TECH_LEF)
-read_lef $::env(CELL_LEF)
-read_lef $::env(SRAM_LEF)
-read_def $::env(RESULTS)/cut.def
-set_thread_count $::env(THREADS)
-set block [ord::get_db_block]
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-    -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set block [open_eco_session $::env(RESULTS)/cut.def $::env(MIN_ROUTING_LAYER)]
 source [file join [file dirname [info script]] eco_access.tcl]
 
 # changed nets from the edit stage
@@ -49,22 +43,6 @@ foreach name [dict keys $branches] {
 }
 puts "nets routed whole: [llength $whole], nets that get a branch: [dict size $branches]"
 
-# every wire but those of the whole nets is held as special wiring of its own net
-proc hold_wire {net} {
-    set shapes [wire_shapes $net]
-    set special [odb::dbSWire_create $net ROUTED]
-    foreach item $shapes {
-        lassign $item kind object place - rect
-        if {$kind eq "via"} {
-            odb::dbSBox_create $special $object {*}$place NONE
-        } else {
-            odb::dbSBox_create $special $object {*}$rect NONE
-        }
-    }
-    odb::dbWire_destroy [$net getWire]
-    return $shapes
-}
-
 # the new pins' cells are kept clear of the clock rule's blockages
 foreach name [concat $whole [dict keys $branches]] {
     foreach term [[$block findNet $name] getITerms] {
@@ -90,7 +68,9 @@ foreach net [$block getNets] {
         }
         continue
     }
-    set shapes [hold_wire $net]
+    # every wire but those of the whole nets is held as special wiring of its own net (flow/eco_session.tcl)
+    set shapes [wire_shapes $net]
+    hold_wire $net $shapes
     lappend held $net
     if {[dict exists $branches [$net getName]]} {
         continue

@@ -1,14 +1,8 @@
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] eco_session.tcl]
 
 # a session from the DEF, since the held wires become special wiring here and nowhere else
-read_lef $::env(TECH_LEF)
-read_lef $::env(CELL_LEF)
-read_lef $::env(SRAM_LEF)
-read_def $::env(RESULTS)/edited.def
-set_thread_count $::env(THREADS)
-set block [ord::get_db_block]
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-    -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set block [open_eco_session $::env(RESULTS)/edited.def $::env(MIN_CLOCK_ROUTING_LAYER)]
 
 set file [open $::env(RESULTS)/changed_nets.txt]
 set changed [dict create]
@@ -49,22 +43,6 @@ if {[file exists $::env(RESULTS)/shut_pins.txt]} {
     close $file
 }
 puts "access nets kept as routed, since a pin of theirs had no access point: [llength $kept_access]"
-
-# every other wire is held as special wiring of its own net, so that the router sees it as that net's and moves none
-# of it, which dont_touch and fixed wires do not achieve
-proc hold_wire {net shapes} {
-    set special [odb::dbSWire_create $net ROUTED]
-    foreach item $shapes {
-        lassign $item kind object place - rect
-        if {$kind eq "via"} {
-            odb::dbSBox_create $special $object {*}$place NONE
-        } else {
-            odb::dbSBox_create $special $object {*}$rect NONE
-        }
-    }
-    odb::dbWire_destroy [$net getWire]
-    $net setSpecial
-}
 
 # special wiring keeps only the default spacing, so the wider spacing of a clock net's rule is kept by a blockage
 # round each of its wires, which the routed nets then clear by the default spacing
@@ -204,7 +182,9 @@ foreach {net shapes} $kept {
             incr covered [cover_clock_wire $shapes $near]
         }
     }
+    # every other wire is held as special wiring of its own net (flow/eco_session.tcl)
     hold_wire $net $shapes
+    $net setSpecial
     lappend holding $net
     incr held
 }

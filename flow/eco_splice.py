@@ -3,19 +3,7 @@ import argparse
 import re
 import sys
 
-
-def section(text, name):
-    match = re.search(rf"^{name} \d+ ;\n(.*?)^END {name}$", text, re.S | re.M)
-    if not match:
-        raise SystemExit(f"no {name} section")
-    return match
-
-
-def entries(body):
-    found = {}
-    for entry in re.findall(r"^\s*- .*?;\s*$", body, re.S | re.M):
-        found[entry.split()[1]] = entry
-    return found
+from def_sections import entries, section
 
 
 def main():

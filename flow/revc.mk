@@ -46,6 +46,14 @@ REVC_WATCH_HOLD = u_regs.store_data\[21\]$$_DFF_P_ u_regs.read_data\[21\]$$_DFF_
 judge_parasitics = rm -rf $(1) && { signoff run $(2) --only parasitics,slack,clocks -j 4 --out $(1) > $(1).log 2>&1 || true; } && \
 	tail -n 1 $(1).log && test -f $(1)/report.json
 
+# the path classes at 11.1 ns on the judging run's parasitics, with the change's endpoints and the watched hold path:
+# $(call judged_path_classes,revision folder,judging folder,endpoints,how many endpoints)
+judged_path_classes = mkdir -p $(1)/logs && \
+	RESULTS=$(1) THREADS=4 SDC_FILE=eco/r90/constraints/tdp_func.sdc REPORT=$@ \
+	PATCH_ENDPOINTS='$(3)' PATCH_ENDPOINT_COUNT=$(4) WATCH_HOLD='$(REVC_WATCH_HOLD)' \
+	SPEF_SLOW=$(2)/parasitics/ss_100C_1v60.spef SPEF_FAST=$(2)/parasitics/ff_n40C_1v95.spef \
+	$(PNR) scripts/path_classes.tcl > $(1)/logs/judge_classes.log 2>&1 || { tail -30 $(1)/logs/judge_classes.log; exit 1; }
+
 $(REVC_JUDGE)/report.json: $(REVC_DIR)/final.def $(REVC_DIR)/final.gds
 	$(call judge_parasitics,$(REVC_JUDGE),signoff/tdp_c90.toml)
 
@@ -62,11 +70,7 @@ $(REVB_JUDGE)/clock_corners.txt: scripts/clock_corner.tcl $(REVB_JUDGE)/report.j
 	$(call clock_corners,$(REVB_DIR),$(REVB_JUDGE)/parasitics)
 
 $(REVC_JUDGE)/path_classes.txt: scripts/path_classes.tcl $(REVC_JUDGE)/report.json
-	mkdir -p $(REVC_DIR)/logs
-	RESULTS=$(REVC_DIR) THREADS=4 SDC_FILE=eco/r90/constraints/tdp_func.sdc REPORT=$@ \
-	PATCH_ENDPOINTS='$(REVC_PATCH_ENDPOINTS)' PATCH_ENDPOINT_COUNT=4 WATCH_HOLD='$(REVC_WATCH_HOLD)' \
-	SPEF_SLOW=$(REVC_JUDGE)/parasitics/ss_100C_1v60.spef SPEF_FAST=$(REVC_JUDGE)/parasitics/ff_n40C_1v95.spef \
-	$(PNR) scripts/path_classes.tcl > $(REVC_DIR)/logs/judge_classes.log 2>&1 || { tail -30 $(REVC_DIR)/logs/judge_classes.log; exit 1; }
+	$(call judged_path_classes,$(REVC_DIR),$(REVC_JUDGE),$(REVC_PATCH_ENDPOINTS),4)
 	cat $@
 
 .PHONY: revc-judge revb-judge

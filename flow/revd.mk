@@ -44,8 +44,8 @@ REVD_TOP_LAYER = met3
 # layers above the top one, whose wires a cut of a freed branch leaves in place
 REVD_HELD_LAYERS = met4 met5
 REVD_CHANGE = $(REVD_DIR)/change
-REVD_SCRIPTS = flow/eco_metal.tcl flow/eco_cut.py flow/eco_metal_route.tcl flow/eco_splice.py flow/eco_finish.tcl \
-	flow/eco_access.tcl flow/common.tcl flow/settings.mk
+REVD_SCRIPTS = flow/eco_metal.tcl flow/eco_cut.py flow/eco_metal_route.tcl flow/eco_session.tcl flow/eco_splice.py \
+	flow/def_sections.py flow/eco_finish.tcl flow/eco_access.tcl flow/common.tcl flow/settings.mk
 
 $(REVD_DIR)/stamps/change.sha: FORCE
 	@test -f $(REVD_START) || { echo "no start database $(REVD_START): make eco ECO_REVISION=revc first"; exit 1; }
@@ -150,11 +150,7 @@ $(REVD_JUDGE)/clock_corners.txt: scripts/clock_corner.tcl $(REVD_JUDGE)/report.j
 	$(call clock_corners,$(REVD_DIR),$(REVD_JUDGE)/parasitics)
 
 $(REVD_JUDGE)/path_classes.txt: scripts/path_classes.tcl $(REVD_JUDGE)/report.json
-	mkdir -p $(REVD_DIR)/logs
-	RESULTS=$(REVD_DIR) THREADS=4 SDC_FILE=eco/r90/constraints/tdp_func.sdc REPORT=$@ \
-	PATCH_ENDPOINTS='$(REVD_PATCH_ENDPOINTS)' PATCH_ENDPOINT_COUNT=6 WATCH_HOLD='$(REVC_WATCH_HOLD)' \
-	SPEF_SLOW=$(REVD_JUDGE)/parasitics/ss_100C_1v60.spef SPEF_FAST=$(REVD_JUDGE)/parasitics/ff_n40C_1v95.spef \
-	$(PNR) scripts/path_classes.tcl > $(REVD_DIR)/logs/judge_classes.log 2>&1 || { tail -30 $(REVD_DIR)/logs/judge_classes.log; exit 1; }
+	$(call judged_path_classes,$(REVD_DIR),$(REVD_JUDGE),$(REVD_PATCH_ENDPOINTS),6)
 	cat $@
 
 .PHONY: revd-judge
