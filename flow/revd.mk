@@ -156,6 +156,29 @@ $(REVD_JUDGE)/path_classes.txt: scripts/path_classes.tcl $(REVD_JUDGE)/report.js
 .PHONY: revd-judge
 revd-judge: $(REVD_JUDGE)/clock_corners.txt $(REVD_JUDGE)/path_classes.txt
 
+# capacitance per micron of each layer round the register file on the judging run's slow parasitics, with the figures
+# of the three nets that miss their limits, for weighing a route on other layers; a report, which judges nothing
+REVD_CAP_WINDOW = 1600 1750 2000 2100
+REVD_CAP_NETS = u_regs._0725_ u_regs._0594_ clknet_leaf_3_cfg_clk_tap_registers
+
+$(REVD_JUDGE)/layer_capacitance.txt: scripts/layer_capacitance.py $(REVD_JUDGE)/report.json
+	python3 scripts/layer_capacitance.py --def $(REVD_DIR)/final.def --spef $(REVD_JUDGE)/parasitics/ss_100C_1v60.spef \
+		--window '$(REVD_CAP_WINDOW)' --nets '$(REVD_CAP_NETS)' > $@.new
+	mv $@.new $@
+	cat $@
+
+# the report fails on parasitics it cannot read
+revd-layer-capacitance-case: scripts/layer_capacitance.py $(REVD_JUDGE)/report.json
+	mkdir -p $(REVD_DIR)/cases
+	head -c 4000 $(REVD_JUDGE)/parasitics/ss_100C_1v60.spef > $(REVD_DIR)/cases/no_nets.spef
+	if python3 scripts/layer_capacitance.py --def $(REVD_DIR)/final.def --spef $(REVD_DIR)/cases/no_nets.spef \
+		--window '$(REVD_CAP_WINDOW)' > $(REVD_DIR)/cases/layer_capacitance.log 2>&1; then \
+		echo "layer capacitance: parasitics without nets read, but must fail"; exit 1; fi
+	grep -F "no capacitance unit or no D_NET" $(REVD_DIR)/cases/layer_capacitance.log
+
+.PHONY: revd-layer-capacitance revd-layer-capacitance-case
+revd-layer-capacitance: $(REVD_JUDGE)/layer_capacitance.txt
+
 # the frozen-database check of the metal-only change: every cell, fill included, held in type and place, and each clock
 # net that gains a sink keeps every start segment and differs by the listed sinks alone
 REVD_FROZEN_CHECK = python3 scripts/check_eco.py --start $(basename $(REVD_START)).def --final $(REVD_DIR)/final.def \
