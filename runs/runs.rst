@@ -196,3 +196,13 @@ Each row is a deciding run of the layout flow; its record is in this folder. Sla
      - 47.4 %
      - as ECOD 4
      - same DEF and GDS for all five layouts, every own check passed, figures equal to the record; electrical fails as in ECOD 4, and ``record`` as an error since e98a7e2 held no record rows; 100 minutes, one sign-off run stopped for memory and run again (``runs/revd_change.rst``, section Run 07)
+   * - r08
+     - release 1.4.2's scripts: the corrected GDS stream, the shared ECO session, DEF readers and path-class rule
+     - every ECO round run again in the development build (83.3 MHz, 90 MHz, revisions B, C and D, 4 threads), each GDS streamed again
+     - not judged
+     - not judged
+     - 0
+     - not judged
+     - 47.4 % (revision D)
+     - not judged
+     - DEF, netlist and GDS of every round byte for byte as recorded (DEF ``3c58e101...``, ``b6f6c16b...``, ``55ec6996...``, ``f915b7d5...``, ``d26947d6...``); the rounds took 9.5 minutes
