@@ -179,6 +179,34 @@ revd-layer-capacitance-case: scripts/layer_capacitance.py $(REVD_JUDGE)/report.j
 .PHONY: revd-layer-capacitance revd-layer-capacitance-case
 revd-layer-capacitance: $(REVD_JUDGE)/layer_capacitance.txt
 
+# the ungated cfg_clk nets of revision C that pass the rising edge within reach of the two spare flip-flops of the
+# register file's cluster, with their drivers' arrivals on sign-off's parasitics, for weighing which net the new
+# registers join; a report, which judges nothing
+REVD_CLOCK_START = build/ecoc
+REVD_CLOCK_TARGETS = spare_f00_flop_0 spare_f00_flop_1
+REVD_CLOCK_REACH = 250
+revd_clock_candidates = python3 scripts/clock_candidates.py --clock-sinks $(REVD_CLOCK_START)/clock_sinks \
+	--def $(REVD_CLOCK_START)/final.def --tech-lef $(TECH_LEF) --clock cfg_clk --reach $(REVD_CLOCK_REACH) \
+	--latest $(LATENCY_LIMIT) --skew $(SKEW_LIMIT) --targets
+
+$(REVD_DIR)/reports/clock_candidates.txt: scripts/clock_candidates.py scripts/clock_sinks.py $(REVD_CLOCK_START)/final.def
+	@test -f $(REVD_CLOCK_START)/clock_sinks/tree_ss_100C_1v60.csv || \
+		{ echo "no clock sink files of revision C in $(REVD_CLOCK_START)/clock_sinks: make revd-clock-sinks first"; exit 1; }
+	mkdir -p $(@D)
+	$(revd_clock_candidates) $(REVD_CLOCK_TARGETS) > $@.new
+	mv $@.new $@
+	cat $@
+
+# the report fails on a flip-flop that the layout does not hold
+revd-clock-candidates-case: scripts/clock_candidates.py scripts/clock_sinks.py $(REVD_CLOCK_START)/final.def
+	mkdir -p $(REVD_DIR)/cases
+	if $(revd_clock_candidates) spare_f00_flop_0 spare_f00_flop_9 > $(REVD_DIR)/cases/clock_candidates.log 2>&1; then \
+		echo "clock candidates: a flip-flop that the layout does not hold was taken, but must fail"; exit 1; fi
+	grep -F "no placed cell spare_f00_flop_9" $(REVD_DIR)/cases/clock_candidates.log
+
+.PHONY: revd-clock-candidates revd-clock-candidates-case
+revd-clock-candidates: $(REVD_DIR)/reports/clock_candidates.txt
+
 # the frozen-database check of the metal-only change: every cell, fill included, held in type and place, and each clock
 # net that gains a sink keeps every start segment and differs by the listed sinks alone
 REVD_FROZEN_CHECK = python3 scripts/check_eco.py --start $(basename $(REVD_START)).def --final $(REVD_DIR)/final.def \

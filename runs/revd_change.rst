@@ -196,6 +196,7 @@ What was not run
 * The ``--release`` runs of ``tdp_d80``, ``tdp_d83`` and ``tdp_d90`` were not made: with electrical open, a release run fails on the open item.
 * The electrical misses were not taken further than attempts 4 and 5. A third drive stage for the interrupt's new OR, or the whole ``STATUS`` bit 6 next-state logic moved beside the write strobe, would need spares that are not there (section Findings for the base layers). Four more arrangements were weighed on attempt 4's parasitics and not built. The clear's NAND in cluster ``s72``, 54 um from the strobe's ``and3_1``, leaves about 300 um from ``s72`` to the bit's next-state logic in ``s28`` on a drive-1 gate, where the drive-1 spares of this change give 0.74 to 0.79 ns of slew over about 130 um (``revd_read_6_term``, ``revd_irq_next``). Gating the inputs of the interrupt's ``a31oi_1`` instead of its output needs a NOR with the pixel reset and two ORs on one status bit and its enable, five new drive-1 nets of 90 to 180 um. The interrupt register's own scan multiplexer as the OR would take its scan data through spare gates, which the pattern generator's chain tracing and the frozen check's chain comparison do not follow. Only the event register on the ``cfg_clk`` leaf, without the enable's, saves about 26 um of branch and one clock pin, an estimated 6 ps of the 7 (from the leaf's 31 to 34 ps for its 40 fF of branch), and the enable register would still need an ungated leaf of its own.
 * The order lets ``via3`` and ``met4`` change for a net that can't be routed on met1 to met3 after a well-founded attempt. That was weighed for the three nets that miss and not built, since met4 carries no less load per micron than the layers they use: on the slow parasitics of the 11.1 ns judging run, a least-squares fit over the 4,585 nets that lie wholly between x 1600 and 2000 um and y 1750 and 2100 um gives 0.164 fF/um on met1, 0.169 on met2, 0.210 on met3, 0.189 on met4 and 0.043 fF a via (``make revd-layer-capacitance``, ``runs/revd_layer_capacitance.txt``; it fails on parasitics it can't read, ``make revd-layer-capacitance-case``). The ``a31oi_1``'s net has 88 of its 140 um on met2 and 50 on met3, so the same route with its met3 on met4 would carry about 1 fF less of its 29.9 fF, and its met2 on met4 about 2 fF more, with two more vias a jog; 1.0 ns of slew there needs about 6 fF less. The write strobe's net, with 145 um on met3, would shed about 3 fF on met4, which might bring its 1.011 ns under 1.0 ns; the clock leaf's branch, with 144 um on met3, would shed as much, about 2.5 ps of the 7 ps it misses by (from the 31 to 34 ps that its 40 fF of branch cost). With the ``a31oi_1`` and the clock still missing, ``via3`` and ``met4`` would change for no signed-off revision.
+* The clock net that the new ``cfg_clk`` registers join was chosen again among every ungated ``cfg_clk`` net of revision C that passes the rising edge within 250 um of cluster ``f00``'s two flip-flops (``make revd-clock-candidates``, ``runs/revd_clock_candidates.txt``, from the clock sink files of revision C's 11.1 ns judging run; it fails on a flip-flop that the layout does not hold, ``make revd-clock-candidates-case``). Nearest are the register tap itself, a ``clkbuf_16`` whose wiring passes 53 to 64 um from the flip-flops, and the leaf of the gates' tap that drives it, 61 to 72 um away. Their drivers arrive at 2.735 and 2.284 ns at ss_100C_1v60, and the skew limit of 0.6 ns over both clocks allows no sink before 2.878 ns (the latest sink, 3.478 ns, less 0.6), which a branch of about 60 um does not bridge. A spare buffer or inverter pair as a delay ahead of the new registers would put a cell into the clock tree, where the order allows only the used flip-flops as clock-tree changes, so none was built. Within the latest-arrival and skew limits lie only the register tap's leaves (3.469 and 3.474 ns, from 151 um; attempts 2 and 4 use the nearer one), its two ``inv_6`` nets at 3.245 and 3.248 ns from 176 um (attempt 3: 214 ps of clock slew at tt over 130 um of branch, against 150), and the last ``clkbuf_4`` delay cells ahead of the register file's clock gates at 2.97 to 2.99 ns, from 186 um. A ``clkbuf_4`` is weaker than the ``inv_6`` of attempt 3 and its branch would be longer, so those were not built.
 * The proof against revision C with bit 0's tie moved stops after its witness and leaves 33,309 points undecided; the first proof, against revision C as it stands, decides every point. Neither diagnosis is certified by the checker.
 * ``make signoff`` with revision D was not run as a whole; run 07 ran ``make signoff-revision``, which builds revision D with all that it starts from (section Run 07).
 * Gate-level simulation of revision D's bench on the routed netlist ran only inside sign-off (``gatesim``), as for the other revisions.
