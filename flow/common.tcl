@@ -357,3 +357,20 @@ proc report_corners {path title} {
     puts [read $file]
     close $file
 }
+
+# a routed layout with the parasitics that a sign-off run extracted at the slow and the fast corner, for timing it
+# afterwards; the constraints are read again once the parasitics are in, since the port budgets follow the clock
+proc open_judged_layout {} {
+    read_views
+    read_db $::env(RESULTS)/final.odb
+    set_thread_count $::env(THREADS)
+    set ::clock_tree_built 1
+    set_propagated_clock [all_clocks]
+    foreach corner {slow fast} path [list $::env(SPEF_SLOW) $::env(SPEF_FAST)] {
+        read_spef -corner $corner $path
+    }
+    read_constraints
+    foreach corner {slow fast} path [list $::env(SPEF_SLOW) $::env(SPEF_FAST)] {
+        read_spef -corner $corner $path
+    }
+}

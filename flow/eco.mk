@@ -27,6 +27,15 @@ eco_start_revc = build/ecob/final.odb
 eco_start_sha_revc = 55ec6996d2c22a70310f3cfdc497de7c9e1c972be4fefb3b83c9ccfb3bc5da26
 eco_sdc_revc = eco/r90/constraints/tdp_func.sdc
 eco_limit_revc = 2
+eco_rounds_reve = eco/reve
+eco_dir_reve = build/ecoe
+eco_configs_reve = signoff/tdp_e80.toml signoff/tdp_e83.toml signoff/tdp_e90.toml
+eco_views_reve = views-e
+eco_start_reve = build/ecoc/final.odb
+eco_start_sha_reve = f915b7d555625ab32297c0819feed5800b625825e33def472d0fbf037b0c4a9b
+eco_sdc_reve = eco/r90/constraints/tdp_func.sdc
+eco_limit_reve = 1
+eco_check_options_reve = --chain-insertions eco/reve/chain_insertions.txt
 ifeq ($(eco_rounds_$(ECO_REVISION)),)
 $(error no ECO revision $(ECO_REVISION))
 endif
@@ -38,19 +47,22 @@ ECO_START_SHA = $(eco_start_sha_$(ECO_REVISION))
 ECO_SDC = $(or $(eco_sdc_$(ECO_REVISION)),$(ECO_ROUND_DIR)/constraints/tdp_func.sdc)
 ECO_CONFIGS = $(eco_configs_$(ECO_REVISION))
 # one sign-off folder for each configuration, the last of them giving the parasitics that later steps read
-eco_signoff_dir = $(ECO_DIR)/$(if $(filter 1,$(words $(ECO_CONFIGS))),signoff,signoff-$(patsubst tdp_%,%,$(basename $(notdir $(1)))))
+# ECO_SIGNOFF_OPTIONS takes --record or --release, whose runs go to folders of their own
+ECO_SIGNOFF_OPTIONS ?=
+eco_signoff_dir = $(ECO_DIR)/$(if $(filter 1,$(words $(ECO_CONFIGS))),signoff,signoff-$(patsubst tdp_%,%,$(basename $(notdir $(1)))))$(if $(findstring release,$(ECO_SIGNOFF_OPTIONS)),-release)
 ECO_SIGNOFF_DIR = $(call eco_signoff_dir,$(lastword $(ECO_CONFIGS)))
 ECO_FROZEN_DEF = $(basename $(ECO_START)).def
 ECO_THREADS = 4
 ECO_ANTENNA_PASSES = 3
 # standard cells added, resized, moved or removed over all rounds, in percent of the start's
 ECO_CELL_LIMIT = $(or $(eco_limit_$(ECO_REVISION)),4)
-# the rtl that the rounds are proved against, and the synthesis whose stages the proof reads
+# what else the frozen-database check allows, such as flip-flops stitched into the scan chains
+ECO_CHECK_OPTIONS = $(eco_check_options_$(ECO_REVISION))
 # the rtl that the rounds are proved against, and the synthesis whose stages the proof reads: revision C has revision
-# B's
-ECO_RTL = $(if $(filter revb revc,$(ECO_REVISION)),$(REVB_RTL),$(RTL))
-ECO_RTL_STAMP = $(if $(filter revb revc,$(ECO_REVISION)),$(REVB_DIR)/stamps/rtl.sha,$(RTL))
-ECO_SYNTH_DIR = $(if $(filter revb revc,$(ECO_REVISION)),$(REVB_SYNTH_DIR),$(SYNTH_DIR))
+# B's, revision E its own patched copy
+ECO_RTL = $(if $(filter revb revc,$(ECO_REVISION)),$(REVB_RTL),$(if $(filter reve,$(ECO_REVISION)),$(REVE_RTL),$(RTL)))
+ECO_RTL_STAMP = $(if $(filter revb revc,$(ECO_REVISION)),$(REVB_DIR)/stamps/rtl.sha,$(if $(filter reve,$(ECO_REVISION)),$(REVE_DIR)/stamps/rtl.sha,$(RTL)))
+ECO_SYNTH_DIR = $(if $(filter revb revc,$(ECO_REVISION)),$(REVB_SYNTH_DIR),$(if $(filter reve,$(ECO_REVISION)),$(REVE_SYNTH_DIR),$(SYNTH_DIR)))
 
 $(ECO_DIR)/%: THREADS = $(ECO_THREADS)
 
@@ -77,6 +89,7 @@ ROUND_SDC := $(ECO_SDC)
 ROUND_EDITS :=
 ROUND_FILES :=
 ROUND_CLOCK_COVER :=
+ROUND_GUARDED_CLOCKS :=
 ROUND_DONT_TOUCH :=
 ROUND_ROUTE_OPTIONS :=
 ROUND_SETUP_MARGIN := $(SETUP_MARGIN)
@@ -90,7 +103,22 @@ endef
 # so are the parasitics that the round may start from
 ROUND_SCRIPTS = flow/eco.tcl flow/eco_access.tcl flow/eco_session.tcl flow/eco_route.tcl flow/eco_splice.py flow/def_sections.py \
 	flow/eco_finish.tcl flow/common.tcl flow/settings.mk scripts/check_eco.py scripts/check_floorplan.py \
-	scripts/judged_parasitics.py
+	scripts/judged_parasitics.py scripts/scan_chains.py flow/eco_cut.py flow/eco_metal_route.tcl
+
+# the nets that keep their wires where the edits name such nets: each new pin gets a branch in a routing session of
+# its own on the spliced layout, ending on a segment that joins the net's driver below the held layers
+ECO_BRANCH_LAYER = met3
+ECO_BRANCH_HELD_LAYERS = met4 met5
+# $(call eco_branches,round folder)
+eco_branches = mv $(1)/final.def $(1)/spliced.def && mkdir -p $(1)/branch/reports && \
+	python3 flow/eco_cut.py --def $(1)/spliced.def --changes $(1)/branch/changed_nets.txt \
+		--held-layers '$(ECO_BRANCH_HELD_LAYERS)' --anchors $(1)/branch/anchors.txt --output $(1)/branch/cut.def \
+		--report $(1)/branch/reports/cut.txt && \
+	RESULTS=$(1)/branch REPORTS=$(1)/branch/reports THREADS=$(ECO_THREADS) SRAM_LEF=$(SRAM_LAYOUT_LEF) \
+	MAX_ROUTING_LAYER=$(ECO_BRANCH_LAYER) ROUTE_OPTIONS='$(PNR_ECO_ROUTE_BRIDGES)' \
+	$(PNR) flow/eco_metal_route.tcl > $(1)/logs/branch_route.log 2>&1 && \
+	python3 flow/eco_splice.py --edited $(1)/branch/cut.def --routed $(1)/branch/routed.def --nets $(1)/branch/routed_nets.txt \
+		--append $(1)/branch/branch_nets.txt --output $(1)/final.def
 
 define eco_round
 $(ECO_DIR)/stamps/round$(1).sha: $(filter-out $(ECO_START),$(ROUND_START)) FORCE
@@ -99,7 +127,7 @@ $(ECO_DIR)/stamps/round$(1).sha: $(filter-out $(ECO_START),$(ROUND_START)) FORCE
 		{ echo "the start $(ECO_FROZEN_DEF) is not the DEF that the revision starts from ($(ECO_START_SHA))"; exit 1; }
 	@$$(call stamp,$(ROUND_START) $(ROUND_SCRIPTS) $(ECO_ROUND_DIR)/round$(1).mk $(ROUND_SDC) \
 		constraints/tdp_common.sdc $(ROUND_EDITS) $(ROUND_FILES),$(PNR) $(PNR_ECO_SETUP_OPTIONS) $(PNR_ECO_HOLD_OPTIONS) \
-		$(ROUND_SETUP_MARGIN) $(ROUND_HOLD_MARGIN) $(ECO_CELL_LIMIT) $(ROUND_CLOCK_COVER) $(ROUND_DONT_TOUCH) $(ROUND_ROUTE_OPTIONS) $$(wildcard $$(call eco_parasitics,$(ROUND_START),ss_100C_1v60,slow)))
+		$(ROUND_SETUP_MARGIN) $(ROUND_HOLD_MARGIN) $(ECO_CELL_LIMIT) $(ROUND_CLOCK_COVER) $(ROUND_GUARDED_CLOCKS) $(ROUND_DONT_TOUCH) $(ROUND_ROUTE_OPTIONS) $$(wildcard $$(call eco_parasitics,$(ROUND_START),ss_100C_1v60,slow)))
 
 # edits, legalized around the cells that stay; a round that changes nothing writes its final database here
 $(ECO_DIR)/round$(1)/reports/eco.txt: $(ECO_DIR)/stamps/round$(1).sha
@@ -118,7 +146,7 @@ $(ECO_DIR)/round$(1)/reports/route.txt: $(ECO_DIR)/round$(1)/reports/eco.txt
 		rm -f $(ECO_DIR)/round$(1)/shut_pins.txt; \
 		for try in 1 2 3 4 5 6; do \
 			RESULTS=$(ECO_DIR)/round$(1) REPORTS=$(ECO_DIR)/round$(1)/reports THREADS=$(ECO_THREADS) SRAM_LEF=$(SRAM_LAYOUT_LEF) \
-			ECO_CLOCK_COVER='$(ROUND_CLOCK_COVER)' ROUTE_OPTIONS='$(ROUND_ROUTE_OPTIONS)' $$(PNR) flow/eco_route.tcl > $(ECO_DIR)/round$(1)/logs/route.log 2>&1 && break; \
+			ECO_CLOCK_COVER='$(ROUND_CLOCK_COVER)' ECO_GUARDED_CLOCKS='$(ROUND_GUARDED_CLOCKS)' ROUTE_OPTIONS='$(ROUND_ROUTE_OPTIONS)' $$(PNR) flow/eco_route.tcl > $(ECO_DIR)/round$(1)/logs/route.log 2>&1 && break; \
 			pin=$$$$(sed -n 's/.*DRT-0073\] No access point for \([^ ]*\) .*/\1/p' $(ECO_DIR)/round$(1)/logs/route.log); \
 			test -n "$$$$pin" -a $$$$try -lt 6 || { tail -30 $(ECO_DIR)/round$(1)/logs/route.log; exit 1; }; \
 			echo "$$$$pin has no access point: its access net keeps its wires"; \
@@ -134,13 +162,15 @@ $(ECO_DIR)/round$(1)/final.odb $(ECO_DIR)/round$(1)/final.def $(ECO_DIR)/round$(
 	if test -f $(ECO_DIR)/round$(1)/edited.def; then \
 		python3 flow/eco_splice.py --edited $(ECO_DIR)/round$(1)/edited.def --routed $(ECO_DIR)/round$(1)/routed.def \
 			--nets $(ECO_DIR)/round$(1)/routed_nets.txt --output $(ECO_DIR)/round$(1)/final.def && \
+		{ test ! -f $(ECO_DIR)/round$(1)/branch/changed_nets.txt || { $$(call eco_branches,$(ECO_DIR)/round$(1)); } || \
+			{ tail -30 $(ECO_DIR)/round$(1)/logs/branch_route.log; exit 1; }; } && \
 		RESULTS=$(ECO_DIR)/round$(1) REPORTS=$(ECO_DIR)/round$(1)/reports THREADS=$(ECO_THREADS) SRAM_LEF=$(SRAM_LAYOUT_LEF) \
 		ECO_DONT_TOUCH='$(ROUND_DONT_TOUCH)' $$(PNR) flow/eco_finish.tcl > $(ECO_DIR)/round$(1)/logs/finish.log 2>&1 || { tail -30 $(ECO_DIR)/round$(1)/logs/finish.log; exit 1; }; \
 	else \
 		touch $(ECO_DIR)/round$(1)/final.odb $(ECO_DIR)/round$(1)/final.def $(ECO_DIR)/round$(1)/final.v; \
 	fi
 	python3 scripts/check_eco.py --start $(ECO_FROZEN_DEF) --final $(ECO_DIR)/round$(1)/final.def \
-		--settings flow/settings.mk --limit $(ECO_CELL_LIMIT) \
+		--settings flow/settings.mk --limit $(ECO_CELL_LIMIT) $(ECO_CHECK_OPTIONS) \
 		$(foreach earlier,$(wordlist 1,$(1),$(ECO_ROUNDS)),--allowed $(ECO_DIR)/round$(earlier)/allowed_changes.txt) \
 		> $(ECO_DIR)/round$(1)/reports/frozen.txt; \
 	status=$$$$?; cat $(ECO_DIR)/round$(1)/reports/frozen.txt; exit $$$$status
@@ -190,7 +220,7 @@ $(ECO_DIR)/eqcheck/final.pass: $(ECO_DIR)/final.v $(ECO_RTL_STAMP) $(EQUIV_SCRIP
 
 # what the sign-off's frozen check does not compare
 ECO_FROZEN_CHECK = python3 scripts/check_eco.py --start $(ECO_FROZEN_DEF) --final $(ECO_DIR)/final.def \
-	--settings flow/settings.mk --limit $(ECO_CELL_LIMIT) \
+	--settings flow/settings.mk --limit $(ECO_CELL_LIMIT) $(ECO_CHECK_OPTIONS) \
 	$(foreach round,$(ECO_ROUNDS),--allowed $(ECO_DIR)/round$(round)/allowed_changes.txt)
 
 $(ECO_DIR)/reports/clock_routed.pass: scripts/clock_report.tcl $(ECO_DIR)/final.odb $(ECO_DIR)/final_slow.spef
@@ -212,18 +242,20 @@ eco-frozen-check: $(ECO_DIR)/final.def
 # each case must fail, with its own reason
 eco-frozen-check-cases: $(ECO_DIR)/final.def
 	$(ECO_FROZEN_CHECK) --expect-fail tests/cases/eco
+	$(if $(filter reve,$(ECO_REVISION)),$(ECO_FROZEN_CHECK) --expect-fail tests/cases/ecoe)
 
 eco-clock-report: $(ECO_DIR)/reports/clock_routed.pass
 
 # the scan shift and four-state runs work in a folder of the revision's own
 ECO_DFT_DIR = $(ECO_DIR)/dft
 ECO_SIGNOFF_CHECKS = eco-frozen-check eco-frozen-check-cases eqcheck-eco \
-	'scan-shift SCAN_NETLIST=$(ECO_NETLIST) DFT_DIR=$(ECO_DFT_DIR)' \
+	$(if $(filter reve,$(ECO_REVISION)),reve-scan-shift,'scan-shift SCAN_NETLIST=$(ECO_NETLIST) DFT_DIR=$(ECO_DFT_DIR)') \
 	'xcheck-netlist XCHECK_NETLIST=$(ECO_NETLIST) DFT_DIR=$(ECO_DFT_DIR)' eco-clock-report \
 	$(if $(filter revb,$(ECO_REVISION)),revb-bench-on-a revb-proof-against-a) \
 	$(if $(filter revc,$(ECO_REVISION)),spare-reach-case spare-map revc-version-proofs revc-version-cases patterns \
 		'patterns-replay REPLAY_NETLIST=$(ECO_NETLIST) PATTERNS=$(ATPG_DIR)/patterns.txt REPLAY_DIR=$(ECO_DIR)/replay' \
-		'patterns-replay-cases REPLAY_NETLIST=$(ECO_NETLIST) PATTERNS=$(ATPG_DIR)/patterns.txt REPLAY_DIR=$(ECO_DIR)/replay')
+		'patterns-replay-cases REPLAY_NETLIST=$(ECO_NETLIST) PATTERNS=$(ATPG_DIR)/patterns.txt REPLAY_DIR=$(ECO_DIR)/replay') \
+	$(if $(filter reve,$(ECO_REVISION)),$(REVE_SIGNOFF_CHECKS))
 ECO_NETLIST = $(ECO_DIR)/final.v
 
 # the configurations of a revision share its layout, so they run side by side, at most two at once: a run holds about
@@ -239,11 +271,11 @@ signoff-eco:
 		echo "$$check: $$result" >> $(ECO_DIR)/signoff.txt; \
 	done; \
 	printf '%s\n' $(ECO_SIGNOFF_RUNS) | xargs -P $(ECO_SIGNOFF_PARALLEL) -I RUN \
-		sh -c 'run=RUN; signoff run $${run%%:*} -j $(ECO_THREADS) --out $${run#*:} > $${run#*:}.log 2>&1' || true; \
+		sh -c 'run=RUN; signoff run $${run%%:*} $(ECO_SIGNOFF_OPTIONS) -j $(ECO_THREADS) --out $${run#*:} > $${run#*:}.log 2>&1' || true; \
 	for run in $(ECO_SIGNOFF_RUNS); do \
 		verdict=$$(tail -n 1 $${run#*:}.log); \
 		case "$$verdict" in "SIGNOFF PASS"*|"SIGNOFF OPEN"*) ;; *) status=1 ;; esac; \
-		echo "signoff run $${run%%:*}: $${verdict:-no verdict}" >> $(ECO_DIR)/signoff.txt; \
+		echo "signoff run $${run%%:*} $(ECO_SIGNOFF_OPTIONS): $${verdict:-no verdict}" >> $(ECO_DIR)/signoff.txt; \
 	done; \
 	cat $(ECO_DIR)/signoff.txt; \
 	exit $$status

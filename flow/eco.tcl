@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] common.tcl]
 
 # start database
+file delete -force $::env(RESULTS)/branch
 file delete $::env(RESULTS)/edited.odb $::env(RESULTS)/edited.def $::env(RESULTS)/changed_nets.txt \
     $::env(RESULTS)/allowed_changes.txt
 read_views
@@ -212,6 +213,43 @@ proc write_allowed {path changes pins access removed} {
     close $file
 }
 
+# the pins that each branch net of the edits gained, none lost, as lines for the branch routing and its list of
+# allowed changes: a clock net lists each new sink, any other net is named
+proc branch_changes {state names} {
+    set block [ord::get_db_block]
+    set clock [dict create]
+    foreach net [lindex [clock_network] 1] {
+        dict set clock [$net getName] 1
+    }
+    set routing {}
+    set allowed {}
+    foreach name $names {
+        set net [$block findNet $name]
+        set before [dict get [lindex $state 1] $name]
+        set kind [expr {[dict exists $clock $name] ? "clock" : "signal"}]
+        lappend routing "net $name existing $kind"
+        foreach term [$net getITerms] {
+            set pin [string cat [[$term getInst] getName] / [[$term getMTerm] getName]]
+            set box [$term getBBox]
+            set place "[[$term getInst] getName] [[$term getMTerm] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+            if {$pin ni $before} {
+                lappend routing "gained $place"
+                lappend allowed [expr {$kind eq "clock" ? "sink $name [[$term getInst] getName] [[$term getMTerm] getName]" : "net $name"}]
+            }
+            lappend routing "kept $place"
+            if {[$term isOutputSignal]} {
+                lappend routing "driver $place"
+            }
+        }
+        foreach pin $before {
+            if {$pin ni [lmap term [$net getITerms] {string cat [[$term getInst] getName] / [[$term getMTerm] getName]}]} {
+                fail "branch net $name loses $pin"
+            }
+        }
+    }
+    return [list $routing [lsort -unique $allowed]]
+}
+
 set state [layout_state]
 if {!$misses && $edits eq ""} {
     puts "the start meets every check at both corners, so the round changes nothing"
@@ -280,6 +318,14 @@ if {!$misses && $edits eq ""} {
 
     set changes [layout_changes $state]
 
+    # the branch nets that the edits name keep their wires, and each new pin on them gets a branch of its own, routed
+    # after the changed nets
+    if {![info exists branch_nets]} {
+        set branch_nets {}
+    }
+    lassign [branch_changes $state $branch_nets] branch_routing branch_allowed
+    dict set changes nets [lmap name [dict get $changes nets] {expr {$name in $branch_nets ? [continue] : $name}}]
+
     # the change budget covers every round, against the standard cells of the frozen start, so the round stops ahead
     # of routing once it is spent
     lassign [write_changes $state $changes $::env(REPORTS)/changes.txt] - count standard
@@ -325,11 +371,21 @@ if {!$misses && $edits eq ""} {
         dict set changed $name 1
     }
     set pins [reconnected_pins $state $changes]
-    set access [access_nets $changed]
+    set access [lmap name [access_nets $changed] {expr {$name in $branch_nets ? [continue] : $name}}]
     set removed [lmap name [dict keys [lindex $state 1]] {
         expr {[$block findNet $name] eq "NULL" ? $name : [continue]}
     }]
     write_allowed $::env(RESULTS)/allowed_changes.txt $changes $pins $access $removed
+    if {[llength $branch_nets]} {
+        set file [open $::env(RESULTS)/allowed_changes.txt a]
+        puts $file [join $branch_allowed "\n"]
+        close $file
+        file mkdir $::env(RESULTS)/branch
+        set file [open $::env(RESULTS)/branch/changed_nets.txt w]
+        puts $file [join $branch_routing "\n"]
+        close $file
+        puts "branch nets: [llength $branch_nets], with [llength $branch_allowed] allowed changes"
+    }
     puts "allowed changes: [llength [changed_cells $changes]] cells, [llength $pins] reconnected pins,\
         [llength [dict get $changes nets]] changed nets, [llength $access] access nets"
 }

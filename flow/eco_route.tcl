@@ -16,6 +16,21 @@ close $file
 set new_nets [dict keys $changed]
 puts "changed nets: [dict size $changed]"
 
+# the pins that get a branch after this session, where the edit stage lists them, are kept clear of its new wires on
+# met1 and met2, so that each branch can reach its pin
+set branch_pins {}
+set branch_list $::env(RESULTS)/branch/changed_nets.txt
+if {[file exists $branch_list]} {
+    set file [open $branch_list]
+    foreach line [split [read $file] "\n"] {
+        set words [regexp -all -inline {\S+} $line]
+        if {[lindex $words 0] eq "gained"} {
+            lappend branch_pins [lrange $words 1 2]
+        }
+    }
+    close $file
+}
+
 # the nets beside the changed cells that the edit stage chose for pin access, from its list of allowed changes
 source [file join [file dirname [info script]] eco_access.tcl]
 set access_listed [dict create]
@@ -109,6 +124,25 @@ proc cover_clock_wire {shapes near} {
     return $count
 }
 
+# the 10 um buckets that a net's wire segments cross, so that the cover runs along its whole length
+proc shape_buckets {shapes} {
+    set bucket [dbu 10]
+    set found [dict create]
+    foreach item $shapes {
+        lassign $item kind - - - rect
+        if {$kind ne "segment"} {
+            continue
+        }
+        lassign $rect x0 y0 x1 y1
+        for {set x [expr {$x0 / $bucket}]} {$x <= $x1 / $bucket} {incr x} {
+            for {set y [expr {$y0 / $bucket}]} {$y <= $y1 / $bucket} {incr y} {
+                dict set found $x,$y 1
+            }
+        }
+    }
+    return $found
+}
+
 proc near_routed {near rect} {
     lassign $rect x0 y0 x1 y1
     set bucket [dbu 10]
@@ -175,8 +209,30 @@ if {$cover} {
         }
     }
 }
+# the clock nets that a round names keep the rule's spacing and the cover along their whole length, apart from round
+# the cells of the changed nets, since nets freed for access elsewhere came back beside such a trunk at half the
+# rule's spacing
+set guarded_pattern [expr {[info exists ::env(ECO_GUARDED_CLOCKS)] ? $::env(ECO_GUARDED_CLOCKS) : ""}]
+set all_access $access
+set access [dict create]
+foreach name $new_nets {
+    foreach term [[$block findNet $name] getITerms] {
+        add_access [[$term getInst] getBBox]
+    }
+}
+set new_access $access
+set access $all_access
+set guarded 0
 foreach {net shapes} $kept {
-    if {[dict exists $clock [$net getName]]} {
+    if {[dict exists $clock [$net getName]] && $guarded_pattern ne "" && [string match $guarded_pattern [$net getName]]} {
+        set access $new_access
+        incr spaced [keep_rule_spacing $net $shapes]
+        if {$cover} {
+            incr covered [cover_clock_wire $shapes [shape_buckets $shapes]]
+        }
+        set access $all_access
+        incr guarded
+    } elseif {[dict exists $clock [$net getName]]} {
         incr spaced [keep_rule_spacing $net $shapes]
         if {$cover} {
             incr covered [cover_clock_wire $shapes $near]
@@ -188,7 +244,7 @@ foreach {net shapes} $kept {
     lappend holding $net
     incr held
 }
-puts "held nets: $held, clock nets among them: [dict size $clock], released beside the changed nets: [llength $released]"
+puts "held nets: $held, clock nets among them: [dict size $clock], guarded along their length: $guarded, released beside the changed nets: [llength $released]"
 puts "blockages for the spacing of the clock nets' rule: $spaced"
 if {$cover} {
     puts "blockages over and under the clock wires: $covered"
@@ -196,6 +252,17 @@ if {$cover} {
 set file [open $::env(RESULTS)/routed_nets.txt w]
 puts $file [join [lsort [dict keys $changed]] "\n"]
 close $file
+foreach item $branch_pins {
+    lassign $item inst pin
+    set box [[[$block findInst $inst] findITerm $pin] getBBox]
+    foreach name {met1 met2} {
+        set layer [[[ord::get_db] getTech] findLayer $name]
+        set spacing [$layer getSpacing]
+        odb::dbObstruction_create $block $layer [expr {[$box xMin] - $spacing}] \
+            [expr {[$box yMin] - $spacing}] [expr {[$box xMax] + $spacing}] [expr {[$box yMax] + $spacing}]
+    }
+}
+puts "pins kept clear for their branches: [llength $branch_pins]"
 
 foreach {layer adjustment} $::env(GLOBAL_ROUTE_ADJUSTMENTS) {
     set_global_routing_layer_adjustment $layer $adjustment

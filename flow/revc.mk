@@ -112,15 +112,19 @@ patterns: atpg
 	done
 
 # slack by path class at each speed grade, with that grade's constraints, on the parasitics of its own sign-off run
-$(REVC_DIR)/reports/path_classes_%.txt: scripts/path_classes.tcl $(REVC_DIR)/final.odb
-	@test -f $(REVC_DIR)/signoff-$*/parasitics/ss_100C_1v60.spef -a -f $(REVC_DIR)/signoff-$*/parasitics/ff_n40C_1v95.spef || \
-		{ echo "no parasitics of the sign-off run in $(REVC_DIR)/signoff-$*"; exit 1; }
-	mkdir -p $(REVC_DIR)/logs $(REVC_DIR)/reports
-	RESULTS=$(REVC_DIR) THREADS=4 SDC_FILE=$(revb_grade_sdc_b$(*:c%=%)) REPORT=$@ \
-	PATCH_ENDPOINTS='$(REVC_PATCH_ENDPOINTS)' PATCH_ENDPOINT_COUNT=4 WATCH_HOLD='$(REVC_WATCH_HOLD)' \
-	SPEF_SLOW=$(REVC_DIR)/signoff-$*/parasitics/ss_100C_1v60.spef SPEF_FAST=$(REVC_DIR)/signoff-$*/parasitics/ff_n40C_1v95.spef \
-	$(PNR) scripts/path_classes.tcl > $(REVC_DIR)/logs/path_classes_$*.log 2>&1 || { tail -30 $(REVC_DIR)/logs/path_classes_$*.log; exit 1; }
+# $(call grade_path_classes,revision folder,grade,endpoints,how many endpoints), the grade as c80, d83 or e90
+grade_number = $(lastword $(subst c, ,$(subst d, ,$(subst e, ,$(1)))))
+grade_path_classes = @test -f $(1)/signoff-$(2)/parasitics/ss_100C_1v60.spef -a -f $(1)/signoff-$(2)/parasitics/ff_n40C_1v95.spef || \
+		{ echo "no parasitics of the sign-off run in $(1)/signoff-$(2)"; exit 1; } && \
+	mkdir -p $(1)/logs $(1)/reports && \
+	RESULTS=$(1) THREADS=4 SDC_FILE=$(revb_grade_sdc_b$(call grade_number,$(2))) REPORT=$@ \
+	PATCH_ENDPOINTS='$(3)' PATCH_ENDPOINT_COUNT=$(4) WATCH_HOLD='$(REVC_WATCH_HOLD)' \
+	SPEF_SLOW=$(1)/signoff-$(2)/parasitics/ss_100C_1v60.spef SPEF_FAST=$(1)/signoff-$(2)/parasitics/ff_n40C_1v95.spef \
+	$(PNR) scripts/path_classes.tcl > $(1)/logs/path_classes_$(2).log 2>&1 || { tail -30 $(1)/logs/path_classes_$(2).log; exit 1; }; \
 	cat $@
+
+$(REVC_DIR)/reports/path_classes_%.txt: scripts/path_classes.tcl $(REVC_DIR)/final.odb
+	$(call grade_path_classes,$(REVC_DIR),$*,$(REVC_PATCH_ENDPOINTS),4)
 
 .PHONY: revc-path-classes
 revc-path-classes: $(foreach grade,c80 c83 c90,$(REVC_DIR)/reports/path_classes_$(grade).txt)

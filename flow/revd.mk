@@ -269,10 +269,10 @@ $(REVD_DIR)/reports/clock_routed.pass: scripts/clock_report.tcl $(REVD_DIR)/fina
 revd-clock-report: $(REVD_DIR)/reports/clock_routed.pass
 
 # the change picture: moved cells named, changed nets bright, over a dimmed layout
-$(REVD_DIR)/changes.png: scripts/revd_picture.tcl scripts/picture_layout.tcl $(REVD_DIR)/final.def
+$(REVD_DIR)/changes.png: scripts/change_picture.tcl scripts/picture_layout.tcl $(REVD_DIR)/final.def
 	mkdir -p $(REVD_DIR)/logs
 	DEF=$(REVD_DIR)/final.def ALLOWED=$(REVD_CHANGE)/allowed_changes.txt PICTURE=$@ QT_QPA_PLATFORM=offscreen \
-	openroad -no_init -no_splash -exit scripts/revd_picture.tcl > $(REVD_DIR)/logs/changes_picture.log 2>&1 || \
+	openroad -no_init -no_splash -exit scripts/change_picture.tcl > $(REVD_DIR)/logs/changes_picture.log 2>&1 || \
 		{ tail -20 $(REVD_DIR)/logs/changes_picture.log; exit 1; }
 
 .PHONY: revd-picture
@@ -329,6 +329,26 @@ REVD_SIGNOFF_CHECKS = revd-frozen-check revd-frozen-check-cases revd-proof revd-
 	'xcheck-netlist XCHECK_NETLIST=$(REVD_DIR)/final.v DFT_DIR=$(REVD_DIR)/dft' \
 	revd-patterns revd-patterns-replay revd-patterns-replay-cases
 
+# revision D is withdrawn, and make signoff rebuilds it with its own checks and compares its DEF and GDS with the
+# recorded ones; its sign-off runs, which end open on its pending rows, are in make revd-signoff alone
+REVD_DEF_SHA = d26947d64d74dc1ff4abf32a4ac12f77ea59a3804ebaf50e6e63e5ee189afa4d
+REVD_GDS_SHA = 6d60a7adff4909a5a91dffec8c4b4eb23445a35f9955d4730bf9be2bb1c364fe
+
+.PHONY: revd-recorded revd-checks
+revd-recorded: $(REVD_DIR)/final.gds
+	echo "$(REVD_DEF_SHA)  $(REVD_DIR)/final.def" | sha256sum --check
+	echo "$(REVD_GDS_SHA)  $(REVD_DIR)/final.gds" | sha256sum --check
+
+revd-checks:
+	$(MAKE) revd revd-synth views-d
+	@rm -f $(REVD_DIR)/checks.txt; status=0; \
+	for check in revd-recorded $(REVD_SIGNOFF_CHECKS); do \
+		if $(MAKE) $$check; then result=pass; else result=FAIL; status=1; fi; \
+		echo "$$check: $$result" >> $(REVD_DIR)/checks.txt; \
+	done; \
+	cat $(REVD_DIR)/checks.txt; \
+	exit $$status
+
 .PHONY: revd-signoff signoff-revision
 revd-signoff:
 	$(MAKE) revd revd-synth views-d
@@ -351,10 +371,11 @@ revd-signoff:
 
 # one revision with all that it starts from, from an empty build folder: run 04's layout and its sign-off run, whose
 # parasitics the 90 MHz round reads, each ECO chain up to the revision, then the revision's views, own checks and
-# sign-off runs; revision D is the one revision it builds so far
-SIGNOFF_REVISION ?= revd
+# sign-off runs, for revision D or revision E
+SIGNOFF_REVISION ?= reve
 signoff-revision:
-	@test "$(SIGNOFF_REVISION)" = revd || { echo "signoff-revision builds revision D (SIGNOFF_REVISION=revd) alone"; exit 1; }
+	@test "$(SIGNOFF_REVISION)" = revd -o "$(SIGNOFF_REVISION)" = reve || \
+		{ echo "signoff-revision builds revision D or E (SIGNOFF_REVISION=revd or reve)"; exit 1; }
 	$(MAKE) gds
 	mkdir -p $(DFT_DIR)
 	signoff run signoff/$(LEVEL).toml -j 4 > $(DFT_DIR)/run04_signoff.log 2>&1 || true
@@ -363,18 +384,13 @@ signoff-revision:
 	$(MAKE) revb-source revb-synth
 	$(MAKE) eco ECO_REVISION=revb
 	$(MAKE) eco ECO_REVISION=revc
-	$(MAKE) revd-signoff
+	$(if $(filter revd,$(SIGNOFF_REVISION)),$(MAKE) revd-signoff,$(MAKE) reve-source reve-synth && \
+		{ $(MAKE) signoff-eco ECO_REVISION=reve ECO_SIGNOFF_OPTIONS='$(ECO_SIGNOFF_OPTIONS)'; status=$$?; \
+		$(MAKE) reve-recorded && exit $$status; })
 
 # slack by path class at each speed grade, with that grade's constraints, on the parasitics of its own sign-off run
 $(REVD_DIR)/reports/path_classes_%.txt: scripts/path_classes.tcl $(REVD_DIR)/final.odb
-	@test -f $(REVD_DIR)/signoff-$*/parasitics/ss_100C_1v60.spef -a -f $(REVD_DIR)/signoff-$*/parasitics/ff_n40C_1v95.spef || \
-		{ echo "no parasitics of the sign-off run in $(REVD_DIR)/signoff-$*"; exit 1; }
-	mkdir -p $(REVD_DIR)/logs $(REVD_DIR)/reports
-	RESULTS=$(REVD_DIR) THREADS=4 SDC_FILE=$(revb_grade_sdc_b$(*:d%=%)) REPORT=$@ \
-	PATCH_ENDPOINTS='$(REVD_PATCH_ENDPOINTS)' PATCH_ENDPOINT_COUNT=6 WATCH_HOLD='$(REVC_WATCH_HOLD)' \
-	SPEF_SLOW=$(REVD_DIR)/signoff-$*/parasitics/ss_100C_1v60.spef SPEF_FAST=$(REVD_DIR)/signoff-$*/parasitics/ff_n40C_1v95.spef \
-	$(PNR) scripts/path_classes.tcl > $(REVD_DIR)/logs/path_classes_$*.log 2>&1 || { tail -30 $(REVD_DIR)/logs/path_classes_$*.log; exit 1; }
-	cat $@
+	$(call grade_path_classes,$(REVD_DIR),$*,$(REVD_PATCH_ENDPOINTS),6)
 
 .PHONY: revd-path-classes
 revd-path-classes: $(foreach grade,d80 d83 d90,$(REVD_DIR)/reports/path_classes_$(grade).txt)

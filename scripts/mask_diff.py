@@ -222,11 +222,12 @@ def compare(before, after, allowed, out, top, threads):
         if os.path.exists(os.path.join(out, name)):
             os.remove(os.path.join(out, name))
 
-    # allowed list
-    unknown = [name for name in allowed if name not in LAYER_SPECS]
+    # allowed list, or every layer for an all-layer change, which the comparison then only counts
+    every_layer = allowed == ["all"]
+    unknown = [name for name in allowed if name not in LAYER_SPECS and not every_layer]
     if unknown:
         fail(f"allowed layers with no sky130 name: {' '.join(unknown)}")
-    base = [name for name in allowed if not is_metal(LAYER_SPECS[name])]
+    base = [name for name in allowed if not every_layer and not is_metal(LAYER_SPECS[name])]
     if base:
         fail(f"allowed layers below mcon, which a metal-only change can't allow: {' '.join(base)}")
 
@@ -301,7 +302,7 @@ def compare(before, after, allowed, out, top, threads):
     # verdict
     changed = [row for row in rows if row["changed"]]
     problems = []
-    for row in changed:
+    for row in changed if not every_layer else []:
         label = f"{row['name']} ({row['spec'][0]}/{row['spec'][1]})"
         if row["class"] == "base":
             problems.append(f"{label} differs ({row['polygons']} polygons, {row['texts']} texts): base layer below mcon")
@@ -314,7 +315,8 @@ def compare(before, after, allowed, out, top, threads):
                      f"{len(changed)} changed of {len(rows)}, {seconds:.0f} s")
     else:
         summary.append(f"MASK DIFF PASS: {len(changed)} changed of {len(rows)} layers, "
-                     f"all in {' '.join(allowed) or 'no layer'}, {seconds:.0f} s")
+                     f"{'every layer allowed' if every_layer else 'all in ' + (' '.join(allowed) or 'no layer')}, "
+                     f"{seconds:.0f} s")
 
     with open(os.path.join(out, "changed_layers.txt"), "w") as output:
         output.writelines(f"{row['spec'][0]}/{row['spec'][1]} {row['name']}\n" for row in changed)

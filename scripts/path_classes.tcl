@@ -1,17 +1,6 @@
 source [file join [file dirname [info script]] .. flow common.tcl]
 
-read_views
-read_db $::env(RESULTS)/final.odb
-set_thread_count $::env(THREADS)
-set ::clock_tree_built 1
-set_propagated_clock [all_clocks]
-foreach corner {slow fast} path [list $::env(SPEF_SLOW) $::env(SPEF_FAST)] {
-    read_spef -corner $corner $path
-}
-read_constraints
-foreach corner {slow fast} path [list $::env(SPEF_SLOW) $::env(SPEF_FAST)] {
-    read_spef -corner $corner $path
-}
+open_judged_layout
 
 proc worst {delay corner args} {
     set paths [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1 {*}$args]

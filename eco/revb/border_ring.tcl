@@ -1,17 +1,7 @@
 # revision B on the frozen netlist: the border-ring rule on the flag mask of the peak detector, and the new ID value,
 # as new gates in front of the D pins of the registers that the rtl change reaches
 
-proc escaped {name} {
-    return [string map {[ \\[ ] \\]} $name]
-}
-
-proc find_cell {name} {
-    set inst [[ord::get_db_block] findInst [escaped $name]]
-    if {$inst eq "NULL"} {
-        fail "no cell $name in the start"
-    }
-    return $inst
-}
+source flow/eco_edits.tcl
 
 proc output_net {name} {
     return [[[find_cell $name] findITerm Q] getNet]

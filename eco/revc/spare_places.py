@@ -249,28 +249,38 @@ class Sites:
         return x0, row_y, orient, best[0]
 
 
-def main():
-    parser = argparse.ArgumentParser()
+# the layout and the free sites of a placer's command line, with the clearance from clock and signal wires in um
+def placer_arguments(parser):
     parser.add_argument("--layout", required=True)
     parser.add_argument("--places", required=True)
-    parser.add_argument("--small-reach", type=float, default=141.0)
-    parser.add_argument("--full-reach", type=float, default=287.0)
-    parser.add_argument("--grid", type=float, default=20.0)
     parser.add_argument("--clearance", type=float, default=1.0)
     parser.add_argument("--trunk-clearance", type=float, default=2.0)
     parser.add_argument("--wire-reach", type=float, default=0.6)
     parser.add_argument("--wire-limit", type=float, default=10.0)
+
+
+def placer_sites(arguments):
+    layout = read_layout(arguments.layout)
+    dbu = layout["dbu"]
+    return layout, Sites(layout, int(arguments.clearance * dbu), int(arguments.trunk_clearance * dbu),
+                         int(arguments.wire_reach * dbu), int(arguments.wire_limit * dbu))
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    placer_arguments(parser)
+    parser.add_argument("--small-reach", type=float, default=141.0)
+    parser.add_argument("--full-reach", type=float, default=287.0)
+    parser.add_argument("--grid", type=float, default=20.0)
     arguments = parser.parse_args()
 
-    layout = read_layout(arguments.layout)
+    layout, sites = placer_sites(arguments)
     dbu = layout["dbu"]
     logic = [cell for cell in layout["cells"] if cell[6]]
     points = numpy.array([((x0 + x1) / 2, (y0 + y1) / 2) for _, _, x0, y0, x1, y1, _ in logic])
 
     # candidate places on a grid over the rows, none inside a macro or blockage
     grid = int(arguments.grid * dbu)
-    sites = Sites(layout, int(arguments.clearance * dbu), int(arguments.trunk_clearance * dbu),
-                  int(arguments.wire_reach * dbu), int(arguments.wire_limit * dbu))
     candidates = set()
     for x0, y, site, count, _ in layout["rows"]:
         for grid_y in range((y // grid) * grid, y + sites.height, grid):

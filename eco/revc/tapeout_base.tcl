@@ -1,17 +1,7 @@
 # revision C on revision B's database: ID bits 3:0 from tie cells, revision B's dead cells removed, and spare cells
 # in clusters, all placed in free sites clear of the clock wires
 
-proc escaped {name} {
-    return [string map {[ \\[ ] \\]} $name]
-}
-
-proc find_cell {name} {
-    set inst [[ord::get_db_block] findInst [escaped $name]]
-    if {$inst eq "NULL"} {
-        fail "no cell $name in the start"
-    }
-    return $inst
-}
+source flow/eco_edits.tcl
 
 proc driver_of {net} {
     foreach term [$net getITerms] {
@@ -168,122 +158,19 @@ foreach inst [list $dead_load $dead_buffer $dead_gate] {
     remove_cell $inst
 }
 
-# the layout as the placer of the new cells sees it: rows, every placed cell, the clock wires in plan and the
-# macros with their halos
-set layout_file $::env(RESULTS)/spare_layout.txt
-set file [open $layout_file w]
-puts $file "dbu [$block getDbUnitsPerMicron]"
-foreach row [$block getRows] {
-    lassign [$row getOrigin] x y
-    puts $file "row $x $y [[$row getSite] getWidth] [$row getSiteCount] [$row getOrient]"
-}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "NONE"} {
-        continue
-    }
-    set master [$inst getMaster]
-    set box [$inst getBBox]
-    set logic [expr {![$master isBlock] && [$master getType] eq "CORE"
-        && ![regexp {__(fill|decap|diode|tapvpwrvgnd)_} [$master getName]]}]
-    puts $file "cell [$inst getName] [$master getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax] $logic"
-    if {[$master isBlock]} {
-        set halo [$inst getHalo]
-        set margin [expr {$halo eq "NULL" ? 0 : [$halo xMin]}]
-        puts $file "blockage [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] [expr {[$box xMax] + $margin}]\
-            [expr {[$box yMax] + $margin}]"
-    }
-}
-foreach blockage [$block getBlockages] {
-    set box [$blockage getBBox]
-    puts $file "blockage [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
-}
-set shape [odb::dbShape]
-foreach net [lindex [clock_network] 1] {
-    set trunk [expr {[$net getNonDefaultRule] ne "NULL"}]
-    set shapes [odb::dbWireShapeItr]
-    if {[$net getWire] eq "NULL"} {
-        continue
-    }
-    $shapes begin [$net getWire]
-    while {[$shapes next $shape]} {
-        set box [$shape getBox]
-        set layer [expr {[$shape isVia] ? [[[$shape getTechVia] getBottomLayer] getName] : [[$shape getTechLayer] getName]}]
-        puts $file "clock [$box xMin] [$box yMin] [$box xMax] [$box yMax] $trunk $layer"
-    }
-}
-# signal wires on the layers of the cells' pins, which the placer keeps new cells clear of where it can
-set clock_names [dict create]
-foreach net [lindex [clock_network] 1] {
-    dict set clock_names [$net getName] 1
-}
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $clock_names [$net getName]]} {
-        continue
-    }
-    set shapes [odb::dbWireShapeItr]
-    $shapes begin [$net getWire]
-    while {[$shapes next $shape]} {
-        set layer [expr {[$shape isVia] ? [[[$shape getTechVia] getBottomLayer] getName] : [[$shape getTechLayer] getName]}]
-        if {$layer in {li1 met1 met2}} {
-            set box [$shape getBox]
-            puts $file "wire [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
-        }
-    }
-}
-foreach master {conb_1 inv_2 nand2_1 nor2_1 and2_1 or2_1 a21oi_1 o21ai_1 mux2_1 xor2_1 xnor2_1 buf_4 buf_8 sdfrtp_1
-        and2_2 a21boi_1} {
-    puts $file "width sky130_fd_sc_hd__$master [[[ord::get_db] findMaster sky130_fd_sc_hd__$master] getWidth]"
-}
-foreach request $places {
+# the placer's view of the layout, and the cells from its list of places
+set masters {conb_1 inv_2 nand2_1 nor2_1 and2_1 or2_1 a21oi_1 o21ai_1 mux2_1 xor2_1 xnor2_1 buf_4 buf_8 sdfrtp_1 and2_2
+    a21boi_1}
+set requests [lmap request $places {
     lassign $request name beside
-    set inst [find_cell $name]
+    find_cell $name
     set box [$beside getBBox]
-    puts $file "request $name [[$inst getMaster] getName] [expr {([$box xMin] + [$box xMax]) / 2}]\
-        [expr {([$box yMin] + [$box yMax]) / 2}]"
-}
-close $file
+    list $name [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}]
+set layout_file $::env(RESULTS)/spare_layout.txt
+write_place_layout $layout_file $masters $requests
 
 set places_file $::env(RESULTS)/spare_places.txt
 puts [exec python3 [file join [file dirname [info script]] spare_places.py] --layout $layout_file --places $places_file]
-
-# spare cells with every input on their cluster's tie, the reset pin of the flip-flops high and every other input low
-set ties [dict create]
-set file [open $places_file]
-set lines [split [string trim [read $file]] "\n"]
-close $file
-foreach line $lines {
-    lassign $line name master x y orient group
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-        set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-    }
-    $inst setOrient $orient
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    if {$group eq "version"} {
-        continue
-    }
-    if {[string match *_tie $name]} {
-        dict set ties $group $inst
-        continue
-    }
-    set tie [dict get $ties $group]
-    foreach term [$inst getITerms] {
-        set mterm [$term getMTerm]
-        if {[$mterm getSigType] in {POWER GROUND} || [$mterm getIoType] ne "INPUT"} {
-            continue
-        }
-        set level [expr {[$mterm getName] eq "RESET_B" ? "HI" : "LO"}]
-        set net [[$tie findITerm $level] getNet]
-        if {$net eq "NULL"} {
-            set net [odb::dbNet_create $block ${group}_tie_[string tolower $level]]
-            [$tie findITerm $level] connect $net
-        }
-        $term connect $net
-    }
-    $inst setDoNotTouch 1
-}
-dict for {group tie} $ties {
-    $tie setDoNotTouch 1
-}
-puts "spare cells: [expr {[llength $lines] - 8}] in [dict size $ties] clusters"
+lassign [place_cells $places_file version] count ties
+puts "spare cells: [expr {$count - 8}] in [dict size $ties] clusters"

@@ -1,11 +1,12 @@
 source [file join [file dirname [info script]] picture_layout.tcl]
 
-# revision D's change over a dimmed layout: the cells whose pins moved, each named, and the nets that changed
+# a change over a dimmed layout: the cells added and those whose pins moved, each named, and the nets that changed
 set file [open $::env(ALLOWED)]
 set cells {}
 set nets {}
 foreach line [split [read $file] "\n"] {
     switch -- [lindex $line 0] {
+        cell -
         pin {
             if {[lsearch -exact $cells [lindex $line 1]] < 0} {
                 lappend cells [lindex $line 1]
@@ -83,7 +84,7 @@ gui::show {
         set top [tcl::mathfunc::max {*}[lmap name $names {lindex [dict get $boxes $name] 3}]]
         set row 0
         foreach name [lsort $names] {
-            set text [string map {spare_ {} u_regs. {} {$_DFF_PP0_} {}} $name]
+            set text [string map {spare_ {} u_regs. {} {$_DFF_PP0_} {} {$_DFF_P_} {} \\ {}} $name]
             set x [expr {$right + 3}]
             set y [expr {$top - 5 * $row}]
             add_label -position [list [expr {$x + 0.3}] [expr {$y - 0.3}]] -anchor "left center" -color black -size 16 $text
