@@ -34,7 +34,8 @@ def arguments():
     parser.add_argument("--scan-in", default="scan_in")
     parser.add_argument("--scan-out", default="scan_out")
     parser.add_argument("--untestable-prefix", action="append", help="instance name prefix of untestable spare logic")
-    parser.add_argument("--spare-map", help="spare map (csv) whose used column names the spare cells in use")
+    parser.add_argument("--spare-map", help="spare map (csv) whose used or state column names the spare cells in use "
+                        "and the stitched spare flip-flops")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--random-batches", type=int, default=400)
@@ -74,6 +75,8 @@ def main(options):
         log(f"spare cells in use, from {options.spare_map}: {len(design.spares_used)} modelled with "
             f"{len(design.spare_ties_used)} tie cells, {len(design.unscanned)} of them flip-flops on no chain, "
             "taken as unknown")
+    if design.spares_stitched:
+        log(f"stitched spare flip-flops, modelled on their chains: {len(design.spares_stitched)}")
 
     # untestable by structure
     for fault in faults:
@@ -236,7 +239,7 @@ def main(options):
     write_fault_list(options, design)
     if options.expect:
         check_expectation(options.expect, dict(counts, spare=len(design.spare_faults), used=len(design.spares_used),
-                                               unscanned=len(design.unscanned)))
+                                               stitched=len(design.spares_stitched), unscanned=len(design.unscanned)))
 
 
 FLIP = str.maketrans("01", "10")
@@ -449,13 +452,18 @@ def write_report(options, design, shape, patterns, elapsed, unconfirmed, cycles,
     length = design.length
     test_cycles = len(patterns) * (length + 1) + cycles
     causes = collections.Counter((fault.classification, fault.cause) for fault in faults if fault.cause)
-    used = f" ({len(design.spares_used)} of them spare cells in use, {len(design.spare_ties_used)} their tie cells)" \
-        if design.spare_map is not None else ""
+    spare_parts = [f"{len(design.spares_used)} of them spare cells in use"] if design.spare_map is not None else []
+    if design.spares_stitched:
+        spare_parts.append(f"{len(design.spares_stitched)} stitched spare flip-flops")
+    if spare_parts:
+        spare_parts.append(f"{len(design.spare_ties_used)} their tie cells")
+    used = f" ({', '.join(spare_parts)})" if spare_parts else ""
+    stitched = f", {len(design.spares_stitched)} of them stitched spares" if design.spares_stitched else ""
     unscanned = f", {len(design.unscanned)} on no chain, taken as unknown" if design.unscanned else ""
     lines = [f"netlist: {options.source or options.netlist}",
              f"cells: {len(design.instances)} with faults{used}, {design.spare_cells} spare cells apart, "
              f"{design.physical} fill, tap, decap and diode cells left out",
-             f"flip-flops: {len(design.flops)} on {len(design.chains)} chains, longest {length}{unscanned}",
+             f"flip-flops: {len(design.flops)} on {len(design.chains)} chains, longest {length}{stitched}{unscanned}",
              f"faults counted: {total}",
              f"spare-cell faults, left out of the count: {len(design.spare_faults)}", ""]
     lines.append("class  faults")

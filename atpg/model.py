@@ -45,6 +45,7 @@ class Model:
         self.messages = []
         self.spare_map = spares.SpareMap(arguments.spare_map) if arguments.spare_map else None
         self.spares_used = []
+        self.spares_stitched = []
         self.spare_ties_used = []
         self.unscanned = set()
         self.free_states = {}
@@ -108,7 +109,7 @@ class Model:
         return any(plain.startswith(prefix) for prefix in prefixes)
 
     def sort_spares(self, collected):
-        # spare cells in use: those of the map are modelled, any other stops the run
+        # spare cells in use: those of the map and the stitched flip-flops are modelled, any other stops the run
         references = collections.Counter(net for _, pins, _ in collected for net in pins.values() if net is not None)
         for bit in self.inputs + self.outputs:
             references[self.nets[bit]] += 1
@@ -122,14 +123,23 @@ class Model:
                 tie_nets.update(net for net in pins.values() if net is not None)
 
         def uses(instance, pins):
-            found = []
+            found = {}
             for pin, net in sorted(pins.items()):
                 if net is None or net <= 2 or net in tie_nets:
                     continue
                 direction = self.direction(instance.cell, pin)
                 if direction == "input" or references[net] > 1:
-                    found.append(f"{pin} on {display(self.net_names[net])}")
+                    found[pin] = f"{pin} on {display(self.net_names[net])}"
             return found
+
+        # the pins that a flip-flop stitched into a chain takes off its tie: clock, scan input, scan enable and output
+        def stitch_pins(instance):
+            cell = self.cells.get(instance.cell)
+            if cell is None or not cell.flop or "test_scan_in" not in cell.scan_pins or \
+                    "test_scan_enable" not in cell.scan_pins:
+                return None
+            return {cell.flop["clocked_on"].lstrip("!").strip("() "), cell.scan_pins["test_scan_in"],
+                    cell.scan_pins["test_scan_enable"], cell.scan_pins.get("test_scan_out", "Q")}
 
         spare_map = self.spare_map
         chosen = set()
@@ -142,19 +152,35 @@ class Model:
             if instance.name in tie_cells:
                 continue
             found = uses(instance, pins)
+            listed = ", ".join(list(found.values())[:3])
+            stitched = bool(found) and set(found) == stitch_pins(instance)
             if spare_map is None:
-                if found:
-                    raise SystemExit(f"spare cell {name} is in use ({', '.join(found[:3])}), so the run needs the "
+                if found and not stitched:
+                    raise SystemExit(f"spare cell {name} is in use ({listed}), so the run needs the "
                                      "spare map that names the cells in use (--spare-map)")
+                if stitched:
+                    chosen.add(instance.name)
+                    self.spares_stitched.append(instance.name)
                 continue
-            if not spare_map.used(name):
+            state = spare_map.state(name)
+            if state == "unused":
+                if stitched:
+                    raise SystemExit(f"spare cell {name} is clocked and stitched in the netlist ({listed}) but "
+                                     f"marked unused in the spare map {spare_map.path}")
                 if found:
-                    raise SystemExit(f"spare cell {name} is in use in the netlist ({', '.join(found[:3])}) but not "
+                    raise SystemExit(f"spare cell {name} is in use in the netlist ({listed}) but not "
                                      f"marked used in the spare map {spare_map.path}")
                 continue
             if not found:
-                raise SystemExit(f"spare cell {name} is marked used in the spare map {spare_map.path} but is still "
+                raise SystemExit(f"spare cell {name} is marked {state} in the spare map {spare_map.path} but is still "
                                  "tied in the netlist (every input on a tie net, every output open)")
+            if state == "stitched" and not stitched:
+                beyond = ", ".join(text for pin, text in found.items() if pin not in (stitch_pins(instance) or ()))
+                raise SystemExit(f"spare cell {name} is marked stitched in the spare map {spare_map.path} but is in "
+                                 f"use in the netlist ({beyond or listed})")
+            if state == "used" and stitched:
+                raise SystemExit(f"spare cell {name} is marked used in the spare map {spare_map.path} but is only "
+                                 f"clocked and stitched in the netlist ({listed})")
             for pin, net in sorted(spare_map.connections(name).items()):
                 if pin not in self.pin_directions(instance.cell):
                     raise SystemExit(f"spare cell {name}: the spare map connects pin {pin}, which "
@@ -166,6 +192,8 @@ class Model:
                     raise SystemExit(f"spare cell {name}: pin {pin} is on net '{spares.plain(shown)}' in the "
                                      f"netlist, and on '{net}' in the spare map {spare_map.path}")
             chosen.add(instance.name)
+            if stitched:
+                self.spares_stitched.append(instance.name)
         if spare_map is not None:
             present = {display(instance.name) for instance, _, spare in collected if spare}
             missing = sorted(name for name in spare_map.rows if name not in present)
@@ -263,7 +291,7 @@ class Model:
                 continue
             if spare and not self.pin_inputs(instance.cell):
                 self.spare_ties_used.append(instance.name)
-            elif spare:
+            elif spare and instance.name not in self.spares_stitched:
                 self.spares_used.append(instance.name)
                 cell = self.cells.get(instance.cell)
                 if cell is not None and cell.flop:

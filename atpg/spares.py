@@ -21,9 +21,15 @@ class SpareMap:
                     raise SystemExit(f"{path}: line {line} names no cell")
                 if name in self.rows:
                     raise SystemExit(f"{path}: {name} is listed twice")
-                used = (row.get("used") or "no").strip()
-                if used not in ("yes", "no"):
-                    raise SystemExit(f"{path}: line {line}: used is '{used}', not yes or no")
+                if "state" in columns:
+                    state = (row["state"] or "").strip()
+                    if state not in ("unused", "used", "stitched"):
+                        raise SystemExit(f"{path}: line {line}: state is '{state}', not unused, used or stitched")
+                else:
+                    used = (row.get("used") or "no").strip()
+                    if used not in ("yes", "no"):
+                        raise SystemExit(f"{path}: line {line}: used is '{used}', not yes or no")
+                    state = "used" if used == "yes" else "unused"
                 connections = {}
                 for item in (row.get("connections") or "").split(";"):
                     if not item.strip():
@@ -33,16 +39,15 @@ class SpareMap:
                         raise SystemExit(f"{path}: line {line}: connection '{item.strip()}' is not pin=net")
                     net = plain(net)
                     connections[pin.strip()] = "" if net == "none" else net
-                if connections and used != "yes":
+                if connections and state == "unused":
                     raise SystemExit(f"{path}: line {line}: {name} has connections but is not marked used")
-                self.rows[name] = {"tie": row["type"].strip() == "tie", "used": used == "yes",
-                                   "connections": connections}
+                self.rows[name] = {"tie": row["type"].strip() == "tie", "state": state, "connections": connections}
 
     def __contains__(self, name):
         return name in self.rows
 
-    def used(self, name):
-        return self.rows[name]["used"]
+    def state(self, name):
+        return self.rows[name]["state"]
 
     def tie(self, name):
         return self.rows[name]["tie"]

@@ -6,6 +6,7 @@ import sys
 from collections import Counter, defaultdict
 
 from check_floorplan import plain, read_def, read_lef, read_settings, section
+from scan_chains import inserted, read_insertions
 
 
 def special_wires(text):
@@ -149,7 +150,7 @@ def read_allowed(paths, extra=()):
 
 
 class Check:
-    def __init__(self, settings, masters, start, final, limit, allowed=None, cells_held=False):
+    def __init__(self, settings, masters, start, final, limit, allowed=None, cells_held=False, insertions=None):
         self.settings = settings
         self.masters = masters
         self.start = start
@@ -157,6 +158,7 @@ class Check:
         self.limit = limit
         self.allowed = allowed
         self.cells_held = cells_held
+        self.insertions = insertions
         self.failures = []
         self.notes = []
 
@@ -229,15 +231,25 @@ class Check:
         for index, chain in enumerate(start):
             if not chain or chain[-1].startswith("("):
                 self.fail(f"scan chain {index} of the start cannot be traced: {chain[-1] if chain else 'no flops'}")
-        for index, (before, after) in enumerate(zip(start, final)):
+        expected, reference = start, ""
+        if self.insertions is not None:
+            reference = " in the start with the listed insertions"
+            try:
+                expected = list(inserted(dict(enumerate(start)), self.insertions).values())
+            except ValueError as error:
+                self.fail(f"chain insertions: {error}")
+        for index, (before, after) in enumerate(zip(expected, final)):
             if before == after:
                 continue
             position = next((i for i, pair in enumerate(zip(before, after)) if pair[0] != pair[1]),
                             min(len(before), len(after)))
             was = before[position] if position < len(before) else "the end"
             now = after[position] if position < len(after) else "the end"
-            self.fail(f"scan chain {index} differs from the start at position {position}: {now}, was {was}")
+            self.fail(f"scan chain {index} differs from the start at position {position}: {now}, was {was}{reference}")
         self.notes.append(f"scan chains {[len(chain) for chain in start]} compared")
+        if self.insertions is not None:
+            self.notes.append(f"scan chains {[len(chain) for chain in expected]} expected with {len(self.insertions)} "
+                              f"listed insertions")
 
     def clock(self):
         nets, counts = set(), []
@@ -407,9 +419,10 @@ def load(text):
 
 
 # a case edits the final DEF by regular expression, exchanges two flops of a chain by name, edits the first listed
-# sink of a clock net, adds a line to the lists of allowed changes, or sets the limit
-def edit_case(path, text, start, masters, settings, allowed):
-    limit, extra = None, []
+# sink of a clock net, puts the first listed new flop of a chain before the flop that it follows, adds a line to the
+# lists of allowed changes or of chain insertions, or sets the limit
+def edit_case(path, text, start, masters, settings, allowed, insertions):
+    limit, extra, extra_insertions = None, [], []
     for line in open(path):
         if not line.strip() or line.startswith("#"):
             continue
@@ -422,18 +435,32 @@ def edit_case(path, text, start, masters, settings, allowed):
         elif key == "swap":
             chain, first, second = (int(word) for word in value.split())
             flops = scan_chains(start, masters, int(settings["SCAN_CHAINS"]))[chain]
-            names = [escaped(flops[first]), escaped(flops[second])]
-            text = re.sub(r"(?<=\s)(" + "|".join(map(re.escape, names)) + r")(?=\s)",
-                          lambda match: names[1 - names.index(match.group(1))], text)
+            text = exchange(text, flops[first], flops[second])
         elif key == "sink":
             text = edit_sink(value, text, start, masters, allowed)
+        elif key == "insertion":
+            if value != "before":
+                raise ValueError(f"no insertion edit {value!r}")
+            if not insertions:
+                raise ValueError("no chain insertions are listed")
+            _, after, new = insertions[0]
+            text = exchange(text, after, new)
         elif key == "allow":
             extra.append(value)
+        elif key == "insert":
+            extra_insertions.append(value)
         elif key == "limit":
             limit = float(value)
         elif key != "expect":
             raise ValueError(f"unknown key {key!r}")
-    return text, limit, extra
+    return text, limit, extra, extra_insertions
+
+
+# every mention of one flop in the DEF given to the other
+def exchange(text, first, second):
+    names = [escaped(first), escaped(second)]
+    return re.sub(r"(?<=\s)(" + "|".join(map(re.escape, names)) + r")(?=\s)",
+                  lambda match: names[1 - names.index(match.group(1))], text)
 
 
 # cut: the last start segment of the sink's net dropped; back: the sink's pin returned to its start net; stray: the
@@ -527,6 +554,8 @@ def main():
     parser.add_argument("--allowed", action="append", help="a round's list of allowed changes, one for each round")
     parser.add_argument("--cells-held", action="store_true",
                         help="metal only: every cell, fill and tap of the start stays, in its place")
+    parser.add_argument("--chain-insertions", metavar="FILE",
+                        help="flops stitched into the scan chains, each line a chain, the flop before and the new flop")
     parser.add_argument("--expect-fail", metavar="FOLDER")
     arguments = parser.parse_args()
     if arguments.cells_held and not arguments.allowed:
@@ -537,9 +566,10 @@ def main():
     start = load(open(arguments.start).read())
     text = open(arguments.final).read()
     allowed = read_allowed(arguments.allowed) if arguments.allowed else None
+    insertions = read_insertions(arguments.chain_insertions) if arguments.chain_insertions else None
 
     if not arguments.expect_fail:
-        result = Check(settings, masters, start, load(text), arguments.limit, allowed, arguments.cells_held)
+        result = Check(settings, masters, start, load(text), arguments.limit, allowed, arguments.cells_held, insertions)
         failures = result.run()
         for note in result.notes:
             print(note)
@@ -558,14 +588,18 @@ def main():
         path = os.path.join(arguments.expect_fail, case)
         expect = next((line.split(":", 1)[1].strip() for line in open(path) if line.startswith("expect:")), None)
         try:
-            edited, limit, extra = edit_case(path, text, start, masters, settings, allowed)
+            edited, limit, extra, extra_insertions = edit_case(path, text, start, masters, settings, allowed,
+                                                               insertions)
             listed = read_allowed(arguments.allowed or [], extra) if extra else allowed
+            listed_insertions = insertions
+            if extra_insertions:
+                listed_insertions = read_insertions(arguments.chain_insertions, extra_insertions)
         except ValueError as error:
             print(f"{case}: {error}")
             status = 1
             continue
         failures = Check(settings, masters, start, load(edited), arguments.limit if limit is None else limit,
-                         listed, arguments.cells_held).run()
+                         listed, arguments.cells_held, listed_insertions).run()
         hits = [failure for failure in failures if expect and expect in failure]
         if hits:
             print(f"{case}: fails as expected: {hits[0]}")

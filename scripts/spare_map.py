@@ -30,7 +30,7 @@ def um(value):
     return f"{value:.3f}"
 
 
-def spare_rows(design, masters, clusters, use=None):
+def spare_rows(design, masters, clusters, use=None, states=False):
     names = [name for cluster in clusters.values() for name in cluster["cells"] + [cluster["tie"]] if name]
     nets_of = pin_nets(design, names)
     units = design["units"]
@@ -48,7 +48,10 @@ def spare_rows(design, masters, clusters, use=None):
             rows.append([key, cluster["kind"], um(x), um(y), plain(name), component["master"], kind,
                          um(component["x"] / units), um(component["y"] / units), component["orient"],
                          plain(cluster["tie"] or "none"), tie_nets])
-            if use is not None:
+            if states:
+                state = use[name]["state"]
+                rows[-1] += [state, use[name]["connections"] if state != "unused" else ""]
+            elif use is not None:
                 rows[-1] += ["yes", use[name]["connections"]] if use[name]["used"] else ["no", ""]
     return rows
 
@@ -97,6 +100,70 @@ def version_rows(design, masters, bits, inverted, problems):
     return rows
 
 
+# each flop of the scan order with its chain, its position and the flop or port before it
+def read_order(path):
+    places = {}
+    chain = None
+    for line in open(path):
+        words = line.split()
+        if not words:
+            continue
+        if words[0] == "chain":
+            chain, position, before = words[1], 0, words[4]
+            continue
+        if chain is None:
+            sys.exit(f"{path}: flop before the first chain line")
+        places[plain(words[0])] = (chain, position, plain(before))
+        position += 1
+        before = words[0]
+    return places
+
+
+# a stitched spare stands in the scan order after the flop or port that drives its scan input in the DEF
+def check_order(path, use, problems):
+    places = read_order(path)
+    for name in sorted(use, key=plain):
+        state = use[name]["state"]
+        place = places.get(plain(name))
+        if state == "stitched" and place is None:
+            problems.append(f"stitched spare {plain(name)} is not in the scan order {path}")
+        elif state == "stitched" and place[2] != use[name]["stitch"]["before"]:
+            problems.append(f"the scan order puts {plain(name)} after {place[2]}, and the DEF after "
+                            f"{use[name]['stitch']['before']}")
+        elif state != "stitched" and place is not None:
+            problems.append(f"the scan order lists {plain(name)} on chain {place[0]}, and the DEF has it {state}")
+    return places
+
+
+def report_states(arguments, rows, use, problems):
+    places = check_order(arguments.scan_order, use, problems) if arguments.scan_order else {}
+    counts = {state: sum(1 for row in rows if row[-2] == state) for state in ("unused", "used", "stitched")}
+    print(f"states: {counts['unused']} unused, {counts['used']} used, {counts['stitched']} stitched, of {len(rows)} "
+          "spare and tie cells")
+    for row in rows:
+        if row[-2] == "unused":
+            continue
+        name = row[4]
+        place = places.get(name)
+        where = f", chain {place[0]} position {place[1]}" if place else ""
+        print(f"  {name} ({row[6]} of {row[0]}, {row[-2]}{where}): {row[-1]}")
+
+    # a flip-flop that looks stitched but is not, and the spares in use where none may be
+    for name in sorted(use, key=plain):
+        item = use[name]
+        for pin in item["open"]:
+            problems.append(f"spare {plain(name)} input {pin} is on no net")
+        if item["state"] != "used":
+            continue
+        findings = [f"spare flip-flop {plain(name)} is clocked and stitched, but {finding}"
+                    for finding in (item["stitch"]["findings"] if item["stitch"] else [])]
+        if arguments.none_used:
+            problems += findings + [f"spare {plain(name)} is in use: {item['connections']}"]
+        else:
+            for finding in findings:
+                print(f"  note: {finding}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_path", required=True)
@@ -107,9 +174,15 @@ def main():
     parser.add_argument("--inverted", default="", help="bits that read the complement of their tie's level, as 0,2")
     parser.add_argument("--expect", help="the value that ID bits bits-1 to 0 must read, as 0x2")
     parser.add_argument("--mark-used", action="store_true", help="add the used and connections columns")
+    parser.add_argument("--states", action="store_true",
+                        help="add the state (unused, used or stitched) and connections columns instead")
+    parser.add_argument("--none-used", action="store_true", help="fail on any spare in use")
+    parser.add_argument("--scan-order", help="scan order that must list exactly the stitched spares")
     arguments = parser.parse_args()
+    if (arguments.none_used or arguments.scan_order) and not arguments.states:
+        parser.error("--none-used and --scan-order go with --states")
 
-    _, design, masters = read_design(arguments.def_path, arguments.lef)
+    text, design, masters = read_design(arguments.def_path, arguments.lef)
     problems = []
     clusters = find_clusters(design, masters, problems)
     if not clusters:
@@ -118,13 +191,18 @@ def main():
                 if any(design["components"][name]["x"] is None for name in cluster["cells"] + [cluster["tie"]] if name)]
     for key in unplaced:
         del clusters[key]
-    use = spare_use(design, masters, clusters) if arguments.mark_used else None
-    rows = spare_rows(design, masters, clusters, use)
+    states = arguments.states
+    use = spare_use(design, masters, clusters, text) if arguments.mark_used or states else None
+    del text
+    rows = spare_rows(design, masters, clusters, use, states)
     header = ["cluster", "kind", "centre x um", "centre y um", "cell", "master", "type", "x um", "y um", "orientation",
               "tie cell", "tie nets"]
-    write_table(arguments.map, "Spare cells", header + (["used", "connections"] if use is not None else []), rows)
+    extra = ["state", "connections"] if states else ["used", "connections"] if use is not None else []
+    write_table(arguments.map, "Spare cells", header + extra, rows)
     print(f"spare map: {len(clusters)} clusters, {len(rows)} cells, written to {arguments.map}")
-    if use is not None:
+    if states:
+        report_states(arguments, rows, use, problems)
+    elif use is not None:
         used = [row for row in rows if row[-2] == "yes"]
         print(f"used: {len(used)} of {len(rows)} spare and tie cells")
         for row in used:

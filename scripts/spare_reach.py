@@ -14,6 +14,9 @@ FILL_TAP = re.compile(r"(fill|tap|tapvpwrvgnd)_\d+")
 TIE = re.compile(r"conb_\d+")
 SPARE = re.compile(r"spare_([sf])(\d+)_(\S+)")
 VERSION_TIE = re.compile(r"version_tie_(\d+)")
+SCAN_IN = re.compile(r"scan_in(\[\d+\])?")
+SCAN_OUT = re.compile(r"scan_out(\[\d+\])?")
+SCAN_ENABLE = "scan_en"
 KINDS = {"s": "small", "f": "full"}
 REACH = {"small": 150.0, "full": 300.0}
 
@@ -182,11 +185,130 @@ def check_connections(design, masters, clusters, problems):
                     problems.append(f"spare {plain(name)} output {pin} is connected to {plain(net)}")
 
 
+def clock_nets(text):
+    return set(re.findall(r"^\s*-\s+(\S+)\s[^;]*?\+\s+USE\s+CLOCK\b", section(text, "NETS"), re.M))
+
+
+# pins and nets of the DEF, traced through buffers and inverters
+class Wiring:
+    def __init__(self, design, masters, text):
+        self.design = design
+        self.masters = masters
+        self.text = text
+        self.clocks = None
+        self.pins = defaultdict(dict)
+        for net, connections in design["nets"].items():
+            for inst, pin in connections:
+                if inst != "PIN":
+                    self.pins[inst][pin] = net
+
+    def master(self, inst):
+        return self.masters[self.design["components"][inst]["master"]]
+
+    def direction(self, inst, pin):
+        return self.master(inst)["pins"].get(pin, ("INPUT", ""))[0]
+
+    def unary(self, inst):
+        master = self.design["components"][inst]["master"]
+        if PHYSICAL.fullmatch(base_name(master)):
+            return None
+        inputs = signal_pins(self.masters, master, "INPUT")
+        outputs = signal_pins(self.masters, master, "OUTPUT")
+        return (inputs[0], outputs[0]) if len(inputs) == 1 and len(outputs) == 1 else None
+
+    def scan_flop(self, inst):
+        return {"SCD", "SCE"} <= set(self.master(inst)["pins"])
+
+    # the nets back from a net through buffers and inverters, and the port or cell output that drives the last of them
+    def trace_back(self, net):
+        nets = []
+        while net is not None and net not in nets:
+            nets.append(net)
+            ports = []
+            driver = None
+            for inst, pin in self.design["nets"].get(net, []):
+                if inst == "PIN":
+                    ports.append(pin)
+                elif self.direction(inst, pin) == "OUTPUT":
+                    driver = (inst, pin)
+            if driver is None:
+                return nets, ("PIN", ports[0]) if ports else None
+            unary = self.unary(driver[0])
+            if unary is None:
+                return nets, driver
+            net = self.pins[driver[0]].get(unary[0])
+        return nets, None
+
+    def source(self, net):
+        return self.trace_back(net)[1]
+
+    # a net that a change hangs off the clock tree through a new buffer may not carry the clock use itself
+    def clock(self, net):
+        if self.clocks is None:
+            self.clocks = clock_nets(self.text)
+        return any(item in self.clocks for item in self.trace_back(net)[0])
+
+    # the ports and cell inputs that a net reaches through buffers and inverters
+    def sinks(self, net):
+        found = []
+        pending = [net]
+        seen = set()
+        while pending:
+            current = pending.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            for inst, pin in self.design["nets"].get(current, []):
+                if inst == "PIN":
+                    found.append((inst, pin))
+                    continue
+                if PHYSICAL.fullmatch(base_name(self.design["components"][inst]["master"])) or \
+                        self.direction(inst, pin) != "INPUT":
+                    continue
+                unary = self.unary(inst)
+                if unary is None or unary[1] not in self.pins[inst]:
+                    found.append((inst, pin))
+                else:
+                    pending.append(self.pins[inst][unary[1]])
+        return sorted(found)
+
+    def on_chain(self, point):
+        if point is None:
+            return False
+        inst, pin = point
+        if inst == "PIN":
+            return bool(SCAN_IN.fullmatch(pin) or SCAN_OUT.fullmatch(pin))
+        return self.scan_flop(inst) and (pin == "SCD" or self.direction(inst, pin) == "OUTPUT")
+
+    # why a spare flip-flop that looks stitched is not, or None when it does not look stitched
+    def stitch(self, name, tie_nets, cluster):
+        pins = self.pins[name]
+        master = self.master(name)
+        clock = [pin for pin, (direction, use) in master["pins"].items() if direction == "INPUT" and use == "CLOCK"]
+        if not {"SCD", "SCE", "Q"} <= set(master["pins"]) or len(clock) != 1:
+            return None
+        before = self.source(pins.get("SCD"))
+        after = self.sinks(pins["Q"]) if "Q" in pins else []
+        if not self.on_chain(before) or not any(self.on_chain(point) for point in after) or \
+                not self.clock(pins.get(clock[0])):
+            return None
+        findings = [f"Q also drives {'port' if inst == 'PIN' else plain(inst)} {pin}"
+                    for inst, pin in after if not self.on_chain((inst, pin))]
+        enable = self.source(pins.get("SCE"))
+        if enable != ("PIN", SCAN_ENABLE):
+            findings.append(f"SCE is on {plain(pins.get('SCE', 'no net'))}, which does not come from {SCAN_ENABLE}")
+        for pin in signal_pins(self.masters, self.design["components"][name]["master"], "INPUT"):
+            if pin not in (clock[0], "SCD", "SCE") and pins.get(pin) not in tie_nets:
+                findings.append(f"{pin} is on {plain(pins.get(pin, 'no net'))}, not on a tie net of cluster {cluster}")
+        return {"before": plain(before[1] if before[0] == "PIN" else before[0]), "findings": findings}
+
+
 # a spare is used once a pin leaves its cluster's tie nets or its output is on any net, and a tie once its nets reach
-# beyond its cluster
-def spare_use(design, masters, clusters):
-    names = [name for cluster in clusters.values() for name in cluster["cells"] + [cluster["tie"]] if name]
-    nets_of = pin_nets(design, names)
+# beyond its cluster; a flip-flop is stitched, and counts as available, when its clock is on a clock net, its scan input
+# and output only on a chain, its scan enable from its port and every other input on its cluster's tie nets
+def spare_use(design, masters, clusters, text):
+    wiring = Wiring(design, masters, text)
+    nets_of = wiring.pins
     use = {}
     for key, cluster in clusters.items():
         tie = cluster["tie"]
@@ -196,6 +318,7 @@ def spare_use(design, masters, clusters):
             master = design["components"][name]["master"]
             pins = sorted(pin for pin, (_, kind) in masters[master]["pins"].items() if kind not in ("POWER", "GROUND"))
             nets = nets_of[name]
+            stitch = None
             if name == tie:
                 used = any(inst not in members for net in tie_nets for inst, _ in design["nets"][net])
                 open_inputs = []
@@ -203,7 +326,10 @@ def spare_use(design, masters, clusters):
                 used = any(masters[master]["pins"].get(pin, ("INPUT", ""))[0] == "OUTPUT" or net not in tie_nets
                            for pin, net in nets.items())
                 open_inputs = [pin for pin in signal_pins(masters, master, "INPUT") if pin not in nets]
-            use[name] = {"cluster": key, "used": used, "open": open_inputs,
+                if used and spare_type(master) == "flip-flop":
+                    stitch = wiring.stitch(name, tie_nets, key)
+            state = "stitched" if stitch and not stitch["findings"] else "used" if used else "unused"
+            use[name] = {"cluster": key, "used": state == "used", "state": state, "stitch": stitch, "open": open_inputs,
                          "connections": ";".join(f"{pin}={plain(nets[pin]) if pin in nets else 'none'}" for pin in pins)}
     return use
 
@@ -474,46 +600,60 @@ def measure_remaining(arguments):
     for name in ("COMPONENTS", "NETS"):
         if not section(text, name).strip():
             sys.exit(f"{arguments.def_path}: no {name} section")
-    del text
 
     notes = []
     clusters = find_clusters(design, masters, notes)
     if not clusters:
         sys.exit(f"{arguments.def_path}: no spare clusters")
-    use = spare_use(design, masters, clusters)
+    use = spare_use(design, masters, clusters, text)
+    del text
     remaining = {key: dict(cluster, cells=[name for name in cluster["cells"] if not use[name]["used"]])
                  for key, cluster in clusters.items()}
     used = sorted((name for name in use if use[name]["used"]), key=plain)
+    stitched = sorted((name for name in use if use[name]["state"] == "stitched"), key=plain)
+    states = arguments.states
 
     floorplan = Floorplan(design, masters)
     logic, spares = measure(design, masters, remaining, notes)
     rows, distances = reach_table(logic, spares)
     used_types = Counter(spare_type(design["components"][name]["master"]) or "tie" for name in used)
+    stitched_types = Counter(spare_type(design["components"][name]["master"]) for name in stitched)
     print(f"design {arguments.def_path}: {len(logic)} logic cells, {len(clusters)} spare clusters, "
-          f"{len(used)} spare and tie cells used")
-    print("distances to the spares left unused, measured and not judged against the reach")
+          f"{len(used)} spare and tie cells used" + (f", {len(stitched)} spare flip-flops stitched" if states else ""))
+    print(f"distances to the spares left unused{' or stitched' if states else ''}, measured and not judged against "
+          "the reach")
     print()
-    print_table(["type", "reach um", "used", "left", "worst um", "logic cell", "nearest spare", "beyond"],
-                [[row["type"], f"{row['reach']:.0f}", used_types[row["type"]], row["spares"],
-                  f"{row['worst']:.1f}" if row["spare"] else "none",
+    print_table(["type", "reach um", "used"] + (["stitched"] if states else []) +
+                ["left", "worst um", "logic cell", "nearest spare", "beyond"],
+                [[row["type"], f"{row['reach']:.0f}", used_types[row["type"]]] +
+                 ([stitched_types[row["type"]]] if states else []) +
+                 [row["spares"], f"{row['worst']:.1f}" if row["spare"] else "none",
                   plain(row["cell"] or "-"), plain(row["spare"] or "-"), row["beyond"]] for row in rows])
 
     table = region_table(design, masters, logic, remaining, distances, floorplan)
     used_regions = Counter(remaining[use[name]["cluster"]].get("region", "other") for name in used)
+    stitched_regions = Counter(remaining[use[name]["cluster"]].get("region", "other") for name in stitched)
     print()
-    print_table(["region", "logic cells", "small clusters", "full clusters", "spare cells", "used",
-                 "worst small um", "worst full um"],
-                [[label, values["logic"], values["small"], values["full"], values["cells"], used_regions[label],
-                  worst(values["worst small"]), worst(values["worst full"])] for label, values in table.items()])
+    print_table(["region", "logic cells", "small clusters", "full clusters", "spare cells", "used"] +
+                (["stitched"] if states else []) + ["worst small um", "worst full um"],
+                [[label, values["logic"], values["small"], values["full"], values["cells"], used_regions[label]] +
+                 ([stitched_regions[label]] if states else []) +
+                 [worst(values["worst small"]), worst(values["worst full"])] for label, values in table.items()])
 
     print()
     print(f"used: {len(used)} spare and tie cells")
     for name in used:
         label = spare_type(design["components"][name]["master"]) or "tie"
         print(f"  {plain(name)} ({label} of {use[name]['cluster']}): {use[name]['connections']}")
+    if states:
+        print(f"stitched: {len(stitched)} spare flip-flops")
+        for name in stitched:
+            print(f"  {plain(name)} (flip-flop of {use[name]['cluster']}, after {use[name]['stitch']['before']}): "
+                  f"{use[name]['connections']}")
     for note in notes:
         print(f"note: {note}")
-    print(f"SPARE MEASURE DONE: {sum(row['spares'] for row in rows)} spares left, {len(used)} used")
+    print(f"SPARE MEASURE DONE: {sum(row['spares'] for row in rows)} spares left, {len(used)} used" +
+          (f", {len(stitched)} stitched" if states else ""))
     return 0
 
 
@@ -589,7 +729,8 @@ def remove_components(text, names):
 
 
 # a case edits a copy of the DEF: "remove: small" takes out the small cluster chosen above with its tie, "remove: NAME"
-# one cell, and "def: PATTERN => REPLACEMENT" makes one regular-expression edit
+# one cell, and "def: PATTERN => REPLACEMENT" makes one regular-expression edit, in which {stitched} stands for the first
+# stitched spare flip-flop
 def case(arguments):
     text, design, masters = read_design(arguments.def_path, arguments.lef)
     edits = []
@@ -603,6 +744,14 @@ def case(arguments):
             sys.exit(f"{arguments.case}: unknown line '{line.strip()}'")
     if not edits:
         sys.exit(f"{arguments.case}: no edit")
+    if any("{stitched}" in value for _, value in edits):
+        clusters = find_clusters(design, masters, [])
+        use = spare_use(design, masters, clusters, text)
+        stitched = sorted(plain(name) for name in use if use[name]["state"] == "stitched")
+        if not stitched:
+            sys.exit(f"{arguments.case}: {arguments.def_path} has no stitched spare flip-flop")
+        print(f"stitched spare flip-flop: {stitched[0]}")
+        edits = [(key, value.replace("{stitched}", stitched[0])) for key, value in edits]
     for key, value in edits:
         if key == "remove" and value == "small":
             clusters = find_clusters(design, masters, [])
@@ -642,6 +791,7 @@ def main():
     measuring = commands.add_parser("measure")
     measuring.add_argument("--def", dest="def_path", required=True)
     measuring.add_argument("--lef", action="append", required=True)
+    measuring.add_argument("--states", action="store_true", help="show the stitched spare flip-flops beside the used")
     arguments = parser.parse_args()
     if arguments.command == "measure":
         # an input that can't be read is the only failure, and it must reach the log as one
