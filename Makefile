@@ -45,11 +45,13 @@ include tools/tools.mk
 -include flow/revb.mk
 -include flow/revc.mk
 -include flow/revd.mk
+-include flow/reve.mk
 -include flow/eco.mk
 -include flow/replay.mk
 -include flow/spares.mk
 -include flow/masks.mk
 -include flow/revd_spares.mk
+-include flow/reve_spares.mk
 -include flow/atpg.mk
 
 LAYOUT_DIR ?= build/layout
@@ -281,6 +283,8 @@ signoff:
 		if $(MAKE) signoff-eco ECO_REVISION=$$revision; then result=pass; else result=FAIL; status=1; fi; \
 		echo "signoff-eco $$revision: $$result"; \
 	done; \
-	if $(MAKE) revd-signoff; then result=pass; else result=FAIL; status=1; fi; \
-	echo "revd-signoff: $$result"; \
+	if $(MAKE) revd-checks; then result=pass; else result=FAIL; status=1; fi; \
+	echo "revd-checks: $$result"; \
+	if $(MAKE) signoff-eco ECO_REVISION=reve; then result=pass; else result=FAIL; status=1; fi; \
+	echo "signoff-eco reve: $$result"; \
 	exit $$status
