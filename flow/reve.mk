@@ -199,7 +199,7 @@ reve-masks-cases:
 # sign-off runs; the judging run's clock per sink and slews come first, since they read its parasitics
 REVE_SIGNOFF_CHECKS = reve-bench-on-c reve-proof-against-c reve-masks reve-masks-cases reve-spare-cases \
 	reve-version-cases reve-patterns-views reve-patterns-replay reve-patterns-replay-cases reve-judge reve-clock-sinks \
-	reve-net-slews reve-net-slews-case reve-chain-links reve-chain-links-case
+	reve-net-slews reve-net-slews-case reve-chain-links reve-chain-links-case reve-recorded
 
 # hold of each new scan link in shift mode at the fast corner, on the judging run's parasitics: into each new flip-flop
 # from the one before it, and out of it into the one that followed
@@ -251,3 +251,12 @@ $(REVE_DIR)/reports/path_classes_%.txt: scripts/path_classes.tcl $(REVE_DIR)/fin
 
 .PHONY: reve-path-classes
 reve-path-classes: $(foreach grade,e80 e83 e90,$(REVE_DIR)/reports/path_classes_$(grade).txt)
+
+# the recorded layout of revision E, which a rebuild from a clean checkout must give byte for byte
+REVE_DEF_SHA = 8845a0d8ab968b5f5e79edbef6f44e6a7d721ad30af51fba41e225f259feae18
+REVE_GDS_SHA = 4c82a1306bff227d20609e26e49c5ed92bb23965e5f447c5d2e7b97051ff462d
+
+.PHONY: reve-recorded
+reve-recorded: $(REVE_DIR)/final.gds
+	echo "$(REVE_DEF_SHA)  $(REVE_DIR)/final.def" | sha256sum --check
+	echo "$(REVE_GDS_SHA)  $(REVE_DIR)/final.gds" | sha256sum --check

@@ -82,7 +82,7 @@ The two clock nets that gain sinks keep every wire and get one branch each. On s
      - 1.829 to 1.831; 1.839 to 1.841
      - 1.271 to 1.273; 1.278 to 1.279
 
-``cfg_clk``'s latest arrival rose from 3.478 to 3.507 ns at ss and misses the 3.5 ns limit by 7 ps; the registers already on the leaf move 31 to 34 ps, the interrupt register to 3.504 ns, and the two new ones arrive at 3.507 ns. Skew is 0.258 ns for ``cfg_clk`` and 0.557 ns for both clocks, within 0.6 ns, and ``clk``'s arrivals are unchanged (2.950 to 3.340 ns). The leaf's inverter drives a 163 um branch, and no spare flip-flop lies nearer than 120 um to any of the register file's ungated ``cfg_clk`` leaves, which arrive at 3.469 to 3.478 ns: a branch that long costs about 30 ps on any of them, and one level up the tree (attempt 3) the inverter can't drive it. No choice of spare and net keeps the limit, so this is a finding for the base layers: a flip-flop within about 50 um of those leaves (about x 1770 to 1810 um, y 1880 to 1915 um) would have served. The flow's own extraction, which reads the tree lighter, gives 3.344 ns (``make revd-clock-report``, which passes).
+``cfg_clk``'s latest arrival rose from 3.478 to 3.507 ns at ss and misses the 3.5 ns limit by 7 ps; the registers already on the leaf move 31 to 34 ps, the interrupt register to 3.504 ns, and the two new ones arrive at 3.507 ns. Skew is 0.258 ns for ``cfg_clk`` and 0.557 ns for both clocks, within 0.6 ns, and ``clk``'s arrivals are unchanged (2.950 to 3.340 ns). The leaf's inverter drives a 163 um branch, and no spare flip-flop lies nearer than 120 um to any of the register file's ungated ``cfg_clk`` leaves, which arrive at 3.469 to 3.478 ns: a branch that long costs about 30 ps on any of them, and one level up the tree (attempt 3) the inverter can't drive it. No choice of spare and net that the attempts tried keeps the limit. A delay stage of spare inverters or a buffer ahead of the new registers, which would let them join the register tap 53 um away (2.735 ns) within the skew limit, was not tried, so this record does not show that nothing would serve. It is a finding for the base layers: a flip-flop within about 50 um of those leaves (about x 1770 to 1810 um, y 1880 to 1915 um) would have served. The flow's own extraction, which reads the tree lighter, gives 3.344 ns (``make revd-clock-report``, which passes).
 
 Revision C's 14 ps at ``clk``'s latest sink was traced with the same script (``runs/revc_clock_trace.rst``).
 
@@ -94,7 +94,7 @@ The spare map marks the 21 used cells with their connections (``make revd-spare-
 Findings for the base layers
 ----------------------------
 
-Three limits of this change come from where the spares stand, not from the change itself, and no choice of the spares left mends them.
+Three limits of this change come from where the spares stand, not from the change itself, and none of the choices of spares that the attempts tried mends them. A delay stage of spare inverters or a buffer ahead of the new registers on the register tap was not tried for the clock (section What was not run), so the clock finding holds for the tried choices alone.
 
 .. list-table::
    :header-rows: 1

@@ -182,6 +182,40 @@ tdp_d90,setup_slack_ns,0.144924
 tdp_d90,synth_cells,43936
 tdp_d90,timed_endpoints,66248
 tdp_d90,wire_length_um,3.0123e+06
+tdp_e80,bench_cycles,7026
+tdp_e80,bench_dropped_candidates,0
+tdp_e80,bench_pixels_per_cycle,8
+tdp_e80,cell_area_um2,691401
+tdp_e80,core_area_um2,7.01366e+06
+tdp_e80,die_area_um2,7.15457e+06
+tdp_e80,eco_changed_cells_pct,0.0604219
+tdp_e80,excepted_endpoints,8
+tdp_e80,exceptions,6
+tdp_e80,hold_slack_ns,0.07538
+tdp_e80,max_delays_ns,5
+tdp_e80,period_ns,12.5
+tdp_e80,power_mw,184.997
+tdp_e80,setup_slack_ns,1.06398
+tdp_e80,synth_cells,43758
+tdp_e80,timed_endpoints,66254
+tdp_e80,wire_length_um,3.01308e+06
+tdp_e90,bench_cycles,7026
+tdp_e90,bench_dropped_candidates,0
+tdp_e90,bench_pixels_per_cycle,8
+tdp_e90,cell_area_um2,691401
+tdp_e90,core_area_um2,7.01366e+06
+tdp_e90,die_area_um2,7.15457e+06
+tdp_e90,eco_changed_cells_pct,0.0604219
+tdp_e90,excepted_endpoints,8
+tdp_e90,exceptions,6
+tdp_e90,hold_slack_ns,0.07538
+tdp_e90,max_delays_ns,5
+tdp_e90,period_ns,11.1
+tdp_e90,power_mw,199.228
+tdp_e90,setup_slack_ns,0.144924
+tdp_e90,synth_cells,43758
+tdp_e90,timed_endpoints,66254
+tdp_e90,wire_length_um,3.01308e+06
 tdp_eco,bench_cycles,7040
 tdp_eco,bench_dropped_candidates,0
 tdp_eco,bench_pixels_per_cycle,8
