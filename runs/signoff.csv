@@ -199,6 +199,23 @@ tdp_e80,setup_slack_ns,1.06398
 tdp_e80,synth_cells,43758
 tdp_e80,timed_endpoints,66254
 tdp_e80,wire_length_um,3.01308e+06
+tdp_e83,bench_cycles,7026
+tdp_e83,bench_dropped_candidates,0
+tdp_e83,bench_pixels_per_cycle,8
+tdp_e83,cell_area_um2,691401
+tdp_e83,core_area_um2,7.01366e+06
+tdp_e83,die_area_um2,7.15457e+06
+tdp_e83,eco_changed_cells_pct,0.0604219
+tdp_e83,excepted_endpoints,8
+tdp_e83,exceptions,6
+tdp_e83,hold_slack_ns,0.07538
+tdp_e83,max_delays_ns,5
+tdp_e83,period_ns,12
+tdp_e83,power_mw,189.698
+tdp_e83,setup_slack_ns,1.04492
+tdp_e83,synth_cells,43758
+tdp_e83,timed_endpoints,66254
+tdp_e83,wire_length_um,3.01308e+06
 tdp_e90,bench_cycles,7026
 tdp_e90,bench_dropped_candidates,0
 tdp_e90,bench_pixels_per_cycle,8
