@@ -412,3 +412,91 @@ The plan of revision D, a sticky pixel-reset event made on revision C's routed d
      - This change removes and places no fill, and the version tie is released with the used spares.
      - ``frozen`` with ``base_layers`` in the three sign-off runs, ``make revd-frozen-check`` with every cell and fill held, and the version table reading 0x3
      - passed
+
+Review of revision D as released
+--------------------------------
+
+Revision D, as releases 1.4 to 1.4.2 deliver it, was read against the requirements, the Interface, its run record and the README after its release. These rows answer its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 27 20 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - M1
+     - Revision D's three new registers stand on no scan chain, where the Interface (section Scan) says that every flip-flop is on one. Faults that only they could show are counted as untestable, and test coverage is 95.30 %.
+     - serious
+     - Every new register of revision E is on a scan chain, two on chain 7 and one on chain 3.
+     - The chain lengths, ``make reve-scan-shift``, and ``make reve-patterns`` with no flip-flop taken as unknown for being off a chain
+     - passed: chains 3 and 7 hold the three new registers (1,680 and 310), the scan shift passes through all eight chains, and the patterns take no flip-flop as unknown (12,065 on the chains)
+   * - M2
+     - Revision C's spare flip-flops have their clock on the tie and stand on no chain. A metal-only change that needs a register must therefore branch a clock net, which cost 29 ps on ``cfg_clk`` in revision D, and gives up full scan.
+     - serious
+     - The new spare flip-flops beside the register file (cluster ``spare_f31``) are clocked and stitched into chain 7 where the clock limits allow. The spare map has a third state for a spare flip-flop that is clocked and stitched but unused.
+     - The clock per sink (``make reve-clock-sinks``), the spare map and its cases (``make reve-spare-cases``) and the patterns (``make reve-patterns``)
+     - partly: the third state is read and checked, on a small layout of the project's own, but the new spare flip-flops stay on their tie, since clocked from the leaf they put ``cfg_clk``'s latest arrival at 3.525 ns (figure recorded)
+   * - M3
+     - Releases 1.4 to 1.4.2 say that the checkout ships revision D, which is not signed off, and the README's table of releases names those releases by commit message alone.
+     - serious (release)
+     - Release 1.5 names revision D as withdrawn and gives the commit hash of each release.
+     - The README of release 1.5
+     - passed: the README of release 1.5
+   * - M4
+     - Revision D's run record says that no choice of spare and clock net keeps the insertion-delay limit. The register tap, 53 um away and arriving at 2.735 ns, was ruled out for skew. A delay stage of spare inverters or a buffer ahead of the new registers was not weighed for timing, since the plan allowed no clock-tree change beyond the used flip-flops, and no attempt tried one. The claim therefore goes further than the attempts.
+     - minor
+     - The record and the README say that such a delay stage was not tried, instead of saying that nothing would serve.
+     - Revision D's run record, section Findings for the base layers, and the README
+     - passed: revision D's run record and the README
+
+Review of the all-layer change plan (revision E)
+------------------------------------------------
+
+The plan of revision E, revision D's pixel-reset event made on revision C's routed database by an all-layer change with new cells beside the logic, every new register on a scan chain, ``ID`` 0x54445004 and spare cells added near the register file, was read against the requirements, the released project (ECO edit, route and frozen-check scripts, revision D's branch routing and proofs, the pattern generator and the chain lengths) and the round records of revisions B, C and D before the work began. These rows answer its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 27 20 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - N1
+     - The edit stage of revisions B and C marks every clock net dont_touch, removes the wiring of each net whose pins change and routes it whole, and writes no sink entries. Its frozen check therefore fails a clock net that gains a new register, or the reroute moves every sink on that net. Revision D's branch routing assumes that no cell moves, so the two flows cannot simply run one after the other.
+     - serious
+     - The edit stage releases only the named clock nets, leaves them out of the rerouted nets and writes a sink entry for each new sink. Only the branch to the new sink is routed. The earlier rounds still rebuild byte for byte.
+     - ``make eco-frozen-check ECO_REVISION=reve`` with the cases of a cut start segment and an unlisted sink, and ``make reve-clock-sinks`` against revision C
+     - passed: the frozen-database check of revision E with its cases, and the clock per sink against revision C
+   * - N2
+     - The register file's ungated ``cfg_clk`` leaves arrive at 3.469 to 3.478 ns against 3.5 ns. The plan put the new registers, clocked spare flip-flops, three clusters and the change's gates in that area, and revision B's edit and route stages route without the clock cover (revision B moved the latest ``cfg_clk`` sink by 12 ps with no clock wire changed).
+     - serious
+     - Each new cell and wire keeps revision C's clearance from the clock wires and its cover over and under them. The function's registers take the clock first. The spare flip-flops are clocked only if the limits still hold, and otherwise stay tied with the figure recorded.
+     - ``make reve-clock-sinks`` on the parasitics of each attempt's judging run at 11.1 ns
+     - passed: ``cfg_clk``'s latest arrival 3.497 ns in attempt 3, after attempts 1 and 2 missed (3.525 and 3.517 ns)
+   * - N3
+     - The equivalence checker stops at its first witness. Revision D's proof against revision C failed at ``read_data[0]`` alone, and ``irq`` and read data bit 6 showed up only in a second proof with the version tie moved. One proof cannot show that the change differs at the named points and nowhere else.
+     - serious
+     - Two proofs, one with the version ties as they stand and one with them moved, each with its list of expected points and with the new registers of the RTL without partner.
+     - ``make reve-proof-against-c`` with both lists
+     - open: both proofs fail at exactly the listed points, but each leaves 33,309 points undecided after its witnesses
+   * - N4
+     - Taking revision D out of ``make signoff`` leaves no target that rebuilds it, since the target for one revision builds only the chain beneath it, while every released layout must rebuild byte for byte.
+     - serious
+     - ``make signoff`` keeps building revision D with its own checks and the comparison of its SHA-256 sums. Only its sign-off runs, which stay open on its pending rows, move to a target of their own.
+     - The log of the clean-checkout run or of ``make signoff``, with revision D's recorded SHA-256 sums
+     - passed: ``make signoff`` runs ``make revd-checks``; the clean-checkout run was not made
+   * - N5
+     - The plan's reason for a new ``ID``, that no two mask sets read the same value, is false. Revisions B and C both read 0x54445002 by design, and the three speed grades of revision A share 0x54445001.
+     - serious
+     - ``ID`` is 0x54445004 because revision D's netlist, views and pattern set read 0x54445003. Firmware finds bit 6 wherever ``ID`` reads 0x54445003 or above.
+     - The ``ID`` row of the Interface and the register tables of the Integration notes, against the README's list of revisions
+     - passed
+
+The reading also raised smaller points, which the plan takes up. The spare map needs a third state for a spare flip-flop that is clocked and stitched but unused, which the reach counts as available and the pattern generator models without stopping. Chain 6 already holds 1,680 flip-flops, so the pixel-domain register goes on a chain of 1,679. A clock net that gains a sink must meet the clock-slew limit of 150 ps at the typical corner, and the new links of the chains are checked for hold in shift mode at the fast corner. The version ties are dont_touch in the database and must be released before their nets move. No sign-off run shares the machine with the patterns or their replay. The clean-checkout run of revision E is numbered run 09, since run r08 exists.

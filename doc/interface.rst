@@ -27,7 +27,7 @@ Clocks and resets
 
 Each reset is taken into its own domain through a two-stage synchroniser that both asserts and releases it on a rising edge of that domain's clock. A domain is therefore in reset from the second clock edge after its reset pin falls until the second clock edge after it rises, and its clock must run while the pin is low. In ``test_mode`` the synchronisers are bypassed and the pins clear the flip-flops directly.
 
-Because the synchroniser asserts on a clock edge, an ``rst_n`` pulse that spans a single rising edge of ``clk`` holds the pixel domain in reset for a single ``clk`` cycle, and a shorter pulse between two edges may not reset it at all. Such a reset has the full effect of a pixel-domain reset (see Resets). From revision D it is recorded in ``STATUS`` bit 6, whichever of the two ``clk`` cycles of a ``cfg_clk`` period it falls in.
+Because the synchroniser asserts on a clock edge, an ``rst_n`` pulse that spans a single rising edge of ``clk`` holds the pixel domain in reset for a single ``clk`` cycle, and a shorter pulse between two edges may not reset it at all. Such a reset has the full effect of a pixel-domain reset (see Resets). From revision D (``ID`` 0x54445003) on it is recorded in ``STATUS`` bit 6, whichever of the two ``clk`` cycles of a ``cfg_clk`` period it falls in.
 
 The two resets are independent. A reset of one domain leaves the state of the other domain as it is (status, counters, configuration, slots and queues), and every signal that crosses between the domains comes from a flip-flop that changes only on a clock edge, so the crossing is timed like any other synchronous path.
 
@@ -310,7 +310,7 @@ The slave is AXI4-Lite with 12-bit addresses and 32-bit data on ``cfg_clk``, wit
 
 Unmapped addresses read 0, and writes to them or to read-only registers are ignored, all with the response OKAY. A read of the link store while the pixel domain is in reset returns 0 with SLVERR.
 
-``irq`` is high while any of the status bits 6:0 and its enable in ``IRQ_ENABLE`` are both set. It is registered on ``cfg_clk``, so it follows a status or enable change one ``cfg_clk`` edge later.
+``irq`` is high while any of the status bits 6:0 and its enable in ``IRQ_ENABLE`` are both set (bits 5:0 in revisions A to C). It is registered on ``cfg_clk``, so it follows a status or enable change one ``cfg_clk`` edge later.
 
 Registers
 ~~~~~~~~~
@@ -326,8 +326,8 @@ Registers
    * - 0x000
      - ``ID``
      - RO
-     - 0x54445003
-     - Block identity and version: 0x54445003 in revision D, 0x54445002 in revisions B and C, 0x54445001 in revision A
+     - 0x54445004
+     - Block identity and version: 0x54445004 in revision E, 0x54445003 in revision D, 0x54445002 in revisions B and C, 0x54445001 in revision A. Revision E has the function of revision D. Revision D was withdrawn without sign-off and never shipped.
    * - 0x004
      - ``CONTROL``
      - WO
@@ -342,7 +342,7 @@ Registers
      - ``IRQ_ENABLE``
      - RW
      - 0
-     - Bits 6:0 enable the status bits 6:0 on ``irq`` (bit 6 from revision D)
+     - Bits 6:0 enable the status bits 6:0 on ``irq`` (bit 6 from revision D on)
    * - 0x010
      - ``FILTER_COEF``
      - RW
@@ -444,14 +444,14 @@ The configuration registers 0x010 to 0x020 are staging registers. A write of 1 t
      - a merge count saturates
    * - 6
      - ``pixel_reset_seen``
-     - the pixel domain was in reset (from revision D, register domain, see below)
+     - the pixel domain was in reset (from revision D on, register domain, see below)
    * - 8
      - ``pixel_reset``
      - (read only) the pixel domain is in reset
 
 The status bits 5:0 and the counters at 0x040 to 0x04C live in the pixel domain. A write of 1 to one of these bits, or any write to a counter, acts in the pixel domain on exactly one ``clk`` edge. When it meets an event in the same ``clk`` cycle, the clear acts first and the event is then counted, so the bit stays set and the counter reads 1. Counters saturate at 65535.
 
-Bit 6, ``pixel_reset_seen``, lives in the register domain, so that the host learns of a pixel-domain reset that cleared bits 5:0 and the counters. It is set on a rising edge of ``cfg_clk`` when the pixel domain was in reset in either of the two ``clk`` cycles that end at that edge. Every pixel-domain reset therefore sets it, a reset of a single ``clk`` cycle included. It is cleared on the ``cfg_clk`` edge at which a write of 1 to bit 6 with ``wstrb`` bit 0 set is performed (the edge that raises ``bvalid`` for that write), unless it is set on the same edge, when it stays set, as for bits 5:0. A pixel-domain reset keeps it, and a register-domain reset clears it. It reads 0 while the register domain is in reset and can first be set on the first ``cfg_clk`` edge after the register domain leaves reset. After power-up it therefore reads 1 if, and only if, the pixel domain was in reset in either of the two ``clk`` cycles that end at that edge, and a host should clear it at start. Revisions A to C have no bit 6 and read it as 0.
+Bit 6, ``pixel_reset_seen``, lives in the register domain, so that the host learns of a pixel-domain reset that cleared bits 5:0 and the counters. It is set on a rising edge of ``cfg_clk`` when the pixel domain was in reset in either of the two ``clk`` cycles that end at that edge. Every pixel-domain reset therefore sets it, a reset of a single ``clk`` cycle included. It is cleared on the ``cfg_clk`` edge at which a write of 1 to bit 6 with ``wstrb`` bit 0 set is performed (the edge that raises ``bvalid`` for that write), unless it is set on the same edge, when it stays set, as for bits 5:0. A pixel-domain reset keeps it, and a register-domain reset clears it. It reads 0 while the register domain is in reset and can first be set on the first ``cfg_clk`` edge after the register domain leaves reset. After power-up it therefore reads 1 if, and only if, the pixel domain was in reset in either of the two ``clk`` cycles that end at that edge, and a host should clear it at start. Revisions A to C have no bit 6 and read it as 0. Firmware finds bit 6 in ``STATUS`` and ``IRQ_ENABLE`` wherever ``ID`` reads 0x54445003 or above.
 
 Resets
 ------
@@ -467,6 +467,8 @@ Resets
      - The staging registers, the committed set, ``IRQ_ENABLE`` and the generation return to their reset values, ``STATUS`` bit 6 is cleared, any AXI4-Lite transfer in progress is abandoned and the ready signals are low. ``irq`` is low. The pixel domain runs on, and the first exposure that starts after the reset is asserted uses the default set. The status bits 5:0 and counters are kept.
    * - both
      - Both outcomes. ``STATUS`` bit 6 then reads as after power-up.
+
+What the table gives for ``STATUS`` bit 6 holds in revisions D and E (``ID`` 0x54445003 and 0x54445004). Revisions A to C have no bit 6.
 
 A transfer in the first cycle after a reset ends is accepted as usual: a ``px_sof`` beat in the first cycle after the pixel-domain reset ends starts exposure 0, and an AXI4-Lite address in the first ``cfg_clk`` cycle after the register-domain reset ends is accepted.
 

@@ -817,6 +817,8 @@ All of revision C's changes together, spares, ties, version cells and removed ce
 Revision D: pixel reset event
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
+Revision D is withdrawn. It was not signed off and was not shipped, and it is kept in the repository as the record of the metal-only attempt and of what it found for the base layers. Revision E replaces it (section Revision E).
+
 Revision D tells the host that the pixel domain was reset. A reset of the pixel domain alone, which the sensor's sequencer may assert on a readout-mode switch, clears the status bits 5:0, the counters and the list information. ``STATUS`` bit 8 shows the reset only while it lasts, so counts that restart from 0 looked like a quiet sky. Revision D adds the sticky bit ``pixel_reset_seen`` in ``STATUS`` bit 6, its enable in ``IRQ_ENABLE`` bit 6, and ``ID`` 0x54445003 (Interface, sections Clocks and resets, Registers and Resets). Everything else behaves as in revision C.
 
 The bit lives in the register domain, since a pixel-domain reset must not clear it. The reset synchroniser asserts on a ``clk`` edge, so a pixel-domain reset can last a single ``clk`` cycle, and a ``cfg_clk`` flip-flop that sampled ``STATUS`` bit 8 would miss it when that cycle ends between two ``cfg_clk`` edges. The set term therefore spans a whole ``cfg_clk`` period: a flip-flop on an ungated ``clk`` net holds the synchronised pixel reset for one more ``clk`` cycle, and the set term is active while either the synchronised reset or that copy is asserted. The copy is taken from the synchroniser's output, never from its first stage, which may be metastable. The bit's own flip-flop is on an ungated ``cfg_clk`` net and is cleared by the register-domain reset. A write of 1 clears it unless the set term is active on the same edge, and the enable is an ordinary ``IRQ_ENABLE`` bit on that register's gated clock.
@@ -859,3 +861,113 @@ The change uses 21 spare cells of the two full clusters nearest the register fil
 The enable bit is not clocked by its byte's gated clock. That clock net is driven by the clock gate itself, and a branch of about 200 um from it to cluster ``f00`` put the six ``IRQ_ENABLE`` registers 0.17 ns later and over the clock slew limit. Both new ``cfg_clk`` registers sit on the earliest ungated ``cfg_clk`` leaf instead, whose registers arrive at 3.469 ns. The read term enters the multiplexer at an input that arrives 3.4 ns before the latest input of its ``nand3``, so the multiplexer's slowest path is unchanged, and no gate stands behind the multiplexer.
 
 The change is confined to the masks from ``mcon`` to ``met3``, so that ``via3``, ``met4``, ``via4`` and ``met5``, which carry the power grid's straps, keep revision C's masks. The router's top layer is ``met3`` for this change. A net that gains or loses a pin keeps its wiring, and only the new branch is routed or the freed pin's branch is cut. A clock net that gains a sink keeps every wire and gets a branch to the new sink alone. Revision D is judged at the same three speed grades as revisions B and C. It misses the slew limit at two weak drivers of the register file and the clock insertion-delay limit by 7 ps, because no spare cell stands near enough to them, and it is not signed off (integration notes, section Revision D).
+
+Revision E: pixel reset event, all-layer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Revision E has the function of revision D. The sticky bit ``pixel_reset_seen`` stands in ``STATUS`` bit 6 and its enable in ``IRQ_ENABLE`` bit 6, and ``irq`` is taken over the status bits 6:0 (Interface, sections Clocks and resets, Registers and Resets). ``ID`` reads 0x54445004, because revision D's netlist, hand-off views and pattern set read 0x54445003 and a revision E part must not be taken for them. Everything else behaves as in revision C.
+
+Revision D showed that revision C's spare cells stand too far from the register file's weak drivers and ungated ``cfg_clk`` leaves for this function, and it left its three new registers off the scan chains (section Revision D). Revision E is therefore an all-layer change on revision C's routed database, which remains the tapeout base. New cells are placed beside the logic they join, every new register is on a scan chain, and new spare clusters are added where revision D found none. The base layers change with the new cells.
+
+The logic is that of revision D. A flip-flop on an ungated ``clk`` leaf holds the synchronised pixel reset for one more ``clk`` cycle, the bit is set while either of the two is asserted, and the bit's flip-flop is on an ungated ``cfg_clk`` net and is cleared by the register-domain reset. ``IRQ_ENABLE`` bit 6 is on the gated clock of its byte like bits 5:0. Revision D's RTL put it on the ungated ``cfg_clk`` with its byte's load enable, to match the spare flip-flop and multiplexer that its layout used. The all-layer form lets the RTL keep it with the other bits. The RTL, reference model and testbench of revision E are revision B's patched copy with the patches in ``eco/reve``.
+
+The netlist of revision C gets eight new cells. The three flip-flops are of the design's own scan types.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - New cell
+     - Connection and place
+   * - One-cycle copy of the synchronised pixel reset
+     - ``u_regs.pixel_reset_delayed_n$_DFF_P_`` (``sdfxtp_1``)
+     - D on the synchronised pixel reset (net ``_2453__tree_0_217``), clock on the ungated ``clk`` leaf ``clknet_leaf_9_clk_tap_east_7``, beside the candidate queue's ``exposure_miss_limit`` registers on chain 3
+   * - Set term
+     - ``u_regs.eco_pixel_reset_event`` (``nand2_1``)
+     - NAND of the synchronised reset and its copy, both active low, so the term is high while either is asserted
+   * - Clear term
+     - ``u_regs.eco_keep_reset_seen`` (``nand2_1``)
+     - NAND of the ``STATUS`` write strobe (net ``u_regs._0594_``, from the ``and3_1`` ``u_regs._1295_``) and ``wdata[6]``, low on a write of 1 to bit 6
+   * - Next state of ``pixel_reset_seen``
+     - ``u_regs.eco_reset_seen_next`` (``a21o_1``)
+     - the bit kept while the clear term is high, or the set term
+   * - ``pixel_reset_seen``
+     - ``u_regs.pixel_reset_seen$_DFF_PP0_`` (``sdfrtp_1``)
+     - ungated ``cfg_clk`` net ``clknet_2_1_0_cfg_clk_tap_registers``, one level above the register file's leaves, reset on the synchronised register reset, beside that net's driver
+   * - ``IRQ_ENABLE`` bit 6
+     - ``u_regs.irq_enable[6]$_DFF_PP0_`` (``sdfrtp_1``)
+     - D on ``wdata[6]``, clock on the gated clock of ``IRQ_ENABLE`` byte 0 (net ``u_regs._0017_``), reset on the synchronised register reset, beside bits 0 and 5
+   * - Read data bit 6
+     - ``u_regs.eco_read_data_6`` (``a221o_1``)
+     - the ``STATUS`` and ``IRQ_ENABLE`` read terms of bit 6, ORed with the net that input ``C1`` of the ``a221oi_2`` ``u_regs._0916_`` took in revision C, into that input
+   * - ``irq``
+     - ``u_regs.eco_irq_next`` (``a21o_1``)
+     - the bit and its enable, ORed with the output of the ``a31oi_1`` ``u_regs._1426_`` that ends the interrupt's OR (net ``u_regs._0725_``), into the ``D`` pin of the ``irq`` register
+
+``ID`` bits 1 and 2 change by moving the nets of ``version_tie_1`` and ``version_tie_2`` to the other output of their tie cells, bit 1 from ``HI`` to ``LO`` and bit 2 from ``LO`` to ``HI``, so that bits 3:0 read 0x4. Each new cell is placed in the free sites nearest the cells it joins, with revision C's clearance from the clock tree. A new cell stands at least 1 um from clock wires on li1, met1 and met2, and 2 um from the wires of the tree's non-default rule.
+
+Three spare clusters of revision C's kinds are added beside the drivers and clock leaves that revision D could not reach with a spare cell. Each cluster has a tie cell that holds its inputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cluster
+     - Cells
+     - Place
+   * - ``spare_s85`` (small)
+     - two each of ``inv_2``, ``nand2_1`` and ``nor2_1``, and one ``conb_1``
+     - beside the ``a31oi_1`` ``u_regs._1426_`` that ends the interrupt's OR
+   * - ``spare_s86`` (small)
+     - two each of ``inv_2``, ``nand2_1`` and ``nor2_1``, and one ``conb_1``
+     - beside the ``and3_1`` ``u_regs._1295_`` of the ``STATUS`` write strobe
+   * - ``spare_f31`` (full)
+     - the full cluster of revision C, two ``sdfrtp_1`` included
+     - beside the register file's ungated ``cfg_clk`` leaves
+
+Every new register is on a scan chain (Interface, section Scan). The register-domain flip-flops go on chain 7, which shifts on ``cfg_clk``, and the copy of the pixel reset on chain 3, which shifts on ``clk``. Each is stitched between a flip-flop beside it and the one that followed that flip-flop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - New flip-flop
+     - Stitched after
+   * - 7
+     - ``u_regs.pixel_reset_seen$_DFF_PP0_``
+     - ``u_regs.committed_set[82]$_DFF_P_``
+   * - 7
+     - ``u_regs.irq_enable[6]$_DFF_PP0_``
+     - ``u_regs.irq_enable[0]$_DFF_PP0_``
+   * - 3
+     - ``u_regs.pixel_reset_delayed_n$_DFF_P_``
+     - ``u_cand_queue.exposure_miss_limit[4][1]$_DFFE_PP_``
+
+Chain 7 grows from 308 to 310 flip-flops and chain 3 from 1,679 to 1,680. Chain 6 already holds 1,680, so the longest chain, and with it the load length of the scan protocol, stays 1,680. The new links are checked for hold in shift mode at the fast corner. The pattern set of revision E takes no flip-flop as unknown for being off a chain.
+
+The register file's ungated ``cfg_clk`` leaves arrive at 3.469 to 3.478 ns at the slow corner on revision C's parasitics, against the 3.5 ns limit. A clock net that gains a sink keeps all its wires and gets a branch to the new sink alone, and the function's registers take the clock before the spare flip-flops do.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock net
+     - Clock
+     - New sinks
+   * - ``clknet_2_1_0_cfg_clk_tap_registers``
+     - ``cfg_clk``, ungated, one level above the register file's leaves
+     - ``u_regs.pixel_reset_seen$_DFF_PP0_``
+   * - ``u_regs._0017_``
+     - ``cfg_clk``, gated clock of ``IRQ_ENABLE`` byte 0
+     - ``u_regs.irq_enable[6]$_DFF_PP0_``
+   * - ``clknet_leaf_9_clk_tap_east_7``
+     - ``clk``, ungated
+     - ``u_regs.pixel_reset_delayed_n$_DFF_P_``
+
+The spare flip-flops of ``spare_f31`` are clocked and stitched only if the clock still meets its limits with them in place, which are an insertion delay of at most 3.5 ns, a skew of at most 0.6 ns and a clock slew of at most 150 ps at the typical corner on each changed clock net. In that case they take their clock from ``clknet_leaf_2_cfg_clk_tap_registers`` and their data from the tie, so that a later metal-only change can use a register there without branching a clock net or leaving a flip-flop off the chains. The spare map gives such a flip-flop a third state, clocked and stitched but unused, which the reach counts as available and the pattern generator models as a cell of its chain. Otherwise the spare flip-flops stay on their tie like those of revision C, on no clock net and no chain, and the figure that ruled them out is recorded.
+
+Clocked from ``clknet_leaf_2_cfg_clk_tap_registers``, the two spare flip-flops put the latest ``cfg_clk`` arrival at 3.525 ns at the slow corner on sign-off's parasitics, so they stay on their tie, and chain 7 holds 310 flip-flops. In the same attempt a branch of ``clknet_leaf_3_cfg_clk_tap_registers`` to ``pixel_reset_seen`` put that leaf's registers at 3.501 ns, so the bit's flip-flop moved to ``clknet_2_1_0_cfg_clk_tap_registers``, where it arrives at 3.264 ns, within the skew limit over both clocks (run record of revision E, section Attempts).
+
+A signal net that gains or loses a pin is routed again, and so are the nets whose wires lie within 0.6 um of a new cell, for pin access. Near the new cells, the new wires are blocked over and under the clock wires on the adjacent layers, as in revision C. The clock nets of the ``cfg_clk`` tree keep their rule's spacing and that cover along their whole length, apart from round the cells of the changed nets, because nets routed again for pin access otherwise came back beside its trunks at half the rule's spacing. All other cells, the macros, pins and power grid are held, the clock nets keep their wires, and the scan chains are revision C's with the insertions above. All of revision E's changes together may add, resize, move or remove at most 1% of revision C's 54,616 standard cells. The change adds 33 cells, the eight of the function and 25 in the three spare clusters.
+
+Revision E's RTL is proved against revision C's netlist twice, because the equivalence checker stops at its first witness. With the version ties as they stand, the two must differ at ``ID`` bits 1 and 2 alone, and with the two ties moved as revision E has them, at ``irq`` and read data bit 6 alone. In both proofs the three new registers of the RTL have no partner.
+
+Revision E is judged at the same three speed grades as revisions B to D, 12.5, 12.0 and 11.1 ns for ``clk`` (25.0, 24.0 and 22.2 ns for ``cfg_clk``), on its one layout. Each attempt is first judged on sign-off's parasitics at 11.1 ns, the tightest grade.

@@ -206,3 +206,53 @@ Each row is a deciding run of the layout flow; its record is in this folder. Sla
      - 47.4 % (revision D)
      - not judged
      - DEF, netlist and GDS of every round byte for byte as recorded (DEF ``3c58e101...``, ``b6f6c16b...``, ``55ec6996...``, ``f915b7d5...``, ``d26947d6...``); the rounds took 9.5 minutes
+   * - ECOE 1
+     - revision E, all-layer round on ECOC 1: 33 cells added; ``pixel_reset_seen`` on ``cfg_clk`` leaf 3, the new spare flip-flops clocked from leaf 2 and stitched into chain 7
+     - routed, judged on sign-off's parasitics at 11.1 ns
+     - +0.144 / 0 (11.1 ns)
+     - +0.075
+     - 0
+     - 0 on the routed nets
+     - not measured, 33 cells on ECOC 1
+     - ``clk`` 2.950 to 3.340, ``cfg_clk`` 3.253 to 3.525, skew 0.575
+     - not kept: ``cfg_clk`` 25 ps over its limit at ``spare_f31_flop_0``, which rules the clocked spare flip-flops out (``runs/reve_change.rst``)
+   * - ECOE 2
+     - spare flip-flops on their tie, ``pixel_reset_seen`` one level up on ``clknet_2_1_0_cfg_clk_tap_registers`` with a 6 um branch
+     - routed, judged on sign-off's parasitics at 11.1 ns
+     - +0.144 / 0 (11.1 ns)
+     - +0.075
+     - 0
+     - 0 on the routed nets
+     - not measured, 33 cells on ECOC 1
+     - ``cfg_clk`` 3.254 to 3.517, skew 0.566
+     - not kept: nets freed for pin access came back beside the ``cfg_clk`` trunks at half the rule's spacing, 43 ps on the register file's leaves
+   * - ECOE 2b
+     - the clock rule's spacing kept round the cells of the nets freed for access too
+     - routing stopped
+     - not timed
+     - not timed
+     - 0
+     - 3,066 on the routed nets
+     - not measured, 33 cells on ECOC 1
+     - not judged
+     - dropped: the rule's blockages wall in pins of the freed nets
+   * - ECOE 3
+     - ECOE 2 with the ``cfg_clk`` tree guarded: its 24 nets keep the rule's spacing and the cover along their whole length, apart from round the cells of the change's nets
+     - routed, sign-off of all three speed grades
+     - +1.064 / 0 (12.5 ns), +0.145 / 0 (11.1 ns)
+     - +0.075
+     - 0
+     - 0 on the routed nets; sign-off's drc, lvs, routing and antenna pass
+     - not measured, 33 cells on ECOC 1
+     - ``clk`` 2.950 to 3.340, ``cfg_clk`` 3.254 to 3.497, skew 0.547
+     - kept, signed off (``runs/reve_change.rst``, ``runs/reve_signoff.txt``)
+   * - rebuild 1.5
+     - release 1.5's scripts
+     - the 83.3 MHz, 90 MHz and revision B, C, D and E rounds run again in folders of their own in the development build, each GDS streamed again
+     - not judged
+     - not judged
+     - 0
+     - not judged
+     - not measured
+     - not judged
+     - DEF and GDS of every round byte for byte as recorded; this is not run 09, the clean-checkout run of ``make signoff-revision``, which was not made
