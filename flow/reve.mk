@@ -116,10 +116,12 @@ $(REVE_AGAINST_C)_id.pass: $(REVE_AGAINST_C)_id/final.v $(REVE_DIR)/stamps/rtl.s
 reve-proof-against-c: $(REVE_AGAINST_C).pass $(REVE_AGAINST_C)_id.pass
 
 # every sink of the clock nets that gain a sink, before and after at three corners on sign-off's parasitics, with the
-# sinks that moved most traced to the nets beside their clock wires
+# sinks that moved most traced to the nets beside their clock wires; revision C's judging run is made here where it is
+# missing, since no target before this one in make signoff-revision makes it
 .PHONY: reve-clock-sinks
 reve-clock-sinks:
 	@test -f $(REVE_JUDGE)/report.json || { echo "no judged parasitics of revision E: make reve-judge first"; exit 1; }
+	$(MAKE) --no-print-directory $(REVC_JUDGE)/report.json
 	$(MAKE) --no-print-directory clock-sinks clock-sinks-trace CLOCK_BEFORE=build/ecoc CLOCK_AFTER=$(REVE_DIR) \
 		CLOCK_BEFORE_SPEF=build/ecoc/judge/parasitics CLOCK_AFTER_SPEF=$(REVE_JUDGE)/parasitics CLOCK_NETS=eco/reve/clock_nets.txt
 
