@@ -485,13 +485,13 @@ The plan of revision E, revision D's pixel-reset event made on revision C's rout
      - serious
      - Two proofs, one with the version ties as they stand and one with them moved, each with its list of expected points and with the new registers of the RTL without partner.
      - ``make reve-proof-against-c`` with both lists
-     - open: both proofs fail at exactly the listed points, but each leaves 33,309 points undecided after its witnesses
+     - open: both proofs fail at exactly the listed points, but each leaves 33,309 points undecided after its witnesses; three variants of the proof's job decided none of them
    * - N4
      - Taking revision D out of ``make signoff`` leaves no target that rebuilds it, since the target for one revision builds only the chain beneath it, while every released layout must rebuild byte for byte.
      - serious
      - ``make signoff`` keeps building revision D with its own checks and the comparison of its SHA-256 sums. Only its sign-off runs, which stay open on its pending rows, move to a target of their own.
      - The log of the clean-checkout run or of ``make signoff``, with revision D's recorded SHA-256 sums
-     - passed: ``make signoff`` runs ``make revd-checks``; the clean-checkout run was not made
+     - open in part: ``make signoff`` runs ``make revd-checks``, but ``make signoff`` was not run as a whole, and the clean-checkout run of revision E (run 09) does not build revision D
    * - N5
      - The plan's reason for a new ``ID``, that no two mask sets read the same value, is false. Revisions B and C both read 0x54445002 by design, and the three speed grades of revision A share 0x54445001.
      - serious

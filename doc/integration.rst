@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Katoomba-TDP is delivered as a hard block for the readout ASIC, which instantiates it once for each of the sensor's four windows. Each instance takes the pixel bus of its window from the receiver at its west edge, sends track reports to the link block at its east edge, and is configured over AXI4-Lite at its north edge. Revision A is delivered in three speed grades: the base revision closed at 80 MHz, the timing ECO revision at 83.3 MHz, and the 90 MHz speed grade for the sensor's faster readout mode. Revision B changes the function (section Revision B) and is delivered at the same three speed grades on one layout. Revision C, the tapeout base (section Revision C), keeps revision B's function on revision B's layout with spare cells and a metal-programmable version field added, and is delivered at the same three speed grades with stuck-at test patterns. Revision D (section Revision D) adds a sticky pixel-reset event by a metal-only change on revision C's layout. Both later revisions are made from the routed database of run 04 and share its pins, floorplan, power grid, clock tree with its wires, and scan chains. The 83.3 MHz revision has run 04's layout unchanged, and the 90 MHz revision differs from it in one resized cell and the wires of 147 nets. The figures below are those of run 04 unless a row or column names another revision, and the timing figures of the ECO revisions are in their round tables in the run records. The ports and registers are specified in the Interface document, and the design in the Specification.
+Katoomba-TDP is delivered as a hard block for the readout ASIC, which instantiates it once for each of the sensor's four windows. Each instance takes the pixel bus of its window from the receiver at its west edge, sends track reports to the link block at its east edge, and is configured over AXI4-Lite at its north edge. Revision A is delivered in three speed grades: the base revision closed at 80 MHz, the timing ECO revision at 83.3 MHz, and the 90 MHz speed grade for the sensor's faster readout mode. Revision B changes the function (section Revision B) and is delivered at the same three speed grades on one layout. Revision C, the tapeout base (section Revision C), keeps revision B's function on revision B's layout with spare cells and a metal-programmable version field added, and is delivered at the same three speed grades with stuck-at test patterns. Revision D (section Revision D) added a sticky pixel-reset event by a metal-only change on revision C's layout. It was not signed off and was not shipped, and it is withdrawn and kept as the record of the metal-only attempt. Revision E (section Revision E) makes the same event by an all-layer change on revision C's layout, reads ``ID`` 0x54445004, and is the shipped form of the event. The 83.3 MHz and 90 MHz revisions are made from the routed database of run 04 and share its pins, floorplan, power grid, clock tree with its wires, and scan chains. The 83.3 MHz revision has run 04's layout unchanged, and the 90 MHz revision differs from it in one resized cell and the wires of 147 nets. The figures below are those of run 04 unless a row or column names another revision, and the timing figures of the ECO revisions are in their round tables in the run records. The ports and registers are specified in the Interface document, and the design in the Specification.
 
 .. list-table::
    :header-rows: 1
@@ -38,9 +38,14 @@ Katoomba-TDP is delivered as a hard block for the readout ASIC, which instantiat
      - ``signoff/tdp_c80.toml``, ``tdp_c83.toml``, ``tdp_c90.toml``
    * - ``rd80``, ``rd83``, ``rd90``
      - 12.5 and 25.0, 12.0 and 24.0, 11.1 and 22.2 ns
-     - revision D, metal-only change on the ``rc`` layout
+     - revision D, metal-only change on the ``rc`` layout, withdrawn
      - 0 from ``rc`` (pins of 21 spare cells and the version tie moved)
      - ``signoff/tdp_d80.toml``, ``tdp_d83.toml``, ``tdp_d90.toml``
+   * - ``re80``, ``re83``, ``re90``
+     - 12.5 and 25.0, 12.0 and 24.0, 11.1 and 22.2 ns
+     - revision E, ECO round 1 on the ``rc`` layout
+     - 33 of 54,616 from ``rc`` (33 added)
+     - ``signoff/tdp_e80.toml``, ``tdp_e83.toml``, ``tdp_e90.toml``
 
 Revision B
 ----------
@@ -252,6 +257,8 @@ The spare cells draw only leakage, since every input is tied, and add no switchi
 Revision D
 ----------
 
+Revision D is withdrawn and was never shipped, and revision E replaces it (section Revision E). What it found for the base layers, that no spare cell of revision C stands near enough to the register file's weak drivers and ungated ``cfg_clk`` leaves, led to revision E's new spare clusters.
+
 Revision D is not signed off. Its layout misses the slew limit at 10 pins and the clock insertion-delay limit by 7 ps (section Timing, clock and power below), so its views and these notes stand for the best layout, attempt 4, and are marked not signed off. Revision D adds one status bit and its interrupt enable, and changes nothing else that host software sees. Its base layers are revision C's: the same cells stand in the same places, fill included, and only the masks mcon, met1, via, met2, via2 and met3 differ. These six masks are the mask set of the change; the per-layer XOR against revision C's GDS finds 56, 100, 110, 140, 160 and 80 differing shapes on them and none on any other layer (``make revd-masks``). Its routed DEF has SHA-256 ``d26947d64d74dc1f...`` and its GDS ``6d60a7adff4909a5...``.
 
 .. list-table::
@@ -443,6 +450,408 @@ Revision D has one layout, judged at each speed grade with that grade's constrai
      - 199.2 mW
 
 The change's new sinks add load to two clock nets. On ``clknet_leaf_3_cfg_clk_tap_registers`` the seven registers of revision C move from 3.469 to 3.500 to 3.504 ns at ss_100C_1v60 and the two new ones arrive at 3.507 ns, over the 3.5 ns limit by 7 ps; on ``clknet_leaf_30_clk_tap_east_10`` the fifteen registers move 16 ps to about 3.149 ns and the new one arrives at 3.150 ns (every sink at three corners in ``runs/revd_clock_sinks.txt``). The slew limit fails at 10 pins: 1.20 ns at the output of ``u_regs._1426_``, the ``a31oi_1`` that ends the interrupt's OR, and 1.011 ns on the ``STATUS`` write strobe ``u_regs._0594_``, against 1.0 ns. ``irq`` and every register of revision C work as in the Interface at the speed grades above, since setup and hold pass with these slews, but the slews are outside the library's characterised range. The hand-off views read back at 0.0 ps at every corner and mode from the project's constraints and from the worst slacks of the ``--record`` run (``make views-check-d80`` and ``views-signoff-check-d80``; the checks at 12.0 and 11.1 ns are listed in the README). The spare map with the used cells, the version tie table and the pattern set are in each set of views.
+
+
+Revision E
+----------
+
+Revision E is the shipped form of the pixel-reset event. It has the function of revision D and reads ``ID`` 0x54445004, so that a revision E part is not taken for revision D's netlist, views or patterns. It is an all-layer change on revision C's routed database, made as ECO round 1 on that layout. Eight new cells carry the function beside the logic they join, and its three new flip-flops are on the scan chains. Three spare clusters are added where revision D found no spare near enough. ``ID`` bits 1 and 2 change by moving the nets of their version tie cells, so that bits 3:0 read 0x4. The cells, their connections and places are listed in the Specification, section Revision E: pixel reset event, all-layer. No cell of revision C is resized, moved or removed, and the pins, macros, taps and power grid are revision C's. Every clock net keeps its wires, and three of them gain a branch to a new sink. The routed DEF has SHA-256 ``8845a0d8ab968b5f...`` and the GDS ``4c82a1306bff227d...``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Revision C
+     - Revision D
+     - Revision E
+   * - ``ID``
+     - 0x54445002
+     - 0x54445003
+     - 0x54445004
+   * - ``STATUS`` bit 6
+     - reads 0
+     - ``pixel_reset_seen`` (Interface, section Registers)
+     - as in revision D
+   * - ``IRQ_ENABLE`` bit 6
+     - reads 0, writes ignored
+     - enables ``STATUS`` bit 6 onto ``irq``, reset to 0 by ``cfg_rst_n``
+     - as in revision D
+   * - ``irq``
+     - status bits 5:0 with their enables
+     - status bits 6:0 with their enables
+     - status bits 6:0 with their enables
+
+Bit 6 of ``STATUS`` and ``IRQ_ENABLE`` is present wherever ``ID`` reads 0x54445003 or above, in revisions D and E. Firmware should write 0x40 to ``STATUS`` once at start, as for revision D, because the bit can read 1 after power-up. A driver written for revision C runs on revision E unchanged, since bit 6 of ``IRQ_ENABLE`` resets to 0.
+
+The routed netlist is proved equal to revision E's RTL. Revision E's RTL differs from revision C's netlist at ``ID`` bits 1 and 2 alone, and, with those two ties moved, at ``irq`` and read data bit 6 alone. The equivalence checker stops after its witnesses, and both proofs against revision C leave 33,309 points undecided, so the first does not meet the rule that no point outside the list of changed points stays undecided (run record of revision E, section What was not run).
+
+Mask set
+~~~~~~~~
+
+The base layers change with the new cells. The per-layer XOR of revision E's GDS against revision C's (``make reve-masks``, every layer allowed and counted) finds 27 of the 51 layers changed. The table gives the 22 layers whose shapes differ, with the number of differing shapes on each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - GDS layer
+     - Differing shapes
+   * - ``nwell.pin``
+     - 64/16
+     - 150
+   * - ``nwell``
+     - 64/20
+     - 4
+   * - ``diff``
+     - 65/20
+     - 104
+   * - ``poly.short``
+     - 66/15
+     - 6
+   * - ``poly``
+     - 66/20
+     - 172
+   * - ``licon1``
+     - 66/44
+     - 752
+   * - ``li1.pin``
+     - 67/16
+     - 207
+   * - ``li1``
+     - 67/20
+     - 367
+   * - ``mcon``
+     - 67/44
+     - 883
+   * - ``met1.pin``
+     - 68/16
+     - 301
+   * - ``met1``
+     - 68/20
+     - 3,037
+   * - ``via``
+     - 68/44
+     - 4,204
+   * - ``met2``
+     - 69/20
+     - 3,299
+   * - ``via2``
+     - 69/44
+     - 1,903
+   * - ``met3``
+     - 70/20
+     - 1,363
+   * - ``via3``
+     - 70/44
+     - 738
+   * - ``met4``
+     - 71/20
+     - 316
+   * - ``nsdm``
+     - 93/44
+     - 4
+   * - ``psdm``
+     - 94/20
+     - 11
+   * - ``npc``
+     - 95/20
+     - 31
+   * - ``pwell.pin``
+     - 122/16
+     - 149
+   * - ``outline``
+     - 236/0
+     - 24
+
+The other five changed layers, ``nwell.label``, ``pwell.label``, ``li1.label``, ``met1.label`` and ``text``, differ in their texts alone. Every remaining layer is identical to revision C's, so ``via4`` and ``met5`` keep revision C's masks. The differences on the base layers lie within the register file's area, between (1,769.26 um, 1,846.80 um) and (1,891.06 um, 2,002.04 um). On the metal layers they reach further with the nets routed again, between (1,552.57 um, 1,523.89 um) and (2,176.30 um, 2,171.09 um).
+
+Scan chains
+~~~~~~~~~~~
+
+Each new flip-flop is stitched between a flip-flop beside it and the one that followed that flip-flop in revision C's order. Each new link holds in shift mode at ff_n40C_1v95 on the parasitics of the 11.1 ns judging run (``make reve-chain-links``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - New flip-flop
+     - Stitched between
+     - Hold slack in shift, into and out of the new flip-flop
+   * - 7
+     - ``u_regs.pixel_reset_seen$_DFF_PP0_``
+     - ``u_regs.committed_set[82]$_DFF_P_`` and ``u_regs.read_data[1]$_DFF_PP0_``
+     - 0.258 and 0.477 ns
+   * - 7
+     - ``u_regs.irq_enable[6]$_DFF_PP0_``
+     - ``u_regs.irq_enable[0]$_DFF_PP0_`` and ``u_regs.irq_enable[5]$_DFF_PP0_``
+     - 0.330 and 0.398 ns
+   * - 3
+     - ``u_regs.pixel_reset_delayed_n$_DFF_P_``
+     - ``u_cand_queue.exposure_miss_limit[4][1]$_DFFE_PP_`` and ``u_cand_queue.exposure_miss_limit[5][1]$_DFFE_PP_``
+     - 0.271 and 0.256 ns
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Shift clock
+     - Flip-flops (revision C)
+   * - 0 to 2, 4 and 5
+     - ``clk``
+     - 1,679 each
+   * - 3
+     - ``clk``
+     - 1,680 (1,679)
+   * - 6
+     - ``clk``
+     - 1,680
+   * - 7
+     - ``cfg_clk``
+     - 310 (308)
+   * - Total
+     -
+     - 12,065 (12,062)
+
+The longest chain stays at 1,680 flip-flops, so the load length of the scan protocol (Interface, section Scan) stays 1,680 shift cycles and the chain test 3,368 cycles. Chain 3 now takes no fill bits. A shift through chain 7 takes 310 cycles, so its unload ends on shift cycle 309 and each load starts with 1,370 fill bits for it. ``make reve-scan-shift`` shifts through all eight chains of the routed netlist with no mismatch.
+
+New spare clusters
+~~~~~~~~~~~~~~~~~~
+
+The three new clusters are of revision C's kinds, and each has a tie cell that holds its inputs. They stand beside the drivers and clock leaves that revision D could not reach with a spare cell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cluster
+     - Cells
+     - Place
+   * - ``spare_s85`` (small)
+     - two each of ``inv_2``, ``nand2_1`` and ``nor2_1``, and one ``conb_1``
+     - beside the ``a31oi_1`` ``u_regs._1426_`` that ends the interrupt's OR
+   * - ``spare_s86`` (small)
+     - two each of ``inv_2``, ``nand2_1`` and ``nor2_1``, and one ``conb_1``
+     - beside the ``and3_1`` ``u_regs._1295_`` that drives the ``STATUS`` write strobe
+   * - ``spare_f31`` (full)
+     - the full cluster of revision C, two ``sdfrtp_1`` included
+     - beside the register file's ungated ``cfg_clk`` leaves
+
+The two spare flip-flops of ``spare_f31`` stay on their tie, on no clock net and no scan chain, like those of revision C. Clocked from ``clknet_leaf_2_cfg_clk_tap_registers``, they put the latest ``cfg_clk`` arrival at 3.525 ns at ss_100C_1v60, over the 3.5 ns limit (run record of revision E, section Attempts). Revision C's 783 spare cells are unchanged, and revision E uses none of them, so all 808 spare and tie cells of the 119 clusters are unused. The table gives the spares left by type and their reach (``make reve-spare-reach``, measured and not a target).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Type
+     - Left
+     - Worst distance from a logic cell
+     - Reach
+   * - Inverter
+     - 123
+     - 145.0 um
+     - 150 um
+   * - NAND2
+     - 123
+     - 147.0 um
+     - 150 um
+   * - NOR2
+     - 123
+     - 145.2 um
+     - 150 um
+   * - AND2, OR2, AOI21, OAI21
+     - 32 each
+     - 287.8 to 290.4 um
+     - 300 um
+   * - MUX2, XOR2, XNOR2
+     - 32 each
+     - 288.2 to 290.6 um
+     - 300 um
+   * - Buffer
+     - 32
+     - 289.9 um
+     - 300 um
+   * - Flip-flop with reset
+     - 64
+     - 288.1 um
+     - 300 um
+
+The worst distances are those of revision C, and no logic cell lies beyond the reach of any type. In the register file 4 small and 2 full clusters hold 47 spare cells, and its worst distances to a small and to a full cluster are 141.8 um and 285.6 um.
+
+Test patterns
+~~~~~~~~~~~~~
+
+``make reve-patterns`` makes revision E's stuck-at patterns from its routed netlist as for revision C (section Stuck-at test patterns). All 12,065 flip-flops are on the eight chains, so the generator takes no flip-flop as unknown for being off a chain. No spare cell is in use, and the faults of the spare cells and their ties are counted apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Revision C
+     - Revision E
+   * - Detected by the chain test
+     - 94,241
+     - 94,174
+   * - Detected by capture
+     - 321,879
+     - 321,930
+   * - Proved redundant
+     - 713
+     - 713
+   * - Untestable for a stated cause
+     - 15,716
+     - 15,724
+   * - Aborted
+     - 2
+     - 2
+   * - Undetected
+     - 4,611
+     - 4,693
+   * - Counted faults
+     - 437,162
+     - 437,236
+   * - Faults of the spare cells and their ties, counted apart
+     - 4,724
+     - 4,876
+   * - Fault coverage
+     - 95.19 %
+     - 95.17 %
+   * - Test coverage
+     - 95.34 %
+     - 95.32 %
+   * - Patterns
+     - 3,653
+     - 3,633
+   * - Test cycles, with the chain test of 3,368
+     - 6,144,061
+     - 6,110,441
+   * - Test time at 25 MHz
+     - 245.8 ms
+     - 244.4 ms
+
+The undetected faults of revision E fall into the same two causes as those of revision C (4,323 and 370, against 4,231 and 380).
+
+Timing, clock and power
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Revision E has one layout, judged at each speed grade with that grade's constraints (``signoff/tdp_e80.toml``, ``tdp_e83.toml``, ``tdp_e90.toml``). The columns give the figures of its ``--record`` sign-off runs, port slack on their parasitics, and the clock at three corners on the parasitics of the 11.1 ns judging run (``make reve-judge``, ``make reve-clock-sinks``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``re80``, 12.5 and 25.0 ns
+     - ``re83``, 12.0 and 24.0 ns
+     - ``re90``, 11.1 and 22.2 ns
+   * - Sign-off
+     - SIGNOFF PASS tdp_e80, 31 checks, ``frozen`` and the budget goal included; release run SIGNOFF PASS, 31 checks, ``record`` included and ``lock`` not applicable, since run 09's checkout has no lock beside it (run 09, at 7c94ad2)
+     - SIGNOFF PASS tdp_e83, 31 checks, ``frozen`` and the budget goal included; release run SIGNOFF PASS, 31 checks, ``record`` included and ``lock`` not applicable, since run 09's checkout has no lock beside it (run 09, at 7c94ad2)
+     - SIGNOFF PASS tdp_e90, 31 checks, ``frozen`` and the budget goal included; release runs SIGNOFF PASS, 32 checks, ``record`` and ``lock`` included (at 84f11a9), and SIGNOFF PASS, 31 checks, ``record`` included and ``lock`` not applicable (run 09, at 7c94ad2)
+   * - Setup slack, ss_100C_1v60; hold slack, ff_n40C_1v95 and ss_100C_1v60
+     - +1.064 ns (shift mode, ``cfg_rst_n`` to ``s_axil_awready``); +0.075 and +0.566 ns
+     - +1.045 ns; +0.075 and +0.566 ns
+     - +0.145 ns; +0.075 and +0.566 ns
+   * - Port setup slack at ss_100C_1v60: pixel bus, track stream, AXI4-Lite
+     - +2.368, +2.483, +5.381 ns
+     - +1.868, +1.983, +4.381 ns
+     - +0.968, +1.083, +2.581 ns
+   * - Mean clock arrival at the registers, ``clk`` and ``cfg_clk`` (the port budgets' reference)
+     - 2.939 and 3.194 ns (ss_100C_1v60), 1.695 and 1.832 ns (tt_025C_1v80), 1.163 and 1.245 ns (ff_n40C_1v95)
+     - the same
+     - the same
+   * - Insertion delay and skew over both clocks, ss_100C_1v60 (revision C)
+     - 2.950 to 3.497 ns, 0.547 ns (2.950 to 3.478 ns, 0.528 ns)
+     - the same
+     - the same
+   * - The same at tt_025C_1v80 and ff_n40C_1v95
+     - 1.661 to 2.040 ns; 1.116 to 1.396 ns
+     - the same
+     - the same
+   * - Static IR drop, ``VDD`` and ``VSS``
+     - 0.95 % and 1.03 %
+     - 0.97 % and 1.05 %
+     - 1.01 % and 1.10 %
+   * - Power on the workload, tt_025C_1v80
+     - 185.0 mW
+     - 189.7 mW
+     - 199.2 mW
+
+Each of the three clock nets with a new sink keeps every wire and gains one branch. The table gives the late arrival over each net's sinks before and after the change, with the register file's two ungated ``cfg_clk`` leaves, which gain no sink, for comparison (``make reve-clock-sinks`` lists every sink at three corners).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Sinks
+     - ss_100C_1v60, before and after
+     - tt_025C_1v80, before and after
+     - ff_n40C_1v95, before and after
+   * - ``clknet_2_1_0_cfg_clk_tap_registers``
+     - ``pixel_reset_seen`` alone (the net also drives the buffer of leaves 2 and 3)
+     - none, 3.264 ns
+     - none, 1.912 ns
+     - none, 1.313 ns
+   * - ``u_regs._0017_`` (gated, ``IRQ_ENABLE`` byte 0)
+     - 6, and ``irq_enable[6]``
+     - 3.361 to 3.362 ns, 3.438 to 3.439 ns
+     - 1.917 ns, 1.959 to 1.960 ns
+     - 1.297 ns, 1.323 ns
+   * - ``clknet_leaf_9_clk_tap_east_7``
+     - 28, and ``pixel_reset_delayed_n``
+     - 3.104 to 3.108 ns, 3.133 to 3.137 ns
+     - 1.817 to 1.820 ns, 1.834 to 1.837 ns
+     - 1.258 to 1.260 ns, 1.267 to 1.270 ns
+   * - ``clknet_leaf_2_cfg_clk_tap_registers``
+     - 5
+     - 3.474 ns, 3.497 ns
+     - 2.029 ns, 2.040 ns
+     - 1.390 ns, 1.396 ns
+   * - ``clknet_leaf_3_cfg_clk_tap_registers``
+     - 7
+     - 3.469 to 3.470 ns, 3.493 ns
+     - 2.027 ns, 2.038 ns
+     - 1.388 to 1.389 ns, 1.394 ns
+
+The latest ``clk`` sink is unchanged at 3.340 ns, and the latest ``cfg_clk`` sink, at 3.497 ns, is 3 ps inside the 3.5 ns limit. The register file's leaves moved 23 ps without a sink of their own, 10 ps of it from the ``inv_6`` that drives ``pixel_reset_seen`` and the rest from the coupling of nets routed again beside the ``cfg_clk`` tree. The gated ``IRQ_ENABLE`` clock moved 76 ps for the 73 um branch to bit 6 and stays 61 ps inside the limit. The clock slew on the changed clock nets is at most 131 ps at tt_025C_1v80 (``u_regs._0017_``), against the limit of 150 ps.
+
+Every net of the change, the 26 routed again and the 3 clock nets, stays under the constraints' 1.0 ns slew limit at every corner on the judging run's parasitics (``make reve-net-slews`` lists every net at three corners). The two weak drivers that revision D overloaded each drive one new gate beside them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Function
+     - ss_100C_1v60
+     - tt_025C_1v80
+     - ff_n40C_1v95
+     - Revision D, ss_100C_1v60
+   * - ``u_regs.pixel_reset_seen``
+     - the sticky bit, worst at the ``irq`` gate ``u_regs.eco_irq_next``
+     - 0.766 ns
+     - 0.458 ns
+     - 0.319 ns
+     -
+   * - ``u_regs.pixel_reset_event``
+     - the set term
+     - 0.559 ns
+     - 0.297 ns
+     - 0.202 ns
+     -
+   * - ``u_regs._0121_``
+     - the read of ``IRQ_ENABLE``, into the read term of bit 6
+     - 0.522 ns
+     - 0.306 ns
+     - 0.211 ns
+     -
+   * - ``u_regs._0594_``
+     - the ``STATUS`` write strobe, from the ``and3_1`` ``u_regs._1295_``
+     - 0.450 ns
+     - 0.277 ns
+     - 0.203 ns
+     - 1.011 ns
+   * - ``u_regs._0725_``
+     - the end of the interrupt's OR, from the ``a31oi_1`` ``u_regs._1426_``
+     - 0.247 ns
+     - 0.152 ns
+     - 0.111 ns
+     - 1.20 ns
 
 
 Clocks

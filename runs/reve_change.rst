@@ -122,7 +122,7 @@ The new flip-flops are stitched where ``eco/reve/chain_insertions.txt`` lists th
 Proofs
 ------
 
-The routed netlist proves equal to revision E's RTL (complete, exit 0 after 57 s, ``make eqcheck-eco ECO_REVISION=reve``). Revision E's RTL against revision C's routed netlist fails at ``read_data[1]`` and ``read_data[2]`` alone, the ``ID`` bits that change, and with the ties of bits 1 and 2 moved as revision E has them at ``irq`` and ``read_data[6]`` alone; in both the three new registers of the RTL have no partner (``make reve-proof-against-c``). The checker stops after its witnesses, and both proofs leave 33,309 points undecided, so the first fails the project's rule that no point outside the list stays undecided; revision D's first proof had decided every point. This stands open (section What was not run).
+The routed netlist proves equal to revision E's RTL (complete, exit 0 after 57 s, ``make eqcheck-eco ECO_REVISION=reve``). Revision E's RTL against revision C's routed netlist fails at ``read_data[1]`` and ``read_data[2]`` alone, the ``ID`` bits that change, and with the ties of bits 1 and 2 moved as revision E has them at ``irq`` and ``read_data[6]`` alone; in both the three new registers of the RTL have no partner (``make reve-proof-against-c``). The checker stops after its witnesses, and both proofs leave 33,309 points undecided, so the first fails the project's rule that no point outside the list stays undecided; revision D's first proof had decided every point. Three variants of the checker's job were tried on run 09's synthesis (a larger limit on reported differences, and the checker's point-by-point search with and without registers paired one to one): the first left the same 33,309 points, and the checker refused the other two for this design, whose RTL leaves an x that only free registers allow (closing lines in ``tools/logs/proof-against-c.txt``). This stands open (section What was not run).
 
 Masks
 -----
@@ -142,7 +142,7 @@ Test patterns
 Sign-off
 --------
 
-The three configurations ran with ``--record`` in the project folder on attempt 3's layout and the views of commit 75216ff, two at a time, from 16:45 to 17:54 on 2026-12-24, and each gave SIGNOFF PASS with 31 checks, ``frozen`` against revision C (with the five new registers named under ``except``) and the 1 % budget goal (0.060 %) included (excerpts in ``runs/reve_signoff.txt``, figures in ``runs/signoff.csv``). The ``--release`` runs followed at commits 84f11a9 (``tdp_e90``) and 49e9c8c (``tdp_e80``, ``tdp_e83``), again two at a time, with ``record`` compared against those figures.
+The three configurations ran with ``--record`` in the project folder on attempt 3's layout and the views of commit 75216ff, two at a time, from 16:45 to 17:54 on 2026-12-24, and each gave SIGNOFF PASS with 31 checks, ``frozen`` against revision C (with the five new registers named under ``except``) and the 1 % budget goal (0.060 %) included (excerpts in ``runs/reve_signoff.txt``, figures in ``runs/signoff.csv``). The ``--release`` runs followed, again two at a time, at commit 84f11a9 (``tdp_e90`` and ``tdp_e80``) and 49e9c8c (``tdp_e83``), with ``record`` compared against those figures. ``tdp_e90``'s gave SIGNOFF PASS with 32 checks, ``lock`` and ``record`` included. The machine was shut down while ``tdp_e80``'s and ``tdp_e83``'s were still running, before their verdicts, so their release runs were made again in run 09 (section Run 09): SIGNOFF PASS with 31 checks each, ``record`` included, the figures equal to the recorded ones, and ``lock`` not applicable there, since run 09's checkout has no lock beside it.
 
 .. list-table::
    :header-rows: 1
@@ -170,9 +170,70 @@ The three configurations ran with ``--record`` in the project folder on attempt 
 
 The worst setup figure at 12.5 ns is a shift-mode path from the ``cfg_rst_n`` pin to ``s_axil_awready``, 72 ps tighter than in revisions C and D (+1.136 ns), because the register domain's reset net gained the reset pins of the two new ``cfg_clk`` registers and was routed again whole. The record runs of ``tdp_e80`` and ``tdp_e90`` read the configurations of commit 75216ff, whose ``[frozen]`` reason still described the spare flip-flops as clocked; the reason was corrected before the run of ``tdp_e83`` and the release runs, and it does not enter any figure. While ``tdp_e83``'s record run was starting, a make run rewrote ``build/ecoe/final.def`` with identical content (SHA-256 unchanged), after a shared script changed; the run's figures match the others, and later runs touch the layout only through make targets that leave it alone.
 
+Run 09
+------
+
+Run 09 is ``make signoff-revision ECO_SIGNOFF_OPTIONS=--release`` (revision E, the default) on a clean checkout of commit 7c94ad2 with an empty build folder, on 15 cores, with no other sign-off run on the machine; CI ran beside it on another clean checkout for 20 minutes, while the ECO rounds ran. It began at 18:31:27 on 2026-12-24 and ended at 23:56:30, after 325 minutes (5 hours 25 minutes), with exit status 2, from the two own checks that failed (below).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - DEF SHA-256
+     - GDS SHA-256
+     - As recorded
+   * - Run 04 (80 MHz)
+     - ``3c58e1015577e005...``
+     - ``f53e56fbec3f3e08...``
+     - yes
+   * - 90 MHz round 1
+     - ``b6f6c16b7b01c8f9...``
+     - ``5400c3ce212e8057...``
+     - yes
+   * - Revision B
+     - ``55ec6996d2c22a70...``
+     - ``947de822dd7f1e1d...``
+     - yes
+   * - Revision C
+     - ``f915b7d555625ab3...``
+     - ``2c5cf766d74789b0...``
+     - yes
+   * - Revision E
+     - ``8845a0d8ab968b5f...``
+     - ``4c82a1306bff227d...``
+     - yes (``make reve-recorded``)
+
+Times, from the build folder's files and the log: the 80 MHz layout in 5 minutes; run 04's sign-off run, whose parasitics the 90 MHz round reads, in 64 minutes; the 90 MHz, revision B and revision C rounds in 19; revision E's patched copy, synthesis and round in 9; its three view sets in 35; its own checks, one after another, in 77 (the pattern generator in 18 minutes and the replay in about 17); then its three ``--release`` runs, two at a time, of 55, 58 and 60 minutes.
+
+Run 04's sign-off run in this target serves only for its parasitics. It gave SIGNOFF FAIL on ``rebuilt``, since the target builds no views of revision A before it (``there is no file build/views/r80/*.lef``), with the other 29 checks passing and ``lock`` not applicable; the target does not judge that verdict.
+
+Revision E's own checks passed but two. ``reve-proof-against-c`` failed as it does in the development build, at the listed points with 33,309 points undecided (section Proofs). ``reve-clock-sinks`` failed because revision C's judging run, whose parasitics it compares against, was made by no target before it (``no build/ecoc/judge/parasitics/ss_100C_1v60.spef``); in the development build that run had been made by hand. ``flow/reve.mk`` now makes it where it is missing. In run 09's checkout, ``make build/ecoc/judge/report.json`` and ``make reve-clock-sinks`` were then run by hand beside the last sign-off run: revision C's judging run passed its three checks (parasitics, slack and clocks, as ``--only`` asks), and the clock per sink came out equal line for line to the recorded report (``runs/reve_clock_sinks.txt``), ``cfg_clk``'s latest sink 3.497 ns against revision C's 3.478 ns. The patterns and the fault list came out as in the views (``make reve-patterns-views``), the replay of every pattern and the chain test passed with its two cases, and the judging run at 11.1 ns gave the recorded clock (``cfg_clk`` latest 3.497 ns, skew 0.547 ns), the recorded slews of every changed net and the recorded chain-link hold (0.256 ns and more).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Run 09 (``--release``)
+     - Setup, hold (ns), power (mW), run 09
+     - As recorded (``--record``)
+   * - ``tdp_e80``
+     - SIGNOFF PASS, 31 passed, ``record`` included; ``lock`` not applicable
+     - +1.064, +0.075, 185.0
+     - SIGNOFF PASS, +1.064, +0.075, 185.0
+   * - ``tdp_e83``
+     - SIGNOFF PASS, 31 passed, ``record`` included; ``lock`` not applicable
+     - +1.045, +0.075, 189.7
+     - SIGNOFF PASS, +1.045, +0.075, 189.7
+   * - ``tdp_e90``
+     - SIGNOFF PASS, 31 passed, ``record`` included; ``lock`` not applicable
+     - +0.145, +0.075, 199.2
+     - SIGNOFF PASS, +0.145, +0.075, 199.2
+
+The excerpts are in ``runs/reve_signoff.txt``.
+
 What was not run
 ----------------
 
 * The first proof against revision C leaves 33,309 points undecided, and no way was found to make the checker decide them after its witnesses. The complete proof of the routed netlist against revision E's RTL and the frozen-database check, which finds every difference from revision C's netlist within the listed cells, pins and nets, cover the rest of the design, but that is not the order's proof.
 * A delay stage of spare inverters or a buffer ahead of the new registers, which revision D's review (row M4) asked about, was not tried here either: attempt 3 meets the limit without one.
-* ``make signoff`` was not run as a whole, and neither was run 09, ``make signoff-revision`` for revision E from a clean checkout with an empty build folder: from its parts (run 04's layout and sign-off run, the 90 MHz, B and C rounds, revision E's round, views, own checks with the patterns and a 30-minute replay, and three sign-off runs two at a time) it takes about 3 to 3.5 hours on 15 cores, which did not fit beside the sign-off runs. The rounds of every revision were run again in the development build instead, and gave their DEF and GDS byte for byte (run table, row rebuild 1.5).
+* ``make signoff`` was not run as a whole. Run 09 measured ``make signoff-revision`` for revision E (section Run 09), but with ``reve-clock-sinks`` failing for its missing input; the corrected target was not run again from a clean checkout.

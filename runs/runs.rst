@@ -255,4 +255,14 @@ Each row is a deciding run of the layout flow; its record is in this folder. Sla
      - not judged
      - not measured
      - not judged
-     - DEF and GDS of every round byte for byte as recorded; this is not run 09, the clean-checkout run of ``make signoff-revision``, which was not made
+     - DEF and GDS of every round byte for byte as recorded
+   * - r09
+     - release 1.5's revision E, rebuilt from a clean checkout of 7c94ad2 with an empty build folder
+     - routed, ``make signoff-revision ECO_SIGNOFF_OPTIONS=--release``: run 04, the 90 MHz, revision B, C and E chains, revision E's views, own checks and three ``--release`` runs
+     - +1.064 / 0 (12.5 ns), +0.145 / 0 (11.1 ns)
+     - +0.075
+     - 0
+     - clean
+     - not measured, 33 cells on ECOC 1
+     - as ECOE 3
+     - same DEF and GDS for all five layouts; SIGNOFF PASS in all three ``--release`` runs, figures equal to the record; own checks pass but the proof against revision C (listed) and ``reve-clock-sinks``, whose input no earlier target made (mended in ``flow/reve.mk``, run by hand in the checkout: equal to the recorded report); 325 minutes (``runs/reve_change.rst``, section Run 09)
