@@ -8,3 +8,4 @@ Katoomba-TDP
    interface
    integration
    design_review
+   release_history
