@@ -17,6 +17,9 @@ PNR_ECO_HOLD_OPTIONS = -hold_missed_only
 # The detailed router cures antenna violations with diodes and load gates too, which a round that must add only its
 # listed cells can't take, so such a round asks for metal bridges alone.
 PNR_ECO_ROUTE_BRIDGES = -bridge_antennas
+# The tree builder delays a whole tree where paths into a later tree would miss hold, which spends the compact
+# derivative's insertion delay on what hold repair mends later with a few buffers.
+PNR_TREE_OPTIONS = -no_tree_balance
 
 # simulation
 SIM_TOOL = poppy
