@@ -5,8 +5,13 @@ array set option {
     -parameters {}
     -hold {}
     -remove {}
+    -cut {}
     -budget 3600
     -threads 4
+}
+# the make include's prove takes no cut, so a caller names its files of cut points in the environment
+if {[info exists env(EQUIV_CUT_POINTS)]} {
+    set option(-cut) $env(EQUIV_CUT_POINTS)
 }
 set words $argv
 while {[llength $words] && [lindex $words 0] ne "--"} {
@@ -49,9 +54,156 @@ foreach port $option(-remove) {
         error "no output $port in $option(-netlist)"
     }
 }
+
+# cut points: the data input of each listed register becomes a free input of the same name on both sides
+proc cut_points {files} {
+    set points {}
+    foreach name $files {
+        set channel [open $name]
+        foreach line [split [read $channel] "\n"] {
+            set line [string trim $line]
+            if {$line eq "" || [string index $line 0] eq "#"} {
+                continue
+            }
+            if {![regexp {^(.+):data$} $line -> instance]} {
+                error "cut point $line of $name is not a register's data input"
+            }
+            regexp {^([^$]+)} $instance -> register
+            set input cut_[string trim [regsub -all {[^A-Za-z0-9]+} $register _] _]
+            if {[dict exists $points $instance]} {
+                continue
+            }
+            dict set points $instance [list $register $input]
+        }
+        close $channel
+    }
+    return $points
+}
+
+proc add_inputs {text top inputs} {
+    if {![regexp -indices "\\mmodule\\s+$top\\s*\\(" $text open]} {
+        error "no module $top"
+    }
+    set text [string replace $text [lindex $open 1] [lindex $open 1] "([join $inputs {, }], "]
+    regexp -indices -start [lindex $open 1] {\);} $text close
+    set declarations [join [lmap input $inputs {format "  input %s;" $input}] "\n"]
+    return [string replace $text [lindex $close 1] [lindex $close 1] ";\n$declarations"]
+}
+
+proc cut_netlist {text top points} {
+    dict for {instance cut} $points {
+        set name "\\$instance "
+        set start [string first $name $text]
+        if {$start < 0 || [string first $name $text [expr {$start + 1}]] >= 0} {
+            error "no single instance $instance in the netlist"
+        }
+        set end [string first ");" $text $start]
+        set pin [string first ".D(" $text $start]
+        if {$pin < 0 || $pin > $end} {
+            error "no data pin D on $instance in the netlist"
+        }
+        set from [expr {$pin + 3}]
+        if {![regexp -indices -start $from {\A\s*(\\\S+\s+|[^\s)]*)\s*\)} $text connection]} {
+            error "no net on pin D of $instance in the netlist"
+        }
+        set text [string replace $text $from [expr {[lindex $connection 1] - 1}] [lindex $cut 1]]
+        puts "proof: cut $instance:data of the netlist at input [lindex $cut 1]"
+    }
+    return [add_inputs $text $top [lmap {instance cut} $points {lindex $cut 1}]]
+}
+
+# the reference holds each register as one word cell, named by the net on its Q pin
+proc cut_reference {text top points} {
+    set lines [split $text "\n"]
+    set cuts {}
+    dict for {instance cut} $points {
+        lassign $cut register input
+        set bit {}
+        if {![regexp {^(.+)\[(\d+)\]$} $register -> net bit]} {
+            set net $register
+        }
+        set low 0
+        regexp "\\n\\s*wire\\s+\\\[(\\d+):(\\d+)\\\]\\s+\\\\[string map {. \\.} $net]\\s+;" $text -> high low
+        if {$bit eq ""} {
+            set bit $low
+        }
+        dict lappend cuts "\\$net " [list [expr {$bit - $low}] $input $instance]
+    }
+
+    set result {}
+    set done {}
+    set block {}
+    set count 0
+    foreach line $lines {
+        if {![llength $block]} {
+            if {[regexp {^  \\\$\S+\s} $line]} {
+                set block [list $line]
+            } else {
+                lappend result $line
+            }
+            continue
+        }
+        lappend block $line
+        if {$line ne "  );"} {
+            continue
+        }
+        set width 1
+        set data -1
+        set output {}
+        for {set index 0} {$index < [llength $block]} {incr index} {
+            set item [lindex $block $index]
+            regexp {^\s*\.WIDTH\(32'd(\d+)\)} $item -> width
+            if {[regexp {^\s*\.D\((.*)\)(,?)$} $item -> driver comma]} {
+                set data $index
+            }
+            regexp {^\s*\.Q\((.*)\),?$} $item -> output
+        }
+        if {$data >= 0 && [dict exists $cuts $output]} {
+            set word cut_word_[incr count]
+            set bits {}
+            for {set bit 0} {$bit < $width} {incr bit} {
+                lappend bits $word\[$bit\]
+            }
+            foreach item [dict get $cuts $output] {
+                lassign $item bit input instance
+                if {$bit >= $width} {
+                    error "cut point $instance lies past the $width bits of its register in the reference"
+                }
+                lset bits $bit $input
+                lappend done $instance
+                puts "proof: cut $instance:data of the reference at input $input"
+            }
+            lappend result "  wire \[[expr {$width - 1}]:0\] $word;" "  assign $word = $driver;"
+            lset block $data "    .D(\{[join [lreverse $bits] {, }]\})$comma"
+        }
+        lappend result {*}$block
+        set block {}
+    }
+    foreach instance [dict keys $points] {
+        if {$instance ni $done} {
+            error "no register of cut point $instance in the reference"
+        }
+    }
+    return [add_inputs [join $result "\n"] $top [lmap {instance cut} $points {lindex $cut 1}]]
+}
+
+set points [cut_points $option(-cut)]
+if {[dict size $points]} {
+    set text [cut_netlist $text $option(-top) $points]
+}
+
 set channel [open $work/in/netlist.v w]
 puts -nonewline $channel $text
 close $channel
+
+if {[dict size $points]} {
+    set channel [open $work/in/ref.v]
+    set reference_text [read $channel]
+    close $channel
+    set channel [open $work/in/ref.v w]
+    puts -nonewline $channel [cut_reference $reference_text $option(-top) $points]
+    close $channel
+}
 
 if {$option(-stages) ne ""} {
     file copy [exec realpath $option(-stages)] $work/in/stages
