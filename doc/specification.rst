@@ -971,3 +971,165 @@ A signal net that gains or loses a pin is routed again, and so are the nets whos
 Revision E's RTL is proved against revision C's netlist twice, because the equivalence checker stops at its first witness. With the version ties as they stand, the two must differ at ``ID`` bits 1 and 2 alone, and with the two ties moved as revision E has them, at ``irq`` and read data bit 6 alone. In both proofs the three new registers of the RTL have no partner.
 
 Revision E is judged at the same three speed grades as revisions B to D, 12.5, 12.0 and 11.1 ns for ``clk`` (25.0, 24.0 and 22.2 ns for ``cfg_clk``), on its one layout. Each attempt is first judged on sign-off's parasitics at 11.1 ns, the tightest grade.
+
+Compact derivative
+------------------
+
+The compact derivative is a second hard block, level ``tdps``, with revision E's function in a smaller outline. The readout ASIC carries four blocks of ``tdp``, each 7.155 mm2 at 45% utilization, and the next ASIC needs that area back. The derivative is implemented from RTL at 65% utilization, and every other requirement of ``tdp`` holds for it unchanged: the speed grades of 12.5, 12.0 and 11.1 ns, the slow corner with its uncertainties and derates, the port budgets, the clock limits, the pin edges, the routing and supply layers, the IR-drop limit and the two modes with full scan and clock gating. Revisions A to E keep their own layouts.
+
+Function and netlist
+~~~~~~~~~~~~~~~~~~~~
+
+The RTL is revision E's, made by make from the head RTL with the patches of revisions B and E, with no change of its own. ``ID`` reads 0x54445004 as in revision E, and its bits 3:0 come from version tie cells as in revision C (section Revision C: tapeout base). Firmware therefore needs nothing new. A derivative part is told apart from a revision E part by its LEF, GDS, hand-off views and pattern set, in the same way as revision C is told apart from revision B. The testbench is revision E's.
+
+The netlist is a full synthesis of that RTL with the flow's settings, in a build folder of the derivative's own. Spare cells, version ties and the scan swap come in during layout.
+
+Outline
+~~~~~~~
+
+The floorplan script of section Outline sizes the core with a target of 65% in place of 45%. For revision E's netlist the figures are as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Derivation
+     - Value
+   * - Macro area
+     - 9 x 683.1 um x 416.54 um
+     - 2.561 mm2
+   * - Cell area, flip-flops at their scan twins
+     - from the netlist, as in run 04
+     - about 0.592 mm2
+   * - Core area at 65%
+     - (2.561 + 0.592) mm2 / 0.65
+     - 4.851 mm2
+   * - Rows
+     - sqrt(4.851 mm2 / 1.5) / 2.72 um = 661.1
+     - 661, 1,797.92 um
+   * - Sites
+     - 1.5 x 1,797.92 um / 0.46 um = 5,862.8
+     - 5,863, 2,696.98 um
+   * - Die
+     - 2,696.98 + 32.2 um by 1,797.92 + 21.76 um
+     - 2,729.18 um x 1,819.68 um (4.966 mm2)
+
+The die lies inside the specification's window of 4.87 to 5.07 mm2. Taps, repair buffers, macro pin drivers and spare cells raise the utilization in placement by about one point, and the placement check holds the measured figure within 1.5 points of 65%.
+
+Macro arrangement
+~~~~~~~~~~~~~~~~~
+
+The released arrangement does not fit. Two rows of four macros are 4 x 683.1 um = 2,732 um wide without their gaps, more than the core's 2,697 um, and four rows of two leave 132 um of height for every channel. The nine macros therefore stand upright or mirrored in three rows of three, packed against the west edge, with a 50 um gap at the west edge and 60 um gaps between the columns. The columns take 2,169 um of the core's width and leave an east region about 468 um wide inside the halos. Turned macros (R90) would give two rows of four, but they lay the macro's met4 supply bars parallel to the met5 straps and stand its met4 pin stubs across the met4 direction, so they need a supply connection and a pin-access trial of their own. They are kept for a later trial.
+
+The macro's pins lie as described in section History cluster. Read data and read clock (``dout1``, ``clk1``) are on the top edge, the read address is split over the top edge (``addr1[1:0]``), the right edge (``addr1[6:2]``, ``csb1``) and the bottom edge (``addr1[8:7]``), and the write port is on the bottom edge (``din0``, ``wmask0``) and the left edge near the bottom (``clk0``, ``csb0``, ``web0``, ``addr0[8:2]``). An upright row (R0) reads from its top edge and a mirrored row (MX) from its bottom edge, so rows pair up round shared channels as in the released cluster. Most read-address pins and their ``buf_8`` drivers therefore stand in the column gaps and the write channels, as in ``tdp``. Two channel plans are judged at placement and global route, with a trial clock tree, before one is chosen.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From south to north
+     - Plan A, read channels in the middle and at the north edge
+     - Plan B, read channels at the south edge and between rows 2 and 3
+   * - First channel
+     - write channel, 80 um, for row 1's write port
+     - read channel, 130 um, for row 1's read port
+   * - Row 1
+     - R0, lanes 0, 1, 2
+     - MX, lanes 0, 1, 2
+   * - Second channel
+     - read channel, 200 um, rows 1 and 2
+     - write channel, 100 um, rows 1 and 2
+   * - Row 2
+     - MX, lanes 3 and 4 and the link store
+     - R0, lanes 3 and 4 and the link store
+   * - Third channel
+     - write channel, 100 um, rows 2 and 3
+     - read channel, 200 um, rows 2 and 3
+   * - Row 3
+     - R0, lanes 5, 6, 7
+     - MX, lanes 5, 6, 7
+   * - Last channel, at the north edge
+     - read channel, the rest (about 168 um), row 3
+     - write channel, the rest (about 118 um), row 3
+
+Lanes run from west to east in each row, and the link store takes the east column of row 2, at mid-height beside the east region, where the linker and the ``trk_`` pins are. The link store is turned so that the edge with its write clock, controls and address faces the linker in the east region: MY in plan B and R180 in plan A, which keep its read data on the side of its row's read channel and bring its write pins within about 100 um of the east region. A read channel of 200 um holds the lanes of two rows and the wires of their read data, and a write channel of 100 um the write buses of two rows, whose pins lie on the facing edges. As in the released cluster, each row's top edge lies 0.8 um above a line of the 6.9 um global-routing grid, so the heights above are nominal and move by up to 3.5 um.
+
+Plan B puts one read channel along the south edge, next to the clock pins' edge, and the other in the middle of the core, so the farthest lane flip-flops lie about 3.8 mm of route from the clock pins, against about 4.4 mm in plan A, where one read channel lies at the north edge. In both plans the farthest clock pins are the write clocks (``clk0``) of row 3's west macro, about 4.3 mm from the clock pins. Plan B also keeps the write buses off the south edge, where the clock, reset and scan pins sit. The choice is made on the figures of the trial.
+
+Regions and pins
+~~~~~~~~~~~~~~~~
+
+Each read channel holds the compander, read-data capture flip-flops, sorter and transport register of its lanes, with every capture flip-flop beside its ``dout1`` pin. The east region holds the matched filter and the peak detector at the height of the read channels, the candidate queue and the linker beside the link store, the report formatter at the east edge and the register block at the north edge under the AXI4-Lite pins. The placer places the units in these regions from the data flow, without fences, and the region of every unit is read from the placed database and shown in the floorplan picture.
+
+Every pin keeps the edge and the order of ``tdp`` (Integration notes, section Pins). The pixel pins, lanes 0 to 3, ``px_valid`` and ``px_sof`` and lanes 4 to 7 from south to north, are split at the lane boundary between the two read channels, and each group spreads over the height of its channel, alternating between met3 and met1. The ``trk_`` pins are on the east edge within 100 um of the link store's mid-height, the AXI4-Lite pins and ``irq`` on the north edge over the east half, and ``clk`` and ``cfg_clk`` on the south edge in the last 30 um before the southeast corner, with the resets and scan pins within 400 um of it.
+
+Macros lie on the manufacturing grid with 10 um halos and leave no standard-cell row under 14 um. Every address and mask pin gets its ``buf_8`` driver as in ``tdp``.
+
+Power grid
+~~~~~~~~~~
+
+The grid keeps the structure of section Power, with every met5 strap a supply pin at both the west and east edges. It is derived from the workload's measured power of revision E at 11.1 ns, 199.2 mW at the typical corner (revision E's sign-off run at 11.1 ns), which is 111 mA at 1.80 V, and sized for 130 mA. Of the measured power the macros take 72 mW, so the logic's share at the sizing current is 83 mA. It is drawn only in the channels and the east region, 2.29 mm2 of core beside the macros, at a mean of 36 mA/mm2.
+
+A met5 strap carries the current of the band of rows that it feeds, so a band over a channel carries more than a band over the macros. The straps are therefore 4.8 um wide at half the released pitch, 54.4 um for each net, and each band is 54.4 um high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Derivation
+     - Value
+   * - met5 straps of each net
+     - 1,797.92 um / 54.4 um
+     - 33
+   * - Strap resistance R
+     - 0.0285 ohm/sq x 2,729.2 um / 4.8 um
+     - 16.2 ohm
+   * - Band over a channel, logic at the mean density
+     - 36 mA/mm2 x 54.4 um x 2,697 um = 5.3 mA, I R / 8
+     - 10.7 mV
+   * - Band in a read channel that holds five lanes, if the lanes draw half the logic current
+     - 83 mA / 2 x 5/8 x 54.4 um / 200 um = 7.1 mA, plus 0.4 mA in the east region, I R / 8
+     - 15.1 mV
+   * - Band over a macro row
+     - three macros at 4.44 mA over 7.7 bands each, plus the east region's 0.9 mA, I R / 8
+     - 5.4 mV
+   * - Released straps (3.2 um at 108.8 um) over a channel, for comparison
+     - 10.6 mA x 24.3 ohm / 8
+     - 32 mV
+
+The uniform figure is held to half of the 40 mV met5 share, 20 mV, as in section met5 straps, and the worst band stays within it at the sizing current. The logic is denser than in ``tdp``. With its densest part taken at three times the mean, 109 mA/mm2, a met4 segment between met5 straps of its net (54.4 um) feeds 54.28 um of rows and carries 0.32 mA, which drops 0.06 mV over 1.6 ohm, and a met1 rail segment between met4 straps feeds two half rows and drops about 0.05 mV. Every channel is at least 77 um high, so at least one met5 strap of each net crosses it, and the met4 straps inside the channel join met5 there. The rails of a write channel are then fed every 54.28 um, as in the rest of the core, and not only from the column gaps 743 um apart. The met4 straps keep their width of 1.6 um and pitch of 54.28 um. Sign-off analyses the drop with the workload's activity, and its figure replaces these estimates.
+
+Clock trunks
+~~~~~~~~~~~~
+
+The trunks follow section Clock tree: inverters from the southeast pins to a tap over each column of each read channel, to the east region's taps, to the clock gates and to ``cfg_clk``'s gates and registers, with trees built only below the taps and delay cells balancing the branches. The derivative's trunk script finds the read channels and columns from the placed macros. Insertion delay and skew are measured over both clocks on sign-off's parasitics at ss_100C_1v60 with derates. The limits are 3.5 ns and 0.6 ns, and the latest arrival must stay at least 150 ps inside 3.5 ns, so that a later metal change that branches a clock net has room (revision C left 22 ps and revision E 3 ps). The flow's own extraction reads wide trunk wires about 1.5 times lower in resistance than sign-off's, so it is used to judge trials only. Every clock net meets 150 ps of clock slew at the typical corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part, slow corner
+     - Plan A
+     - Plan B
+   * - Route from the clock pins to the farthest lane flip-flops
+     - 4.4 mm
+     - 3.8 mm
+   * - Trunk of ``clkinv_16``, 0.3 to 0.42 ns/mm
+     - 1.32 to 1.85 ns
+     - 1.14 to 1.60 ns
+   * - Below the tap (two tree levels, a clock gate where there is one, the leaf buffer)
+     - about 1.5 ns
+     - about 1.5 ns
+   * - With the 5% late derate
+     - 2.97 to 3.52 ns
+     - 2.77 to 3.26 ns
+   * - Allowed, 3.5 ns less 150 ps
+     - 3.35 ns
+     - 3.35 ns
+
+Plan A can miss the headroom at the slow end of the range, and plan B keeps about 0.1 ns in hand there. A trial is accepted only if its routed clock on sign-off's parasitics stays within 3.35 ns. The macros' write clocks (``clk0``) hang on the tap of the nearest read channel's column, and the trial report lists them.
+
+Spares, version ties and scan
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Spare cells are placed with the logic, before the clock tree, in the clusters of section Revision C: tapeout base. Small clusters reach every logic cell within 150 um and full clusters within 300 um, full clusters also stand beside the register file, and all spares together are at most 2% of the standard cells. Each full cluster's two flip-flops are clocked from the tree from its first build, by the clock of the domain that they stand in, with data and reset held by the cluster's tie, and they are on the scan chains with their scan enable on ``scan_en``. A later metal change that needs a register then joins no clock net and keeps full scan. The spare map shows them in the third state of revision E, clocked and stitched but unused. ``ID`` bits 3:0 come from four tie cells beside the read multiplexer, as in revision C, each with a proof that moving its net flips that bit alone.
+
+Every flip-flop, spare flip-flops included, is a scan flip-flop on a chain of its own domain. The seven pixel-domain chains hold revision E's 11,755 pixel flip-flops and the pixel-domain spare flip-flops, balanced within two of each other, and chain 7 holds the register domain with its spares. The chain lengths, the chain test and the test time at 25 MHz are given in the Interface once the spares are placed.
