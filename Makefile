@@ -46,6 +46,7 @@ include tools/tools.mk
 -include flow/revc.mk
 -include flow/revd.mk
 -include flow/reve.mk
+-include flow/tdps.mk
 -include flow/eco.mk
 -include flow/replay.mk
 -include flow/spares.mk
@@ -65,17 +66,18 @@ FORCE:
 
 all: synth
 
-# content stamps: a stamp is rewritten only when the hash of its inputs changes, so dates alone never rebuild
+# content stamps: a stamp is rewritten only when the hash of its inputs changes, so dates alone never rebuild. The new
+# hash goes to a file named after the shell's process, since two makes side by side may stamp the same file.
 # $(call stamp,files,words)
-stamp = mkdir -p $(@D) && { sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new && \
-	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+stamp = mkdir -p $(@D) && { sha256sum $(1); echo '$(2)'; } | sha256sum > $@.$$$$ && \
+	if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 
 # macro liberty without the address and mask slew limit
 sram-lib: $(SRAM_LIB)
 $(SRAM_LIB): FORCE
 	@mkdir -p $(@D)
-	@sed -e '/max_transition *: *0\.04 *;/d' $(SRAM_LIB_KIT) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sed -e '/max_transition *: *0\.04 *;/d' $(SRAM_LIB_KIT) > $@.$$$$ && \
+		if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 
 # synthesis
 $(STAMPS)/synth.sha: FORCE
@@ -259,32 +261,147 @@ $(DFT_DIR)/xcheck-cases/%/failed: $(DFT_DIR)/xcheck-cases/%/sources.f tests/xche
 
 xcheck-cases: $(foreach case,$(XCHECK_CASES),$(DFT_DIR)/xcheck-cases/$(case)/failed)
 
-# full sign-off
-# every check runs even after one has failed, so that a run reports all of them
+# full sign-off in parts of at most six hours on 15 cores, each of which builds what it needs from an empty build
+# folder. A part goes on after a failed step, check or run, and ends with its summary in build/summary and a failure
+# where anything failed.
 FINAL_TARGET ?= gds views-80
 FINAL_NETLIST ?= $(LAYOUT_DIR)/final.v
 SIGNOFF_CHECKS = 'scan-shift SCAN_NETLIST=$(FINAL_NETLIST)' 'scan-shift-cases SCAN_NETLIST=$(FINAL_NETLIST)' \
 	xcheck 'xcheck-netlist XCHECK_NETLIST=$(FINAL_NETLIST)' xcheck-cases floorplan-check clock-report clock-report-routed clock-paths \
 	prove-mutants prove-mutants-cases
+SUMMARY_DIR = build/summary
+
+# run 04's routed layout, which a rebuild from a clean checkout must give byte for byte. The comparison builds nothing,
+# so that it never starts a layout run.
+LAYOUT_DEF_SHA = 3c58e1015577e0054fcade0a86ecb3784c577bc89875cf4fa33cb1cac0806ecc
+LAYOUT_GDS_SHA = f53e56fbec3f3e08e5b0e5f017c725bbfe48f4a395abd9c0061b8742eb049be4
+
+.PHONY: r80-recorded r80-parasitics signoff-checks signoff-rebuild signoff-runs-ab signoff-runs-c signoff-runs-d signoff-runs-e
+r80-recorded:
+	echo "$(LAYOUT_DEF_SHA)  $(LAYOUT_DIR)/final.def" | sha256sum --check
+	echo "$(LAYOUT_GDS_SHA)  $(LAYOUT_DIR)/final.gds" | sha256sum --check
+
+# run 04's layout with its own checks, without its views and sign-off run
+signoff-checks:
+	@mkdir -p $(DFT_DIR); rm -f $(DFT_DIR)/checks.txt
+	$(MAKE) gds
+	@mkdir -p $(DFT_DIR); status=0; \
+	for check in r80-recorded $(SIGNOFF_CHECKS); do \
+		if $(MAKE) $$check; then result=pass; else result=FAIL; status=1; fi; \
+		echo "$$check: $$result" >> $(DFT_DIR)/checks.txt; \
+	done; \
+	cat $(DFT_DIR)/checks.txt; \
+	exit $$status
+
+# run 04's parasitics as sign-off extracts them, which the 90 MHz round reads. The round takes a run's parasitics only
+# where the run also read the GDS streamed from the DEF, so a run of the extraction and LVS alone is made where no run
+# has judged the layout yet. Its parasitics are the whole run's but for the date line, as revision E's judging and
+# release runs show. Should its report still name no GDS, the whole run follows.
+r80_judged = python3 scripts/judged_parasitics.py --def $(LAYOUT_DIR)/final.def --corner ss_100C_1v60 build/signoff/$(LEVEL)
+
+r80-parasitics:
+	@test -f $(LAYOUT_DIR)/final.gds || { echo "no $(LAYOUT_DIR)/final.gds: make gds first"; exit 1; }
+	@mkdir -p $(DFT_DIR)
+	if test -z "$$($(r80_judged))"; then \
+		signoff run signoff/$(LEVEL).toml --only parasitics,lvs -j 4 > $(DFT_DIR)/r80_parasitics.log 2>&1; \
+		tail -n 1 $(DFT_DIR)/r80_parasitics.log; \
+	fi
+	if test -z "$$($(r80_judged))"; then \
+		echo "the run names no GDS of $(LAYOUT_DIR)/final.def, so the whole run is made"; \
+		signoff run signoff/$(LEVEL).toml -j 4 > $(DFT_DIR)/r80_signoff.log 2>&1; \
+		tail -n 1 $(DFT_DIR)/r80_signoff.log; \
+	fi
+	@test -n "$$($(r80_judged))" || { echo "no sign-off run in build/signoff/$(LEVEL) judged $(LAYOUT_DIR)/final.def"; exit 1; }
+	@echo "run 04's parasitics: $$($(r80_judged))"
+
+# one step of a part, with its result in the part's summary
+# $(call part_step,summary,make arguments)
+part_step = mkdir -p $(dir $(1)); if $(MAKE) $(2); then echo "$(2): pass" >> $(1); else echo "$(2): FAIL" >> $(1); fi
+
+# sign-off runs two at a time, since a run holds about 10 GB, each with ECO_SIGNOFF_OPTIONS and its verdict in the summary
+# $(call part_runs,summary,configuration:folder list)
+part_runs = printf '%s\n' $(2) | xargs -P $(ECO_SIGNOFF_PARALLEL) -I RUN sh -c 'run=RUN; mkdir -p $$(dirname $${run\#*:}); \
+		signoff run $${run%%:*} $(ECO_SIGNOFF_OPTIONS) -j $(ECO_THREADS) --out $${run\#*:} > $${run\#*:}.log 2>&1' || true; \
+	for run in $(2); do \
+		verdict=$$(tail -n 1 $${run\#*:}.log 2>/dev/null); \
+		echo "signoff run $${run%%:*} $(ECO_SIGNOFF_OPTIONS): $${verdict:-no verdict}" >> $(1); \
+	done
+
+# the checks of each revision go below the steps, and the part fails where a step or check failed or where a run ended
+# neither in PASS nor in OPEN
+# $(call part_end,summary,files of checks)
+part_end = for file in $(2); do echo; echo "$$file"; cat $$file 2>/dev/null || echo "no checks: FAIL"; done >> $(1); \
+	cat $(1); ! grep -q ': FAIL$$' $(1) && ! grep '^signoff run ' $(1) | grep -q -v -E '^signoff run [^:]*: SIGNOFF (PASS|OPEN)'
+
+# every layout from run 04's to revision E's with its own checks and its recorded DEF and GDS. The 90 MHz round reads
+# run 04's parasitics from sign-off, and revision E's clock per sink reads revision C's judging run, which its checks
+# make. Revisions D and E share nothing but revision C's layout, so their checks run side by side, revision D's output
+# going to its checks.log, once the pattern generator that both run has been built.
+REBUILD_SUMMARY = $(SUMMARY_DIR)/rebuild.txt
+REBUILD_CHECK_FILES = $(DFT_DIR)/checks.txt $(foreach revision,r83 r90 revb revc,$(eco_dir_$(revision))/checks.txt) \
+	$(REVD_DIR)/checks.txt $(eco_dir_reve)/checks.txt
+
+signoff-rebuild:
+	@mkdir -p $(SUMMARY_DIR); rm -f $(REBUILD_SUMMARY) $(REBUILD_CHECK_FILES)
+	+$(call part_step,$(REBUILD_SUMMARY),signoff-checks)
+	+$(call part_step,$(REBUILD_SUMMARY),r80-parasitics)
+	+$(call part_step,$(REBUILD_SUMMARY),signoff-eco-checks ECO_REVISION=r83)
+	+$(call part_step,$(REBUILD_SUMMARY),signoff-eco-checks ECO_REVISION=r90)
+	+$(call part_step,$(REBUILD_SUMMARY),signoff-eco-checks ECO_REVISION=revb)
+	+$(call part_step,$(REBUILD_SUMMARY),signoff-eco-checks ECO_REVISION=revc)
+	-$(MAKE) --no-print-directory $(ATPG_ENGINE)
+	+mkdir -p $(REVD_DIR); \
+	{ $(call part_step,$(REBUILD_SUMMARY),revd-checks REVD_CHECK_VIEWS=) > $(REVD_DIR)/checks.log 2>&1; } & \
+	$(call part_step,$(REBUILD_SUMMARY),signoff-eco-checks ECO_REVISION=reve); \
+	wait
+	@$(call part_end,$(REBUILD_SUMMARY),$(REBUILD_CHECK_FILES))
+
+# the sign-off runs by revision, each part with the layouts and views that its runs judge. Run 04's run goes beside the
+# 83.3 MHz revision's, whose round meets its periods on the flow's extraction too, and the 90 MHz round then reads run
+# 04's parasitics. Revision D's checks run beside its runs, which end open by design.
+RUNS_SUMMARY = $(SUMMARY_DIR)/runs-$(@:signoff-runs-%=%).txt
+# the 80 MHz layout and the rounds up to revision C
+RUNS_START = gds r80-parasitics 'eco ECO_REVISION=r90' 'revb-source revb-synth eco ECO_REVISION=revb' 'eco ECO_REVISION=revc'
+
+signoff-runs-ab:
+	@mkdir -p $(SUMMARY_DIR); rm -f $(RUNS_SUMMARY)
+	+$(call part_step,$(RUNS_SUMMARY),$(FINAL_TARGET))
+	+$(call part_step,$(RUNS_SUMMARY),r80-recorded)
+	+$(call part_step,$(RUNS_SUMMARY),eco views-83 ECO_REVISION=r83)
+	+$(call part_step,$(RUNS_SUMMARY),r83-recorded)
+	$(call part_runs,$(RUNS_SUMMARY),signoff/$(LEVEL).toml:build/signoff/$(LEVEL) $(call eco_runs,r83))
+	+$(call part_step,$(RUNS_SUMMARY),r80-parasitics)
+	+$(call part_step,$(RUNS_SUMMARY),eco views-90 ECO_REVISION=r90)
+	+$(call part_step,$(RUNS_SUMMARY),r90-recorded)
+	+$(call part_step,$(RUNS_SUMMARY),revb-source revb-synth eco views-b ECO_REVISION=revb)
+	+$(call part_step,$(RUNS_SUMMARY),revb-recorded)
+	$(call part_runs,$(RUNS_SUMMARY),$(call eco_runs,r90) $(call eco_runs,revb))
+	@$(call part_end,$(RUNS_SUMMARY))
+
+signoff-runs-c:
+	@mkdir -p $(SUMMARY_DIR); rm -f $(RUNS_SUMMARY)
+	+@for step in $(RUNS_START) 'views-c ECO_REVISION=revc' revc-recorded; do $(call part_step,$(RUNS_SUMMARY),$$step); done
+	$(call part_runs,$(RUNS_SUMMARY),$(call eco_runs,revc))
+	@$(call part_end,$(RUNS_SUMMARY))
+
+signoff-runs-d:
+	@mkdir -p $(SUMMARY_DIR); rm -f $(RUNS_SUMMARY) $(REVD_DIR)/signoff.txt
+	+@for step in $(RUNS_START) revd-recorded revd-signoff; do $(call part_step,$(RUNS_SUMMARY),$$step); done
+	@$(call part_end,$(RUNS_SUMMARY),$(REVD_DIR)/signoff.txt)
+
+signoff-runs-e:
+	@mkdir -p $(SUMMARY_DIR); rm -f $(RUNS_SUMMARY)
+	+@for step in $(RUNS_START) 'reve-source reve-synth eco views-e ECO_REVISION=reve' reve-recorded; do \
+		$(call part_step,$(RUNS_SUMMARY),$$step); done
+	$(call part_runs,$(RUNS_SUMMARY),$(call eco_runs,reve))
+	@$(call part_end,$(RUNS_SUMMARY))
+
+# the whole sign-off, part after part in one build folder; the derivative level's parts, its signoff-tdps among them,
+# join here once they are written
+DERIVATIVE_SIGNOFF_PARTS ?=
+SIGNOFF_PARTS = signoff-rebuild signoff-runs-ab signoff-runs-c signoff-runs-d signoff-runs-e $(DERIVATIVE_SIGNOFF_PARTS)
 
 signoff:
-	$(MAKE) $(FINAL_TARGET)
-	@mkdir -p $(DFT_DIR); rm -f $(DFT_DIR)/signoff.txt; status=0; \
-	for check in $(SIGNOFF_CHECKS); do \
-		if $(MAKE) $$check; then result=pass; else result=FAIL; status=1; fi; \
-		echo "$$check: $$result" >> $(DFT_DIR)/signoff.txt; \
-	done; \
-	signoff run signoff/$(LEVEL).toml 2>&1 | tee $(DFT_DIR)/signoff.log; \
-	verdict=$$(tail -n 1 $(DFT_DIR)/signoff.log); \
-	case "$$verdict" in "SIGNOFF PASS"*|"SIGNOFF OPEN"*) ;; *) status=1 ;; esac; \
-	echo "signoff run: $${verdict:-no verdict}" >> $(DFT_DIR)/signoff.txt; \
-	cat $(DFT_DIR)/signoff.txt; \
-	for revision in r83 r90 revb revc; do \
-		if $(MAKE) signoff-eco ECO_REVISION=$$revision; then result=pass; else result=FAIL; status=1; fi; \
-		echo "signoff-eco $$revision: $$result"; \
-	done; \
-	if $(MAKE) revd-checks; then result=pass; else result=FAIL; status=1; fi; \
-	echo "revd-checks: $$result"; \
-	if $(MAKE) signoff-eco ECO_REVISION=reve; then result=pass; else result=FAIL; status=1; fi; \
-	echo "signoff-eco reve: $$result"; \
-	exit $$status
+	@mkdir -p $(SUMMARY_DIR); rm -f $(SUMMARY_DIR)/signoff.txt
+	+@for part in $(SIGNOFF_PARTS); do $(call part_step,$(SUMMARY_DIR)/signoff.txt,$$part); done
+	@$(call part_end,$(SUMMARY_DIR)/signoff.txt)

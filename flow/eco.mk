@@ -49,7 +49,11 @@ ECO_CONFIGS = $(eco_configs_$(ECO_REVISION))
 # one sign-off folder for each configuration, the last of them giving the parasitics that later steps read
 # ECO_SIGNOFF_OPTIONS takes --record or --release, whose runs go to folders of their own
 ECO_SIGNOFF_OPTIONS ?=
-eco_signoff_dir = $(ECO_DIR)/$(if $(filter 1,$(words $(ECO_CONFIGS))),signoff,signoff-$(patsubst tdp_%,%,$(basename $(notdir $(1)))))$(if $(findstring release,$(ECO_SIGNOFF_OPTIONS)),-release)
+# $(call eco_run_dir,revision folder,configurations,configuration)
+eco_run_dir = $(1)/$(if $(filter 1,$(words $(2))),signoff,signoff-$(patsubst tdp_%,%,$(basename $(notdir $(3)))))$(if $(findstring release,$(ECO_SIGNOFF_OPTIONS)),-release)
+eco_signoff_dir = $(call eco_run_dir,$(ECO_DIR),$(ECO_CONFIGS),$(1))
+# $(call eco_runs,revision): each configuration of any revision with the folder of its run, as configuration:folder
+eco_runs = $(foreach config,$(eco_configs_$(1)),$(config):$(call eco_run_dir,$(eco_dir_$(1)),$(eco_configs_$(1)),$(config)))
 ECO_SIGNOFF_DIR = $(call eco_signoff_dir,$(lastword $(ECO_CONFIGS)))
 ECO_FROZEN_DEF = $(basename $(ECO_START)).def
 ECO_THREADS = 4
@@ -60,9 +64,10 @@ ECO_CELL_LIMIT = $(or $(eco_limit_$(ECO_REVISION)),4)
 ECO_CHECK_OPTIONS = $(eco_check_options_$(ECO_REVISION))
 # the rtl that the rounds are proved against, and the synthesis whose stages the proof reads: revision C has revision
 # B's, revision E its own patched copy
-ECO_RTL = $(if $(filter revb revc,$(ECO_REVISION)),$(REVB_RTL),$(if $(filter reve,$(ECO_REVISION)),$(REVE_RTL),$(RTL)))
-ECO_RTL_STAMP = $(if $(filter revb revc,$(ECO_REVISION)),$(REVB_DIR)/stamps/rtl.sha,$(if $(filter reve,$(ECO_REVISION)),$(REVE_DIR)/stamps/rtl.sha,$(RTL)))
-ECO_SYNTH_DIR = $(if $(filter revb revc,$(ECO_REVISION)),$(REVB_SYNTH_DIR),$(if $(filter reve,$(ECO_REVISION)),$(REVE_SYNTH_DIR),$(SYNTH_DIR)))
+# and the compact derivative's rounds revision E's rtl with the derivative's own synthesis
+ECO_RTL = $(if $(filter revb revc,$(ECO_REVISION)),$(REVB_RTL),$(if $(filter reve tdps,$(ECO_REVISION)),$(REVE_RTL),$(RTL)))
+ECO_RTL_STAMP = $(if $(filter revb revc,$(ECO_REVISION)),$(REVB_DIR)/stamps/rtl.sha,$(if $(filter reve tdps,$(ECO_REVISION)),$(REVE_DIR)/stamps/rtl.sha,$(RTL)))
+ECO_SYNTH_DIR = $(if $(filter revb revc,$(ECO_REVISION)),$(REVB_SYNTH_DIR),$(if $(filter reve,$(ECO_REVISION)),$(REVE_SYNTH_DIR),$(if $(filter tdps,$(ECO_REVISION)),$(TDPS_SYNTH_DIR),$(SYNTH_DIR))))
 
 $(ECO_DIR)/%: THREADS = $(ECO_THREADS)
 
@@ -210,7 +215,8 @@ $(ECO_DIR)/final.gds: flow/stream.py $(ECO_DIR)/final.def
 	tail -4 $(ECO_DIR)/logs/stream.log
 
 # equivalence with the frozen rtl, as for the placed netlist
-$(ECO_DIR)/eqcheck/final.pass: RTL = $(ECO_RTL)
+# a simple assignment, since the revisions that keep the head rtl name RTL in ECO_RTL itself
+$(ECO_DIR)/eqcheck/final.pass: RTL := $(ECO_RTL)
 $(ECO_DIR)/eqcheck/final.pass: $(ECO_DIR)/final.v $(ECO_RTL_STAMP) $(EQUIV_SCRIPT) tools/tools.mk
 	@test -f $(SRAM_LIB) -a -d $(ECO_SYNTH_DIR)/stages || { echo "no synthesis of the revision's rtl in $(ECO_SYNTH_DIR)"; exit 1; }
 	mkdir -p $(ECO_DIR)/eqcheck
@@ -278,6 +284,45 @@ signoff-eco:
 		echo "signoff run $${run%%:*} $(ECO_SIGNOFF_OPTIONS): $${verdict:-no verdict}" >> $(ECO_DIR)/signoff.txt; \
 	done; \
 	cat $(ECO_DIR)/signoff.txt; \
+	exit $$status
+
+# the recorded layouts, which a rebuild from a clean checkout must give byte for byte. The 83.3 MHz round changes
+# nothing, so its DEF and GDS are run 04's. A comparison builds nothing, so that it never starts a round.
+eco_def_sha_r83 = $(LAYOUT_DEF_SHA)
+eco_gds_sha_r83 = $(LAYOUT_GDS_SHA)
+eco_def_sha_r90 = b6f6c16b7b01c8f97b186dfb72dfeea89b54b94db785cb6835e3ed508d8a4eff
+eco_gds_sha_r90 = 5400c3ce212e8057351e7d2f72db708ae7b99212f6ee001b0261dec9447b4b89
+eco_def_sha_revb = 55ec6996d2c22a70310f3cfdc497de7c9e1c972be4fefb3b83c9ccfb3bc5da26
+eco_gds_sha_revb = 947de822dd7f1e1d233d70809c15256bbafc745a17e2a952dee949667a016ebf
+eco_def_sha_revc = f915b7d555625ab32297c0819feed5800b625825e33def472d0fbf037b0c4a9b
+eco_gds_sha_revc = 2c5cf766d74789b0b19855759cd69f9cc8aeb4849ad55af2627c02e49a6cd930
+eco_def_sha_reve = $(REVE_DEF_SHA)
+eco_gds_sha_reve = $(REVE_GDS_SHA)
+
+.PHONY: eco-recorded r83-recorded r90-recorded revb-recorded revc-recorded signoff-eco-checks
+eco-recorded:
+	echo "$(eco_def_sha_$(ECO_REVISION))  $(ECO_DIR)/final.def" | sha256sum --check
+	echo "$(eco_gds_sha_$(ECO_REVISION))  $(ECO_DIR)/final.gds" | sha256sum --check
+
+r83-recorded r90-recorded revb-recorded revc-recorded:
+	$(MAKE) --no-print-directory eco-recorded ECO_REVISION=$(@:-recorded=)
+
+# the revision's layout with its own checks and its recorded layout, without its views and sign-off runs, for make
+# signoff-rebuild. The round's proof reads the synthesis of the revision's rtl, which is made first.
+eco_synthesis_revb = revb-source revb-synth
+eco_synthesis_revc = revb-source revb-synth
+eco_synthesis_reve = reve-source reve-synth
+ECO_REBUILD_CHECKS = $(ECO_REVISION)-recorded $(filter-out $(ECO_REVISION)-recorded,$(ECO_SIGNOFF_CHECKS))
+
+signoff-eco-checks:
+	@mkdir -p $(ECO_DIR); rm -f $(ECO_DIR)/checks.txt
+	$(MAKE) $(eco_synthesis_$(ECO_REVISION)) eco
+	@mkdir -p $(ECO_DIR); status=0; \
+	for check in $(ECO_REBUILD_CHECKS); do \
+		if $(MAKE) $$check; then result=pass; else result=FAIL; status=1; fi; \
+		echo "$$check: $$result" >> $(ECO_DIR)/checks.txt; \
+	done; \
+	cat $(ECO_DIR)/checks.txt; \
 	exit $$status
 
 # worst slack by path class at the revision's periods, on the parasitics of its sign-off run

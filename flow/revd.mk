@@ -339,8 +339,11 @@ revd-recorded: $(REVD_DIR)/final.gds
 	echo "$(REVD_DEF_SHA)  $(REVD_DIR)/final.def" | sha256sum --check
 	echo "$(REVD_GDS_SHA)  $(REVD_DIR)/final.gds" | sha256sum --check
 
+# make signoff-rebuild leaves out the view sets, which only the sign-off runs compare
+REVD_CHECK_VIEWS ?= views-d
+
 revd-checks:
-	$(MAKE) revd revd-synth views-d
+	$(MAKE) revd revd-synth $(REVD_CHECK_VIEWS)
 	@rm -f $(REVD_DIR)/checks.txt; status=0; \
 	for check in revd-recorded $(REVD_SIGNOFF_CHECKS); do \
 		if $(MAKE) $$check; then result=pass; else result=FAIL; status=1; fi; \
@@ -349,12 +352,16 @@ revd-checks:
 	cat $(REVD_DIR)/checks.txt; \
 	exit $$status
 
-.PHONY: revd-signoff signoff-revision
+.PHONY: revd-signoff revd-signoff-runs signoff-revision
+# the runs are a target of their own, so that make -n shows them without starting them
+revd-signoff-runs:
+	printf '%s\n' $(REVD_SIGNOFF_RUNS) | xargs -P 2 -I RUN \
+		sh -c 'run=RUN; signoff run $${run%%:*} $(REVD_SIGNOFF_OPTIONS) -j 4 --out $${run#*:} > $${run#*:}.log 2>&1' || true
+
 revd-signoff:
 	$(MAKE) revd revd-synth views-d
 	@rm -f $(REVD_DIR)/signoff.txt; status=0; \
-	{ printf '%s\n' $(REVD_SIGNOFF_RUNS) | xargs -P 2 -I RUN \
-		sh -c 'run=RUN; signoff run $${run%%:*} $(REVD_SIGNOFF_OPTIONS) -j 4 --out $${run#*:} > $${run#*:}.log 2>&1' || true; } & \
+	{ $(MAKE) --no-print-directory revd-signoff-runs || true; } & \
 	runs=$$!; \
 	for check in $(REVD_SIGNOFF_CHECKS); do \
 		if $(MAKE) $$check; then result=pass; else result=FAIL; status=1; fi; \
