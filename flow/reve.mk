@@ -87,7 +87,8 @@ reve-judge: $(REVE_JUDGE)/clock_corners.txt $(REVE_JUDGE)/path_classes.txt
 # revision E's rtl against revision C's routed netlist: the proof must fail, and exactly at the points that the change
 # names. The checker stops at its first witness, in the ID bits, so a second proof takes revision C's netlist with the
 # ties of bits 1 and 2 moved as revision E has them, and fails at irq and read data bit 6. Each finds the three new
-# registers of the rtl (pixel_reset_seen, its one-cycle copy and IRQ_ENABLE bit 6) without partner
+# registers of the rtl (pixel_reset_seen, its one-cycle copy and IRQ_ENABLE bit 6) without partner. Both stop with
+# points undecided, which the cut proof below decides
 REVE_AGAINST_C = $(REVE_DIR)/eqcheck/against_c
 
 $(REVE_AGAINST_C)_id/final.v: build/ecoc/final.v scripts/version_variant.py
@@ -101,7 +102,7 @@ $(REVE_AGAINST_C).pass: build/ecoc/final.v $(REVE_DIR)/stamps/rtl.sha eco/reve/c
 	@test -d $(REVE_SYNTH_DIR)/stages || { echo "no synthesis of revision E's rtl in $(REVE_SYNTH_DIR)"; exit 1; }
 	mkdir -p $(REVE_DIR)/eqcheck
 	-$(call prove,$(REVE_AGAINST_C),$<,$(REVE_SYNTH_DIR)/stages)
-	$(call revd_points,$(REVE_AGAINST_C),eco/reve/changed_points.txt)
+	$(call revd_points,$(REVE_AGAINST_C),eco/reve/changed_points.txt --undecided-allowed)
 	touch $@
 
 $(REVE_AGAINST_C)_id.pass: RTL = $(REVE_RTL)
@@ -112,8 +113,55 @@ $(REVE_AGAINST_C)_id.pass: $(REVE_AGAINST_C)_id/final.v $(REVE_DIR)/stamps/rtl.s
 	$(call revd_points,$(REVE_AGAINST_C)_id/proof,eco/reve/changed_points_id.txt --undecided-allowed)
 	touch $@
 
+# the cut proof: the data inputs of the registers that both lists name become free inputs of the same name in copies
+# of the reference and of revision C's netlist, so the proof has no witness to stop at. It must pass with every other
+# compare point decided, which shows that the change differs nowhere else
+REVE_CUT_PROOF = $(REVE_DIR)/cut_proof
+REVE_CUT_POINTS = eco/reve/changed_points.txt eco/reve/changed_points_id.txt
+
+$(REVE_CUT_PROOF)/proof.pass: RTL = $(REVE_RTL)
+$(REVE_CUT_PROOF)/proof.pass: build/ecoc/final.v $(REVE_DIR)/stamps/rtl.sha $(REVE_CUT_POINTS) scripts/changed_points.py \
+		$(EQUIV_SCRIPT) tools/tools.mk
+	@test -d $(REVE_SYNTH_DIR)/stages || { echo "no synthesis of revision E's rtl in $(REVE_SYNTH_DIR)"; exit 1; }
+	mkdir -p $(@D)
+	EQUIV_CUT_POINTS='$(REVE_CUT_POINTS)' $(call prove,$(@D)/proof,$<,$(REVE_SYNTH_DIR)/stages)
+	python3 scripts/changed_points.py --report $(@D)/proof/report.json --expected $(REVE_CUT_POINTS) \
+		--complete $(@D)/proof.log > $(@D)/proof.txt; status=$$?; cat $(@D)/proof.txt; exit $$status
+	touch $@
+
 .PHONY: reve-proof-against-c
-reve-proof-against-c: $(REVE_AGAINST_C).pass $(REVE_AGAINST_C)_id.pass
+reve-proof-against-c: $(REVE_AGAINST_C).pass $(REVE_AGAINST_C)_id.pass $(REVE_CUT_PROOF)/proof.pass
+
+# the cut proof must fail, at exactly the point that each case leaves, with the irq register left out of the cut, and
+# with revision C's netlist with the tie of ID bit 0 moved, a point outside both lists
+$(REVE_CUT_PROOF)/cases/irq_kept.failed: RTL = $(REVE_RTL)
+$(REVE_CUT_PROOF)/cases/irq_kept.failed: build/ecoc/final.v $(REVE_DIR)/stamps/rtl.sha $(REVE_CUT_POINTS) \
+		scripts/changed_points.py $(EQUIV_SCRIPT) tools/tools.mk
+	@test -d $(REVE_SYNTH_DIR)/stages || { echo "no synthesis of revision E's rtl in $(REVE_SYNTH_DIR)"; exit 1; }
+	mkdir -p $(@D)
+	grep -hv '^u_regs.irq_level' $(REVE_CUT_POINTS) > $(@D)/irq_kept_cut.txt
+	grep -h '^u_regs.irq_level' $(REVE_CUT_POINTS) > $(@D)/irq_kept_expected.txt
+	-EQUIV_CUT_POINTS=$(@D)/irq_kept_cut.txt $(call prove,$(@D)/irq_kept,$<,$(REVE_SYNTH_DIR)/stages)
+	python3 scripts/changed_points.py --report $(@D)/irq_kept/report.json --expected $(@D)/irq_kept_expected.txt \
+		--undecided-allowed > $(@D)/irq_kept.txt; status=$$?; cat $(@D)/irq_kept.txt; exit $$status
+	touch $@
+
+$(REVE_CUT_PROOF)/cases/bit_0.v: build/ecoc/final.v scripts/version_variant.py
+	mkdir -p $(@D)
+	python3 scripts/version_variant.py --bit 0 --netlist $< --output $@
+
+$(REVE_CUT_PROOF)/cases/bit_0.failed: RTL = $(REVE_RTL)
+$(REVE_CUT_PROOF)/cases/bit_0.failed: $(REVE_CUT_PROOF)/cases/bit_0.v $(REVE_DIR)/stamps/rtl.sha $(REVE_CUT_POINTS) \
+		scripts/changed_points.py $(EQUIV_SCRIPT) tools/tools.mk
+	@test -d $(REVE_SYNTH_DIR)/stages || { echo "no synthesis of revision E's rtl in $(REVE_SYNTH_DIR)"; exit 1; }
+	echo 'u_regs.read_data[0]$$_DFF_PP0_:data' > $(@D)/bit_0_expected.txt
+	-EQUIV_CUT_POINTS='$(REVE_CUT_POINTS)' $(call prove,$(@D)/bit_0,$<,$(REVE_SYNTH_DIR)/stages)
+	python3 scripts/changed_points.py --report $(@D)/bit_0/report.json --expected $(@D)/bit_0_expected.txt \
+		--undecided-allowed > $(@D)/bit_0.txt; status=$$?; cat $(@D)/bit_0.txt; exit $$status
+	touch $@
+
+.PHONY: reve-proof-against-c-cases
+reve-proof-against-c-cases: $(REVE_CUT_PROOF)/cases/irq_kept.failed $(REVE_CUT_PROOF)/cases/bit_0.failed
 
 # every sink of the clock nets that gain a sink, before and after at three corners on sign-off's parasitics, with the
 # sinks that moved most traced to the nets beside their clock wires; revision C's judging run is made here where it is
@@ -199,9 +247,9 @@ reve-masks-cases:
 
 # revision E's own checks beside the ECO revision's, which make signoff-eco ECO_REVISION=reve runs before its three
 # sign-off runs; the judging run's clock per sink and slews come first, since they read its parasitics
-REVE_SIGNOFF_CHECKS = reve-bench-on-c reve-proof-against-c reve-masks reve-masks-cases reve-spare-cases \
-	reve-version-cases reve-patterns-views reve-patterns-replay reve-patterns-replay-cases reve-judge reve-clock-sinks \
-	reve-net-slews reve-net-slews-case reve-chain-links reve-chain-links-case reve-recorded
+REVE_SIGNOFF_CHECKS = reve-bench-on-c reve-proof-against-c reve-proof-against-c-cases reve-masks reve-masks-cases \
+	reve-spare-cases reve-version-cases reve-patterns-views reve-patterns-replay reve-patterns-replay-cases reve-judge \
+	reve-clock-sinks reve-net-slews reve-net-slews-case reve-chain-links reve-chain-links-case reve-recorded
 
 # hold of each new scan link in shift mode at the fast corner, on the judging run's parasitics: into each new flip-flop
 # from the one before it, and out of it into the one that followed

@@ -122,7 +122,9 @@ The new flip-flops are stitched where ``eco/reve/chain_insertions.txt`` lists th
 Proofs
 ------
 
-The routed netlist proves equal to revision E's RTL (complete, exit 0 after 57 s, ``make eqcheck-eco ECO_REVISION=reve``). Revision E's RTL against revision C's routed netlist fails at ``read_data[1]`` and ``read_data[2]`` alone, the ``ID`` bits that change, and with the ties of bits 1 and 2 moved as revision E has them at ``irq`` and ``read_data[6]`` alone; in both the three new registers of the RTL have no partner (``make reve-proof-against-c``). The checker stops after its witnesses, and both proofs leave 33,309 points undecided, so the first fails the project's rule that no point outside the list stays undecided; revision D's first proof had decided every point. Three variants of the checker's job were tried on run 09's synthesis (a larger limit on reported differences, and the checker's point-by-point search with and without registers paired one to one): the first left the same 33,309 points, and the checker refused the other two for this design, whose RTL leaves an x that only free registers allow (closing lines in ``tools/logs/proof-against-c.txt``). This stands open (section What was not run).
+The routed netlist proves equal to revision E's RTL (complete, exit 0 after 57 s, ``make eqcheck-eco ECO_REVISION=reve``). Revision E's RTL against revision C's routed netlist fails at ``read_data[1]`` and ``read_data[2]`` alone, the ``ID`` bits that change, and with the ties of bits 1 and 2 moved as revision E has them at ``irq`` and ``read_data[6]`` alone; in both the three new registers of the RTL have no partner (``make reve-proof-against-c``). The checker stops after its witnesses, and both proofs leave 33,309 points undecided, where revision D's first proof had decided every point. Three variants of the checker's job were tried on run 09's synthesis (a larger limit on reported differences, and the checker's point-by-point search with and without registers paired one to one): the first left the same 33,309 points, and the checker refused the other two for this design, whose RTL leaves an x that only free registers allow (closing lines in ``tools/logs/proof-against-c.txt``).
+
+The fourth attempt takes the listed points out of the compare on both sides. In copies of the reference and of revision C's netlist, the data inputs of ``read_data[1]``, ``read_data[2]``, ``read_data[6]`` and the ``irq`` register become free inputs of the same name, and nothing else is cut. The cut list is the union of the two lists of expected points, and the check fails where a point is cut that is not listed or a listed point is not cut on both sides. The registers themselves stay, so the read data and ``irq`` outputs are still compared, and the three new registers then reach no compare point. This proof passes complete: exit 0, the checker's certificate accepted, all 865 compare points compared with no difference and none undecided, in 23 s (``make reve-proof-against-c`` in the development build on 2026-12-25, all three proofs in 5 minutes 6 s). Since every point taken out is one of the listed differences, revision E's RTL and revision C's netlist differ nowhere else, and the points that the first two proofs leave undecided hold. The first proof therefore counts its undecided points as the second does, and the target fails when the cut proof does not pass complete. The cut proof fails as it must with the ``irq`` register left in the compare, at ``irq_level`` alone, and on a copy of revision C's netlist with the tie of ``ID`` bit 0 moved, at ``read_data[0]`` alone (``make reve-proof-against-c-cases``).
 
 Masks
 -----
@@ -234,6 +236,6 @@ The excerpts are in ``runs/reve_signoff.txt``.
 What was not run
 ----------------
 
-* The first proof against revision C leaves 33,309 points undecided, and no way was found to make the checker decide them after its witnesses. The complete proof of the routed netlist against revision E's RTL and the frozen-database check, which finds every difference from revision C's netlist within the listed cells, pins and nets, cover the rest of the design, but that is not the order's proof.
+* The cut proof against revision C and its two cases ran in the development build only, not in a run from a clean checkout such as run 09.
 * A delay stage of spare inverters or a buffer ahead of the new registers, which revision D's review (row M4) asked about, was not tried here either: attempt 3 meets the limit without one.
 * ``make signoff`` was not run as a whole. Run 09 measured ``make signoff-revision`` for revision E (section Run 09), but with ``reve-clock-sinks`` failing for its missing input; the corrected target was not run again from a clean checkout.
