@@ -1055,6 +1055,44 @@ Lanes run from west to east in each row, and the link store takes the east colum
 
 Plan B puts one read channel along the south edge, next to the clock pins' edge, and the other in the middle of the core, so the farthest lane flip-flops lie about 3.8 mm of route from the clock pins, against about 4.4 mm in plan A, where one read channel lies at the north edge. In both plans the farthest clock pins are the write clocks (``clk0``) of row 3's west macro, about 4.3 mm from the clock pins. Plan B also keeps the write buses off the south edge, where the clock, reset and scan pins sit. The choice is made on the figures of the trial.
 
+Plan A is the derivative's arrangement. In the trials of the reviewed plan it left 79 failing ends at global route against plan B's 2,191, 60 congested gcell edges against 738, and a trial tree within its limits where plan B's missed the skew limit (run record Compact derivative: macro arrangements). Its rows lie as follows, heights from the die's south edge, with the columns starting 66.10, 809.20 and 1,552.30 um from its west edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From north to south
+     - Orientation
+     - Columns from west to east
+     - Lower edge
+   * - North read channel
+     -
+     -
+     - 1,636.10 um, 172.70 um high
+   * - Row 3
+     - R0
+     - lanes 5, 6, 7
+     - 1,219.56 um
+   * - Write channel of rows 2 and 3
+     -
+     -
+     - 1,118.60 um, 100.96 um high
+   * - Row 2
+     - MX, the link store R180
+     - lanes 3, 4, link store
+     - 702.06 um
+   * - Read channel 1
+     -
+     -
+     - 504.50 um, 197.56 um high
+   * - Row 1
+     - R0
+     - lanes 0, 1, 2
+     - 87.96 um
+   * - South write channel
+     -
+     -
+     - 10.88 um (core edge), 77.08 um high
+
 Regions and pins
 ~~~~~~~~~~~~~~~~
 

@@ -261,11 +261,8 @@ class Check:
             south, north = boxes[lane], boxes[7 - lane]
             if abs(south[0] - north[0]) > 0.01 or south[3] >= north[1]:
                 self.fail(f"lane {7 - lane} does not face lane {lane} across the read channel")
-        pitch, offset = float(self.settings["GCELL_PITCH"]), float(self.settings["MACRO_TOP_OFFSET"])
         for lane, box in boxes.items():
-            above = (box[3] - offset) % pitch
-            if min(above, pitch - above) > 0.05:
-                self.fail(f"top edge of lane {lane} at {box[3]:.3f} um is not {offset} um above a {pitch} um grid line")
+            self.top_edge(f"lane {lane}", box)
         core = self.core() or tuple(self.um(value) for value in self.design["die"])
         channels = {
             "west channel": (boxes[0][0] - core[0], float(self.settings["WEST_CHANNEL"])),
@@ -274,8 +271,7 @@ class Check:
             "read channel": (boxes[7][1] - boxes[0][3], float(self.settings["READ_CHANNEL"])),
         }
         for name, (value, want) in channels.items():
-            if abs(value - want) > float(self.settings["GCELL_PITCH"]):
-                self.fail(f"{name} is {value:.2f} um, the plan has about {want} um")
+            self.channel(name, value, want)
         north_top = max(box[3] for box in boxes.values())
         halo = float(self.settings["MACRO_HALO"])
         for name in self.macros():
@@ -284,9 +280,18 @@ class Check:
                     self.fail(f"link store {name} is not an upright macro in the east region above the rows")
         self.channels = boxes
 
+    def top_edge(self, label, box):
+        pitch, offset = float(self.settings["GCELL_PITCH"]), float(self.settings["MACRO_TOP_OFFSET"])
+        above = (box[3] - offset) % pitch
+        if min(above, pitch - above) > 0.05:
+            self.fail(f"top edge of {label} at {box[3]:.3f} um is not {offset} um above a {pitch} um grid line")
+
+    def channel(self, name, value, want):
+        if abs(value - want) > float(self.settings["GCELL_PITCH"]):
+            self.fail(f"{name} is {value:.2f} um, the plan has about {want} um")
+
     def pin_sides(self):
         x0, y0, x1, y1 = (self.um(value) for value in self.design["die"])
-        boxes = getattr(self, "channels", None)
         rules = [
             (r"px_.*", "west"), (r"trk_.*", "east"), (r"s_axil_.*|irq", "north"),
             (r"clk|cfg_clk|rst_n|cfg_rst_n|scan_.*|test_mode", "south"),
@@ -317,8 +322,12 @@ class Check:
                     self.fail(f"pin {name} is not over the east half")
                 if name in ("clk", "cfg_clk") and x1 - x > 50:
                     self.fail(f"clock pin {name} is {x1 - x:.1f} um from the southeast corner")
-                if name.startswith("px_") and boxes and not boxes[0][3] <= y <= boxes[7][1]:
-                    self.fail(f"pixel pin {name} is not beside the read channel")
+                self.pin_place(name, y)
+
+    def pin_place(self, name, y):
+        boxes = getattr(self, "channels", None)
+        if name.startswith("px_") and boxes and not boxes[0][3] <= y <= boxes[7][1]:
+            self.fail(f"pixel pin {name} is not beside the read channel")
 
     def signal_layers(self):
         order = ["met1", "met2", "met3", "met4", "met5"]
@@ -467,7 +476,133 @@ class Check:
         return self.failures
 
 
-def check(def_text, settings, masters):
+# orientations as the layout scripts name them, and as DEF names them
+ORIENTATIONS = {"R0": "N", "MX": "FS", "MY": "FN", "R180": "S"}
+READS_ON_TOP = ("R0", "MY")
+
+
+class DerivativeCheck(Check):
+    track_pin_reach = 100
+
+    def __init__(self, settings, masters, design, arrangement):
+        super().__init__(settings, masters, design)
+        self.arrangement = arrangement.upper()
+
+    def plan(self):
+        rows = [(orient, float(gap), columns.split()) for orient, gap, columns in re.findall(
+            r"\{\s*(\w+)\s+([\d.]+)\s+\{([^{}]*)\}\s*\}", self.settings.get(f"MACRO_ROWS_{self.arrangement}", ""))]
+        store_orient = self.settings.get(f"STORE_ORIENT_{self.arrangement}")
+        places = sorted(column for _, _, columns in rows for column in columns)
+        if (places != sorted([str(lane) for lane in range(8)] + ["store"]) or store_orient not in ORIENTATIONS
+                or any(orient not in ORIENTATIONS for orient, _, _ in rows)):
+            self.fail(f"MACRO_ROWS_{self.arrangement} and STORE_ORIENT_{self.arrangement} do not place "
+                      "lanes 0 to 7 and the link store once each in a known orientation")
+            return None, None
+        return rows, store_orient
+
+    def orientation(self):
+        rows, store_orient = self.plan()
+        if rows is None:
+            return
+        history = self.history()
+        if sorted(history) != list(range(8)):
+            self.fail(f"history macros found for lanes {sorted(history)}, want 0 to 7")
+            return
+        pattern = self.settings["STORE_MACRO"].replace("*", ".*")
+        stores = [name for name in self.macros() if re.fullmatch(pattern, plain(name))]
+        if len(stores) != 1:
+            self.fail(f"found {len(stores)} link stores, want one")
+            return
+        named = {str(lane): name for lane, name in history.items()}
+        named["store"] = stores[0]
+        for name in self.macros():
+            if name not in named.values():
+                self.fail(f"macro {plain(name)} belongs to no group of the arrangement")
+        boxes = {place: self.box(name) for place, name in named.items()}
+
+        def label(place):
+            return "the link store" if place == "store" else f"lane {place}"
+
+        def middle(values):
+            return sorted(values)[len(values) // 2]
+
+        # rows and columns where most of their macros stand
+        columns = max(len(row) for _, _, row in rows)
+        row_bottom = [middle([boxes[place][1] for place in row]) for _, _, row in rows]
+        row_top = [middle([boxes[place][3] for place in row]) for _, _, row in rows]
+        column_left = [middle([boxes[row[k]][0] for _, _, row in rows if k < len(row)]) for k in range(columns)]
+        column_right = [middle([boxes[row[k]][2] for _, _, row in rows if k < len(row)]) for k in range(columns)]
+
+        for index, (orient, _, row) in enumerate(rows):
+            for column, place in enumerate(row):
+                x0, y0, _, _ = boxes[place]
+                if abs(x0 - column_left[column]) > 0.01:
+                    other = [k for k, value in enumerate(column_left) if abs(x0 - value) <= 0.01]
+                    self.fail(f"{label(place)} stands in column {other[0] + 1} from the west, the arrangement has "
+                              f"column {column + 1}" if other else
+                              f"{label(place)} is not in line with column {column + 1} from the west")
+                if abs(y0 - row_bottom[index]) > 0.01:
+                    other = [k for k, value in enumerate(row_bottom) if abs(y0 - value) <= 0.01]
+                    self.fail(f"{label(place)} stands in row {other[0] + 1} from the south, the arrangement has "
+                              f"row {index + 1}" if other else
+                              f"{label(place)} is not in line with row {index + 1} from the south")
+                want = ORIENTATIONS[store_orient if place == "store" else orient]
+                found = self.design["components"][named[place]]["orient"]
+                if found != want:
+                    kind = f"link store {named[place]}" if place == "store" else f"history macro of lane {place}"
+                    self.fail(f"{kind} is {found}, the plan has {want}")
+                self.top_edge(label(place), boxes[place])
+
+        core = self.core() or tuple(self.um(value) for value in self.design["die"])
+        below = core[1]
+        heights = []
+        for index, (_, gap, _) in enumerate(rows):
+            heights.append(row_bottom[index] - below)
+            self.channel(f"channel below row {index + 1}", heights[-1], gap)
+            below = row_top[index]
+        self.channel("west channel", column_left[0] - core[0], float(self.settings["WEST_CHANNEL"]))
+        for column in range(1, columns):
+            self.channel(f"column channel {column}", column_left[column] - column_right[column - 1],
+                         float(self.settings["COLUMN_CHANNEL"]))
+        self.notes.append(f"arrangement {self.arrangement.lower()}, channels below the rows "
+                          f"{', '.join(f'{value:.2f}' for value in heights)} um and {core[3] - below:.2f} um "
+                          "at the north edge")
+
+        # a row reads on its top edge upright or mirrored about y, and on its bottom edge otherwise
+        self.read_channels = {}
+        for orient, _, row in rows:
+            for place in row:
+                x0, y0, x1, y1 = boxes[place]
+                beside = [box for box in boxes.values() if box[0] < x1 and x0 < box[2]]
+                if orient in READS_ON_TOP:
+                    low = y1
+                    high = min([box[1] for box in beside if box[1] >= y1], default=core[3])
+                else:
+                    low = max([box[3] for box in beside if box[3] <= y0], default=core[1])
+                    high = y0
+                self.read_channels[place] = (low, high)
+        self.store_box = boxes["store"]
+
+    def pin_place(self, name, y):
+        kind = name.split("[")[0]
+        channels = getattr(self, "read_channels", None)
+        if kind.startswith("px_") and channels:
+            # the framing pins go with lane 4
+            lane = int(re.search(r"\[(\d+)\]", name).group(1)) // 12 if kind == "px_data" else 4
+            low, high = channels[str(lane)]
+            if not low <= y <= high:
+                self.fail(f"pixel pin {name} is not beside the read channel of lane {lane}")
+        store = getattr(self, "store_box", None)
+        if kind.startswith("trk_") and store:
+            distance = abs(y - (store[1] + store[3]) / 2)
+            if distance > self.track_pin_reach:
+                self.fail(f"track pin {name} is {distance:.1f} um from the link store's mid-height, "
+                          f"more than {self.track_pin_reach} um")
+
+
+def check(def_text, settings, masters, arrangement=None):
+    if arrangement:
+        return DerivativeCheck(settings, masters, read_def(def_text), arrangement)
     return Check(settings, masters, read_def(def_text))
 
 
@@ -476,6 +611,7 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--settings", action="append", required=True)
     parser.add_argument("--expect-fail", metavar="FOLDER")
+    parser.add_argument("--arrangement", help="macro arrangement of the compact derivative")
     arguments = parser.parse_args()
 
     settings = read_settings(arguments.settings)
@@ -483,7 +619,7 @@ def main():
     text = open(arguments.def_path).read()
 
     if not arguments.expect_fail:
-        result = check(text, settings, masters)
+        result = check(text, settings, masters, arguments.arrangement)
         failures = result.run()
         for note in result.notes:
             print(note)
@@ -518,7 +654,7 @@ def main():
             if count != 1:
                 print(f"{case}: the edit {pattern!r} matches nothing")
                 status = 1
-        failures = check(edited, {**settings, **overrides}, masters).run()
+        failures = check(edited, {**settings, **overrides}, masters, arguments.arrangement).run()
         hits = [failure for failure in failures if expect and expect in failure]
         if hits:
             print(f"{case}: fails as expected: {hits[0]}")
