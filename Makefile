@@ -167,6 +167,7 @@ ci:
 	$(MAKE) eqcheck
 	$(MAKE) early
 	$(MAKE) $(FLOORPLAN_CHECK_TARGET)
+	$(MAKE) tdps-ci
 
 clean-synth:
 	rm -rf $(SYNTH_DIR) build/units build/eqcheck $(STAMPS)

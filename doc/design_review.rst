@@ -485,7 +485,7 @@ The plan of revision E, revision D's pixel-reset event made on revision C's rout
      - serious
      - Two proofs, one with the version ties as they stand and one with them moved, each with its list of expected points and with the new registers of the RTL without partner.
      - ``make reve-proof-against-c`` with both lists
-     - open: both proofs fail at exactly the listed points, but each leaves 33,309 points undecided after its witnesses; three variants of the proof's job decided none of them
+     - passed in the development build: the fourth proof, with the listed points cut on both sides, compares all 865 other points with none undecided (row P1)
    * - N4
      - Taking revision D out of ``make signoff`` leaves no target that rebuilds it, since the target for one revision builds only the chain beneath it, while every released layout must rebuild byte for byte.
      - serious

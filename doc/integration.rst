@@ -483,7 +483,7 @@ Revision E is the shipped form of the pixel-reset event. It has the function of 
 
 Bit 6 of ``STATUS`` and ``IRQ_ENABLE`` is present wherever ``ID`` reads 0x54445003 or above, in revisions D and E. Firmware should write 0x40 to ``STATUS`` once at start, as for revision D, because the bit can read 1 after power-up. A driver written for revision C runs on revision E unchanged, since bit 6 of ``IRQ_ENABLE`` resets to 0.
 
-The routed netlist is proved equal to revision E's RTL. Revision E's RTL differs from revision C's netlist at ``ID`` bits 1 and 2 alone, and, with those two ties moved, at ``irq`` and read data bit 6 alone. The equivalence checker stops after its witnesses, and both proofs against revision C leave 33,309 points undecided, so the first does not meet the rule that no point outside the list of changed points stays undecided (run record of revision E, section What was not run).
+The routed netlist is proved equal to revision E's RTL. Revision E's RTL differs from revision C's netlist at ``ID`` bits 1 and 2 alone, and, with those two ties moved, at ``irq`` and read data bit 6 alone. The equivalence checker stops after its witnesses, so these two proofs leave 33,309 points undecided. A third proof, with the data inputs of ``read_data[1]``, ``read_data[2]``, ``read_data[6]`` and the ``irq`` register cut to free inputs in copies of both designs, compares all 865 other points and finds them equal, none undecided, so revision E differs from revision C at the listed points alone (run record of revision E, section Proofs).
 
 Mask set
 ~~~~~~~~

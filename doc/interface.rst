@@ -327,7 +327,7 @@ Registers
      - ``ID``
      - RO
      - 0x54445004
-     - Block identity and version: 0x54445004 in revision E, 0x54445003 in revision D, 0x54445002 in revisions B and C, 0x54445001 in revision A. Revision E has the function of revision D. Revision D was withdrawn without sign-off and never shipped.
+     - Block identity and version: 0x54445004 in revision E and in the compact derivative ``tdps``, 0x54445003 in revision D, 0x54445002 in revisions B and C, 0x54445001 in revision A. Revision E has the function of revision D, and the compact derivative that of revision E. Revision D was withdrawn without sign-off and never shipped. Two layouts can read one value, since bits 3:0 are set by metal-programmable ties: revisions B and C read 0x54445002, and revision E and the derivative 0x54445004. They are told apart by their LEF, GDS, hand-off views and pattern sets. A later function gets the next value of bits 3:0, given out once for both layouts that carry it, and firmware tests for a function with ``ID`` at or above the value that introduced it, as it tests for 0x54445003 or above today.
    * - 0x004
      - ``CONTROL``
      - WO

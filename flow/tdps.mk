@@ -110,12 +110,12 @@ $(TDPS_DIR)/final.gds: flow/stream.py $(TDPS_DIR)/final.def $(SRAM_LAYOUT_LEF)
 	$(call stream_gds,$(TDPS_DIR)/final.def,$@,$(TDPS_DIR)/logs/stream.log)
 	tail -4 $(TDPS_DIR)/logs/stream.log
 
-# a routed layout judged on sign-off's parasitics at 11.1 ns: the layout flow's, whose parasitics the timing ECO
-# reads, and the ECO's. The ECO takes a run's parasitics only where the run read the GDS streamed from the DEF, so
-# the judging run includes the layout check.
+# a routed layout judged on sign-off's parasitics at 11.1 ns, the layout flow's and the ECO's. The ECO round repairs
+# on the flow's own extraction, as the rounds of revisions B to E do: it takes a run's parasitics only where the run
+# read the GDS, which this run leaves out, so that a judging run never changes what the round builds.
 # $(call tdps_judge,layout folder)
 tdps_judge = rm -rf $(1)/signoff-judge && \
-	{ signoff run signoff/tdps_90.toml -D layout=$(1) --only parasitics,lvs,slack,clocks,electrical -j 4 \
+	{ signoff run signoff/tdps_90.toml -D layout=$(1) --only parasitics,slack,clocks,electrical -j 4 \
 		--out $(1)/signoff-judge > $(1)/signoff-judge.log 2>&1 || true; } && \
 	grep -h '^PASS\|^FAIL\|^ *fail\|^SIGNOFF' $(1)/signoff-judge.log && test -f $(1)/signoff-judge/report.json
 
@@ -185,6 +185,46 @@ tdps-layout: $(TDPS_DIR)/final.def $(TDPS_DIR)/reports/final_shift_timing.txt
 tdps-gds: $(TDPS_DIR)/final.gds $(TDPS_DIR)/reports/final_shift_timing.txt
 tdps-picture: $(TDPS_DIR)/placed.png
 
+# the placed netlist against revision E's rtl, and sign-off's early check of the placed layout, as CI runs them
+$(TDPS_DIR)/eqcheck/placed.pass: RTL := $(REVE_RTL)
+$(TDPS_DIR)/eqcheck/placed.pass: $(TDPS_DIR)/placed.def $(REVE_DIR)/stamps/rtl.sha $(EQUIV_SCRIPT) tools/tools.mk
+	@test -d $(TDPS_SYNTH_DIR)/stages || { echo "no synthesis stages in $(TDPS_SYNTH_DIR)"; exit 1; }
+	mkdir -p $(@D)
+	$(call prove,$(TDPS_DIR)/eqcheck/placed,$(TDPS_DIR)/placed.v,$(TDPS_SYNTH_DIR)/stages)
+	grep -h '^proof:' $(TDPS_DIR)/eqcheck/placed.log
+	touch $@
+
+.PHONY: tdps-eqcheck-placed tdps-early tdps-ci
+tdps-eqcheck-placed: $(TDPS_DIR)/eqcheck/placed.pass
+
+tdps-early: $(TDPS_DIR)/placed.def
+	signoff run signoff/tdps_90.toml --early $(TDPS_DIR)/placed.def --out build/signoff/tdps_90-early
+
+# the derivative in CI: synthesis, the flow through global placement with its floorplan check and cases, the placed
+# netlist's proof and sign-off's early check
+tdps-ci:
+	$(MAKE) tdps-synth
+	$(MAKE) tdps-place
+	$(MAKE) tdps-floorplan-check
+	$(MAKE) tdps-floorplan-check-cases
+	$(MAKE) tdps-eqcheck-placed
+	$(MAKE) tdps-early
+
 -include flow/tdps_pictures.mk
 -include flow/tdps_checks.mk
 -include flow/tdps_dft.mk
+
+# round 2 of the timing ECO repairs slew on sign-off's parasitics, which a judging run of round 1 with its GDS gives
+TDPS_ROUND1 = $(TDPS_DIR)/eco/round1
+
+$(TDPS_ROUND1)/final.gds: flow/stream.py $(TDPS_ROUND1)/final.def
+	$(call stream_gds,$(TDPS_ROUND1)/final.def,$@,$(TDPS_ROUND1)/logs/stream.log)
+
+$(TDPS_ROUND1)/signoff-judge/report.json: $(TDPS_ROUND1)/final.def $(TDPS_ROUND1)/final.gds
+	rm -rf $(@D)
+	-signoff run signoff/tdps_90.toml -D layout=$(TDPS_ROUND1) --only parasitics,lvs,slack,clocks,electrical -j 4 \
+		--out $(@D) > $(@D).log 2>&1
+	grep -h '^PASS\|^FAIL\|^ *fail\|^SIGNOFF' $(@D).log
+	test -f $@
+
+$(TDPS_DIR)/eco/stamps/round2.sha: $(TDPS_ROUND1)/signoff-judge/report.json

@@ -32,6 +32,50 @@ proc add_cell {name master inputs} {
     return $output
 }
 
+# Synthesis of revision E's RTL gives the pixel reset's test bypass as an a222oi with the consensus term of reset pin
+# and synchronised reset, which keeps rst_n on every pixel-domain reset in functional mode, where sign-off's crossing
+# check then finds 8,182 unsynchronised paths. The bypass takes an inverting mux in its place, of the same function
+# without that term, as the released netlist has a mux there.
+set reset_pin [[$block findBTerm rst_n] getNet]
+set test_pin [[$block findBTerm test_mode] getNet]
+set gates {}
+foreach term [$reset_pin getITerms] {
+    if {[string match sky130_fd_sc_hd__a222oi_* [[[$term getInst] getMaster] getName]] && [$term getInst] ni $gates} {
+        lappend gates [$term getInst]
+    }
+}
+set bypasses 0
+foreach gate $gates {
+    set inputs [dict create]
+    foreach pin {A1 A2 B1 B2 C1 C2 Y} {
+        dict set inputs $pin [[$gate findITerm $pin] getNet]
+    }
+    # the form A1 = test_mode, A2 = C1 = rst_n, B1 = not test_mode, B2 = C2 = the synchroniser's output
+    if {[dict get $inputs A1] ne $test_pin || [dict get $inputs A2] ne $reset_pin || [dict get $inputs C1] ne $reset_pin
+        || [dict get $inputs B2] ne [dict get $inputs C2]} {
+        fail "[$gate getName] takes rst_n in a form other than the test bypass"
+    }
+    set name [$gate getName]
+    odb::dbInst_destroy $gate
+    set mux [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__mux2i_2] $name]
+    [$mux findITerm A0] connect [dict get $inputs B2]
+    [$mux findITerm A1] connect $reset_pin
+    [$mux findITerm S] connect $test_pin
+    [$mux findITerm Y] connect [dict get $inputs Y]
+    # the inverted test_mode of the old form drives nothing now
+    set inverted [dict get $inputs B1]
+    if {[llength [$inverted getITerms]] == 1} {
+        set inverter [[lindex [$inverted getITerms] 0] getInst]
+        odb::dbInst_destroy $inverter
+        odb::dbNet_destroy $inverted
+    }
+    incr bypasses
+    puts "reset bypass $name: mux2i in place of the a222oi"
+}
+if {$bypasses > 1} {
+    fail "found $bypasses test bypasses of rst_n in the a222oi form, expected one at most"
+}
+
 # version field: ID bits 3:0 from tie cells, each joined to its read-data register's D input with the term of the
 # ID address, so that a metal-only change sets a bit by moving its net to the tie's other output. The read data
 # register takes its D input only on a register read, so the bit reads the tie at address 0 and is unchanged at
