@@ -399,7 +399,7 @@ signoff-runs-e:
 
 # the whole sign-off, part after part in one build folder; the derivative level's parts, its signoff-tdps among them,
 # join here once they are written
-DERIVATIVE_SIGNOFF_PARTS ?=
+DERIVATIVE_SIGNOFF_PARTS ?= signoff-tdps
 SIGNOFF_PARTS = signoff-rebuild signoff-runs-ab signoff-runs-c signoff-runs-d signoff-runs-e $(DERIVATIVE_SIGNOFF_PARTS)
 
 signoff:

@@ -214,17 +214,20 @@ tdps-ci:
 -include flow/tdps_checks.mk
 -include flow/tdps_dft.mk
 
-# round 2 of the timing ECO repairs slew on sign-off's parasitics, which a judging run of round 1 with its GDS gives
-TDPS_ROUND1 = $(TDPS_DIR)/eco/round1
 
-$(TDPS_ROUND1)/final.gds: flow/stream.py $(TDPS_ROUND1)/final.def
-	$(call stream_gds,$(TDPS_ROUND1)/final.def,$@,$(TDPS_ROUND1)/logs/stream.log)
+# the derivative from an empty build folder, as the last part of make signoff: the layout, the timing ECO with the
+# judging run that its round 2 reads, the derivative's own checks, its three sign-off runs two at a time, and then the
+# patterns and their replay, which never share the machine with a sign-off run
+TDPS_CHECKS = tdps-floorplan-check tdps-floorplan-check-cases tdps-scan-shift tdps-scan-shift-cases tdps-xcheck \
+	tdps-eqcheck tdps-version-proofs tdps-version-cases tdps-spare-reach tdps-spare-reach-cases tdps-spare-map \
+	'eco-clock-corners ECO_REVISION=tdps'
+TDPS_AFTER_RUNS = tdps-patterns tdps-patterns-cases tdps-patterns-replay tdps-patterns-replay-cases
+TDPS_SUMMARY = $(SUMMARY_DIR)/tdps.txt
 
-$(TDPS_ROUND1)/signoff-judge/report.json: $(TDPS_ROUND1)/final.def $(TDPS_ROUND1)/final.gds
-	rm -rf $(@D)
-	-signoff run signoff/tdps_90.toml -D layout=$(TDPS_ROUND1) --only parasitics,lvs,slack,clocks,electrical -j 4 \
-		--out $(@D) > $(@D).log 2>&1
-	grep -h '^PASS\|^FAIL\|^ *fail\|^SIGNOFF' $(@D).log
-	test -f $@
-
-$(TDPS_DIR)/eco/stamps/round2.sha: $(TDPS_ROUND1)/signoff-judge/report.json
+.PHONY: signoff-tdps
+signoff-tdps:
+	@mkdir -p $(SUMMARY_DIR); rm -f $(TDPS_SUMMARY)
+	+@for step in tdps-synth tdps-gds 'eco ECO_REVISION=tdps'; do $(call part_step,$(TDPS_SUMMARY),$$step); done
+	$(call part_runs,$(TDPS_SUMMARY),$(call eco_runs,tdps))
+	+@for check in $(TDPS_CHECKS) $(TDPS_AFTER_RUNS); do $(call part_step,$(TDPS_SUMMARY),$$check); done
+	@$(call part_end,$(TDPS_SUMMARY))

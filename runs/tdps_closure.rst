@@ -67,12 +67,14 @@ Each round is a round of the released ECO flow on the derivative's routed databa
      - no
    * - 6
      - round 2: ``repair_design`` and ``repair_timing`` on sign-off's parasitics of round 1, from a judging run of round 1 that read its GDS, so that repair sees the pins that sign-off finds
-     - see below
-     - yes
+     - on the layout with the reset bypass below, round 1 changed no cell, the judging run of round 1 passed electrical, slack, clocks and LVS, and round 2 changed no cell, so round 2 was taken out again
+     - no
 
-Sign-off's extraction finds these long nets over the slew limit where the flow's saw them under it, and each repair on the flow's parasitics moved the misses to other nets. Round 2 therefore repairs on sign-off's own parasitics of round 1.
+Sign-off's extraction finds long nets over the slew limit where the flow's saw them under it, and each repair on the flow's parasitics of the first layouts moved the misses to other nets. Once the reset bypass below was changed, the routed layout met setup by +0.171 ns on the flow's extraction and every check of the judging run, so the timing ECO keeps a single round (``eco/tdps/round1.mk``), which changes no cell and places the fill again.
+
+The round's fill first came out with no supply connection (784,124 supply pins of fill cells on no net in sign-off's ``grid`` check of a ``--record`` run, which was stopped), because the round's edit script set no global connection rules for the fill that it places again. The edit script now sets them, as revision C's does, and ``grid`` passes on the round's layout.
 
 Crossings
 ---------
 
-A development sign-off run of ``tdps_90`` on attempt 5 (not kept: its folder was removed with the ECO folder while it ran, so only its first checks were read) failed ``crossings`` with 8,182 unsynchronised paths from ``rst_n`` and a finding that ``rst_n`` reaches stage 1 of registers that feed more than one flip-flop. The synthesis of revision E's RTL gives the pixel reset's test bypass (``tdp_reset_sync``, ``test_mode ? rst_n : stage1``) as an ``a222oi`` with the consensus term of ``rst_n`` and the synchronised reset, which keeps ``rst_n`` on every pixel-domain reset in functional mode, where ``test_mode`` is 0. The released synthesis of the head RTL gives a ``mux2`` there. The derivative's place stage now puts a ``mux2i`` of the same function without that term in the ``a222oi``'s place, before placement, and the placed and routed netlists are proved equal to revision E's RTL. The same run passed lock, design, size, structure, equiv, placement, antenna, parasitics and corners, and failed electrical and slack as the judging run of attempt 5 did.
+A development sign-off run of ``tdps_90`` on attempt 5 (not kept: its folder was removed with the ECO folder while it ran, so only its first checks were read) failed ``crossings`` with 8,182 unsynchronised paths from ``rst_n`` and a finding that ``rst_n`` reaches stage 1 of registers that feed more than one flip-flop. The synthesis of revision E's RTL gives the pixel reset's test bypass (``tdp_reset_sync``, ``test_mode ? rst_n : stage1``) as an ``a222oi`` with the consensus term of ``rst_n`` and the synchronised reset, which keeps ``rst_n`` on every pixel-domain reset in functional mode, where ``test_mode`` is 0. The released synthesis of the head RTL gives a ``mux2`` there. The derivative's place stage now puts a ``mux2i`` of the same function without that term in the ``a222oi``'s place, before placement, and the placed and routed netlists are proved equal to revision E's RTL. With it the routed layout met setup by +0.171 ns and hold by +0.078 ns on the flow's extraction, and the judging run found +0.183 ns of setup slack, +0.070 ns of hold slack, no slew, capacitance or fanout miss, and LVS clean. The same run passed lock, design, size, structure, equiv, placement, antenna, parasitics and corners, and failed electrical and slack as the judging run of attempt 5 did.
