@@ -854,6 +854,119 @@ Every net of the change, the 26 routed again and the 3 clock nets, stays under t
      - 1.20 ns
 
 
+Compact derivative
+------------------
+
+The compact derivative ``tdps`` is a second hard block with revision E's function in a smaller outline. It is laid out from revision E's RTL at 65 % utilization and reads ``ID`` 0x54445004, as revision E does. Firmware written for revision E runs on it unchanged. It is told apart from revision E by its LEF, GDS, hand-off views and pattern set. The Specification, section Compact derivative, gives its floorplan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Revision E
+     - Compact derivative
+   * - Die
+     - 3,275.66 um x 2,184.16 um, 7.155 mm2
+     - 2,729.18 um x 1,819.68 um, 4.966 mm2
+   * - Core margin, sides and top and bottom
+     - 16.1 um and 10.88 um
+     - 16.1 um and 10.88 um
+   * - Utilization, cells and macros over the core
+     - 45.55 % placed
+     - 66.11 % placed, 66.98 % routed
+   * - Macros
+     - two rows of four history macros along the south edge, the link store in the east region
+     - three rows of three against the west edge, the link store in row 2's east column, turned R180
+   * - Scan chains, pixel domain and register domain
+     - 1,679 to 1,680, and 310
+     - 1,687 each, and 314
+   * - Spare cells
+     - 808 in 119 clusters, spare flip-flops on their ties
+     - 684 in 103 clusters, 58 spare flip-flops clocked and on the chains
+
+The routed layout that is signed off is ``build/tdps/a/eco/final.def`` and ``final.gds`` (``make eco ECO_REVISION=tdps``).
+
+Pins of the derivative
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every port keeps its edge and its order. Positions are from the die's southwest corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Position
+     - Layers
+   * - West
+     - ``px_data[59:0]`` (lanes 0 to 4) with ``px_valid`` and ``px_sof`` between lanes 3 and 4, beside read channel 1
+     - 506.26 to 700.23 um from the south edge
+     - met3 and met1, alternating
+   * - West
+     - ``px_data[95:60]`` (lanes 5 to 7), beside the north read channel
+     - 1,637.78 to 1,806.93 um from the south edge
+     - met3 and met1, alternating
+   * - East
+     - ``trk_data[31:0]``, ``trk_last``, ``trk_ready``, ``trk_valid``
+     - 812.26 to 916.30 um from the south edge, beside the link store
+     - met3
+   * - North
+     - ``s_axil_`` ports and ``irq``
+     - 1,365.05 to 2,462.15 um from the west edge
+     - met2
+   * - South
+     - ``clk``, ``cfg_clk``
+     - 25.53 um (``clk``) and 27.83 um (``cfg_clk``) from the southeast corner
+     - met2
+   * - South
+     - ``rst_n``, ``cfg_rst_n``, ``scan_en``, ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - 43.9 to 398.1 um from the southeast corner
+     - met2
+
+The supply pins are the 33 met5 straps of each net, 4.8 um wide at a pitch of 54.4 um for each net, each with a pin 4 um long at the west and at the east edge (66 pins of ``VDD`` and 66 of ``VSS``). The chip's grid joins them at both edges, as for ``tdp``.
+
+Scan of the derivative
+~~~~~~~~~~~~~~~~~~~~~~
+
+Chains 0 to 6 hold the 11,755 pixel-domain flip-flops of revision E and the 54 pixel-domain spare flip-flops, 1,687 flip-flops each, and chain 7 holds the 310 register-domain flip-flops and the 4 spare flip-flops of the register file's two full clusters, 314 in all. The longest chain is 1,687, so a load takes 1,687 shift cycles, and the chain test of the Interface, section Scan, takes 2 x 1,687 + 8 = 3,382 cycles, 135.3 us at 25 MHz. A pattern, one load and one capture cycle, takes 1,688 cycles, 67.5 us. The spare flip-flops are clocked by their domain's clock, hold their data and reset on their cluster's tie and take part in every load and unload.
+
+Timing, clock and power of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures are those of the derivative's ``--record`` runs at commit 6133ccb (``runs/tdps_signoff.txt``), and the clock's are those of ``make eco-clock-corners ECO_REVISION=tdps`` on the parasitics of the 11.1 ns run, beside revision E's on the parasitics of its 11.1 ns judging run. The derivative's 12.5 ns run is given where it was made.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Revision E
+     - Compact derivative
+   * - Insertion delay and skew over both clocks, ss_100C_1v60
+     - 2.950 to 3.497 ns, 0.547 ns
+     - 2.761 to 3.302 ns, 0.540 ns
+   * - The same at tt_025C_1v80
+     - 1.661 to 2.040 ns
+     - 1.625 to 1.886 ns, 0.261 ns
+   * - The same at ff_n40C_1v95
+     - 1.116 to 1.396 ns
+     - 1.089 to 1.291 ns, 0.201 ns
+   * - Setup slack, ss_100C_1v60, at 12.0 and at 11.1 ns
+     - +1.045 and +0.145 ns
+     - +1.083 and +0.183 ns
+   * - Hold slack, ff_n40C_1v95
+     - +0.075 ns
+     - +0.070 ns
+   * - Static IR drop, ``VDD`` and ``VSS``, at 12.0 and at 11.1 ns
+     - 0.97 % and 1.05 %; 1.01 % and 1.10 %
+     - 0.47 % and 0.43 %; 0.51 % and 0.46 %
+   * - Power on the workload, tt_025C_1v80, at 12.0 and at 11.1 ns
+     - 189.7 and 199.2 mW
+     - 193.7 and 203.5 mW
+
+The derivative's clock arrives up to 0.195 ns earlier than revision E's at the slow corner, so a chip that places both balances its receiver and link blocks against each block's own figures. Its IR drop is half of revision E's, because its met5 straps are 4.8 um wide at half the pitch. The port slack by class and the mean clock arrival at the port registers, which the port budgets count from, were not measured for the derivative, and its hand-off views, from which the chip would read its port timing, are not made yet.
+
+For the chip, the derivative differs from revision E in its outline and pin positions, its supply straps, its clock arrivals above, its scan chain lengths and its pattern set. Its function, ports, registers, ``ID``, resets, modes and port budgets are revision E's.
+
 Clocks
 ------
 

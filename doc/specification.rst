@@ -982,7 +982,7 @@ Function and netlist
 
 The RTL is revision E's, made by make from the head RTL with the patches of revisions B and E, with no change of its own. ``ID`` reads 0x54445004 as in revision E, and its bits 3:0 come from version tie cells as in revision C (section Revision C: tapeout base). Firmware therefore needs nothing new. A derivative part is told apart from a revision E part by its LEF, GDS, hand-off views and pattern set, in the same way as revision C is told apart from revision B. The testbench is revision E's.
 
-The netlist is a full synthesis of that RTL with the flow's settings, in a build folder of the derivative's own. Spare cells, version ties and the scan swap come in during layout.
+The netlist is a full synthesis of that RTL with the flow's settings, in a build folder of the derivative's own: 43,767 cells, 12,065 of them flip-flops, against the 43,578 planned in section Size and the ceiling of 76,000. Spare cells, version ties and the scan swap come in during layout. The synthesis gives the pixel reset's test bypass (``test_mode ? rst_n : stage1``) as an ``a222oi`` with the consensus term of ``rst_n`` and the synchronised reset, which keeps ``rst_n`` on every pixel-domain reset in functional mode. The place stage puts an inverting mux of the same function without that term in its place, as the released netlist has a mux there, and the proofs of the placed and routed netlists cover the change.
 
 Outline
 ~~~~~~~
@@ -1163,11 +1163,11 @@ The trunks follow section Clock tree: inverters from the southeast pins to a tap
      - 3.35 ns
      - 3.35 ns
 
-Plan A can miss the headroom at the slow end of the range, and plan B keeps about 0.1 ns in hand there. A trial is accepted only if its routed clock on sign-off's parasitics stays within 3.35 ns. The macros' write clocks (``clk0``) hang on the tap of the nearest read channel's column, and the trial report lists them.
+Plan A can miss the headroom at the slow end of the range, and plan B keeps about 0.1 ns in hand there. A trial is accepted only if its routed clock on sign-off's parasitics stays within 3.35 ns. The macros' write clocks (``clk0``) hang on the tap of the nearest read channel's column, and the trial report lists them. The column taps are numbered over all channels under the released names (``clk_tap_column_N``), by which the routed balance finds them. On the parasitics of the 11.1 ns ``--record`` run the routed tree of arrangement A arrives at 2.761 to 3.302 ns over both clocks at ss_100C_1v60 with 0.540 ns of skew, 198 ps inside 3.5 ns (run record Compact derivative: closure of arrangement A).
 
 Spares, version ties and scan
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Spare cells are placed with the logic, before the clock tree, in the clusters of section Revision C: tapeout base. Small clusters reach every logic cell within 150 um and full clusters within 300 um, full clusters also stand beside the register file, and all spares together are at most 2% of the standard cells. Each full cluster's two flip-flops are clocked from the tree from its first build, by the clock of the domain that they stand in, with data and reset held by the cluster's tie, and they are on the scan chains with their scan enable on ``scan_en``. A later metal change that needs a register then joins no clock net and keeps full scan. The spare map shows them in the third state of revision E, clocked and stitched but unused. ``ID`` bits 3:0 come from four tie cells beside the read multiplexer, as in revision C, each with a proof that moving its net flips that bit alone.
 
-Every flip-flop, spare flip-flops included, is a scan flip-flop on a chain of its own domain. The seven pixel-domain chains hold revision E's 11,755 pixel flip-flops and the pixel-domain spare flip-flops, balanced within two of each other, and chain 7 holds the register domain with its spares. The chain lengths, the chain test and the test time at 25 MHz are given in the Interface once the spares are placed.
+Every flip-flop, spare flip-flops included, is a scan flip-flop on a chain of its own domain. The seven pixel-domain chains hold revision E's 11,755 pixel flip-flops and the pixel-domain spare flip-flops, balanced within two of each other, and chain 7 holds the register domain with its spares. In arrangement A the place stage puts 684 spare cells in 74 small, 27 full and 2 register-file clusters, 1.22 % of the routed layout's 56,057 standard cells, with 54 spare flip-flops on ``clk`` and 4 on ``cfg_clk``. The pixel chains then hold 1,687 flip-flops each and chain 7 holds 314. The Integration notes, section Compact derivative, give the chain test and the test time at 25 MHz.

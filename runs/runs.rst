@@ -266,3 +266,73 @@ Each row is a deciding run of the layout flow; its record is in this folder. Sla
      - not measured, 33 cells on ECOC 1
      - as ECOE 3
      - same DEF and GDS for all five layouts; SIGNOFF PASS in all three ``--release`` runs, figures equal to the record; own checks pass but the proof against revision C (listed) and ``reve-clock-sinks``, whose input no earlier target made (mended in ``flow/reve.mk``, run by hand in the checkout: equal to the recorded report); 325 minutes (``runs/reve_change.rst``, section Run 09)
+   * - s01
+     - compact derivative, arrangement A, revision E's RTL, 43,767 cells
+     - trial 1: global route at 11.1 ns, trial tree (``runs/tdps_arrangements.rst``)
+     - -1.005 / -278.391 (flow)
+     - +0.200 (flow)
+     - 0, 619 edges over the adjusted capacity
+     - not run
+     - 66.07 % placed
+     - 2.601 to 3.194 / 0.592 (trial tree)
+     - trial of the plan as first written
+   * - s02
+     - compact derivative, arrangement B
+     - trial 1, as s01
+     - -1.460 / -3.540 (flow)
+     - +0.200 (flow)
+     - 0, 686 edges
+     - not run
+     - 66.07 % placed
+     - 2.636 to 3.169 / 0.534 (trial tree)
+     - trial of the plan as first written
+   * - s03
+     - compact derivative, arrangement A, spares and version ties
+     - trial 2 of the reviewed plan, as s01
+     - -1.103 / -8.642 (flow)
+     - +0.200 (flow)
+     - 0, 60 edges
+     - not run
+     - 66.18 % placed
+     - 2.591 to 3.060 / 0.469 (trial tree)
+     - arrangement A chosen
+   * - s04
+     - compact derivative, arrangement B, spares and version ties
+     - trial 2, as s03
+     - -1.452 / -786.690 (flow)
+     - +0.188 (flow)
+     - 0, 738 edges
+     - not run
+     - 66.17 % placed
+     - 2.487 to 3.117 / 0.630 (trial tree, fails skew)
+     - not kept
+   * - s05
+     - compact derivative, arrangement A
+     - routed, judged at 11.1 ns on sign-off's parasitics (``runs/tdps_closure.rst``)
+     - -0.342, 1 end (judged)
+     - +0.062 (judged)
+     - 0
+     - 0 router violations
+     - 67.07 % routed
+     - 2.487 to 3.269 / 0.782 (judged, fails skew)
+     - column taps not balanced after routing: renamed
+   * - s06
+     - compact derivative, arrangement A, taps balanced by name
+     - routed, judged; ECO attempts 1 to 5
+     - -0.344, 1 end (judged); after round 1 -0.024, 1 end, and 9 slew pins
+     - +0.064 (judged)
+     - 0
+     - 0 router violations
+     - 67.07 % routed
+     - 2.875 to 3.270 / 0.395 (judged)
+     - crossings fail on rst_n through the synthesized reset bypass
+   * - s07
+     - compact derivative, arrangement A, reset bypass as a mux
+     - routed, ECO round 1 (no cell changed), judged with LVS
+     - +0.183 / 0 (judged)
+     - +0.070 (judged)
+     - 0
+     - 0 router violations, LVS clean
+     - 66.11 % placed, 66.98 % routed
+     - see ``runs/tdps_closure.rst``
+     - the derivative's layout; ``--record`` runs below

@@ -249,3 +249,35 @@ tdp_eco,setup_slack_ns,0.815914
 tdp_eco,synth_cells,43578
 tdp_eco,timed_endpoints,66238
 tdp_eco,wire_length_um,3.00282e+06
+tdps_83,bench_cycles,7026
+tdps_83,bench_dropped_candidates,0
+tdps_83,bench_pixels_per_cycle,8
+tdps_83,cell_area_um2,687069
+tdps_83,core_area_um2,4.84895e+06
+tdps_83,die_area_um2,4.96623e+06
+tdps_83,excepted_endpoints,8
+tdps_83,exceptions,6
+tdps_83,hold_slack_ns,0.069665
+tdps_83,max_delays_ns,5
+tdps_83,period_ns,12
+tdps_83,power_mw,193.668
+tdps_83,setup_slack_ns,1.08329
+tdps_83,synth_cells,43758
+tdps_83,timed_endpoints,66370
+tdps_83,wire_length_um,3.3013e+06
+tdps_90,bench_cycles,7026
+tdps_90,bench_dropped_candidates,0
+tdps_90,bench_pixels_per_cycle,8
+tdps_90,cell_area_um2,687069
+tdps_90,core_area_um2,4.84895e+06
+tdps_90,die_area_um2,4.96623e+06
+tdps_90,excepted_endpoints,8
+tdps_90,exceptions,6
+tdps_90,hold_slack_ns,0.069665
+tdps_90,max_delays_ns,5
+tdps_90,period_ns,11.1
+tdps_90,power_mw,203.52
+tdps_90,setup_slack_ns,0.183292
+tdps_90,synth_cells,43758
+tdps_90,timed_endpoints,66370
+tdps_90,wire_length_um,3.3013e+06
