@@ -129,3 +129,17 @@ With them the 83.3 MHz, 90 MHz and revision B, C and D rounds, run again in fold
      - ``6d60a7ad...``
 
 None of the files that the configurations of revisions A, B, C and D name changed, so no sign-off run of theirs was made again. Run 09, ``make signoff-revision`` for revision E from a clean checkout of commit 7c94ad2 with an empty build folder, rebuilt every layout byte for byte and gave SIGNOFF PASS in all three ``--release`` runs in 325 minutes on 15 cores (``runs/reve_change.rst``, section Run 09). After run 09, ``flow/reve.mk`` makes revision C's judging run for ``make reve-clock-sinks`` where it is missing, and ``tools/`` gained the closing lines of the proofs against revision C. No layout, view or sign-off file changed.
+
+After release 1.5
+-----------------
+
+These changes are on the way to release 1.6 and are not released. Outside documents and run records the following files changed or came in.
+
+* The compact derivative's own files: ``flow/tdps.mk``, ``flow/tdps/`` (settings, the macro, pin, place, trunk stages and the spare placer), ``flow/tdps_checks.mk``, ``flow/tdps_pictures.mk``, ``eco/tdps/``, ``signoff/tdps.limits.toml`` (locked), ``signoff/tdps_80.toml``, ``tdps_83.toml``, ``tdps_90.toml``, ``scripts/congestion_picture.py``, ``scripts/unit_picture.py``, ``scripts/layout_drawing.py`` and ``tests/cases/floorplan_tdps``.
+* ``scripts/check_floorplan.py``, which takes the derivative's settings and arrangement. With the released settings its output on run 04's placed DEF and on the released cases is the same as before.
+* ``Makefile``, ``flow/eco.mk`` and ``flow/revd.mk``: ``make signoff`` in parts, the comparisons of every recorded DEF and GDS, stamps written through a temporary file of the shell's own, revision D's sign-off runs in a target of their own, the head-RTL revisions' proof with a simple assignment of its RTL, the derivative as an ECO revision, and ``make ci`` with ``make tdps-ci``.
+* Revision E's fourth proof against revision C: ``flow/reve.mk``, ``scripts/changed_points.py``, ``tools/equiv.tcl``, and ``signoff/pending`` without its row.
+* ``scripts/change_picture.tcl``, whose labels no longer overlap, with revisions D's and E's change pictures made again.
+* ``tools/tools.mk`` (the tree builder option of the derivative's trunk stage) and ``tools/README.rst``.
+
+No file that a configuration of revisions A to E names changed. The ECO rounds read ``scripts/check_floorplan.py`` in their stamps, so they run again on their next build, and their DEF and GDS are compared with the recorded ones by ``make signoff-rebuild``, which was not run from a clean checkout yet.
