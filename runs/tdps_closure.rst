@@ -78,3 +78,36 @@ Crossings
 ---------
 
 A development sign-off run of ``tdps_90`` on attempt 5 (not kept: its folder was removed with the ECO folder while it ran, so only its first checks were read) failed ``crossings`` with 8,182 unsynchronised paths from ``rst_n`` and a finding that ``rst_n`` reaches stage 1 of registers that feed more than one flip-flop. The synthesis of revision E's RTL gives the pixel reset's test bypass (``tdp_reset_sync``, ``test_mode ? rst_n : stage1``) as an ``a222oi`` with the consensus term of ``rst_n`` and the synchronised reset, which keeps ``rst_n`` on every pixel-domain reset in functional mode, where ``test_mode`` is 0. The released synthesis of the head RTL gives a ``mux2`` there. The derivative's place stage now puts a ``mux2i`` of the same function without that term in the ``a222oi``'s place, before placement, and the placed and routed netlists are proved equal to revision E's RTL. With it the routed layout met setup by +0.171 ns and hold by +0.078 ns on the flow's extraction, and the judging run found +0.183 ns of setup slack, +0.070 ns of hold slack, no slew, capacitance or fanout miss, and LVS clean. The same run passed lock, design, size, structure, equiv, placement, antenna, parasitics and corners, and failed electrical and slack as the judging run of attempt 5 did.
+
+Sign-off
+--------
+
+``signoff run signoff/tdps_83.toml --record`` and ``tdps_90.toml --record`` on the round's layout at commit 6133ccb, side by side, each gave SIGNOFF PASS with 29 checks, ``frozen``, ``rebuilt``, ``levels``, ``faults`` and ``record`` not applicable (``runs/tdps_signoff.txt``, figures in ``runs/signoff.csv``). The die-area goal of 4.87e6 to 5.07e6 um2 passes at 4.966e6 um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 12.0 ns
+     - 11.1 ns
+   * - Setup slack, ss_100C_1v60
+     - +1.083 ns
+     - +0.183 ns
+   * - Hold slack, ff_n40C_1v95
+     - +0.070 ns
+     - +0.070 ns
+   * - Static IR drop, VDD and VSS
+     - 0.47 % and 0.43 %
+     - 0.51 % and 0.46 %
+   * - Power, tt_025C_1v80, workload
+     - 193.7 mW
+     - 203.5 mW
+
+The clock over both clocks on the 11.1 ns run's parasitics (``make eco-clock-corners ECO_REVISION=tdps``) is 2.761 to 3.302 ns with 0.540 ns of skew at ss_100C_1v60, 1.625 to 1.886 ns at tt_025C_1v80 and 1.089 to 1.291 ns at ff_n40C_1v95. The latest arrival is 198 ps inside 3.5 ns, and the sign-off ``clocks`` check, clock slew at the typical corner included, passes.
+
+What was not run
+----------------
+
+* The 12.5 ns ``--record`` run was started after the other two and is recorded in the README when it ends, or stands open there.
+* No ``--release`` run, no hand-off views and no stuck-at patterns or replay were made for the derivative, and its own scan-shift, four-state, complete-proof, version-proof and spare-reach targets were not run to the end on this layout.
+* The equivalence of the routed netlist rests on the ECO round's proof against revision E's RTL (exit 0) and on sign-off's ``equiv`` and ``rtl`` checks; the version ties' proofs of each flipped bit were not run.
