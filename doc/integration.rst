@@ -933,7 +933,7 @@ Chains 0 to 6 hold the 11,755 pixel-domain flip-flops of revision E and the 54 p
 Timing, clock and power of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The figures are those of the derivative's ``--record`` runs at commit 6133ccb (``runs/tdps_signoff.txt``), and the clock's are those of ``make eco-clock-corners ECO_REVISION=tdps`` on the parasitics of the 11.1 ns run, beside revision E's on the parasitics of its 11.1 ns judging run. The derivative's 12.5 ns run is given where it was made.
+The figures are those of the derivative's ``--record`` runs at commit 6133ccb (``runs/tdps_signoff.txt``), and the clock's are those of ``make eco-clock-corners ECO_REVISION=tdps`` on the parasitics of the 11.1 ns run, beside revision E's on the parasitics of its 11.1 ns judging run. The 12.5 ns run, made after the other two on the same layout, gives SIGNOFF PASS with +1.583 ns of setup slack, 0.46 % and 0.42 % of IR drop and 188.8 mW.
 
 .. list-table::
    :header-rows: 1

@@ -249,6 +249,22 @@ tdp_eco,setup_slack_ns,0.815914
 tdp_eco,synth_cells,43578
 tdp_eco,timed_endpoints,66238
 tdp_eco,wire_length_um,3.00282e+06
+tdps_80,bench_cycles,7026
+tdps_80,bench_dropped_candidates,0
+tdps_80,bench_pixels_per_cycle,8
+tdps_80,cell_area_um2,687069
+tdps_80,core_area_um2,4.84895e+06
+tdps_80,die_area_um2,4.96623e+06
+tdps_80,excepted_endpoints,8
+tdps_80,exceptions,6
+tdps_80,hold_slack_ns,0.069665
+tdps_80,max_delays_ns,5
+tdps_80,period_ns,12.5
+tdps_80,power_mw,188.808
+tdps_80,setup_slack_ns,1.58329
+tdps_80,synth_cells,43758
+tdps_80,timed_endpoints,66370
+tdps_80,wire_length_um,3.3013e+06
 tdps_83,bench_cycles,7026
 tdps_83,bench_dropped_candidates,0
 tdps_83,bench_pixels_per_cycle,8

@@ -82,24 +82,29 @@ A development sign-off run of ``tdps_90`` on attempt 5 (not kept: its folder was
 Sign-off
 --------
 
-``signoff run signoff/tdps_83.toml --record`` and ``tdps_90.toml --record`` on the round's layout at commit 6133ccb, side by side, each gave SIGNOFF PASS with 29 checks, ``frozen``, ``rebuilt``, ``levels``, ``faults`` and ``record`` not applicable (``runs/tdps_signoff.txt``, figures in ``runs/signoff.csv``). The die-area goal of 4.87e6 to 5.07e6 um2 passes at 4.966e6 um2.
+``signoff run signoff/tdps_83.toml --record`` and ``tdps_90.toml --record`` on the round's layout at commit 6133ccb, side by side, and then ``tdps_80.toml --record`` on the same layout, each gave SIGNOFF PASS with 29 checks, ``frozen``, ``rebuilt``, ``levels``, ``faults`` and ``record`` not applicable (``runs/tdps_signoff.txt``, figures in ``runs/signoff.csv``). The die-area goal of 4.87e6 to 5.07e6 um2 passes at 4.966e6 um2.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
+     - 12.5 ns
      - 12.0 ns
      - 11.1 ns
    * - Setup slack, ss_100C_1v60
+     - +1.583 ns
      - +1.083 ns
      - +0.183 ns
    * - Hold slack, ff_n40C_1v95
      - +0.070 ns
      - +0.070 ns
+     - +0.070 ns
    * - Static IR drop, VDD and VSS
+     - 0.46 % and 0.42 %
      - 0.47 % and 0.43 %
      - 0.51 % and 0.46 %
    * - Power, tt_025C_1v80, workload
+     - 188.8 mW
      - 193.7 mW
      - 203.5 mW
 
@@ -108,6 +113,5 @@ The clock over both clocks on the 11.1 ns run's parasitics (``make eco-clock-cor
 What was not run
 ----------------
 
-* The 12.5 ns ``--record`` run was started after the other two and is recorded in the README when it ends, or stands open there.
 * No ``--release`` run, no hand-off views and no stuck-at patterns or replay were made for the derivative, and its own scan-shift, four-state, complete-proof, version-proof and spare-reach targets were not run to the end on this layout.
 * The equivalence of the routed netlist rests on the ECO round's proof against revision E's RTL (exit 0) and on sign-off's ``equiv`` and ``rtl`` checks; the version ties' proofs of each flipped bit were not run.
