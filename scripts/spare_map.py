@@ -35,7 +35,7 @@ def spare_rows(design, masters, clusters, use=None, states=False):
     nets_of = pin_nets(design, names)
     units = design["units"]
     rows = []
-    for key in sorted(clusters, key=lambda item: (item[0] == "f", int(item[1:]))):
+    for key in sorted(clusters, key=lambda item: (item[0] == "f", item.rstrip("0123456789"), int(item.lstrip("frs")))):
         cluster = clusters[key]
         members = cluster["cells"] + ([cluster["tie"]] if cluster["tie"] else [])
         points = [centre(design, masters, name) for name in members]

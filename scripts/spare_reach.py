@@ -12,12 +12,12 @@ CELL_PREFIX = "sky130_fd_sc_hd__"
 PHYSICAL = re.compile(r"(fill|tap|tapvpwrvgnd|decap|diode|lpflow_decapkapwr)_\d+")
 FILL_TAP = re.compile(r"(fill|tap|tapvpwrvgnd)_\d+")
 TIE = re.compile(r"conb_\d+")
-SPARE = re.compile(r"spare_([sf])(\d+)_(\S+)")
+SPARE = re.compile(r"spare_(s|fr?)(\d+)_(\S+)")
 VERSION_TIE = re.compile(r"version_tie_(\d+)")
 SCAN_IN = re.compile(r"scan_in(\[\d+\])?")
 SCAN_OUT = re.compile(r"scan_out(\[\d+\])?")
 SCAN_ENABLE = "scan_en"
-KINDS = {"s": "small", "f": "full"}
+KINDS = {"s": "small", "f": "full", "fr": "full"}
 REACH = {"small": 150.0, "full": 300.0}
 
 # spare types by master and the kind of cluster whose reach they keep
@@ -156,8 +156,9 @@ def find_clusters(design, masters, problems):
     return clusters
 
 
-# inputs on the cluster's own tie nets, outputs open, and tie nets that reach nothing outside the cluster
-def check_connections(design, masters, clusters, problems):
+# inputs on the cluster's own tie nets, outputs open, and tie nets that reach nothing outside the cluster; a spare
+# flip-flop that is clocked and stitched has been judged by its stitch already
+def check_connections(design, masters, clusters, problems, stitched=()):
     names = [name for cluster in clusters.values() for name in cluster["cells"] + [cluster["tie"]] if name]
     nets_of = pin_nets(design, names)
     for key, cluster in sorted(clusters.items()):
@@ -172,6 +173,8 @@ def check_connections(design, masters, clusters, problems):
             if strangers:
                 problems.append(f"tie net {plain(net)} of cluster {key} also reaches {', '.join(strangers[:3])}")
         for name in sorted(cluster["cells"]):
+            if name in stitched:
+                continue
             master = design["components"][name]["master"]
             for pin in signal_pins(masters, master, "INPUT"):
                 net = nets_of[name].get(pin)
@@ -335,7 +338,7 @@ def spare_use(design, masters, clusters, text):
 
 
 # the layout database keeps dont_touch, and a DEF can carry it only as a component property
-def check_dont_touch(text, clusters, problems, notes):
+def check_dont_touch(text, clusters, problems, notes, stitched=()):
     block = re.search(r"^PROPERTYDEFINITIONS\b(.*?)^END\s+PROPERTYDEFINITIONS", text, re.S | re.M)
     definitions = re.findall(r"^\s*COMPONENT\s+(\S+)", block.group(1), re.M) if block else []
     properties = [name for name in definitions if re.fullmatch(r"dont_?touch", name, re.I)]
@@ -347,7 +350,8 @@ def check_dont_touch(text, clusters, problems, notes):
         match = re.match(r"\s*-\s+(\S+)", entry)
         if match and re.search(r"\+\s+PROPERTY\s+(" + "|".join(properties) + r")\s+\"?(1|true|TRUE)\b", entry):
             marked.add(match.group(1))
-    names = sorted(name for cluster in clusters.values() for name in cluster["cells"] + [cluster["tie"]] if name)
+    names = sorted(name for cluster in clusters.values() for name in cluster["cells"] + [cluster["tie"]]
+                   if name and name not in stitched)
     missing = [plain(name) for name in names if name not in marked]
     if missing:
         problems.append(f"spare and tie cells without dont_touch: {len(missing)}, {missing[0]} among them")
@@ -527,14 +531,22 @@ def check(arguments):
     text, design, masters = read_design(arguments.def_path, arguments.lef)
     problems, notes = [], []
     clusters = find_clusters(design, masters, problems)
-    check_connections(design, masters, clusters, problems)
-    check_dont_touch(text, clusters, problems, notes)
+    stitched = set()
+    if arguments.states:
+        use = spare_use(design, masters, clusters, text)
+        stitched = {name for name in use if use[name]["state"] == "stitched"}
+        for name in sorted(use, key=plain):
+            for finding in (use[name]["stitch"] or {}).get("findings", []):
+                problems.append(f"spare flip-flop {plain(name)} is clocked and stitched, but {finding}")
+    check_connections(design, masters, clusters, problems, stitched)
+    check_dont_touch(text, clusters, problems, notes, stitched)
     del text
 
     floorplan = Floorplan(design, masters)
     logic, spares = measure(design, masters, clusters, problems)
     rows, distances = reach_table(logic, spares)
-    print(f"design {arguments.def_path}: {len(logic)} logic cells, {len(clusters)} spare clusters")
+    print(f"design {arguments.def_path}: {len(logic)} logic cells, {len(clusters)} spare clusters" +
+          (f", {len(stitched)} spare flip-flops clocked and stitched, which count as spares" if arguments.states else ""))
     print(f"history rows {floorplan.south[0]:.2f} to {floorplan.south[1]:.2f} um and {floorplan.north[0]:.2f} to "
           f"{floorplan.north[1]:.2f} um high, columns from {floorplan.west:.2f} to {floorplan.east:.2f} um, "
           f"write channels {floorplan.write_depth:.2f} um deep below the south row and above the north row")
@@ -575,8 +587,13 @@ def check(arguments):
             sys.exit(f"no start DEF {arguments.start}")
         start = standard_cells(arguments.start, masters)
         print(f"spare cells {total}, {100.0 * total / start:.2f} % of the {start} standard cells of the start {arguments.start}")
-    else:
+    elif arguments.limit is None:
         print(f"spare cells {total}, no start given to compare with")
+    else:
+        start = standard_cells(arguments.def_path, masters)
+        print(f"spare cells {total}, {100.0 * total / start:.2f} % of the {start} standard cells of the design")
+    if arguments.limit is not None and total > arguments.limit / 100.0 * start:
+        problems.append(f"spare cells: {total}, more than {arguments.limit:g} % of {start} standard cells")
 
     print()
     for note in notes:
@@ -783,6 +800,10 @@ def main():
     checking.add_argument("--def", dest="def_path", required=True)
     checking.add_argument("--lef", action="append", required=True)
     checking.add_argument("--start", metavar="DEF")
+    checking.add_argument("--states", action="store_true",
+                          help="count spare flip-flops that are clocked and stitched as spares, and judge their stitch")
+    checking.add_argument("--limit", type=float, metavar="PERCENT",
+                          help="spare cells allowed, in percent of the standard cells of the start, or of the design")
     editing = commands.add_parser("case")
     editing.add_argument("--def", dest="def_path", required=True)
     editing.add_argument("--lef", action="append", required=True)
