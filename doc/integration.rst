@@ -1065,7 +1065,7 @@ Steps 2 and 3 may be taken in either order, provided the commit is made before t
      - Transfers go on. Pixel-domain registers read their reset values, and link-store reads return SLVERR. ``irq`` goes low, because the status bits are cleared.
      - Staging and committed configuration, ``IRQ_ENABLE`` and the generation
    * - ``cfg_rst_n`` alone
-     - Exposures and reports go on. The first exposure that starts after the reset is asserted uses the default configuration.
+     - Exposures and reports go on. The first exposure whose ``px_sof`` beat is registered after the register domain enters reset (Interface, section Clocks and resets) uses the default configuration.
      - The ready signals are low, a transfer in progress is abandoned and ``irq`` is low. The configuration, ``IRQ_ENABLE`` and the generation return to their reset values.
      - Status bits, counters, track slots, queues and exposure records
    * - both
@@ -1527,7 +1527,7 @@ The example below sets the filter, threshold and gate after the register-domain 
    write 0x004 0x00000001    CONTROL       commit
    read  0x024               COMMITTED     reads 0x00000001
 
-When ``irq`` is raised, the handler reads ``STATUS`` and writes back the bits it has handled, which clears them. A counter is cleared by any write to it.
+When ``irq`` is raised, the handler reads ``STATUS`` and writes back the bits it has handled, which clears them. A counter is cleared by any write to it, whatever its ``wstrb``.
 
 ::
 

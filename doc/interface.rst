@@ -269,7 +269,7 @@ Exposure records
 
 Every exposure gets an end record when its ``px_sof`` beat is registered. The record holds the exposure's number and configuration set, and its counters as they accumulate, and it is closed when the exposure's last beat has left the peak detector. The linker takes the records in order and makes one end step and one closing report for each.
 
-Eight records can be open at once. When all eight are taken and another exposure starts, its end is merged into the newest record: that record's merge count goes up by one, the new exposure's candidates are all dropped and counted there as candidates dropped by the candidate queue (in ``DROPPED`` and ``STATUS.dropped`` too), and the linker makes one end step for each exposure merged, all with that record's configuration, followed by a single closing report. A merge count that would pass 65535 stays at 65535 and sets the status bit ``ends_lost``. Only a stall of about 0.4 s on ``trk_ready`` reaches it.
+Eight records can be open at once. A record is in use from its ``px_sof`` beat until its closing report is queued. When all eight are taken and another exposure starts, its end is merged into the newest record: that record's merge count goes up by one, the new exposure's candidates are all dropped and counted there as candidates detected and as candidates dropped by the candidate queue (in ``CANDIDATES``, ``DROPPED`` and ``STATUS.dropped`` too), and the linker makes one end step for each exposure merged, all with that record's configuration, followed by a single closing report. Its beats received, framing-error and fill bits are those of the record's own exposure. Each end step carries the number of its own exposure. A merge count that would pass 65535 stays at 65535 and sets the status bit ``ends_lost``. It takes 65,535 merged exposures, a stall of about 0.4 s on ``trk_ready`` with whole exposures and less with shorter ones, and exposures of one or two beats can reach it with ``trk_ready`` held high. An exposure that would merge into a saturated record gets no end step.
 
 Candidate queue
 ~~~~~~~~~~~~~~~
@@ -297,9 +297,9 @@ The ninth macro holds the candidate lists and the slot records. The AXI4-Lite wi
    * - 257 + 2s
      - Slot s, word B
 
-A list word is {exposure number bits 7:0, outcome (2 bits), slot (6 bits), 2 zero bits, y (6 bits), 2 zero bits, x (6 bits)}, from bit 31 down. Only the first n words of a list are valid, where n is the entry count in ``LIST0_INFO`` or ``LIST1_INFO``. Both are cleared by a pixel-domain reset, and the rest of the store is undefined until written.
+A list word is {exposure number bits 7:0, outcome (2 bits), slot (6 bits), 2 zero bits, y (6 bits), 2 zero bits, x (6 bits)}, from bit 31 down. Only the first n words of a list are valid, where n is the entry count in ``LIST0_INFO`` or ``LIST1_INFO``. Both are cleared by a pixel-domain reset, and the rest of the store is undefined until written. Every end step sets the information of its exposure's parity, with an entry count of 0 for an exposure that listed no candidate.
 
-Slot word A is {active, pending, 2 zero bits, miss count (4 bits), predicted y (12 bits), predicted x (12 bits)}. Word B is {exposure number of the end step (16 bits), velocity y (8 bits), velocity x (8 bits)}. A record holds the slot as the last end step left it. Both words of every changed slot are written from a copy taken at that end step, before the next end step, so a record never mixes two exposures and candidates never wait for it. The first end step after a pixel-domain reset rewrites the record of every slot.
+Slot word A is {active, pending, 2 zero bits, miss count (4 bits), predicted y (12 bits), predicted x (12 bits)}. Word B is {exposure number of the end step (16 bits), velocity y (8 bits), velocity x (8 bits)}. A record holds the slot as the last end step left it. In the record of a free slot only the active and pending bits are defined. Both words of every changed slot are written from a copy taken at that end step, before the next end step, so a record never mixes two exposures and candidates never wait for it. The first end step after a pixel-domain reset rewrites the record of every slot.
 
 An AXI4-Lite read of a word in the cycle that the linker writes it returns the new word.
 
@@ -314,6 +314,8 @@ Unmapped addresses read 0, and writes to them or to read-only registers are igno
 
 Registers
 ~~~~~~~~~
+
+Bits that no field names read 0, and writes to them are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -396,7 +398,7 @@ Registers
    * - 0x050
      - ``TRACKS``
      - RO
-     - 0
+     - ``TRACKS`` in bits 22:16, else 0
      - Bits 6:0 active tracks, bits 22:16 ``TRACKS``
    * - 0x054
      - ``LIST0_INFO``
@@ -414,7 +416,7 @@ Registers
      - undefined
      - Word (address - 0x800)/4
 
-The configuration registers 0x010 to 0x020 are staging registers. A write of 1 to ``CONTROL`` bit 0 copies all of them at once into the committed set and counts up the generation. Each exposure copies the committed set when its ``px_sof`` beat is registered, so a commit reaches the first exposure that starts after it. Every field of a set changes together.
+The configuration registers 0x010 to 0x020 are staging registers. A write of 1 to ``CONTROL`` bit 0 copies all of them at once into the committed set and counts up the generation. Each exposure copies the committed set when its ``px_sof`` beat is registered. A write is performed on the ``cfg_clk`` edge that raises ``bvalid``. An exposure whose ``px_sof`` beat is registered on a later ``clk`` edge uses the new set, and one registered on that edge or earlier the old. Every field of a set changes together.
 
 ``STATUS`` bits, each set by its event in the pixel domain and held until cleared:
 
@@ -449,7 +451,7 @@ The configuration registers 0x010 to 0x020 are staging registers. A write of 1 t
      - ``pixel_reset``
      - (read only) the pixel domain is in reset
 
-The status bits 5:0 and the counters at 0x040 to 0x04C live in the pixel domain. A write of 1 to one of these bits, or any write to a counter, acts in the pixel domain on exactly one ``clk`` edge. When it meets an event in the same ``clk`` cycle, the clear acts first and the event is then counted, so the bit stays set and the counter reads 1. Counters saturate at 65535.
+The status bits 5:0 and the counters at 0x040 to 0x04C live in the pixel domain. Any write to a counter clears it, whatever its ``wstrb``. A write of 1 to one of these bits, or any write to a counter, acts in the pixel domain on exactly one ``clk`` edge. When it meets an event in the same ``clk`` cycle, the clear acts first and the event is then counted, so the bit stays set and the counter reads 1. Counters saturate at 65535.
 
 Bit 6, ``pixel_reset_seen``, lives in the register domain, so that the host learns of a pixel-domain reset that cleared bits 5:0 and the counters. It is set on a rising edge of ``cfg_clk`` when the pixel domain was in reset in either of the two ``clk`` cycles that end at that edge. Every pixel-domain reset therefore sets it, a reset of a single ``clk`` cycle included. It is cleared on the ``cfg_clk`` edge at which a write of 1 to bit 6 with ``wstrb`` bit 0 set is performed (the edge that raises ``bvalid`` for that write), unless it is set on the same edge, when it stays set, as for bits 5:0. A pixel-domain reset keeps it, and a register-domain reset clears it. It reads 0 while the register domain is in reset and can first be set on the first ``cfg_clk`` edge after the register domain leaves reset. After power-up it therefore reads 1 if, and only if, the pixel domain was in reset in either of the two ``clk`` cycles that end at that edge, and a host should clear it at start. Revisions A to C have no bit 6 and read it as 0. Firmware finds bit 6 in ``STATUS`` and ``IRQ_ENABLE`` wherever ``ID`` reads 0x54445003 or above.
 
@@ -464,7 +466,7 @@ Resets
    * - ``rst_n`` alone
      - The pixel pipeline, candidate queue, exposure records, linker slots, seed tables, report FIFO, status bits 5:0, counters and list information are cleared, ``STATUS`` bit 6 is set, and the exposure count restarts at 0. Beats are ignored until the first ``px_sof`` after release, and the block enters fill mode. ``trk_valid`` is low during the reset. The configuration registers, the committed set and ``IRQ_ENABLE`` are kept, and the first exposure after release uses the committed set. AXI4-Lite reads of pixel-domain registers return their reset values, and link-store reads return SLVERR.
    * - ``cfg_rst_n`` alone
-     - The staging registers, the committed set, ``IRQ_ENABLE`` and the generation return to their reset values, ``STATUS`` bit 6 is cleared, any AXI4-Lite transfer in progress is abandoned and the ready signals are low. ``irq`` is low. The pixel domain runs on, and the first exposure that starts after the reset is asserted uses the default set. The status bits 5:0 and counters are kept.
+     - The staging registers, the committed set, ``IRQ_ENABLE`` and the generation return to their reset values, ``STATUS`` bit 6 is cleared, any AXI4-Lite transfer in progress is abandoned and the ready signals are low. ``irq`` is low. The pixel domain runs on, and the first exposure whose ``px_sof`` beat is registered after the register domain enters reset (section Clocks and resets) uses the default set. The status bits 5:0 and counters are kept.
    * - both
      - Both outcomes. ``STATUS`` bit 6 then reads as after power-up.
 

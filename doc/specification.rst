@@ -167,7 +167,7 @@ Each limited resource keeps the first entries of an exposure in raster order and
      - 32 words
      - The linker waits and the queue fills
 
-The pixel pipeline never waits. A candidate report is two words and the stream carries one word a cycle, so with ``trk_ready`` held high the linker sustains one candidate every two cycles, about 250 in an exposure of 512 cycles. A row gives at most 32 candidates in its eight beats. From an empty queue and FIFO about 24 of them are kept, 8 taken by the linker during the row and 16 held in the queue, and a denser row loses the rest of its exposure's candidates by the prefix rule.
+The pixel pipeline never waits. A candidate report is two words and the stream carries one word a cycle, so with ``trk_ready`` held high the linker sustains one candidate every two cycles, about 250 in an exposure of 512 cycles. A row gives at most 31 candidates in its eight beats, because the ring columns are never candidates (32 in revision A). The queue takes up to four a beat, so from an empty queue and FIFO it is full by the row's sixth beat, and the prefix rule drops the rest of the exposure's candidates. A linker taking one candidate a cycle could therefore keep at most 22 of the row, 16 in the queue and 6 taken. The design keeps 20 of a row of 31 when the row's beat of three candidates is one of its first five, and 19 otherwise, because its linker takes a candidate one cycle after it is queued and a take frees no room in the queue until the next cycle.
 
 Link store
 ~~~~~~~~~~
@@ -284,7 +284,7 @@ Both clocks come from the ASIC's clock generator and enter at the southeast corn
 Crossing between the domains
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A ``cfg_clk`` flip-flop samples only every other ``clk`` edge. A one-cycle event in the pixel domain could therefore be missed by the register domain, and a one-cycle strobe of the register domain would act on two ``clk`` edges. To avoid both, the status bits and counters live in the pixel domain and hold their value until read. Each register-domain strobe (a commit, a write-one-to-clear or a counter clear) reaches the pixel domain as a single ``clk`` pulse, formed by a toggle flip-flop on ``cfg_clk`` whose phase is compared on ``clk``.
+A ``cfg_clk`` flip-flop samples only every other ``clk`` edge. A one-cycle event in the pixel domain could therefore be missed by the register domain, and a one-cycle strobe of the register domain would act on two ``clk`` edges. To avoid both, the status bits and counters live in the pixel domain and hold their value until read. Each register-domain strobe (a write-one-to-clear, a counter clear or a link-store read request) reaches the pixel domain as a single ``clk`` pulse, formed by a toggle flip-flop on ``cfg_clk`` whose phase is compared on ``clk``. The committed set and the generation are ``cfg_clk`` flip-flops loaded on the edge that performs the commit, and the pixel domain copies them on the ``clk`` edge that registers a ``px_sof`` beat.
 
 A reset of one domain alone must not produce a strobe in the other. A register-domain reset returns the toggle flip-flops to 0, which would look like a strobe, so the pixel domain masks its strobe detectors while it sees the register domain in reset. The phase samplers in the pixel domain have no reset and keep following their toggle flip-flops through a pixel-domain reset, so that no strobe appears when it ends.
 
