@@ -46,6 +46,7 @@ include tools/tools.mk
 -include flow/revc.mk
 -include flow/revd.mk
 -include flow/reve.mk
+-include flow/revf.mk
 -include flow/tdps.mk
 -include flow/eco.mk
 -include flow/replay.mk

@@ -36,6 +36,15 @@ eco_start_sha_reve = f915b7d555625ab32297c0819feed5800b625825e33def472d0fbf037b0
 eco_sdc_reve = eco/r90/constraints/tdp_func.sdc
 eco_limit_reve = 1
 eco_check_options_reve = --chain-insertions eco/reve/chain_insertions.txt
+eco_rounds_revf = eco/revf
+eco_dir_revf = build/ecof
+eco_configs_revf = signoff/tdp_f80.toml signoff/tdp_f83.toml signoff/tdp_f90.toml
+eco_views_revf = views-f
+eco_start_revf = build/ecoe/final.odb
+eco_start_sha_revf = $(REVE_DEF_SHA)
+eco_sdc_revf = eco/r90/constraints/tdp_func.sdc
+eco_limit_revf = 1
+eco_check_options_revf = --chain-insertions eco/revf/chain_insertions.txt
 ifeq ($(eco_rounds_$(ECO_REVISION)),)
 $(error no ECO revision $(ECO_REVISION))
 endif
@@ -65,9 +74,9 @@ ECO_CHECK_OPTIONS = $(eco_check_options_$(ECO_REVISION))
 # the rtl that the rounds are proved against, and the synthesis whose stages the proof reads: revision C has revision
 # B's, revision E its own patched copy
 # and the compact derivative's rounds revision E's rtl with the derivative's own synthesis
-ECO_RTL = $(if $(filter revb revc,$(ECO_REVISION)),$(REVB_RTL),$(if $(filter reve tdps,$(ECO_REVISION)),$(REVE_RTL),$(RTL)))
-ECO_RTL_STAMP = $(if $(filter revb revc,$(ECO_REVISION)),$(REVB_DIR)/stamps/rtl.sha,$(if $(filter reve tdps,$(ECO_REVISION)),$(REVE_DIR)/stamps/rtl.sha,$(RTL)))
-ECO_SYNTH_DIR = $(if $(filter revb revc,$(ECO_REVISION)),$(REVB_SYNTH_DIR),$(if $(filter reve,$(ECO_REVISION)),$(REVE_SYNTH_DIR),$(if $(filter tdps,$(ECO_REVISION)),$(TDPS_SYNTH_DIR),$(SYNTH_DIR))))
+ECO_RTL = $(if $(filter revb revc,$(ECO_REVISION)),$(REVB_RTL),$(if $(filter reve tdps,$(ECO_REVISION)),$(REVE_RTL),$(if $(filter revf,$(ECO_REVISION)),$(REVF_RTL),$(RTL))))
+ECO_RTL_STAMP = $(if $(filter revb revc,$(ECO_REVISION)),$(REVB_DIR)/stamps/rtl.sha,$(if $(filter reve tdps,$(ECO_REVISION)),$(REVE_DIR)/stamps/rtl.sha,$(if $(filter revf,$(ECO_REVISION)),$(REVF_DIR)/stamps/rtl.sha,$(RTL))))
+ECO_SYNTH_DIR = $(if $(filter revb revc,$(ECO_REVISION)),$(REVB_SYNTH_DIR),$(if $(filter reve,$(ECO_REVISION)),$(REVE_SYNTH_DIR),$(if $(filter revf,$(ECO_REVISION)),$(REVF_SYNTH_DIR),$(if $(filter tdps,$(ECO_REVISION)),$(TDPS_SYNTH_DIR),$(SYNTH_DIR)))))
 
 $(ECO_DIR)/%: THREADS = $(ECO_THREADS)
 
@@ -255,13 +264,13 @@ eco-clock-report: $(ECO_DIR)/reports/clock_routed.pass
 # the scan shift and four-state runs work in a folder of the revision's own
 ECO_DFT_DIR = $(ECO_DIR)/dft
 ECO_SIGNOFF_CHECKS = eco-frozen-check eco-frozen-check-cases eqcheck-eco \
-	$(if $(filter reve,$(ECO_REVISION)),reve-scan-shift,'scan-shift SCAN_NETLIST=$(ECO_NETLIST) DFT_DIR=$(ECO_DFT_DIR)') \
+	$(if $(filter reve,$(ECO_REVISION)),reve-scan-shift,$(if $(filter revf,$(ECO_REVISION)),revf-scan-shift,'scan-shift SCAN_NETLIST=$(ECO_NETLIST) DFT_DIR=$(ECO_DFT_DIR)')) \
 	'xcheck-netlist XCHECK_NETLIST=$(ECO_NETLIST) DFT_DIR=$(ECO_DFT_DIR)' eco-clock-report \
 	$(if $(filter revb,$(ECO_REVISION)),revb-bench-on-a revb-proof-against-a) \
 	$(if $(filter revc,$(ECO_REVISION)),spare-reach-case spare-map revc-version-proofs revc-version-cases patterns \
 		'patterns-replay REPLAY_NETLIST=$(ECO_NETLIST) PATTERNS=$(ATPG_DIR)/patterns.txt REPLAY_DIR=$(ECO_DIR)/replay' \
 		'patterns-replay-cases REPLAY_NETLIST=$(ECO_NETLIST) PATTERNS=$(ATPG_DIR)/patterns.txt REPLAY_DIR=$(ECO_DIR)/replay') \
-	$(if $(filter reve,$(ECO_REVISION)),$(REVE_SIGNOFF_CHECKS))
+	$(if $(filter reve,$(ECO_REVISION)),$(REVE_SIGNOFF_CHECKS)) $(if $(filter revf,$(ECO_REVISION)),$(REVF_SIGNOFF_CHECKS))
 ECO_NETLIST = $(ECO_DIR)/final.v
 
 # the configurations of a revision share its layout, so they run side by side, at most two at once: a run holds about
@@ -298,6 +307,8 @@ eco_def_sha_revc = f915b7d555625ab32297c0819feed5800b625825e33def472d0fbf037b0c4
 eco_gds_sha_revc = 2c5cf766d74789b0b19855759cd69f9cc8aeb4849ad55af2627c02e49a6cd930
 eco_def_sha_reve = $(REVE_DEF_SHA)
 eco_gds_sha_reve = $(REVE_GDS_SHA)
+eco_def_sha_revf = $(REVF_DEF_SHA)
+eco_gds_sha_revf = $(REVF_GDS_SHA)
 
 .PHONY: eco-recorded r83-recorded r90-recorded revb-recorded revc-recorded signoff-eco-checks
 eco-recorded:

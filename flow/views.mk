@@ -14,17 +14,17 @@ revision_dir_r90 = build/eco90
 revision_func_sdc_r90 = eco/r90/constraints/tdp_func.sdc
 revision_signoff_r90 = build/eco90/signoff/report.json
 
-# revisions B, C, D and E: one database each, signed off at all three speed grades with each grade's constraints
+# revisions B, C, D, E and F: one database each, signed off at all three speed grades with each grade's constraints
 grade_func_sdc_80 = $(SDC_FUNC)
 grade_func_sdc_83 = eco/constraints/tdp_func.sdc
 grade_func_sdc_90 = eco/r90/constraints/tdp_func.sdc
-$(foreach revision,b c d e,$(foreach grade,80 83 90,$(eval revision_dir_r$(revision)$(grade) = build/eco$(revision)) \
+$(foreach revision,b c d e f,$(foreach grade,80 83 90,$(eval revision_dir_r$(revision)$(grade) = build/eco$(revision)) \
 	$(eval revision_func_sdc_r$(revision)$(grade) = $(grade_func_sdc_$(grade))) \
 	$(eval revision_signoff_r$(revision)$(grade) = build/eco$(revision)/signoff-$(revision)$(grade)/report.json)))
 
-# the 90 MHz revision and revisions B, C, D and E get constraints for each corner, since at 11.1 ns no one register lies
+# the 90 MHz revision and revisions B to F get constraints for each corner, since at 11.1 ns no one register lies
 # within the read-back tolerance of the mean clock arrival at all three corners
-$(foreach revision,r90 rb80 rb83 rb90 rc80 rc83 rc90 rd80 rd83 rd90 re80 re83 re90,$(eval revision_sdc_by_corner_$(revision) = yes))
+$(foreach revision,r90 rb80 rb83 rb90 rc80 rc83 rc90 rd80 rd83 rd90 re80 re83 re90 rf80 rf83 rf90,$(eval revision_sdc_by_corner_$(revision) = yes))
 
 REVISION ?= r80
 REVISION_DIR ?= $(revision_dir_$(REVISION))
@@ -194,10 +194,10 @@ view-copy: $(VIEW).lef $(VIEW_LIBS) $(VIEWS_DIR)/MANIFEST.txt
 
 # one target for each goal and revision: views-80, views-check-b90, views-signoff-check-83, views-copy-b80 and so on
 view_targets = views:view-set views-check:view-check views-signoff-check:view-signoff-check views-copy:view-copy
-view_revisions = 80 83 90 b80 b83 b90 c80 c83 c90 d80 d83 d90 e80 e83 e90
+view_revisions = 80 83 90 b80 b83 b90 c80 c83 c90 d80 d83 d90 e80 e83 e90 f80 f83 f90
 view_target_names = $(foreach pair,$(view_targets),$(foreach revision,$(view_revisions),$(firstword $(subst :, ,$(pair)))-$(revision)))
 
-.PHONY: view-set view-check view-signoff-check view-check-cases view-copy views views-check views-check-cases views-b views-c views-d views-e \
+.PHONY: view-set view-check view-signoff-check view-check-cases view-copy views views-check views-check-cases views-b views-c views-d views-e views-f \
 	$(view_target_names)
 
 view-set: $(VIEWS_DIR)/MANIFEST.txt
@@ -216,7 +216,7 @@ views-check: views-check-80 views-check-83 views-check-90
 views-check-cases:
 	$(call for_revision,r80,view-check-cases)
 
-# revisions B, C, D and E
+# revisions B to F
 views-b: views-b80 views-b83 views-b90
 
 views-c: views-c80 views-c83 views-c90
@@ -224,6 +224,8 @@ views-c: views-c80 views-c83 views-c90
 views-d: views-d80 views-d83 views-d90
 
 views-e: views-e80 views-e83 views-e90
+
+views-f: views-f80 views-f83 views-f90
 
 $(foreach pair,$(view_targets),$(foreach revision,$(view_revisions),$(eval \
 $(firstword $(subst :, ,$(pair)))-$(revision): ; $$(call for_revision,r$(revision),$(lastword $(subst :, ,$(pair)))))))

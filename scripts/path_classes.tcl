@@ -34,6 +34,8 @@ set classes [list \
     "hold, clk to cfg_clk, fast corner" min fast $crossing_from_pixel \
     "hold, cfg_clk to clk, fast corner" min fast $crossing_to_pixel \
     "hold, every path, fast corner" min fast {} \
+    "hold, clk to cfg_clk, slow corner" min slow $crossing_from_pixel \
+    "hold, cfg_clk to clk, slow corner" min slow $crossing_to_pixel \
     "hold, every path, slow corner" min slow {}]
 
 # a functional ECO names the D pins that its patch drives, as patterns, with their number
