@@ -160,6 +160,10 @@ ci:
 	$(MAKE) stream-cases
 	$(MAKE) revb-source
 	signoff run signoff/tdp_b80.toml --only design,bench
+	$(MAKE) reve-source
+	signoff run signoff/tdp_e80.toml --only design,bench -j 4 --out build/ci/bench-e80
+	$(MAKE) revf-source
+	signoff run signoff/tdp_f80.toml --only design,bench -j 4 --out build/ci/bench-f80
 	$(MAKE) prove-mutants
 	$(MAKE) prove-mutants-cases
 	$(MAKE) atpg-case
