@@ -172,7 +172,7 @@ revf-path-classes: $(foreach grade,f80 f83 f90,$(REVF_DIR)/reports/path_classes_
 
 # revision F's own checks beside the ECO revision's, which make signoff-eco ECO_REVISION=revf runs before its three
 # sign-off runs
-REVF_SIGNOFF_CHECKS = revf-bench-on-e revf-proof-against-e revf-proof-against-e-cases revf-judge revf-net-slews revf-chain-links revf-patterns-views revf-patterns-replay \
+REVF_SIGNOFF_CHECKS = revf-recorded revf-bench-on-e revf-proof-against-e revf-proof-against-e-cases revf-judge revf-net-slews revf-chain-links revf-patterns-views revf-patterns-replay \
 	revf-patterns-replay-cases
 
 # revision F's rtl against revision E's routed netlist, with the registers that the repairs and the ID change reach
@@ -217,3 +217,12 @@ $(REVF_CUT_PROOF)/cases/tracks_kept.failed: build/ecoe/final.v $(REVF_DIR)/stamp
 revf-proof-against-e: $(REVF_CUT_PROOF)/proof.pass
 
 revf-proof-against-e-cases: $(REVF_CUT_PROOF)/cases/tracks_kept.failed
+
+# the recorded layout of revision F, which a rebuild from a clean checkout must give byte for byte
+REVF_DEF_SHA = d02f86e06167539d4f6d884fd1af612855c76ee4cd0b26b0c751593818649661
+REVF_GDS_SHA = 9f1050a2fc173c2bef58ea9aa99561608baa6b64fcb9bfac74249c3df6ec5a99
+
+.PHONY: revf-recorded
+revf-recorded: $(REVF_DIR)/final.gds
+	echo "$(REVF_DEF_SHA)  $(REVF_DIR)/final.def" | sha256sum --check
+	echo "$(REVF_GDS_SHA)  $(REVF_DIR)/final.gds" | sha256sum --check
