@@ -282,7 +282,7 @@ SUMMARY_DIR = build/summary
 LAYOUT_DEF_SHA = 3c58e1015577e0054fcade0a86ecb3784c577bc89875cf4fa33cb1cac0806ecc
 LAYOUT_GDS_SHA = f53e56fbec3f3e08e5b0e5f017c725bbfe48f4a395abd9c0061b8742eb049be4
 
-.PHONY: r80-recorded r80-parasitics signoff-checks signoff-rebuild signoff-runs-ab signoff-runs-c signoff-runs-d signoff-runs-e
+.PHONY: r80-recorded r80-parasitics signoff-checks signoff-rebuild signoff-runs-ab signoff-runs-c signoff-runs-d signoff-runs-e signoff-runs-f
 r80-recorded:
 	echo "$(LAYOUT_DEF_SHA)  $(LAYOUT_DIR)/final.def" | sha256sum --check
 	echo "$(LAYOUT_GDS_SHA)  $(LAYOUT_DIR)/final.gds" | sha256sum --check
@@ -345,7 +345,7 @@ part_end = for file in $(2); do echo; echo "$$file"; cat $$file 2>/dev/null || e
 # going to its checks.log, once the pattern generator that both run has been built.
 REBUILD_SUMMARY = $(SUMMARY_DIR)/rebuild.txt
 REBUILD_CHECK_FILES = $(DFT_DIR)/checks.txt $(foreach revision,r83 r90 revb revc,$(eco_dir_$(revision))/checks.txt) \
-	$(REVD_DIR)/checks.txt $(eco_dir_reve)/checks.txt
+	$(REVD_DIR)/checks.txt $(eco_dir_reve)/checks.txt $(eco_dir_revf)/checks.txt
 
 signoff-rebuild:
 	@mkdir -p $(SUMMARY_DIR); rm -f $(REBUILD_SUMMARY) $(REBUILD_CHECK_FILES)
@@ -360,6 +360,7 @@ signoff-rebuild:
 	{ $(call part_step,$(REBUILD_SUMMARY),revd-checks REVD_CHECK_VIEWS=) > $(REVD_DIR)/checks.log 2>&1; } & \
 	$(call part_step,$(REBUILD_SUMMARY),signoff-eco-checks ECO_REVISION=reve); \
 	wait
+	+$(call part_step,$(REBUILD_SUMMARY),signoff-eco-checks ECO_REVISION=revf)
 	@$(call part_end,$(REBUILD_SUMMARY),$(REBUILD_CHECK_FILES))
 
 # the sign-off runs by revision, each part with the layouts and views that its runs judge. Run 04's run goes beside the
@@ -402,10 +403,17 @@ signoff-runs-e:
 	$(call part_runs,$(RUNS_SUMMARY),$(call eco_runs,reve))
 	@$(call part_end,$(RUNS_SUMMARY))
 
+signoff-runs-f:
+	@mkdir -p $(SUMMARY_DIR); rm -f $(RUNS_SUMMARY)
+	+@for step in $(RUNS_START) 'reve-source reve-synth eco ECO_REVISION=reve' 'revf-source revf-synth eco views-f ECO_REVISION=revf' \
+		revf-recorded; do $(call part_step,$(RUNS_SUMMARY),$$step); done
+	$(call part_runs,$(RUNS_SUMMARY),$(call eco_runs,revf))
+	@$(call part_end,$(RUNS_SUMMARY))
+
 # the whole sign-off, part after part in one build folder; the derivative level's parts, its signoff-tdps among them,
 # join here once they are written
 DERIVATIVE_SIGNOFF_PARTS ?= signoff-tdps
-SIGNOFF_PARTS = signoff-rebuild signoff-runs-ab signoff-runs-c signoff-runs-d signoff-runs-e $(DERIVATIVE_SIGNOFF_PARTS)
+SIGNOFF_PARTS = signoff-rebuild signoff-runs-ab signoff-runs-c signoff-runs-d signoff-runs-e signoff-runs-f $(DERIVATIVE_SIGNOFF_PARTS)
 
 signoff:
 	@mkdir -p $(SUMMARY_DIR); rm -f $(SUMMARY_DIR)/signoff.txt

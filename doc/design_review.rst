@@ -501,6 +501,42 @@ The plan of revision E, revision D's pixel-reset event made on revision C's rout
 
 The reading also raised smaller points, which the plan takes up. The spare map needs a third state for a spare flip-flop that is clocked and stitched but unused, which the reach counts as available and the pattern generator models without stopping. Chain 6 already holds 1,680 flip-flops, so the pixel-domain register goes on a chain of 1,679. A clock net that gains a sink must meet the clock-slew limit of 150 ps at the typical corner, and the new links of the chains are checked for hold in shift mode at the fast corner. The version ties are dont_touch in the database and must be released before their nets move. No sign-off run shares the machine with the patterns or their replay. The clean-checkout run of revision E is numbered run 09, since run r08 exists.
 
+Review of the repair plan (revision F)
+--------------------------------------
+
+The plan of revision F, revision E's function with the history read of two short exposures in a row and the count of ``TRACKS`` across an end step repaired in the RTL, made on revision E's routed database by an all-layer change with ``ID`` 0x54445005, was read against the requirements, the documents, revision E's RTL and netlist and the planned edit script while its first layout attempt was routed. The reading simulated revision E's and revision F's RTL over runs of one- to four-beat exposures, gaps in ``px_valid``, beats before the first ``px_sof``, fill mode and its end, and pixel resets, with a macro model that returns X on a read of the word being written: revision F showed no collision and no wrong history word, and revision E about 1,000 collisions with their wrong words. These rows answer its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 27 20 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - V1
+     - Several new cells drive nets beyond the constraints' 1.0 ns slew: the decode of state ``CHECK`` drives the seven count multiplexers 257 um apart from a ``nor3b_1``, one ``mux2_8`` and one ``buf_8`` each drive 16 pins from x = 756 to 2,964 um, ``slot_valid[2]`` gets a 609 um branch, ``read_replace`` (``sdfrtp_1``) drives up to 450 um to its buffer, and the state registers' outputs get branches of about 380 um. Attempt 1's routed layout had 13 nets over 1.0 ns at ss_100C_1v60, worst 4.41 ns on the decode.
+     - serious
+     - The decode is the existing one that enables the slots' shadow gates, buffered beside the count. The collision index comes from one multiplexer for each half of the lanes, and the write enable from a buffer beside ``slot_valid[2]`` through one buffer for each half. ``read_replace`` is an ``sdfrtp_4``, and a sorter register more than 200 um from its capture flop reaches the multiplexer through a buffer.
+     - ``make revf-net-slews`` on the judging run's parasitics, and the electrical check of each sign-off run
+     - see the run record
+   * - V2
+     - Lanes 2 to 5 put their new registers on chain 6, which already holds 1,680 flip-flops, so the longest chain, the load length and every pattern grow by 8 shift cycles, which the plan did not state.
+     - minor
+     - Kept, since the scan order is frozen and the stitching beside each read enable keeps every new link short. The chains and the longer test time are stated in the Specification, section Revision F, and the Integration notes.
+     - ``make revf-scan-shift`` and the pattern report of ``make revf-patterns``
+     - see the run record
+   * - V3
+     - The plan text gave ``version_tie_0`` as moved from low to high. In revision E it drives high into an inverting gate, so bit 0 reads 0, and 0x5 needs it moved from high to low.
+     - minor
+     - The edit moves it from ``HI`` to ``LO`` and stops if revision E does not drive it high.
+     - The spare map's version table with 0x5 expected
+     - see the run record
+
+The first layout attempt also showed two faults of its own. New wires from the state registers to the decode passed over ``cfg_clk``'s register tap and moved the latest ``cfg_clk`` sink from 3.497 to 3.501 ns on sign-off's parasitics, so the decode is taken from the existing net. With its version term constant, read data bit 0's gate is a NAND4 whose one net crosses about 240 um to the flip-flop, which missed 11.1 ns by 34 ps, so a buffer beside the gate drives that net.
+
 Review of the compact derivative plan (tdps)
 --------------------------------------------
 

@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Katoomba-TDP is delivered as a hard block for the readout ASIC, which instantiates it once for each of the sensor's four windows. Each instance takes the pixel bus of its window from the receiver at its west edge, sends track reports to the link block at its east edge, and is configured over AXI4-Lite at its north edge. Revision A is delivered in three speed grades: the base revision closed at 80 MHz, the timing ECO revision at 83.3 MHz, and the 90 MHz speed grade for the sensor's faster readout mode. Revision B changes the function (section Revision B) and is delivered at the same three speed grades on one layout. Revision C, the tapeout base (section Revision C), keeps revision B's function on revision B's layout with spare cells and a metal-programmable version field added, and is delivered at the same three speed grades with stuck-at test patterns. Revision D (section Revision D) added a sticky pixel-reset event by a metal-only change on revision C's layout. It was not signed off and was not shipped, and it is withdrawn and kept as the record of the metal-only attempt. Revision E (section Revision E) makes the same event by an all-layer change on revision C's layout, reads ``ID`` 0x54445004, and is the shipped form of the event. The 83.3 MHz and 90 MHz revisions are made from the routed database of run 04 and share its pins, floorplan, power grid, clock tree with its wires, and scan chains. The 83.3 MHz revision has run 04's layout unchanged, and the 90 MHz revision differs from it in one resized cell and the wires of 147 nets. The figures below are those of run 04 unless a row or column names another revision, and the timing figures of the ECO revisions are in their round tables in the run records. The ports and registers are specified in the Interface document, and the design in the Specification.
+Katoomba-TDP is delivered as a hard block for the readout ASIC, which instantiates it once for each of the sensor's four windows. Each instance takes the pixel bus of its window from the receiver at its west edge, sends track reports to the link block at its east edge, and is configured over AXI4-Lite at its north edge. Revision A is delivered in three speed grades: the base revision closed at 80 MHz, the timing ECO revision at 83.3 MHz, and the 90 MHz speed grade for the sensor's faster readout mode. Revision B changes the function (section Revision B) and is delivered at the same three speed grades on one layout. Revision C, the tapeout base (section Revision C), keeps revision B's function on revision B's layout with spare cells and a metal-programmable version field added, and is delivered at the same three speed grades with stuck-at test patterns. Revision D (section Revision D) added a sticky pixel-reset event by a metal-only change on revision C's layout. It was not signed off and was not shipped, and it is withdrawn and kept as the record of the metal-only attempt. Revision E (section Revision E) makes the same event by an all-layer change on revision C's layout, reads ``ID`` 0x54445004, and was the shipped form of the event in release 1.5. Revision F (section Revision F) repairs two defects of revision E's RTL by an all-layer change on revision E's layout, reads ``ID`` 0x54445005, and is the part to ship. The 83.3 MHz and 90 MHz revisions are made from the routed database of run 04 and share its pins, floorplan, power grid, clock tree with its wires, and scan chains. The 83.3 MHz revision has run 04's layout unchanged, and the 90 MHz revision differs from it in one resized cell and the wires of 147 nets. The figures below are those of run 04 unless a row or column names another revision, and the timing figures of the ECO revisions are in their round tables in the run records. The ports and registers are specified in the Interface document, and the design in the Specification.
 
 .. list-table::
    :header-rows: 1
@@ -46,6 +46,11 @@ Katoomba-TDP is delivered as a hard block for the readout ASIC, which instantiat
      - revision E, ECO round 1 on the ``rc`` layout
      - 33 of 54,616 from ``rc`` (33 added)
      - ``signoff/tdp_e80.toml``, ``tdp_e83.toml``, ``tdp_e90.toml``
+   * - ``rf80``, ``rf83``, ``rf90``
+     - 12.5 and 25.0, 12.0 and 24.0, 11.1 and 22.2 ns
+     - revision F, ECO round 1 on the ``re`` layout
+     - 348 of 54,649 from ``re`` (348 added)
+     - ``signoff/tdp_f80.toml``, ``tdp_f83.toml``, ``tdp_f90.toml``
 
 Revision B
 ----------
@@ -455,7 +460,7 @@ The change's new sinks add load to two clock nets. On ``clknet_leaf_3_cfg_clk_ta
 Revision E
 ----------
 
-Revision E is the shipped form of the pixel-reset event. It has the function of revision D and reads ``ID`` 0x54445004, so that a revision E part is not taken for revision D's netlist, views or patterns. It is an all-layer change on revision C's routed database, made as ECO round 1 on that layout. Eight new cells carry the function beside the logic they join, and its three new flip-flops are on the scan chains. Three spare clusters are added where revision D found no spare near enough. ``ID`` bits 1 and 2 change by moving the nets of their version tie cells, so that bits 3:0 read 0x4. The cells, their connections and places are listed in the Specification, section Revision E: pixel reset event, all-layer. No cell of revision C is resized, moved or removed, and the pins, macros, taps and power grid are revision C's. Every clock net keeps its wires, and three of them gain a branch to a new sink. The routed DEF has SHA-256 ``8845a0d8ab968b5f...`` and the GDS ``4c82a1306bff227d...``.
+Revision E made the pixel-reset event on revision C's layout. It has the function of revision D and reads ``ID`` 0x54445004, so that a revision E part is not taken for revision D's netlist, views or patterns. It is an all-layer change on revision C's routed database, made as ECO round 1 on that layout. Eight new cells carry the function beside the logic they join, and its three new flip-flops are on the scan chains. Three spare clusters are added where revision D found no spare near enough. ``ID`` bits 1 and 2 change by moving the nets of their version tie cells, so that bits 3:0 read 0x4. The cells, their connections and places are listed in the Specification, section Revision E: pixel reset event, all-layer. No cell of revision C is resized, moved or removed, and the pins, macros, taps and power grid are revision C's. Every clock net keeps its wires, and three of them gain a branch to a new sink. The routed DEF has SHA-256 ``8845a0d8ab968b5f...`` and the GDS ``4c82a1306bff227d...``.
 
 .. list-table::
    :header-rows: 1
@@ -853,6 +858,26 @@ Every net of the change, the 26 routed again and the 3 clock nets, stays under t
      - 0.111 ns
      - 1.20 ns
 
+
+Revision F
+----------
+
+Revision F is the part to ship. It has revision E's function with two repairs, both seen at the ports, and reads ``ID`` 0x54445005. After an exposure of one or two beats that is followed at once by the next, revision E read the history word of the next exposure's first two beats in the cycle in which that word was written, which the macro leaves undefined, so candidates of rows 0 and 1, columns 0 to 15, could be wrong. Revision F takes that word from the sorter instead. In revision E one read of ``TRACKS`` in an end step could count both a slot that the step made active and one that left the window, and in revision F every read gives the count before or after the step (Specification, section Revision F). Host software needs no change. A driver that sees ``ID`` 0x54445004 or below should not rely on the candidates of the first two beats after a framing error of one or two beats, nor on a single ``TRACKS`` read taken during an end step.
+
+It is an all-layer change on revision E's routed database, made as ECO round 1 on that layout. It adds 348 cells and resizes, moves or removes none, and the pins, outline, macros, taps and power grid are revision E's, so the pin table of this document holds for it. Every clock net keeps its wires, and eight ``clk`` leaves gain a branch to two new registers each. The 16 new scan flip-flops stand on the chains of their lanes, so the chains hold 1,683, 1,681, 1,681, 1,680, 1,679, 1,679, 1,688 and 310 flip-flops and the load length of the scan protocol is 1,688 shift cycles. The routed DEF has SHA-256 ``d02f86e06167539d...`` and the GDS ``9f1050a2fc173c2b...``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Revision E
+     - Revision F
+   * - ``ID``
+     - 0x54445004
+     - 0x54445005
+   * - ``TRACKS`` bits 6:0 during an end step
+     - one read can count a slot made active and one leaving the window together
+     - the count before the step or after it
 
 Compact derivative
 ------------------

@@ -328,8 +328,8 @@ Bits that no field names read 0, and writes to them are ignored.
    * - 0x000
      - ``ID``
      - RO
-     - 0x54445004
-     - Block identity and version: 0x54445004 in revision E and in the compact derivative ``tdps``, 0x54445003 in revision D, 0x54445002 in revisions B and C, 0x54445001 in revision A. Revision E has the function of revision D, and the compact derivative that of revision E. Revision D was withdrawn without sign-off and never shipped. Two layouts can read one value, since bits 3:0 are set by metal-programmable ties: revisions B and C read 0x54445002, and revision E and the derivative 0x54445004. They are told apart by their LEF, GDS, hand-off views and pattern sets. A later function gets the next value of bits 3:0, given out once for both layouts that carry it, and firmware tests for a function with ``ID`` at or above the value that introduced it, as it tests for 0x54445003 or above today.
+     - 0x54445005
+     - Block identity and version: 0x54445005 in revision F, 0x54445004 in revision E and in the compact derivative ``tdps``, 0x54445003 in revision D, 0x54445002 in revisions B and C, 0x54445001 in revision A. Revision E has the function of revision D, and the compact derivative that of revision E. Revision F has revision E's function with the history read of two short exposures in a row and the count of ``TRACKS`` across an end step repaired, as this manual gives them (Specification, section Revision F). Revision D was withdrawn without sign-off and never shipped. Two layouts can read one value, since bits 3:0 are set by metal-programmable ties: revisions B and C read 0x54445002, and revision E and the derivative 0x54445004. They are told apart by their LEF, GDS, hand-off views and pattern sets. A later function gets the next value of bits 3:0, given out once for both layouts that carry it, and firmware tests for a function with ``ID`` at or above the value that introduced it, as it tests for 0x54445003 or above today.
    * - 0x004
      - ``CONTROL``
      - WO
@@ -399,7 +399,7 @@ Bits that no field names read 0, and writes to them are ignored.
      - ``TRACKS``
      - RO
      - ``TRACKS`` in bits 22:16, else 0
-     - Bits 6:0 active tracks, bits 22:16 ``TRACKS``
+     - Bits 6:0 active tracks, bits 22:16 ``TRACKS``. Every read gives the count before an end step or after it. In revisions A to E one read in an end step can count both a slot that the step makes active and one that leaves the window in it.
    * - 0x054
      - ``LIST0_INFO``
      - RO

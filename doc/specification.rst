@@ -84,7 +84,7 @@ Every kit cell that the RTL instantiates sits behind a wrapper: ``tdp_sram_512x3
 History store
 ~~~~~~~~~~~~~
 
-Each history word holds the last four companded samples of its pixel, one per byte. Word b is read on port 1 ahead of its beat, so the history access adds no cycle to the pipeline. Port 0 writes the current sample into the byte selected by the exposure number modulo four (``wmask0`` one-hot), and the three older samples stay in place. The read leads the write by the pipeline depth, so the two ports of a macro never address the same word in one cycle.
+Each history word holds the last four companded samples of its pixel, one per byte. Word b is read on port 1 ahead of its beat, so the history access adds no cycle to the pipeline. Port 0 writes the current sample into the byte selected by the exposure number modulo four (``wmask0`` one-hot), and the three older samples stay in place. Port 1 reads a beat's word on the edge after its pins are registered, and port 0 writes it two edges later. Two beats of one index two cycles apart, which occur only when an exposure of one or two beats is followed at once by the next, would put the later beat's read on the edge of the earlier beat's write, where the macro leaves the read data undefined. From revision F on that read is not issued, and the word is taken from the sorter's first stage, which holds the history word of the earlier beat, so the two ports of a macro never address the same word in one cycle (section Revision F). Revisions A to E issue the read.
 
 The macros cannot be reset. After a pixel-domain reset the block is in fill mode, in which every word that an exposure reaches is written in all four bytes (``wmask0`` all ones) and the sorter passes the current sample as the median, so every residual is zero and nothing is flagged. Fill mode ends only with an exposure that delivers all 512 beats, because a fill exposure cut short would leave the words of the missing beats unwritten (Interface, section History fill).
 
@@ -971,6 +971,21 @@ A signal net that gains or loses a pin is routed again, and so are the nets whos
 Revision E's RTL is proved against revision C's netlist twice, because the equivalence checker stops at its first witness. With the version ties as they stand, the two must differ at ``ID`` bits 1 and 2 alone, and with the two ties moved as revision E has them, at ``irq`` and read data bit 6 alone. In both proofs the three new registers of the RTL have no partner.
 
 Revision E is judged at the same three speed grades as revisions B to D, 12.5, 12.0 and 11.1 ns for ``clk`` (25.0, 24.0 and 22.2 ns for ``cfg_clk``), on its one layout. Each attempt is first judged on sign-off's parasitics at 11.1 ns, the tightest grade.
+
+Revision F: history read and track count repairs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Revision F has the function of revision E with two repairs, and ``ID`` reads 0x54445005 (Interface, section Registers). Both repairs are in the RTL of revision E, and both are seen at the ports.
+
+The first is the history read of section History store. With beats b and b' of one index two cycles apart (an exposure of one or two beats, ended by ``px_sof`` or by ``px_valid`` low, followed at once by the next), revision E read the word on port 1 at the edge at which port 0 wrote it, and its forwarding replaced only the byte being written. The three older bytes of the word then came from an undefined read, and the medians and residuals of row 0, columns 0 to 15, and F of row 1 could be wrong in the first two beats of the next exposure. In revision F each lane compares the read address of the pins with the write address of the same macro edge. On a match the read is not issued, a register marks it, and one cycle later the capture register takes the word that the sorter's first stage holds, the history word of the beat two earlier with its own forwarding, in place of the read data. The bytes written by the beats one and two earlier are then forwarded as in revision E. The rule holds in fill mode and outside it, and for any run of short exposures.
+
+The second is the count of active tracks in ``TRACKS`` bits 6:0. The end step promotes pending slots in its first cycle and clears the slots whose new prediction left the window in its second, and the count was loaded from the active bits on every ``clk`` edge, so for one cycle it counted both. In revision F the count holds over the window check's cycle, so no read shows a state between the two cycles of the step. The record writer is held off in that cycle and the track end reports follow it, so nothing else that the ports show lies between the two cycles.
+
+Revision F is an all-layer change on revision E's routed database, made as ECO round 1 on that layout. Each lane gets a 2-input multiplexer before each of its 32 read-word capture registers, two scan flip-flops (``read_collision`` and ``read_replace``) beside its read-enable register, on that register's clock, reset and scan-enable nets, a buffer for the multiplexers' select and two gates for the read enable and the collision mark. One comparator serves all lanes: the index that the pins address is that after ``in_index`` or, on a start, 0, so the comparator works on registers, and only the start's multiplexer, on the inverted pin start that the read address already takes, follows the pins. The linker gets a decode of state ``CHECK`` and a multiplexer with an AND gate on each count bit. ``version_tie_0`` drives its net from ``LO`` in place of ``HI``, so that bits 3:0 read 0x5. The change adds 335 cells and resizes, moves or removes none. All of revision F's changes together may add, resize, move or remove at most 1 % of revision E's 54,649 standard cells.
+
+The 16 new flip-flops are stitched into the chain of their lane's read-enable register, ``read_collision`` after it and ``read_replace`` after ``read_collision`` (``eco/revf/chain_insertions.txt``). The chains then hold 1,683, 1,681, 1,681, 1,680, 1,679, 1,679, 1,688 and 310 flip-flops, so the load length of the scan protocol grows from 1,680 to 1,688. The clock, reset and scan-enable nets that gain a pin keep all their wires and get a branch to each new pin, and every other net that gains or loses a pin is routed again, with the rules of revision E for the nets round the clock wires. The RTL, reference model and testbench of revision F are revision E's patched copy with the patches in ``eco/revf``.
+
+Revision F is judged at the three speed grades of revisions B to E on its one layout, first on sign-off's parasitics at 11.1 ns, the tightest grade. Its RTL is proved against revision E's routed netlist with the read-word and read-enable registers of every lane, the seven count bits and read data bit 0 cut on both sides, and the proof must pass with every other compare point decided.
 
 Compact derivative
 ------------------
