@@ -113,7 +113,7 @@ patterns: atpg
 
 # slack by path class at each speed grade, with that grade's constraints, on the parasitics of its own sign-off run
 # $(call grade_path_classes,revision folder,grade,endpoints,how many endpoints), the grade as c80, d83 or e90
-grade_number = $(lastword $(subst c, ,$(subst d, ,$(subst e, ,$(1)))))
+grade_number = $(lastword $(subst c, ,$(subst d, ,$(subst e, ,$(subst f, ,$(1))))))
 grade_path_classes = @test -f $(1)/signoff-$(2)/parasitics/ss_100C_1v60.spef -a -f $(1)/signoff-$(2)/parasitics/ff_n40C_1v95.spef || \
 		{ echo "no parasitics of the sign-off run in $(1)/signoff-$(2)"; exit 1; } && \
 	mkdir -p $(1)/logs $(1)/reports && \
