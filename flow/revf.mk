@@ -143,9 +143,14 @@ revf-patterns-replay:
 	$(MAKE) --no-print-directory patterns-replay REPLAY_NETLIST=$(REVF_DIR)/final.v PATTERNS=$(REVF_DIR)/atpg/patterns.txt \
 		REPLAY_DIR=$(REVF_DIR)/replay
 
+# the released cases that take their fault from the generator's report, and revision F's own chain case, since its
+# chains are longer than revision E's
+REVF_REPLAY_CASES = $(basename $(notdir $(shell grep -l '^planted: ' tests/cases/replay/*.case 2>/dev/null))) \
+	$(addprefix revf/,$(basename $(notdir $(wildcard tests/cases/replay/revf/*.case))))
+
 revf-patterns-replay-cases:
-	$(MAKE) --no-print-directory patterns-replay-cases REPLAY_NETLIST=$(REVF_DIR)/final.v \
-		PATTERNS=$(REVF_DIR)/atpg/patterns.txt REPLAY_DIR=$(REVF_DIR)/replay
+	$(MAKE) --no-print-directory REPLAY_NETLIST=$(REVF_DIR)/final.v PATTERNS=$(REVF_DIR)/atpg/patterns.txt \
+		REPLAY_DIR=$(REVF_DIR)/replay $(foreach case,$(REVF_REPLAY_CASES),$(REVF_DIR)/replay/cases/$(case)/failed)
 
 REVF_VIEW_SETS = rf80 rf83 rf90
 

@@ -336,3 +336,33 @@ Each row is a deciding run of the layout flow; its record is in this folder. Sla
      - 66.11 % placed, 66.98 % routed
      - see ``runs/tdps_closure.rst``
      - the derivative's layout; ``--record`` runs below
+   * - ECOF 1
+     - revision F, all-layer round on ECOE 1: 335 cells added; collision index and write enable from one cell each to all lanes, state ``CHECK`` decoded anew beside the count, ``read_replace`` beside the read enable
+     - routed, judged on sign-off's parasitics at 11.1 ns
+     - -0.034 / -0.034, 1 end (read data bit 0, from the pixel reset)
+     - +0.077
+     - 0
+     - 0 on the routed nets, no antenna fault
+     - 47.8 % placed
+     - 2.962 to 3.501 / 0.539 (``cfg_clk`` over 3.5 ns)
+     - 13 changed nets over 1.0 ns of slew, worst 4.41 ns on the new decode; the state registers' new wires pass over ``cfg_clk``'s register tap (+4.6 fF)
+   * - ECOF 2 to 5
+     - revision F with the fixes of ECOF 1: the existing decode of ``CHECK``, a buffer on read data bit 0, the collision index and write enable by halves of the lanes
+     - edit and route of the changed nets
+     - not judged
+     - not judged
+     - 0
+     - 2 to 10 on the routed nets, 228 to 262 nets with antenna faults
+     - not judged
+     - not judged
+     - the pin start's net kept as a branch net left no room round the halves' multiplexers, so shorts stayed and the antenna bridging did not run
+   * - ECOF 6
+     - revision F, the pin start's net routed again: 348 cells added
+     - routed, judged on sign-off's parasitics at 11.1 ns
+     - +0.106 / 0 (11.1 ns)
+     - +0.077
+     - 0
+     - 0 on the routed nets, no antenna fault
+     - 47.8 % placed
+     - 2.961 to 3.498 / 0.536 (judged)
+     - revision F's layout; SIGNOFF PASS in the ``--record`` runs at 12.5, 12.0 and 11.1 ns (31 checks each, setup +1.075, +1.007 and +0.107 ns)

@@ -249,6 +249,57 @@ tdp_eco,setup_slack_ns,0.815914
 tdp_eco,synth_cells,43578
 tdp_eco,timed_endpoints,66238
 tdp_eco,wire_length_um,3.00282e+06
+tdp_f80,bench_cycles,7026
+tdp_f80,bench_dropped_candidates,0
+tdp_f80,bench_pixels_per_cycle,8
+tdp_f80,cell_area_um2,695623
+tdp_f80,core_area_um2,7.01366e+06
+tdp_f80,die_area_um2,7.15457e+06
+tdp_f80,eco_changed_cells_pct,0.636791
+tdp_f80,excepted_endpoints,8
+tdp_f80,exceptions,6
+tdp_f80,hold_slack_ns,0.077402
+tdp_f80,max_delays_ns,5
+tdp_f80,period_ns,12.5
+tdp_f80,power_mw,185.869
+tdp_f80,setup_slack_ns,1.07492
+tdp_f80,synth_cells,43350
+tdp_f80,timed_endpoints,66354
+tdp_f80,wire_length_um,3.07387e+06
+tdp_f83,bench_cycles,7026
+tdp_f83,bench_dropped_candidates,0
+tdp_f83,bench_pixels_per_cycle,8
+tdp_f83,cell_area_um2,695623
+tdp_f83,core_area_um2,7.01366e+06
+tdp_f83,die_area_um2,7.15457e+06
+tdp_f83,eco_changed_cells_pct,0.636791
+tdp_f83,excepted_endpoints,8
+tdp_f83,exceptions,6
+tdp_f83,hold_slack_ns,0.077402
+tdp_f83,max_delays_ns,5
+tdp_f83,period_ns,12
+tdp_f83,power_mw,190.607
+tdp_f83,setup_slack_ns,1.0066
+tdp_f83,synth_cells,43350
+tdp_f83,timed_endpoints,66354
+tdp_f83,wire_length_um,3.07387e+06
+tdp_f90,bench_cycles,7026
+tdp_f90,bench_dropped_candidates,0
+tdp_f90,bench_pixels_per_cycle,8
+tdp_f90,cell_area_um2,695623
+tdp_f90,core_area_um2,7.01366e+06
+tdp_f90,die_area_um2,7.15457e+06
+tdp_f90,eco_changed_cells_pct,0.636791
+tdp_f90,excepted_endpoints,8
+tdp_f90,exceptions,6
+tdp_f90,hold_slack_ns,0.077402
+tdp_f90,max_delays_ns,5
+tdp_f90,period_ns,11.1
+tdp_f90,power_mw,200.211
+tdp_f90,setup_slack_ns,0.106598
+tdp_f90,synth_cells,43350
+tdp_f90,timed_endpoints,66354
+tdp_f90,wire_length_um,3.07387e+06
 tdps_80,bench_cycles,7026
 tdps_80,bench_dropped_candidates,0
 tdps_80,bench_pixels_per_cycle,8
