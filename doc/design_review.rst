@@ -521,19 +521,19 @@ The plan of revision F, revision E's function with the history read of two short
      - serious
      - The decode is the existing one that enables the slots' shadow gates, buffered beside the count. The collision index comes from one multiplexer for each half of the lanes, and the write enable from a buffer beside ``slot_valid[2]`` through one buffer for each half. ``read_replace`` is an ``sdfrtp_4``, and a sorter register more than 200 um from its capture flop reaches the multiplexer through a buffer.
      - ``make revf-net-slews`` on the judging run's parasitics, and the electrical check of each sign-off run
-     - see the run record
+     - passed: 0 of 933 changed nets over 1.0 ns in the layout that is signed off (worst 0.905 ns), electrical passing in the three ``--record`` runs
    * - V2
      - Lanes 2 to 5 put their new registers on chain 6, which already holds 1,680 flip-flops, so the longest chain, the load length and every pattern grow by 8 shift cycles, which the plan did not state.
      - minor
      - Kept, since the scan order is frozen and the stitching beside each read enable keeps every new link short. The chains and the longer test time are stated in the Specification, section Revision F, and the Integration notes.
      - ``make revf-scan-shift`` and the pattern report of ``make revf-patterns``
-     - see the run record
+     - passed: the scan shift through all eight chains, longest 1,688, and 256.7 ms of test against revision E's 244.4 ms
    * - V3
      - The plan text gave ``version_tie_0`` as moved from low to high. In revision E it drives high into an inverting gate, so bit 0 reads 0, and 0x5 needs it moved from high to low.
      - minor
      - The edit moves it from ``HI`` to ``LO`` and stops if revision E does not drive it high.
      - The spare map's version table with 0x5 expected
-     - see the run record
+     - passed: ``ID`` bits 3:0 read 0x5 (``make revf-spare-map``)
 
 The first layout attempt also showed two faults of its own. New wires from the state registers to the decode passed over ``cfg_clk``'s register tap and moved the latest ``cfg_clk`` sink from 3.497 to 3.501 ns on sign-off's parasitics, so the decode is taken from the existing net. With its version term constant, read data bit 0's gate is a NAND4 whose one net crosses about 240 um to the flip-flop, which missed 11.1 ns by 34 ps, so a buffer beside the gate drives that net.
 

@@ -879,6 +879,50 @@ It is an all-layer change on revision E's routed database, made as ECO round 1 o
      - one read can count a slot made active and one leaving the window together
      - the count before the step or after it
 
+Revision F has one layout, signed off at each speed grade with that grade's constraints (``signoff/tdp_f80.toml``, ``tdp_f83.toml``, ``tdp_f90.toml``). The columns give the figures of its ``--record`` sign-off runs, port slack from ``make revf-path-classes`` on their parasitics, and the clock on the parasitics of the 11.1 ns judging run (``make revf-judge``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``rf80``, 12.5 and 25.0 ns
+     - ``rf83``, 12.0 and 24.0 ns
+     - ``rf90``, 11.1 and 22.2 ns
+   * - Sign-off
+     - SIGNOFF PASS tdp_f80, 31 checks, ``frozen`` and the budget goal included
+     - SIGNOFF PASS tdp_f83, 31 checks, ``frozen`` and the budget goal included
+     - SIGNOFF PASS tdp_f90, 31 checks, ``frozen`` and the budget goal included
+   * - Setup slack, ss_100C_1v60; hold slack, ff_n40C_1v95 and ss_100C_1v60
+     - +1.075 ns (shift mode); +0.077 and +0.568 ns
+     - +1.007 ns; +0.077 and +0.568 ns
+     - +0.107 ns; +0.077 and +0.568 ns
+   * - Port setup slack at ss_100C_1v60: pixel bus, track stream, AXI4-Lite
+     - +2.121, +2.486, +5.390 ns
+     - +1.621, +1.986, +4.390 ns
+     - +0.721, +1.086, +2.590 ns
+   * - Insertion delay and skew over both clocks, ss_100C_1v60 (revision E)
+     - 2.961 to 3.498 ns, 0.536 ns (2.950 to 3.497 ns, 0.547 ns)
+     - the same
+     - the same
+   * - The same at tt_025C_1v80 and ff_n40C_1v95
+     - 1.662 to 2.041 ns; 1.116 to 1.396 ns
+     - the same
+     - the same
+   * - Static IR drop, ``VDD`` and ``VSS``
+     - 0.96 % and 1.04 %
+     - 0.98 % and 1.06 %
+     - 1.02 % and 1.10 %
+   * - Power on the workload, tt_025C_1v80
+     - 185.9 mW
+     - 190.6 mW
+     - 200.2 mW
+   * - Stuck-at patterns: count, fault and test coverage, test time at 25 MHz (``make revf-patterns``)
+     - 3,798; 95.18 % and 95.34 %; 256.7 ms
+     - the same
+     - the same
+
+The pixel bus keeps 0.25 ns less than in revision E, because each lane's copy of ``px_valid`` takes the two new gates.
+
 Compact derivative
 ------------------
 
@@ -995,7 +1039,33 @@ For the chip, the derivative differs from revision E in its outline and pin posi
 Clocks
 ------
 
-The block has two clocks, the pixel clock ``clk`` and the register clock ``cfg_clk`` at half its frequency. The periods of each revision are given in the Specification, section Clocks, resets and modes. Both clocks must come from the ASIC's clock generator with their rising edges aligned at the block's pins, so that every rising edge of ``cfg_clk`` falls on a rising edge of ``clk``. The block times the paths between them as synchronous paths and contains no synchroniser for them. Each clock must run while the reset of its domain is low. In scan shift the tester drives both clock pins with the 25 MHz shift clock.
+The block has two clocks, the pixel clock ``clk`` and the register clock ``cfg_clk`` at half its frequency. The periods of each revision are given in the Specification, section Clocks, resets and modes. Both clocks must come from the ASIC's clock generator with their rising edges aligned at the block's pins, so that every rising edge of ``cfg_clk`` falls on a rising edge of ``clk``. The block times the paths between them as synchronous paths and contains no synchroniser for them, and its hand-off Liberty relates the two clock pins by no arc, so chip-level timing on the views does not check their alignment. The table gives the offset by which ``cfg_clk`` may arrive at its pin after or before ``clk`` in revision F, the worst slack of the paths between the two clocks in each grade's sign-off run, taken at each sign-off corner (``make revf-path-classes``). A later ``cfg_clk`` eats the hold slack from ``clk`` to ``cfg_clk`` and the setup slack from ``cfg_clk`` to ``clk``, an earlier one the other two.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - ``cfg_clk`` later than ``clk``, ss_100C_1v60
+     - ``cfg_clk`` later, ff_n40C_1v95
+     - ``cfg_clk`` earlier than ``clk``, ss_100C_1v60
+     - ``cfg_clk`` earlier, ff_n40C_1v95
+   * - ``rf80``, 12.5 ns
+     - 0.668 ns (hold, ``clk`` to ``cfg_clk``)
+     - 0.077 ns (hold, ``u_regs.store_data[21]`` to ``read_data[21]``)
+     - 1.131 ns (hold, ``cfg_clk`` to ``clk``)
+     - 0.304 ns (hold, ``u_regs.committed_set[89]`` to ``set_hypotheses[27]``)
+   * - ``rf83``, 12.0 ns
+     - 0.668 ns
+     - 0.077 ns
+     - 1.006 ns (setup, ``clk`` to ``cfg_clk``)
+     - 0.304 ns
+   * - ``rf90``, 11.1 ns
+     - 0.668 ns
+     - 0.077 ns
+     - 0.106 ns (setup, ``u_px_reset.stage1`` to ``u_regs.read_data[2]``)
+     - 0.304 ns
+
+The offset therefore stays within 0.077 ns late and 0.304 ns early at 12.5 and 12.0 ns, and within 0.077 ns late and 0.106 ns early at 11.1 ns. The slacks already include the constraints' uncertainties and derates. Each clock must run while the reset of its domain is low. In scan shift the tester drives both clock pins with the 25 MHz shift clock.
 
 The clock pins are on the south edge at the southeast corner, beside the clock generator, and are characterised for a ``sky130_fd_sc_hd__clkbuf_8`` driver.
 
