@@ -99,6 +99,9 @@ Proofs and scan
 
 Revision F's RTL against revision E's routed netlist, with the read-word and read-enable registers of all eight lanes, the seven count bits and read data bit 0 cut on both sides (272 points), proves equal with all 865 other compare points decided (``make revf-proof-against-e``). Its case, the same proof with the count bits left in the compare, fails at exactly those seven points, but the checker ends without a verdict (exit 2) with 4,953 points undecided after its witness, where ``scripts/changed_points.py`` wants the verdict that the designs differ, so ``make revf-proof-against-e-cases`` fails and stands as a listed miss.
 
+.. image:: revf_routed.png
+   :alt: routed layout of revision F, attempt 6 (make eco-picture ECO_REVISION=revf)
+
 Sign-off
 --------
 
