@@ -981,7 +981,7 @@ The first is the history read of section History store. With beats b and b' of o
 
 The second is the count of active tracks in ``TRACKS`` bits 6:0. The end step promotes pending slots in its first cycle and clears the slots whose new prediction left the window in its second, and the count was loaded from the active bits on every ``clk`` edge, so for one cycle it counted both. In revision F the count holds over the window check's cycle, so no read shows a state between the two cycles of the step. The record writer is held off in that cycle and the track end reports follow it, so nothing else that the ports show lies between the two cycles.
 
-Revision F is an all-layer change on revision E's routed database, made as ECO round 1 on that layout. Each lane gets a 2-input multiplexer before each of its 32 read-word capture registers, two scan flip-flops (``read_collision`` and ``read_replace``) beside its read-enable register, on that register's clock, reset and scan-enable nets, a buffer for the multiplexers' select and two gates for the read enable and the collision mark. One comparator serves all lanes: the index that the pins address is that after ``in_index`` or, on a start, 0, so the comparator works on registers, and only the start's multiplexer, on the inverted pin start that the read address already takes, follows the pins. The linker gets a decode of state ``CHECK`` and a multiplexer with an AND gate on each count bit. ``version_tie_0`` drives its net from ``LO`` in place of ``HI``, so that bits 3:0 read 0x5. The change adds 335 cells and resizes, moves or removes none. All of revision F's changes together may add, resize, move or remove at most 1 % of revision E's 54,649 standard cells.
+Revision F is an all-layer change on revision E's routed database, made as ECO round 1 on that layout. Each lane gets a 2-input multiplexer before each of its 32 read-word capture registers, with a buffer for a sorter register that stands more than 200 um from its capture register, two scan flip-flops (``read_collision`` and ``read_replace``) beside its read-enable register, on that register's clock, reset and scan-enable nets, a buffer for the multiplexers' select and two gates for the read enable and the collision mark. The index that the pins address is the one after ``in_index`` or, on a start, 0, so the comparator works on registers beside the index registers, and only the two multiplexers that pick its result for each half of the lanes follow the pins, on the inverted pin start that the read address already takes. The write enable two beats behind reaches the lanes through a buffer beside its register and one buffer for each half. The linker's count takes the existing decode of state ``CHECK``, which enables the slots' shadow gates, through a buffer, and a multiplexer with an AND gate on each count bit. Read data bit 0 gets a buffer beside its version gate, whose one net crosses to the flip-flop. ``version_tie_0`` drives its net from ``LO`` in place of ``HI``, so that bits 3:0 read 0x5. The change adds 348 cells and resizes, moves or removes none. All of revision F's changes together may add, resize, move or remove at most 1 % of revision E's 54,649 standard cells.
 
 The 16 new flip-flops are stitched into the chain of their lane's read-enable register, ``read_collision`` after it and ``read_replace`` after ``read_collision`` (``eco/revf/chain_insertions.txt``). The chains then hold 1,683, 1,681, 1,681, 1,680, 1,679, 1,679, 1,688 and 310 flip-flops, so the load length of the scan protocol grows from 1,680 to 1,688. The clock, reset and scan-enable nets that gain a pin keep all their wires and get a branch to each new pin, and every other net that gains or loses a pin is routed again, with the rules of revision E for the nets round the clock wires. The RTL, reference model and testbench of revision F are revision E's patched copy with the patches in ``eco/revf``.
 
