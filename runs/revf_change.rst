@@ -62,7 +62,7 @@ Attempt 1 routed with no violation, but the judging run missed in three ways. Re
 
 In attempts 2 to 5 the net of the inverted pin start was a branch net, which keeps its wires and gets a branch to each new pin after the main routing, and the main routing keeps every branch pin clear of its new wires on met1 and met2. Round each multiplexer's select that left no room to reach its data inputs, so shorts with the blockages stayed, the router ended with violations and its antenna bridging did not run, which left the antenna faults of the long nets. Attempt 1 had routed the same net again whole, and attempt 6 does so too.
 
-Attempt 6 adds 348 cells (0.64 % of revision E's 54,649 standard cells): per lane 32 multiplexers, a select buffer, two gates and the two flip-flops, nine buffers for distant sorter registers, 27 shared cells for the collision index and the write enable, the count's buffer and 14 gates, and the buffer of read data bit 0. The frozen-database check passes with the 16 listed chain insertions and 50 branch nets, of which eight clock nets gain 16 sinks (``make eco-frozen-check ECO_REVISION=revf``), and the round's routed netlist is proved equal to revision F's RTL (exit 0 after 69 s).
+Attempt 6 adds 348 cells (0.64 % of revision E's 54,649 standard cells): per lane 32 multiplexers, a select buffer, two gates and the two flip-flops, nine buffers for distant sorter registers, 27 shared cells for the collision index and the write enable, the count's buffer and 14 gates, and the buffer of read data bit 0. The frozen-database check passes with the 16 listed chain insertions and 26 branch nets, of which eight clock nets gain 16 sinks (``make eco-frozen-check ECO_REVISION=revf``), and the round's routed netlist is proved equal to revision F's RTL (exit 0 after 69 s).
 
 .. list-table::
    :header-rows: 1
