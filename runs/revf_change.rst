@@ -133,6 +133,6 @@ The three configurations ran with ``--record`` in the project folder on attempt 
 
 The stuck-at patterns of revision F's routed netlist (``make revf-patterns``) are 3,798 with fault coverage 95.18 % and test coverage 95.34 %, 256.7 ms of test at 25 MHz, against revision E's 3,633 and 244.4 ms, since the longest chain grows to 1,688 flip-flops. Their replay on the routed netlist compares 45,664,638 bits with 0 mismatches (2,894 s of simulation on 2 jobs), and the planted capture fault, the report edited to another pattern and the stuck chain input each fail it; the chain case is revision F's own, since the first mismatch of the chain test moves to cycle 1,688 (``tests/cases/replay/revf``). Revision E's chain case, run on revision F by mistake first, failed for expecting cycle 1,681. The scan shift passes through all eight chains and the four-state run passes with 11 outputs known after reset (``make revf-scan-shift``, ``make xcheck-netlist XCHECK_NETLIST=build/ecof/final.v``).
 
-The hand-off views of the three grades, with the spare map, the version table and the pattern set, read back against the project's constraints at every corner and mode with 0.0 ps of difference (``make views-check-f80``, ``-f83``, ``-f90``).
+The hand-off views of the three grades, with the spare map, the version table and the pattern set, read back against the project's constraints and against the worst slacks of each grade's ``--record`` run at every corner and mode (``make views-check-f80`` and ``views-signoff-check-f80``, and the same for ``f83`` and ``f90``).
 
-Not run: the ``--release`` runs, a rebuild from a clean checkout, the per-layer XOR against revision E's GDS, a clock-per-sink table of every changed clock net, the hold of the scan links out of the new flip-flops into their followers, and the read-back of the hand-off views against each grade's sign-off run.
+Not run: the ``--release`` runs, a rebuild from a clean checkout, the per-layer XOR against revision E's GDS, a clock-per-sink table of every changed clock net, the hold of the scan links out of the new flip-flops into their followers.
