@@ -135,4 +135,6 @@ The stuck-at patterns of revision F's routed netlist (``make revf-patterns``) ar
 
 The hand-off views of the three grades, with the spare map, the version table and the pattern set, read back against the project's constraints and against the worst slacks of each grade's ``--record`` run at every corner and mode (``make views-check-f80`` and ``views-signoff-check-f80``, and the same for ``f83`` and ``f90``).
 
-Not run: the ``--release`` runs, a rebuild from a clean checkout, the per-layer XOR against revision E's GDS, a clock-per-sink table of every changed clock net, the hold of the scan links out of the new flip-flops into their followers.
+The per-layer XOR of revision F's GDS against revision E's (``make mask-diff BEFORE=build/ecoe/final.gds AFTER=build/ecof/final.gds ALLOWED=all``) finds 26 of the 51 layers changed, base layers included, as for an all-layer change.
+
+Not run: the ``--release`` runs, a rebuild from a clean checkout, a clock-per-sink table of every changed clock net, the hold of the scan links out of the new flip-flops into their followers.
