@@ -135,6 +135,39 @@ The stuck-at patterns of revision F's routed netlist (``make revf-patterns``) ar
 
 The hand-off views of the three grades, with the spare map, the version table and the pattern set, read back against the project's constraints and against the worst slacks of each grade's ``--record`` run at every corner and mode (``make views-check-f80`` and ``views-signoff-check-f80``, and the same for ``f83`` and ``f90``).
 
+Each of the eight ``clk`` leaves that gain the two new registers of a lane keeps every wire and gains a branch. On the parasitics of the judging runs of revisions E and F (``make clock-sinks CLOCK_BEFORE=build/ecoe CLOCK_AFTER=build/ecof CLOCK_NETS=eco/revf/clock_nets.txt``) their latest sinks move by 34 to 138 ps at ss_100C_1v60, from 3.013 to 3.206 ns before to 3.065 to 3.272 ns after, well below ``clk``'s latest sink, which moves 2 ps to 3.342 ns. ``cfg_clk`` moves 0.7 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock net
+     - Sinks before, new sinks
+     - Latest arrival at ss_100C_1v60, before and after
+   * - ``clknet_leaf_21_clk_tap_column_3``
+     - 3, 2
+     - 3.116 ns, 3.186 ns
+   * - ``clknet_leaf_24_clk_tap_column_3``
+     - 6, 2
+     - 3.111 ns, 3.178 ns
+   * - ``clknet_leaf_29_clk_tap_column_0``
+     - 3, 2
+     - 3.013 ns, 3.065 ns
+   * - ``clknet_leaf_37_clk_tap_column_2``
+     - 3, 2
+     - 3.182 ns, 3.216 ns
+   * - ``clknet_leaf_42_clk_tap_column_0``
+     - 14, 2
+     - 3.026 ns, 3.079 ns
+   * - ``clknet_leaf_47_clk_tap_column_1``
+     - 8, 2
+     - 3.119 ns, 3.213 ns
+   * - ``clknet_leaf_48_clk_tap_column_2``
+     - 8, 2
+     - 3.206 ns, 3.248 ns
+   * - ``clknet_leaf_50_clk_tap_column_1``
+     - 6, 2
+     - 3.134 ns, 3.272 ns
+
 The per-layer XOR of revision F's GDS against revision E's (``make mask-diff BEFORE=build/ecoe/final.gds AFTER=build/ecof/final.gds ALLOWED=all``) finds 26 of the 51 layers changed, base layers included, as for an all-layer change.
 
-Not run: the ``--release`` runs, a rebuild from a clean checkout, a clock-per-sink table of every changed clock net, the hold of the scan links out of the new flip-flops into their followers.
+Not run: the ``--release`` runs, a rebuild from a clean checkout, the hold of the scan links out of the new flip-flops into their followers.
