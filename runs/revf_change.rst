@@ -105,7 +105,7 @@ Revision F's RTL against revision E's routed netlist, with the read-word and rea
 Sign-off
 --------
 
-The three configurations ran with ``--record`` in the project folder on attempt 6's layout and the views of commit 1583a8f. ``tdp_f80``, ``tdp_f83`` and ``tdp_f90`` started together at 17:19 on 2026-12-25, and the runs of ``tdp_f83`` and ``tdp_f90`` were stopped by the machine's memory limit at 17:43 and 18:01, while the pattern generator, the replay and a CI run shared the machine, and started again one after the other (``tdp_f90`` at 18:08, ``tdp_f83`` at 18:24, after ``tdp_f80`` had ended). Each gave SIGNOFF PASS with 31 checks, ``frozen`` against revision E (with the 16 new registers named under ``except``) and the 1 % budget goal (0.637 %) included (excerpts in ``runs/revf_signoff.txt``, figures in ``runs/signoff.csv``). No ``--release`` run was made.
+The three configurations ran with ``--record`` in the project folder on attempt 6's layout and the views of commit 1583a8f. ``tdp_f80``, ``tdp_f83`` and ``tdp_f90`` started together at 17:19 on 2026-12-25, and the runs of ``tdp_f83`` and ``tdp_f90`` were stopped by the machine's memory limit at 17:43 and 18:01, while the pattern generator, the replay and a CI run shared the machine, and started again one after the other (``tdp_f90`` at 18:08, ``tdp_f83`` at 18:24, after ``tdp_f80`` had ended). Each gave SIGNOFF PASS with 31 checks, ``frozen`` against revision E (with the 16 new registers named under ``except``) and the 1 % budget goal (0.637 %) included (excerpts in ``runs/revf_signoff.txt``, figures in ``runs/signoff.csv``). The ``--release`` run of ``tdp_f90``, the tightest grade, followed alone at 19:33 on 8 threads and gave SIGNOFF PASS with 32 checks, ``lock`` and ``record`` included, in 42 minutes; those of ``tdp_f80`` and ``tdp_f83`` were not made.
 
 .. list-table::
    :header-rows: 1
@@ -170,4 +170,4 @@ Each of the eight ``clk`` leaves that gain the two new registers of a lane keeps
 
 The per-layer XOR of revision F's GDS against revision E's (``make mask-diff BEFORE=build/ecoe/final.gds AFTER=build/ecof/final.gds ALLOWED=all``) finds 26 of the 51 layers changed, base layers included, as for an all-layer change.
 
-Not run: the ``--release`` runs, a rebuild from a clean checkout, the hold of the scan links out of the new flip-flops into their followers.
+Not run: the ``--release`` runs at 12.5 and 12.0 ns, a rebuild from a clean checkout, the hold of the scan links out of the new flip-flops into their followers.
