@@ -891,7 +891,7 @@ Revision F has one layout, signed off at each speed grade with that grade's cons
    * - Sign-off
      - SIGNOFF PASS tdp_f80, 31 checks, ``frozen`` and the budget goal included
      - SIGNOFF PASS tdp_f83, 31 checks, ``frozen`` and the budget goal included
-     - SIGNOFF PASS tdp_f90, 31 checks, ``frozen`` and the budget goal included
+     - SIGNOFF PASS tdp_f90, 31 checks, ``frozen`` and the budget goal included; release run SIGNOFF PASS, 32 checks, ``lock`` and ``record`` included
    * - Setup slack, ss_100C_1v60; hold slack, ff_n40C_1v95 and ss_100C_1v60
      - +1.075 ns (shift mode); +0.077 and +0.568 ns
      - +1.007 ns; +0.077 and +0.568 ns
