@@ -862,7 +862,7 @@ Every net of the change, the 26 routed again and the 3 clock nets, stays under t
 Revision F
 ----------
 
-Revision F is the part to ship. It has revision E's function with two repairs, both seen at the ports, and reads ``ID`` 0x54445005. After an exposure of one or two beats that is followed at once by the next, revision E read the history word of the next exposure's first two beats in the cycle in which that word was written, which the macro leaves undefined, so candidates of rows 0 and 1, columns 0 to 15, could be wrong. Revision F takes that word from the sorter instead. In revision E one read of ``TRACKS`` in an end step could count both a slot that the step made active and one that left the window, and in revision F every read gives the count before or after the step (Specification, section Revision F). Host software needs no change. A driver that sees ``ID`` 0x54445004 or below should not rely on the candidates of the first two beats after a framing error of one or two beats, nor on a single ``TRACKS`` read taken during an end step.
+Revision F is the part to ship. It has revision E's function with two repairs, both seen at the ports, and reads ``ID`` 0x54445005. After an exposure of one or two beats that is followed at once by the next, revision E read the history word of the next exposure's first two beats in the cycle in which that word was written, which the macro leaves undefined, so candidates of rows 1 and 2, columns 1 to 17, could be wrong or missing. Revision F takes that word from the sorter instead. In revision E one read of ``TRACKS`` in an end step could count both a slot that the step made active and one that left the window, and in revision F every read gives the count before or after the step (Specification, section Revision F). Host software needs no change. A driver that sees ``ID`` 0x54445004 or below should not rely on the candidates of rows 1 and 2, columns 1 to 17, of an exposure that follows at once an exposure of one or two beats, nor on the tracks linked from them, nor on a single ``TRACKS`` read taken during an end step.
 
 It is an all-layer change on revision E's routed database, made as ECO round 1 on that layout. It adds 348 cells and resizes, moves or removes none, and the pins, outline, macros, taps and power grid are revision E's, so the pin table of this document holds for it. Every clock net keeps its wires, and eight ``clk`` leaves gain a branch to two new registers each. The 16 new scan flip-flops stand on the chains of their lanes, so the chains hold 1,683, 1,681, 1,681, 1,680, 1,679, 1,679, 1,688 and 310 flip-flops and the load length of the scan protocol is 1,688 shift cycles. The routed DEF has SHA-256 ``d02f86e06167539d...`` and the GDS ``9f1050a2fc173c2b...``.
 

@@ -977,7 +977,7 @@ Revision F: history read and track count repairs
 
 Revision F has the function of revision E with two repairs, and ``ID`` reads 0x54445005 (Interface, section Registers). Both repairs are in the RTL of revision E, and both are seen at the ports.
 
-The first is the history read of section History store. With beats b and b' of one index two cycles apart (an exposure of one or two beats, ended by ``px_sof`` or by ``px_valid`` low, followed at once by the next), revision E read the word on port 1 at the edge at which port 0 wrote it, and its forwarding replaced only the byte being written. The three older bytes of the word then came from an undefined read, and the medians and residuals of row 0, columns 0 to 15, and F of row 1 could be wrong in the first two beats of the next exposure. In revision F each lane compares the read address of the pins with the write address of the same macro edge. On a match the read is not issued, a register marks it, and one cycle later the capture register takes the word that the sorter's first stage holds, the history word of the beat two earlier with its own forwarding, in place of the read data. The bytes written by the beats one and two earlier are then forwarded as in revision E. The rule holds in fill mode and outside it, and for any run of short exposures.
+The first is the history read of section History store. With beats b and b' of one index two cycles apart (an exposure of one or two beats, ended by ``px_sof`` or by ``px_valid`` low, followed at once by the next), revision E read the word on port 1 at the edge at which port 0 wrote it, and its forwarding replaced only the byte being written. The three older bytes of the word then came from an undefined read, and the medians and residuals of row 0, columns 0 to 15, F of rows 0 and 1, columns 0 to 16, and so the candidates of rows 1 and 2, columns 1 to 17, of the next exposure could be wrong. In revision F each lane compares the read address of the pins with the write address of the same macro edge. On a match the read is not issued, a register marks it, and one cycle later the capture register takes the word that the sorter's first stage holds, the history word of the beat two earlier with its own forwarding, in place of the read data. The bytes written by the beats one and two earlier are then forwarded as in revision E. The rule holds in fill mode and outside it, and for any run of short exposures.
 
 The second is the count of active tracks in ``TRACKS`` bits 6:0. The end step promotes pending slots in its first cycle and clears the slots whose new prediction left the window in its second, and the count was loaded from the active bits on every ``clk`` edge, so for one cycle it counted both. In revision F the count holds over the window check's cycle, so no read shows a state between the two cycles of the step. The record writer is held off in that cycle and the track end reports follow it, so nothing else that the ports show lies between the two cycles.
 
